@@ -1,0 +1,490 @@
+Mantova-BRC interface specification
+===================================
+
+Mantova-BRC aligns four bands from the harmonic mixer, delays each by a
+programmed number of samples and a programmed fraction of a sample, cancels
+the image that each band carries from its conjugate partner, and sends the
+corrected bands to the synthesis filter.  This document gives what is seen at
+the ports and registers, fully enough to verify the block from.  The floorplan,
+clocks and budgets are in the plan (:doc:`plan`).
+
+Ports
+-----
+
+All ports are scalars or packed vectors.  Every input port has a driving cell
+and every output a load in the constraints (:doc:`integration`).
+
+.. list-table::
+   :header-rows: 1
+
+   * - Port
+     - Direction
+     - Width
+     - Clock
+     - Description
+   * - ``core_clk``
+     - in
+     - 1
+     - --
+     - 1.0 GHz core clock
+   * - ``core_rst_n``
+     - in
+     - 1
+     - asynchronous
+     - core domain reset, active low
+   * - ``axi_clk``
+     - in
+     - 1
+     - --
+     - 500 MHz register clock, ``core_clk`` divided by two, rising edges aligned
+   * - ``axi_rst_n``
+     - in
+     - 1
+     - asynchronous
+     - register domain reset, active low
+   * - ``rx_clk0`` to ``rx_clk3``
+     - in
+     - 1
+     - --
+     - 250 MHz recovered clock of lane *k*
+   * - ``rx_rst_n0`` to ``rx_rst_n3``
+     - in
+     - 1
+     - asynchronous
+     - reset of lane *k*, active low
+   * - ``lane0_data`` to ``lane3_data``
+     - in
+     - 40
+     - ``rx_clk<k>``
+     - two complex samples (see `Lane words`_)
+   * - ``lane0_valid`` to ``lane3_valid``
+     - in
+     - 1
+     - ``rx_clk<k>``
+     - the word is present
+   * - ``lane0_marker`` to ``lane3_marker``
+     - in
+     - 1
+     - ``rx_clk<k>``
+     - deskew marker, qualified by valid
+   * - ``trig_phase``
+     - in
+     - 16
+     - ``core_clk``
+     - trigger phase, unsigned fraction of a sample (units of 2^-16)
+   * - ``trig_valid``
+     - in
+     - 1
+     - ``core_clk``
+     - trigger strobe, one cycle per trigger
+   * - ``s_axi_*``
+     - in/out
+     - --
+     - ``axi_clk``
+     - AXI4-Lite slave, 16-bit address, 32-bit data (see `Register interface`_)
+   * - ``out_valid``
+     - out
+     - 1
+     - ``core_clk``
+     - both halves of ``out_data`` carry a sample
+   * - ``out_data``
+     - out
+     - 64
+     - ``core_clk``
+     - ``[31:0]`` pipe 0 (bands 0 and 1), ``[63:32]`` pipe 1 (bands 2 and 3)
+   * - ``scan_en``
+     - in
+     - 1
+     - static
+     - 0 in functional mode, 1 in scan shift
+   * - ``scan_in``
+     - in
+     - 13
+     - per chain
+     - chain inputs: 0 to 7 ``core_clk``, 8 ``axi_clk``, 9 to 12 ``rx_clk0`` to ``rx_clk3``
+   * - ``scan_out``
+     - out
+     - 13
+     - per chain
+     - chain outputs, same order
+
+The AXI4-Lite ports are ``s_axi_awaddr[15:0]``, ``s_axi_awvalid``,
+``s_axi_awready``, ``s_axi_wdata[31:0]``, ``s_axi_wstrb[3:0]``,
+``s_axi_wvalid``, ``s_axi_wready``, ``s_axi_bresp[1:0]``, ``s_axi_bvalid``,
+``s_axi_bready``, ``s_axi_araddr[15:0]``, ``s_axi_arvalid``,
+``s_axi_arready``, ``s_axi_rdata[31:0]``, ``s_axi_rresp[1:0]``,
+``s_axi_rvalid`` and ``s_axi_rready``.  There are no protection ports.
+
+Number formats
+--------------
+
+Every sample and coefficient is two's complement.  Rounding is always
+"add half, then shift right arithmetically", written ``rnd(v, s) = (v + 2^(s-1)) >>> s``,
+so ties round toward plus infinity.  ``sat14(v)`` limits ``v`` to
+[-8192, 8191] and reports whether it did.
+
+Lane words
+----------
+
+A lane word is taken at a rising edge of ``rx_clk<k>`` when
+``lane<k>_valid`` is 1.  It holds two consecutive complex samples of band
+*k*, the earlier one first.
+
+.. list-table::
+   :header-rows: 1
+
+   * - Bits
+     - Field
+   * - ``[9:0]``
+     - sample 0, I
+   * - ``[19:10]``
+     - sample 0, Q
+   * - ``[29:20]``
+     - sample 1, I
+   * - ``[39:30]``
+     - sample 1, Q
+
+``lane<k>_marker`` marks sample 0 of its word as the alignment sample.  The
+source sends the marker in the same word of all four lanes, at intervals of at
+least 32 words.  The lane clocks are frequency-locked to the core clock's
+reference, so a lane delivers one word for every four core cycles on average.
+A lane may skip words (``valid`` low); the stream then pauses.
+
+Output words
+------------
+
+Each half of ``out_data`` carries one sample of one band of its pipe.
+
+.. list-table::
+   :header-rows: 1
+
+   * - Bits of each half
+     - Field
+   * - ``[13:0]``
+     - I, 14 bits, in units of 1/8 of an input LSB
+   * - ``[27:14]``
+     - Q, same units
+   * - ``[28]``
+     - band: 0 for band A of the pipe (band 0 or 2), 1 for band B (band 1 or 3)
+   * - ``[29]``
+     - marker: the sample is the alignment sample of its band
+   * - ``[30]``
+     - trigger: the sample is the first of a record (see `Trigger`_)
+   * - ``[31]``
+     - saturation: a limit was applied to this sample
+
+The two pipes run in lockstep: both halves carry the same band tag and sample
+index in every valid cycle.  While running without pauses the order is
+A(n), B(n), A(n+1), B(n+1) in consecutive cycles, which is one complex sample
+per pipe per cycle, 2 GS/s in all.  A lane pause inserts cycles with
+``out_valid`` low between pairs.  When ``out_valid`` is 0 the value of
+``out_data`` is not defined.
+
+Operation
+---------
+
+Software writes the configuration and the coefficient memories while the
+block is stopped (``CTRL.ENABLE`` = 0), then sets ``ENABLE``.  The block then
+flushes the four elastic buffers, searches for the marker on every lane,
+aligns the lanes, and streams.
+
+Elastic buffers and alignment
+~~~~~~~~~~~~~~~~~~~~~~~~~~~~~
+
+Each lane writes its words into a 32-word buffer on its own clock.  The core
+reads all four buffers in the same cycle (a common read), at most once every
+four core cycles and only when every buffer holds a word.
+
+Alignment (the search) works as follows.  A lane whose oldest word carries no
+marker discards it.  A lane whose oldest word carries a marker keeps it.  When
+every lane holds its marker word and at least one word after it, the block
+releases: the four marker words are read in one common read, and the stream
+starts with them.  ``STATUS.ALIGNED`` is then 1.
+
+Offsets of up to 10 lane cycles between the lanes are always absorbed, which
+covers the 8 that the block must absorb.  If a lane that holds its marker
+word has 13 or more words buffered while another lane is still searching, the
+search ends with an offset error (an event, below).  An offset of 14 lane
+cycles or more therefore always gives an offset error, and offsets of 11 to
+13 give one or not depending on the clock phases.  In no case is a misaligned
+sample sent as valid.
+
+After the release every common read compares the four marker bits.  These
+conditions are events:
+
+.. list-table::
+   :header-rows: 1
+
+   * - Event
+     - Status bit
+   * - the marker bits of a common read disagree
+     - ``MISMATCH``
+   * - a lane buffer was full when a word arrived (the word is lost)
+     - ``OVERFLOW``
+   * - a lane entered reset (``rx_rst_n<k>``)
+     - ``LANE_FLUSH``
+   * - the search ended with an offset error
+     - ``OFFSET_ERR``
+   * - 16 core cycles passed after the release without a common read
+     - ``STALL``
+
+An event drops ``out_valid`` from the next cycle on (samples already in the
+pipes are discarded), sets its sticky status bit, increments ``EVENTS``,
+flushes all four buffers and starts a new search.  Several events in one
+cycle count once.
+
+A flush empties a buffer from both sides.  A lane comes out of a flush only
+after its write side has been seen to restart from an empty buffer, so a lane
+whose clock has stopped stays not ready (``LANE_READY[k]`` = 0) and the
+search waits.
+
+Coarse delay
+~~~~~~~~~~~~
+
+Band *k* is delayed by ``DELAY_k`` samples (0 to 256).  Output sample *m* of
+the delay is input sample *m* - ``DELAY_k``, counting the alignment sample as
+sample 0.  Samples from before the release read as zero, with no marker, so
+the marker appears ``DELAY_k`` samples late in that band.  A write to
+``DELAY_k`` while running takes effect within two words; samples around the
+change may repeat or be skipped, and samples from before the release still
+read as zero.
+
+Fractional delay
+~~~~~~~~~~~~~~~~
+
+Each band has a phase accumulator ``acc`` of 17 bits: one integer bit
+``acc[16]`` and 16 fraction bits.  It takes a new value at every sample of the
+band:
+
+* at the first sample after a release: ``OFFSET_k``;
+* at a triggered sample: ``trig_phase`` + ``OFFSET_k``;
+* otherwise: ``acc`` + ``INC_k`` (``INC_k`` is a signed 17-bit value).  If the
+  sum leaves [0, 2) it wraps modulo 2, and ``RANGE_ERR[k]`` is set.  This is
+  not an event, and the stream goes on.
+
+The new value is used for the same sample.  Its phase ``p = acc[15:10]``
+selects one coefficient word, and ``b = acc[16]`` selects the tap window.
+With ``x`` the band's delayed input and ``h_p[j]`` the six 12-bit
+fractional-delay coefficients of phase *p*:
+
+.. code-block:: text
+
+   S_I = sum over j = 0..5 of h_p[j] * x_I[m - b - j]
+   S_Q = sum over j = 0..5 of h_p[j] * x_Q[m - b - j]
+   y_I = sat14(rnd(S_I, 7))
+   y_Q = sat14(rnd(S_Q, 7))      band not mirrored
+   y_Q = sat14(rnd(-S_Q, 7))     band mirrored (MIRROR[k] = 1): the conjugate
+
+``x[m]`` is the band's newest sample.  Samples from before the release are
+zero, and so are filter outputs from before the release.  With ``h_p[2]`` = 1024 and the other taps 0, the output is the input
+delayed by two samples and scaled by 8 (three more fraction bits).  The output
+carries the marker flag of ``x[m - 2]``, so at phase 0 the marker stays on the
+sample that it marks.
+
+Image cancellation
+~~~~~~~~~~~~~~~~~~
+
+Within a pipe, band A's partner is band B and band B's partner is band A.
+With ``y`` the band's filter output at sample *n*, ``z`` the partner's, and
+``c0``, ``c1`` the band's two complex 12-bit image coefficients of the phase
+read for sample *n*:
+
+.. code-block:: text
+
+   P_I = c0_re*z_I[n] + c0_im*z_Q[n] + c1_re*z_I[n-1] + c1_im*z_Q[n-1]
+   P_Q = c0_im*z_I[n] - c0_re*z_Q[n] + c1_im*z_I[n-1] - c1_re*z_Q[n-1]
+   out_I = sat14(y_I[n] - rnd(P_I, 11))
+   out_Q = sat14(y_Q[n] - rnd(P_Q, 11))
+
+This is ``y - (c0*conj(z[n]) + c1*conj(z[n-1]))`` with coefficients in units
+of 2^-11.  The saturation flag of an output sample is 1 if any of the four
+``sat14`` steps of that sample limited its value.
+
+The first two samples that a band produces after a release (``m`` = 0 and 1)
+are not output, so the first valid output is the alignment sample.
+
+Coefficient memory
+~~~~~~~~~~~~~~~~~~
+
+Each pipe has 64 coefficient words of 256 bits, one for each phase.  Band A's
+coefficients are in bits ``[119:0]`` and band B's in ``[239:120]``, each
+laid out as follows; bits ``[255:240]`` are stored and unused.
+
+.. list-table::
+   :header-rows: 1
+
+   * - Bits (band A; add 120 for band B)
+     - Coefficient
+   * - ``[12j+11:12j]``, j = 0 to 5
+     - ``h[j]``
+   * - ``[83:72]``
+     - ``c0_re``
+   * - ``[95:84]``
+     - ``c0_im``
+   * - ``[107:96]``
+     - ``c1_re``
+   * - ``[119:108]``
+     - ``c1_im``
+
+The contents are not reset by any reset.
+
+Trigger
+~~~~~~~
+
+A trigger is a cycle with ``trig_valid`` = 1.  It is held and applied to the
+next sample pair of both pipes, all four bands at the same sample index, so
+the record starts at the same index in every band.  A second trigger before
+that pair replaces the first.  Counting the ``core_clk`` edge at which the
+block samples ``trig_valid`` as edge 0, the triggered pair is the first pair
+whose band-A sample is loaded into the output register at edge 13 or later.
+A trigger is discarded if the block is not streaming (not aligned, stopped or
+in reset) when it is sampled, and a pending trigger is discarded by an event,
+a stop or a core reset.
+
+Latency
+~~~~~~~
+
+With ``DELAY_k`` = 0, the last sample of the marker word leaves the output
+register at most 20 core cycles after the buffers are read for the marker
+word, in both bands of both pipes.  The read of the marker word follows the
+core's sight of the word after the marker on the last lane, which comes
+within 4 core cycles of the ``rx_clk`` edge that took that word (pointer
+synchronizer and release decision).
+
+Register interface
+------------------
+
+The slave accepts one write and one read at a time.  A write takes its
+address and data in either order and answers with ``BRESP``; a read answers
+with ``RRESP`` and ``RDATA``.  Responses are ``OKAY`` (00), ``SLVERR`` (10)
+for a coefficient command while running, and ``DECERR`` (11) for an address
+with no register, whose reads return 0.  ``WSTRB`` selects the bytes written.
+Registers are at word addresses; address bits ``[1:0]`` are ignored.
+
+.. list-table::
+   :header-rows: 1
+
+   * - Offset
+     - Name
+     - Access
+     - Reset
+     - Fields
+   * - 0x00
+     - ``ID``
+     - RO
+     - 0x4D425243
+     - block identifier
+   * - 0x04
+     - ``CTRL``
+     - RW
+     - 0
+     - ``[0]`` ENABLE
+   * - 0x08
+     - ``STATUS``
+     - RO, W1C
+     - 0
+     - ``[3:0]`` LANE_READY (RO), ``[4]`` ALIGNED (RO), ``[5]`` MISMATCH,
+       ``[6]`` OVERFLOW, ``[7]`` LANE_FLUSH, ``[8]`` OFFSET_ERR, ``[9]`` STALL,
+       ``[13:10]`` RANGE_ERR per band, ``[14]`` COEF_ERR
+   * - 0x0C
+     - ``EVENTS``
+     - RO, write clears
+     - 0
+     - ``[15:0]`` event count, saturating at 65535
+   * - 0x10
+     - ``MIRROR``
+     - RW
+     - 0xA
+     - ``[3:0]`` band is mirrored (odd bands at reset)
+   * - 0x20 + 4k
+     - ``DELAY_k``
+     - RW
+     - 0
+     - ``[8:0]`` coarse delay in samples; writes above 256 store 256
+   * - 0x30 + 4k
+     - ``OFFSET_k``
+     - RW
+     - 0
+     - ``[15:0]`` phase offset, fraction of a sample
+   * - 0x40 + 4k
+     - ``INC_k``
+     - RW
+     - 0
+     - ``[16:0]`` signed phase increment per sample, units of 2^-16
+   * - 0x50
+     - ``COEF_CMD``
+     - RW
+     - 0
+     - ``[5:0]`` ADDR, ``[8]`` PIPE, ``[16]`` WRITE, ``[17]`` READ (self-clearing)
+   * - 0x60 + 4i
+     - ``COEF_DATA_i``
+     - RW
+     - 0
+     - staging bits ``[32i+31:32i]`` of a coefficient word, i = 0 to 7
+
+A write to ``COEF_CMD`` with WRITE set copies the staging registers into word
+ADDR of pipe PIPE; with READ set it copies that word into the staging
+registers, readable from the next access on.  Both are done only while
+``ENABLE`` is 0.  While ``ENABLE`` is 1 the command is not carried out, the
+response is ``SLVERR`` and ``COEF_ERR`` is set.  The stream never reads a
+coefficient word that a command is changing.
+
+Where requests meet
+~~~~~~~~~~~~~~~~~~~
+
+* A write and a read of one register accepted in the same cycle: the read
+  returns the value from before the write.
+* A status condition and a W1C write of its bit in the same cycle: the bit
+  stays set.
+* An event and a write to ``EVENTS`` in the same cycle: the count becomes 1.
+* A coefficient command while running: see above.  Setting ``ENABLE`` in the
+  same write as nothing else is the only way to start, and commands are
+  carried out in the order written.
+* A trigger pending when an event, a stop or a core reset comes: discarded.
+* A ``DELAY_k``, ``OFFSET_k``, ``INC_k`` or ``MIRROR`` write while running:
+  used from the next sample that reads it, within two words.  ``OFFSET_k``
+  is only read at a release or a trigger.
+
+Resets
+------
+
+Each clock domain has its own reset.  A reset is asserted asynchronously and
+released in step with its clock.  No port accepts a transfer while the logic
+behind it is in reset: the AXI ready outputs are 0, ``out_valid`` is 0, and
+lane words are not written.
+
+.. list-table::
+   :header-rows: 1
+
+   * - Reset alone
+     - Effect
+   * - ``core_rst_n``
+     - The stream stops and ``out_valid`` is 0.  Core state and the core
+       status (``LANE_READY``, ``ALIGNED``, the sticky bits but ``COEF_ERR``,
+       and ``EVENTS``) clear.  All four buffers are flushed from both sides.
+       The configuration is kept, so if ``ENABLE`` is 1 the block searches
+       again after the reset and streams without software action.  This is
+       not counted as an event.
+   * - ``axi_rst_n``
+     - The configuration returns to its reset values, so ``ENABLE`` is 0 and
+       the stream stops: ``out_valid`` falls no later than the cycle in which
+       the cleared settings could first be used.  The coefficient memories
+       and the core status are kept.  An AXI transaction under way is lost.
+       The stream stays stopped until software sets ``ENABLE`` again.
+   * - ``rx_rst_n<k>``
+     - Lane *k*'s buffer is flushed, which is a ``LANE_FLUSH`` event: the
+       stream stops and, once the lane is out of reset, the block searches
+       again.  Words that arrive in the first 4 ``rx_clk<k>`` cycles after
+       the reset ends may be dropped.
+
+An AXI request presented in the first cycle after ``axi_rst_n`` rises waits
+for the ready outputs, which rise within 6 ``axi_clk`` cycles, and then
+completes normally.  A trigger in the first cycles after ``core_rst_n`` rises
+is discarded, because the block is not yet streaming.
+
+Scan
+----
+
+In scan shift mode ``scan_en`` is 1 and every clock port carries the 100 MHz
+scan clock.  Each chain lies within one clock domain.  ``scan_en`` must be 0
+in functional operation.
