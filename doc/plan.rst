@@ -1,0 +1,681 @@
+Mantova-BRC plan
+================
+
+Mantova-BRC takes the four bands that the harmonic mixer folds onto the
+digitizers, aligns them, delays each by a programmed number of samples and a
+programmed fraction of a sample, removes the image that each band carries from
+its conjugate partner, and sends the corrected bands to the synthesis filter.
+Four lanes enter on the west at 250 MHz with two complex samples a clock, the
+core runs at 1.0 GHz, and two complex samples a cycle leave on the east, which
+is 2 GS/s in all.  The block is hardened flat as one level named ``mbrc`` of
+about 48,000 instances and ten SRAM macros, and the acquisition ASIC places
+two copies, one per input channel.
+
+What is seen at the ports and registers is specified in :doc:`interface`.
+This plan adds how the block is built: its units, memories, clocks, latency,
+floorplan and budgets.  Every figure in it is a requirement, a derivation
+shown beside it, or an estimate marked as one.  Results of runs are recorded
+in ``runs/``.
+
+Units and data flow
+-------------------
+
+Data flows from west to east.  Bands 0 and 1 form pipe 0 in the north half of
+the block, and bands 2 and 3 form pipe 1 in the south half.
+
+.. list-table::
+   :header-rows: 1
+
+   * - Unit
+     - Module and instances
+     - Clock
+     - Contents
+   * - Lane receiver
+     - ``mbrc_lane_rx``, ``u_lane_rx0`` to ``u_lane_rx3``
+     - ``rx_clk<k>``
+     - port registers, write pointer (binary and Gray), overflow flag, write
+       port of the elastic buffer
+   * - Elastic buffer
+     - ``mbrc_elastic_buffer``, ``u_elastic0`` to ``u_elastic3``
+     - ``rx_clk<k>``, ``core_clk``
+     - 32x46 two-clock register file, both Gray synchronizers, read pointer,
+       occupancy, flush handshake
+   * - Deskew
+     - ``mbrc_deskew``, ``u_deskew``
+     - ``core_clk``
+     - marker search per lane, common release of the four read pointers,
+       events and their status bits
+   * - Coarse delay
+     - ``mbrc_delay_line``, ``u_delay0`` to ``u_delay3``
+     - ``core_clk``
+     - 128x64 RAM for delays 2 to 256, bypass registers for delays 0 and 1
+   * - Pair pipe
+     - ``mbrc_pipe``, ``u_pipe0`` and ``u_pipe1``
+     - ``core_clk``
+     - band interleave, two phase accumulators, 64x256 coefficient RAM,
+       ``u_fd`` (``mbrc_fd_filter``) and ``u_image``
+       (``mbrc_image_cancel``)
+   * - Trigger
+     - ``mbrc_trigger``, ``u_trigger``
+     - ``core_clk``
+     - trigger port register and distribution to the four accumulators
+   * - Output
+     - ``mbrc_output``, ``u_output``
+     - ``core_clk``
+     - output word assembly and the output register
+   * - Registers
+     - ``mbrc_axi_regs``, ``u_regs``
+     - ``axi_clk``
+     - AXI4-Lite slave, configuration, status and coefficient staging
+
+Each lane receiver writes its words into its elastic buffer on its own clock.
+The deskew unit reads all four buffers in one common read, at most once every
+four core cycles, and passes each word with its valid, first-word and kill
+strobes to that band's delay line.  A delay line hands two samples a word to
+its pipe, and the pipe interleaves its two bands so that band A and band B
+take alternate cycles (A0, B0, A1, B1).  One sample a pipe a cycle is
+therefore the full rate.
+
+The fractional-delay filter has ``FD_TAPS`` real 12-bit taps on I and on Q,
+so it takes 2 x ``FD_TAPS`` multipliers.  Six taps are planned and four to six
+are accepted, and the RTL works for each.  A mirrored band is conjugated by
+negating the filtered Q sum, which keeps the full-scale input (-512) from
+ever being negated.  The image canceller applies two complex taps to the
+conjugate of the partner band with eight multipliers.  With six taps a pipe
+has 20 multipliers and the block 40, which are about two thirds of the cells
+(an estimate).  A coefficient word holds 2 bands x (6 x 12 + 4 x 12) = 240
+bits of the RAM's 256.
+
+Each band has a phase accumulator of one integer bit and 16 fraction bits.
+Its next value is computed and presented to the coefficient RAM's address in
+the same cycle, and the integer bit selects one of two tap windows, so the tap
+line holds ``FD_TAPS`` + 1 samples of each band.  The image coefficients of a
+sample travel with it through a delay that matches the filter's depth, so
+every sample meets the taps that were read for it.
+
+Unit interfaces are single-clock except for the lane crossings.  The register
+outputs reach the core without synchronizers, because ``axi_clk`` is
+``core_clk`` divided by two with aligned edges and the two are timed together.
+
+Rates
+-----
+
+The lane clocks are frequency-locked to the core clock's reference, so a lane
+delivers one word for every four core cycles on average, and the elastic
+buffers only absorb phase wander and the lane-to-lane offset.  A common read
+takes one word from every lane and feeds four samples to each pipe, which
+consumes them in exactly four cycles.  The pipes thus run without gaps
+whenever every lane holds a word, and the output carries 2.0 samples per
+cycle.  A lane that is faster on average overflows, which is an event and is
+never hidden.
+
+Memories
+--------
+
+The sizes are those of the macros' LEF views.
+
+.. list-table::
+   :header-rows: 1
+
+   * - Use
+     - Macro (width x height)
+     - Count
+     - Wrapper and instance
+     - Clocks
+     - Access
+   * - Elastic buffer
+     - ``fakeregfile_32x46`` (6.08 x 16.8 um)
+     - 4
+     - ``mbrc_rf_32x46``, ``u_elastic<k>/u_rf/u_macro``
+     - write ``rx_clk<k>``, read ``core_clk``
+     - one write per lane word, one read per four core cycles
+   * - Coarse delay
+     - ``fakeram7_128x64`` (16.72 x 21.6 um)
+     - 4
+     - ``mbrc_sram_128x64``, ``u_delay<k>/u_ram/u_macro``
+     - ``core_clk``
+     - read before write in each four-cycle slot, up to two reads and one
+       write a slot
+   * - Coefficients
+     - ``fakeram7_64x256`` (33.25 x 46.8 um)
+     - 2
+     - ``mbrc_sram_64x256``, ``u_pipe<p>/u_ram/u_macro``
+     - ``core_clk``
+     - one read every cycle while streaming, written only while stopped
+
+All macro pins are on the left edge on M4.  The kit gives these macros a
+typical timing view only (read clock to output about 218 ps, setup and hold
+50 ps), so they carry a 10% derate and every figure that rests on them is an
+estimate.  They have no layout and stay black boxes in the GDS.  Their
+simulation models are the project's own, in ``sim/``.
+
+Clocks, resets and modes
+------------------------
+
+.. list-table::
+   :header-rows: 1
+
+   * - Clock
+     - Source
+     - Period
+     - Setup uncertainty
+     - Hold uncertainty
+     - Relation
+   * - ``core_clk``
+     - chip clock generator
+     - 1.0 ns
+     - 30 ps
+     - 10 ps
+     - main clock
+   * - ``axi_clk``
+     - same generator, divided by two
+     - 2.0 ns
+     - 60 ps
+     - 10 ps
+     - synchronous to ``core_clk``, edges aligned, timed together
+   * - ``rx_clk0`` to ``rx_clk3``
+     - clock recovery of each lane
+     - 4.0 ns
+     - 120 ps
+     - 10 ps
+     - asynchronous to ``core_clk`` and to each other
+
+The block has two modes.  In ``func`` the clocks run as above and
+``scan_en`` is 0.  In ``shift`` every clock port carries the 100 MHz scan
+clock and ``scan_en`` is 1.
+
+Every domain has its own active-low reset port.  A reset is asserted
+asynchronously and released through an ``mbrc_reset_sync``.  Its
+asynchronously cleared flops only catch the pulse, and their output passes
+through two more flops of the destination clock before any synchronous logic
+sees it, so no logic in a running domain ever sees an asynchronous edge.  All
+other registers use the synchronous reset that this gives, because the kit's
+scan flops have no asynchronous clear.  Datapath registers that the function
+allows go without reset.
+
+A reset of either side of an elastic buffer empties the whole buffer.
+``rx_rst_n<k>`` also asserts the core side's flush catcher of lane *k*
+asynchronously, and ``core_rst_n`` asserts the rx side's reset catcher of
+every lane, so a short pulse on either side is never lost.  The core side
+keeps lane *k* in flush (empty, no reads, ``LANE_READY[k]`` = 0) until it has
+seen the rx side enter reset and leave it with its write pointer at 0, and the
+write side ignores full and overflow until it has seen the read pointer at 0.
+A flush that the core requests (an event or a stop) is a four-phase handshake
+over the synchronizers.  A lane whose clock has stopped therefore stays not
+ready, and the status shows it.
+
+``axi_rst_n`` alone returns the configuration to its reset values.
+``ENABLE`` falls with it, and the stream stops before any cleared setting can
+be used.  The coefficient RAMs and the core status keep their contents, and
+the stream stays stopped until software sets ``ENABLE`` again.
+
+Latency
+-------
+
+The specification allows 20 core cycles from the common read of the marker
+word to the output register, with zero programmed delay.  The sample that
+counts is the last one of the marker word (sample 1).  Its filter output needs
+two later samples (the filter is centred, a delay of two samples at phase 0),
+and these come from sample 1 of the next lane word.  The release therefore
+waits until every lane holds its marker word and the word after it, so the
+next read can follow at R+4.
+
+The table gives the schedule for that sample of the next word, in edges after
+the marker word's read R.  The units are built to this schedule, so the
+latency is 20 cycles in band B and 19 in band A (derivation).
+
+.. list-table::
+   :header-rows: 1
+
+   * - Step
+     - Band A
+     - Band B
+   * - Common read of the next lane word
+     - R+4
+     - R+4
+   * - Deskew register, marker bits compared
+     - R+5
+     - R+5
+   * - Delay-line output register (bypass at delay 0)
+     - R+6
+     - R+6
+   * - Pipe entry: accumulator loaded, RAM address presented
+     - R+9
+     - R+10
+   * - Coefficient RAM output
+     - R+10
+     - R+11
+   * - Capture register at the RAM pins
+     - R+11
+     - R+12
+   * - Multiplier stage 1 (register at each multiplier group)
+     - R+12
+     - R+13
+   * - Multiplier stage 2
+     - R+13
+     - R+14
+   * - Filter output register (sum, round, conjugate, saturate)
+     - R+14
+     - R+15
+   * - Image canceller multiplier stage 1
+     - R+16
+     - R+17
+   * - Image canceller multiplier stage 2
+     - R+17
+     - R+18
+   * - Image sum, round and saturate
+     - R+18
+     - R+19
+   * - Output register
+     - R+19
+     - R+20
+
+A word read at R enters its pipe at R+3 with band A's sample 0, and its four
+samples enter at R+3 to R+6.  Band A enters the image canceller one cycle
+after band B's filter output of the same sample index, because it needs the
+partner's sample *n*.  The read itself follows the core's sight of the word
+after the marker, which comes at most four core cycles after the ``rx_clk``
+edge that took that word (see `Crossings and the Gray pointers`_).
+
+A trigger is sampled at edge 0 by the port register on the north edge and is
+presented to both pipes after edge 2.  A pipe applies it to the band-A sample
+that enters at the first entry edge at or after edge 3, and to the band-B
+sample of the same index.  That band-A sample reaches the output register ten
+edges after it enters, at edge 13 or later, which is the rule that the
+specification gives.  Pipe 0 returns the acknowledgement, and both pipes apply
+a trigger in the same cycle because they run in lockstep.
+
+Floorplan
+---------
+
+Outline
+~~~~~~~
+
+The outline is a 3:2 rectangle, wider than tall, sized for 50% utilization and
+fixed at RTL freeze.  It lies exactly on the site and row grid (0.054 um by
+0.27 um).  A width of 0.054 *S* and a height of 0.27 *R* are in the ratio 3:2
+only when *S* = 7.5 *R*, so the outline grows in steps of 15 sites by 2 rows,
+which is 0.81 um by 0.54 um.  With *n* such steps the outline is
+0.81 *n* x 0.54 *n* um, of area 0.4374 *n*\ :sup:`2` um\ :sup:`2`.
+
+.. code-block:: text
+
+   A_outline = (A_cells + A_macros + A_taps) / 0.5
+   n         = ceil(sqrt(A_outline / 0.4374))
+   outline   = 0.81 n x 0.54 n um
+
+The macro area is the sum of the LEF areas (derivation).
+
+.. list-table::
+   :header-rows: 1
+
+   * - Macro
+     - LEF size
+     - Area each
+     - Count
+     - Area
+   * - ``fakeregfile_32x46``
+     - 6.08 x 16.8 um
+     - 102.144 um\ :sup:`2`
+     - 4
+     - 408.576 um\ :sup:`2`
+   * - ``fakeram7_128x64``
+     - 16.72 x 21.6 um
+     - 361.152 um\ :sup:`2`
+     - 4
+     - 1,444.608 um\ :sup:`2`
+   * - ``fakeram7_64x256``
+     - 33.25 x 46.8 um
+     - 1,556.1 um\ :sup:`2`
+     - 2
+     - 3,112.2 um\ :sup:`2`
+   * - Total
+     -
+     -
+     - 10
+     - 4,965.384 um\ :sup:`2`
+
+The tap cells (``TAPCELL_ASAP7_75t_R``, 0.108 x 0.27 um, every 25 um in a
+checkerboard, and at both ends of every row and beside every macro) take
+about 150 um\ :sup:`2` (estimate, about 5,000 cells).  The cell area is to be
+filled from the first synthesis run.  The floorplan script computes *n* from
+the synthesized cell area, so the outline follows the netlist and not this
+page.
+
+About 202.5 x 135 um (*n* = 250, 3,750 sites by 500 rows, 27,337.5
+um\ :sup:`2`) is expected.  That outline holds a cell area of about 8,550
+um\ :sup:`2` at 50% (derivation from the expected outline), which is about
+0.18 um\ :sup:`2` for each of the 48,000 planned instances (estimate).
+
+Placement
+~~~~~~~~~
+
+The placement follows the data flow from west to east, with pipe 0 in the
+north half and pipe 1 in the south half.
+
+* The four register files stand in a column near the west edge beside their
+  lanes' pins, lane 0 at the top.  They are mirrored so that their pins face
+  east, and the rx-domain logic and the synchronizers sit in front of them.
+* The deskew unit sits east of that column at its vertical centre, so its
+  gather and release paths to the four lanes are about equally long.
+* The four delay RAMs form the next column, bands 0 and 1 in the north half,
+  with their pins facing east.
+* Each coefficient RAM stands west of its pipe's multipliers with its pins
+  facing east, and the accumulators sit at its pin edge.  The multipliers fill
+  the rest of the half toward the east.
+* The output stage sits on the east edge.
+* The registers and the trigger capture sit at the middle of the north edge.
+
+Every macro has a halo, and the floorplan check holds the placed design to
+these columns, orientations and halos.
+
+Pins
+~~~~
+
+The block has 403 signal pins.
+
+.. list-table::
+   :header-rows: 1
+
+   * - Edge
+     - Ports
+     - Pins
+     - Order
+   * - West
+     - ``lane<k>_data``, ``lane<k>_valid``, ``lane<k>_marker``,
+       ``rx_clk<k>``, ``rx_rst_n<k>``
+     - 176
+     - lane 0 at the top and lane 3 at the bottom, each lane's clock and reset
+       beside its lane
+   * - North
+     - ``trig_phase``, ``trig_valid``, ``s_axi_*``, ``axi_clk``,
+       ``axi_rst_n``
+     - 133
+     - at the middle of the edge, beside the registers and the trigger capture
+   * - East
+     - ``out_valid``, ``out_data``
+     - 65
+     - ``out_data[31:0]`` (pipe 0) on the upper half, ``out_data[63:32]``
+       (pipe 1) on the lower half
+   * - South
+     - ``core_clk``, ``core_rst_n``, ``scan_en``, ``scan_in``, ``scan_out``
+     - 29
+     - ``core_clk`` at the middle
+
+The west edge is the densest.  Its 176 pins on 135 um take one M4 track in 16
+(derivation with the 0.048 um pitch), so the pin count does not limit the
+outline.
+
+M7 reservation
+~~~~~~~~~~~~~~
+
+The chip's timebase and trigger buses cross over the block on M7, and the
+block keeps a third of the M7 tracks free for them.  The reservation is three
+vertical bands over the full height, each a ninth of the width.  On the
+expected outline a band is 22.5 um wide and holds about 351 tracks at the
+0.064 um pitch (derivation).
+The block draws no shape in a band, and its LEF leaves the bands open.  No
+band lies over a macro, and M7 supply straps stand on both sides of every
+band, so each region between the bands is fed from both sides.
+
+The bands take the layer that the long runs from the north edge and the
+coefficient fan-out would want.  The trigger and configuration runs therefore
+use the M7 between the bands or are pipelined, and the deskew gather and
+release stay in one cycle on M3 and M5, away from the bands.  The floorplan
+script places the bands from the macro positions, and the floorplan check
+holds them to these rules.
+
+Power grid and IR drop
+~~~~~~~~~~~~~~~~~~~~~~
+
+The grid has M1 and M2 rails, M5 and M6 straps, and M7 straps between the
+reserved bands.  The M6 straps are doubled across the delay-RAM column and
+around the coefficient RAMs, where the macro currents gather.
+
+The static drop must stay within 2.5% per rail, which is 17.5 mV at the
+nominal 0.7 V that the sign-off uses (15.75 mV if taken at 0.63 V).  The
+macros are assumed to draw the power below, and the currents are derived from
+it at both voltages.
+
+.. list-table::
+   :header-rows: 1
+
+   * - Macro
+     - Power each
+     - Current at 0.7 V
+     - Current at 0.63 V
+     - Count
+     - Total at 0.63 V
+   * - ``fakeregfile_32x46``
+     - 1.5 mW
+     - 2.14 mA
+     - 2.38 mA
+     - 4
+     - 9.52 mA
+   * - ``fakeram7_128x64``
+     - 3 mW
+     - 4.29 mA
+     - 4.76 mA
+     - 4
+     - 19.05 mA
+   * - ``fakeram7_64x256``
+     - 6 mW
+     - 8.57 mA
+     - 9.52 mA
+     - 2
+     - 19.05 mA
+   * - All macros
+     - 30 mW
+     - 42.9 mA
+     - 47.6 mA
+     - 10
+     - 47.6 mA
+
+A coefficient RAM alone at 9.52 mA may thus see no more than about 1.8 ohm of
+effective grid resistance on each rail (derivation, 17.5 mV / 9.52 mA).  The
+cells' power comes from the workload run on the final netlist and adds to
+these currents.
+
+The block's supply pins are its M7 straps, and the sign-off feeds each supply
+net at those pins, so the 2.5% is the block's own share, measured from the
+straps.  The
+chip's drop from its supply to those straps adds to it, because drops at the
+two levels add, and the chip's budget must hold the sum.
+
+Clock trees
+-----------
+
+``core_clk`` enters at the middle of the south edge.  A trunk drives it to the
+centre of the block, an H-tree takes it to four taps, and below them the tree
+builder balances each quadrant.  The RAM clock pins are balanced with the
+registers.  ``axi_clk`` enters on the north and is balanced to the mean
+arrival of ``core_clk`` within 25 ps, because the two are timed together.
+Each ``rx_clk<k>`` drives a small local tree beside its lane.
+
+Every tree must meet 350 ps of insertion delay and 80 ps of skew at SS, both
+measured with the 5% derates and common-path credit.  The core skew
+target is split as follows.
+
+.. list-table::
+   :header-rows: 1
+
+   * - Part
+     - Budget
+   * - Tree balance
+     - 45 ps
+   * - On-chip variation (5% derates)
+     - 25 ps
+   * - Scheduled skew on listed register endpoints
+     - at most 10 ps
+   * - Total
+     - 80 ps
+
+Scheduled skew is a loan between neighbouring stages.  It borrows a later
+capture edge from the next stage's setup slack and costs the endpoint's own
+hold slack, so each entry is checked for its own setup, its own hold and the
+next stage's setup ([SKEW]_, section 5, and [BUDGET]_, section 3).  It is
+kept to paths inside ``core_clk`` that have no crossing, macro or port at
+either end.  Crossings have no fixed phase, a macro's internal clock cannot be
+moved, and port registers must stay at the mean arrival for the port budgets
+([SKEW]_, section 6, and [BUDGET]_, sections 3 and 6).  A skew
+schedule made for ``func`` also acts in shift, so the ``shift``
+mode is timed on the same tree ([SKEW]_, section 6).  Each scheduled
+endpoint, its amount and its reason stand in a ledger in ``runs/`` that is
+kept with the design data ([BUDGET]_, section 6).  Silicon may deliver less
+skew than planned, and the budgeting reference advises using no more than
+about 70% of the loan that the slack would allow ([BUDGET]_, section 4).
+The 10 ps cap stays well inside that.
+
+The RAM clock pins get no scheduled skew.  Their 50 ps hold (55 ps with the
+typical-view derate) is met with delay cells at their data pins.
+
+Port budgets
+------------
+
+The port budgets count from the mean clock arrival at the registers, except
+the lanes, which are source-synchronous and count from ``rx_clk<k>`` at the
+pin.  The table shows what each budget leaves inside the block for the setup
+path (derivation, period minus the outside delay and the setup uncertainty).
+
+.. list-table::
+   :header-rows: 1
+
+   * - Ports
+     - Period
+     - Outside delay max / min
+     - Setup uncertainty
+     - Left inside
+   * - ``lane<k>_*`` inputs
+     - 4.0 ns
+     - 1.6 / 0.4 ns, from ``rx_clk<k>`` at the pin
+     - 120 ps
+     - 2.28 ns plus the capture clock's insertion delay
+   * - ``trig_*`` inputs
+     - 1.0 ns
+     - 0.5 / 0 ns
+     - 30 ps
+     - 470 ps
+   * - ``s_axi_*`` inputs
+     - 2.0 ns
+     - 1.0 / 0 ns
+     - 60 ps
+     - 940 ps
+   * - ``s_axi_*`` outputs
+     - 2.0 ns
+     - 1.0 / 0 ns
+     - 60 ps
+     - 940 ps, clock to output included
+   * - ``out_*`` outputs
+     - 1.0 ns
+     - 0.45 / 0 ns
+     - 30 ps
+     - 520 ps, clock to output included
+
+The inside budget covers the path from the pin to the port register (or from
+the register to the pin) and the register's own setup or clock-to-output
+time, so every timed port has its register near its pin.  The 470 ps of the
+trigger and the 520 ps of the output are the tightest, and the trigger
+capture and the output register sit right at their pins.
+
+Hold is the concern on the lanes.  Their data may change 0.4 ns after
+``rx_clk<k>`` at the pin, and the capture clock reaches the port register
+after the lane tree's insertion delay, so a lane input path must be at least
+that insertion delay plus the flop's hold time minus 390 ps long (derivation,
+400 ps minus the 10 ps hold uncertainty).  At 350 ps of insertion, with the 5%
+derate on the clock, only a few tens of picoseconds remain.  Every picosecond
+more must be matched with delay on each of a lane's 42 inputs, so the rx
+trees stay short.  For the ports timed from the mean arrival, hold depends
+only on how far the port register's clock lies from that mean, which the
+sign-off holds small.  Port registers therefore get no scheduled skew.
+
+Crossings and the Gray pointers
+-------------------------------
+
+The crossings are the eight Gray pointer buses (the write and the read pointer
+of each lane, 6 bits each), the reset and flush signals, and the overflow
+flags.  Every crossing passes an ``mbrc_sync`` of two flops.  A Gray pointer
+is registered in its source domain right before the crossing, with no logic
+between that register and the first synchronizer flop.  Outside reset and
+flush each bus changes at most one bit per source clock, which an assertion
+in the RTL checks.  Data words cross inside the register file and are read
+only after the synchronized write pointer shows them.
+
+Each Gray bus must arrive within 800 ps of its launch at the first
+synchronizer flop, with a spread of at most 200 ps between its bits.
+Consecutive changes of a pointer are at least 4 ns apart (one ``rx_clk``
+period, or four core cycles between reads), so a 200 ps spread keeps every
+sampled value within one step of the pointer with a wide margin.  The 800 ps
+bound keeps a new write pointer's arrival inside one core period, so the first
+synchronizer flop takes it by the second ``core_clk`` edge after its launch,
+the second flop at the third and the release logic at the fourth (derivation).
+That gives the four core cycles of the latency rule.  The constraints bound
+every crossing and reset input with a maximum delay of 800 ps that ignores
+clock latency, with hold left to the synchronizers.  The Gray report gives the
+spread and the delay of every bus at SS and at FF.
+
+Scan
+----
+
+Scan flops are swapped in after the floorplan, and the chains are stitched by
+location after global placement.  In the RTL ``scan_out`` is tied low.
+
+.. list-table::
+   :header-rows: 1
+
+   * - Chains
+     - Clock
+     - Notes
+   * - 0 to 7
+     - ``core_clk``
+     - balanced lengths
+   * - 8
+     - ``axi_clk``
+     -
+   * - 9 to 12
+     - ``rx_clk0`` to ``rx_clk3``
+     - one chain per lane
+
+Each chain stays within one clock domain, so shift needs no lockup latches.
+The asynchronously cleared catch flops of the reset synchronizers have no scan
+twin and stay off the chains.  The clock gates take ``scan_en`` on their test
+enable, so every gated register shifts.
+
+Known risks
+-----------
+
+* Each pipe reads 240 coefficient bits per cycle into 20 multipliers spread
+  over half the block.  The capture register at the RAM pins and a register
+  at each multiplier group give the fan-out a cycle of its own, and the
+  coefficient routes compete with the M7 reservation.
+* The accumulator update and the coefficient RAM address share one cycle,
+  which the specification fixes.  A 17-bit add and select, the route to the
+  RAM pins and the RAM's 55 ps setup must fit in 1 ns, so the accumulators
+  sit at the RAM's pin edge.
+* The deskew unit gathers all four lanes from the west column and releases
+  the four buffers on the same cycle.  It cannot be pipelined inside the
+  latency budget, so it relies on its central position and on M3 and M5.
+* The reserved M7 tracks remove the layer that the long buses want, which
+  puts more of them on M5 and M6 and may need pipeline stages on the north
+  runs.
+* The cell area is not known before the first synthesis, and the outline is
+  fixed at RTL freeze.  A larger netlist than planned grows the outline, and
+  ``FD_TAPS`` is the parameter that moves the size most.
+* The macros have a typical timing view only, so their timing and the IR
+  figures that rest on their assumed power are estimates.
+* Any rx tree insertion beyond the 350 ps target eats directly into the lane
+  hold margin.
+
+References
+----------
+
+.. [SKEW] 时钟偏差与 useful skew:零 skew 为什么不是最优,怎样故意调晚捕获时钟借时间
+   (Clock skew and useful skew: why zero skew is not optimal, and how a
+   deliberately late capture clock borrows time), section 5 (borrowing time,
+   the mechanism and a two-stage example) and section 6 (limits: hold,
+   multi-stage chains, OCV sign-off and forbidden cases).
+
+.. [BUDGET] 有用偏差预算分配:useful skew 的预算化方法、skew 池统计、良率影响与 time borrowing 边界
+   (Useful-skew budget allocation: budgeting, skew pool accounting, yield
+   impact and the boundary with time borrowing), section 3 (priorities and
+   implementation), section 4 (yield impact and safety margin) and section 6
+   (common mistakes and the tape-out checklist).
