@@ -148,9 +148,10 @@ Resets
 Each clock domain has its own active-low reset (``core_rst_n``,
 ``axi_rst_n``, ``rx_rst_n0`` to ``rx_rst_n3``).  A reset is taken
 asynchronously and released in step with its own clock inside the block, so
-you can assert and release each one at any time and in any order.  The block
-leaves reset a few edges of the domain's clock after the port rises, so the
-clock must run for the release to complete.  The AXI ready outputs rise
+you can assert and release each one at any time and in any order.  The
+domain's logic acts on a reset and leaves it a few edges of the domain's clock
+after the port falls or rises, so that clock must run for both to take
+effect.  The AXI ready outputs rise
 within 6 ``axi_clk`` cycles.
 
 At power-up, hold every reset low until its clock runs, then release them in

@@ -1,0 +1,177 @@
+Mantova-BRC design review
+=========================
+
+The plan (:doc:`plan`) was reviewed against the requirements before any design
+work started.  Concrete cases were worked through it step by step, its area,
+timing, clock and power budgets were recomputed, and only faults that could be
+shown with a failing case were kept.  The plan was then fixed, and it carries
+every fix below.  A second reading of the fixed plan found four more cases
+(DR-13 to DR-16).  Later changes to the architecture get the same review, and
+their findings are added here.
+
+The last column names the test or run that covers each finding.  A bench run
+is named by its ``+test=`` name.  Where the covering run does not exist yet,
+the entry says planned.
+
+.. list-table::
+   :header-rows: 1
+   :widths: 6 34 8 30 22
+
+   * - ID
+     - Failing case
+     - Severity
+     - Fix
+     - Covered by
+   * - DR-1
+     - The latency count left out the filter's look-ahead.  The marker word's
+       last sample needs two samples of the next lane word, read four cycles
+       later, which gave 21 to 22 cycles against 20.
+     - serious
+     - Delays 0 and 1 bypass the RAM, the conjugation moves into the filter's
+       Q sum, and the latency schedule counts the look-ahead.
+     - Planned bench run at zero delay and phase 0 in both pipes, checking
+       that the last sample of the marker word leaves at most 20 cycles after
+       the read.
+   * - DR-2
+     - The phase accumulator dropped its carry.  An offset of 0.3 plus a
+       trigger phase of 0.75 wrapped to 0.05, so the band ran a whole sample
+       early, and every wrap of a nonzero increment slipped a sample.
+     - serious
+     - An integer bit selects one of two tap windows (``FD_TAPS`` + 1 samples
+       a band).  A value that leaves [0, 2) wraps and sets a sticky range
+       error.
+     - Planned bench run checked against the reference model, with offset
+       plus trigger phase above 1, an increment that crosses 1.0 within a
+       record and one that leaves [0, 2).
+   * - DR-3
+     - The image coefficients reached their multipliers about six cycles
+       before their sample.  A phase ramp or a trigger then applied another
+       sample's taps, and a one-cycle slip applied band B's taps to band A.
+     - serious
+     - The image coefficients of a sample travel with it through a delay that
+       matches the filter's depth.
+     - Planned bench run with a nonzero increment, distinct image taps in
+       every phase and a trigger in mid-stream, checked sample by sample
+       against the reference model.
+   * - DR-4
+     - A trigger on an odd cycle of the interleave loaded the two bands of a
+       pipe one sample apart, and two triggers back to back left one band on
+       the older one.
+     - serious
+     - A trigger is held to the next pair boundary and applied to all four
+       accumulators.  A later trigger replaces a pending one, and the flag
+       marks the same sample index in every band.
+     - Planned bench run with triggers on each of the four slot cycles, two
+       back to back, and one during a core reset.
+   * - DR-5
+     - A flush through a synchronized reset let the core read stale entries
+       after a short core reset, and the write pointer's jump to 0 changed
+       several Gray bits at once (a 3 ns ``core_rst_n`` pulse with the write
+       pointer at 45).  An rx reset alone raced the same way.
+     - serious
+     - Each port reset asserts the other side's reset catcher
+       asynchronously.  The core holds the lane in flush until it has seen
+       the rx side in reset and out again with its pointer at 0, overflow is
+       masked meanwhile, and a stopped lane clock shows as not ready.
+     - Planned bench run with core resets of 1, 3 and 10 ns and the write
+       pointer in the upper half, an rx reset alone, and a core reset with an
+       rx clock stopped.  The RTL assertion that each Gray bus changes at most
+       one bit per source clock.
+   * - DR-6
+     - The deskew unit aligned once and never checked again.  A lane that
+       stopped for 40 ns lost 10 words, and the output stayed valid and 20
+       samples misaligned with no flag.
+     - serious
+     - The four marker bits are compared at every common read.  A
+       disagreement, an overflow or a flush drops ``out_valid``, sets a
+       sticky bit, counts an event, flushes all buffers and starts a new
+       search.
+     - Planned bench run with lane stops of 40 ns and 200 ns and a one-word
+       slip on one lane.
+   * - DR-7
+     - The coarse delay stopped at 255 samples against 256, because delay 256
+       read the word that its slot had just written.
+     - minor
+     - Each slot reads before it writes, delays 0 and 1 come from the bypass,
+       and the delay field has 9 bits.
+     - Planned bench run with delays 0, 1, 255 and 256 and a delay change
+       while running.
+   * - DR-8
+     - The high band-tag bit was constant in each half of the output word,
+       and no output bit may be constant.
+     - minor
+     - Each sample carries one band bit (A or B of its pipe), and the freed
+       bit holds a saturation flag.
+     - The sign-off's structure check, and a planned bench run that
+       saturates at both extremes.
+   * - DR-9
+     - With the reserved M7 in one band over the west macro columns, the
+       register files and delay RAMs were fed over M6 from one side only,
+       which gave about 40 mV (5.7%) against 17.5 mV.
+     - serious
+     - Three bands of a ninth of the width, none over a macro, with M7 straps
+       on both sides of each, and doubled M6 straps across the delay-RAM
+       column.
+     - Planned sign-off IR drop on the first routed layout, and the
+       floorplan check of the bands against the macros (planned).
+   * - DR-10
+     - The skew plan of 50 ps from the tree and 30 ps scheduled left nothing
+       for OCV, which the target includes, and came to about 100 ps against
+       80.  An early RAM clock also shrinks at FF while the RAM's 55 ps hold
+       does not.
+     - serious
+     - The skew budget is 45 ps from the tree, 25 ps of OCV and at most 10 ps
+       scheduled on listed registers.  RAM clocks are balanced and their hold
+       is met with delay cells.  Skew is measured with derates and
+       common-path credit.
+     - Planned clock report at SS and FF from the first clock tree on.
+   * - DR-11
+     - The outline was sized from the macros' Liberty areas (4,740
+       um\ :sup:`2`) where their LEFs give 4,965 um\ :sup:`2`, and 200 x 135
+       um is not 3:2.
+     - minor
+     - The outline is sized from the LEF areas and the tap cells, exactly 3:2
+       on the site and row grid (about 202.5 x 135 um).
+     - Planned floorplan check in CI.
+   * - DR-12
+     - The deskew gather could neither avoid the reserved band over the west
+       column nor be pipelined within the latency budget.
+     - minor
+     - The bands lie away from the west column, and the gather stays in one
+       cycle on M3 and M5.
+     - Planned placed timing of the gather and release paths.
+   * - DR-13
+     - An asynchronous reset assertion could reach synchronous logic in a
+       domain whose clock keeps running, where it can change inside a setup
+       window.
+     - serious
+     - Every reset's catch flops feed two more flops of the destination clock
+       before any synchronous logic.
+     - The sign-off's clock-domain crossing check, and planned bench runs of
+       each reset alone in mid-traffic.
+   * - DR-14
+     - The marker-word latency reached 21 cycles when the word after the
+       marker was read a cycle late.
+     - serious
+     - The release waits for the marker word and the word after it in every
+       lane, so the next read follows four cycles after the first, and the
+       schedule gives 20 cycles.
+     - Planned bench run at zero delay (as for DR-1), with the word after
+       the marker arriving last on one lane.
+   * - DR-15
+     - After a realignment, stale delay-line contents from before it could
+       be sent as valid samples.
+     - serious
+     - Samples from before the release read as zero, and the histories (delay
+       count, tap lines, partner history, accumulators) clear at each
+       release.
+     - Planned bench run with a realignment and a long delay in one band.
+   * - DR-16
+     - The effect of ``axi_rst_n`` alone was undefined, so the core could
+       run on settings that had been cleared under it.
+     - serious
+     - ``axi_rst_n`` stops the stream before any cleared setting is used,
+       keeps the coefficients, and leaves the stream stopped until software
+       sets ``ENABLE`` again.
+     - Planned bench run with ``axi_rst_n`` alone in mid-traffic and an AXI
+       access in the first cycle after it ends.
