@@ -77,8 +77,8 @@ take alternate cycles (A0, B0, A1, B1).  One sample a pipe a cycle is
 therefore the full rate.
 
 The fractional-delay filter has ``FD_TAPS`` real 12-bit taps on I and on Q,
-so it takes 2 x ``FD_TAPS`` multipliers.  Six taps are planned and four to six
-are accepted, and the RTL works for each.  A mirrored band is conjugated by
+so it takes 2 x ``FD_TAPS`` multipliers.  Six taps are planned, four to six are
+accepted, and the RTL must work for each.  A mirrored band is conjugated by
 negating the filtered Q sum, which keeps the full-scale input (-512) from
 ever being negated.  The image canceller applies two complex taps to the
 conjugate of the partner band with eight multipliers.  With six taps a pipe
@@ -239,7 +239,7 @@ latency is 20 cycles in band B and 19 in band A (derivation).
    * - Delay-line output register (bypass at delay 0)
      - R+6
      - R+6
-   * - Pipe entry: accumulator loaded, RAM address presented
+   * - Pipe entry (accumulator loaded, RAM address presented)
      - R+9
      - R+10
    * - Coefficient RAM output
@@ -671,7 +671,7 @@ References
 .. [SKEW] 时钟偏差与 useful skew:零 skew 为什么不是最优,怎样故意调晚捕获时钟借时间
    (Clock skew and useful skew: why zero skew is not optimal, and how a
    deliberately late capture clock borrows time), section 5 (borrowing time,
-   the mechanism and a two-stage example) and section 6 (limits: hold,
+   the mechanism and a two-stage example) and section 6 (limits for hold,
    multi-stage chains, OCV sign-off and forbidden cases).
 
 .. [BUDGET] 有用偏差预算分配:useful skew 的预算化方法、skew 池统计、良率影响与 time borrowing 边界
