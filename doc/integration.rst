@@ -151,8 +151,7 @@ asynchronously and released in step with its own clock inside the block, so
 you can assert and release each one at any time and in any order.  The
 domain's logic acts on a reset and leaves it a few edges of the domain's clock
 after the port falls or rises, so that clock must run for both to take
-effect.  The AXI ready outputs rise
-within 6 ``axi_clk`` cycles.
+effect.  The AXI ready outputs rise within 6 ``axi_clk`` cycles.
 
 At power-up, hold every reset low until its clock runs, then release them in
 any order.  Software then writes the configuration and the coefficients and
@@ -194,8 +193,8 @@ The block has one supply pair, ``VDD`` and ``VSS``, at 0.7 V nominal and
 assumed to draw 30 mW per copy (the split per macro is in :doc:`plan`), and
 the cells' power comes from the sustained workload run on the final netlist.
 
-The block keeps its own static IR drop within 2.5% of the supply (17.5 mV at
-0.7 V), measured from its M7 supply pins.  The drop of your grid up to those
+The block's own static IR drop must stay within 2.5% of the supply (17.5 mV
+at 0.7 V), measured from its M7 supply pins.  The drop of your grid up to those
 pins adds to that, so your budget must leave room for both, and feed each
 region between the reserved bands from the straps on both of its sides.
 
