@@ -1,0 +1,3 @@
+# Mantova-BRC functional mode
+set sdc_mode func
+source constraints/mbrc_common.sdc
