@@ -1,0 +1,17 @@
+# Reserved M7 bands
+#
+# Blocks the three full-height M7 bands that the chip keeps for its timebase
+# and trigger buses, so that no signal of the block routes there.
+
+source [file join [file dirname [info script]] plan.tcl]
+
+set block [ord::get_db_block]
+set m7 [[ord::get_db_tech] findLayer M7]
+lassign [plan_die] width height
+set top [ord::microns_to_dbu $height]
+foreach band [plan_bands] {
+    lassign $band left right
+    set obstruction [odb::dbObstruction_create $block $m7 \
+        [ord::microns_to_dbu $left] 0 [ord::microns_to_dbu $right] $top]
+    puts [format "Reserved M7 band %.3f to %.3f um" $left $right]
+}

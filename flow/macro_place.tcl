@@ -1,0 +1,53 @@
+# Macro placement
+#
+# Data flows west to east. The register files stand in a column near the west
+# edge, each beside its lane's pins, then the delay RAMs, then the coefficient
+# RAM of each pipe with its multipliers east of it. Every macro is mirrored so
+# that its pins, on the left edge of the cell, face east towards the logic
+# that reads it.
+
+source [file join [file dirname [info script]] plan.tcl]
+
+lassign [plan_die] width height
+set columns [plan_columns]
+
+# Places one macro with its centre at a height, snapped to the row grid
+proc place_column_macro {inst x centre_y} {
+    set height [lindex [plan_macro_size [[$inst getMaster] getName]] 1]
+    set y [plan_snap [expr {$centre_y - $height / 2}] $::plan_row]
+    place_macro -macro_name [$inst getName] -location [list $x $y] -orientation MY -exact
+    $inst setPlacementStatus FIRM
+    puts [format "Placed %s at %.3f %.3f MY" [$inst getName] $x $y]
+}
+
+# Find the macros by cell and number them by their lane, band or pipe
+set regfiles {}
+set delay_rams {}
+set coef_rams {}
+foreach inst [[ord::get_db_block] getInsts] {
+    set cell [[$inst getMaster] getName]
+    set name [$inst getName]
+    switch $cell {
+        fakeregfile_32x46 { regexp {u_elastic(\d)} $name -> index; dict set regfiles $index $inst }
+        fakeram7_128x64 { regexp {u_delay(\d)} $name -> index; dict set delay_rams $index $inst }
+        fakeram7_64x256 { regexp {u_pipe(\d)} $name -> index; dict set coef_rams $index $inst }
+    }
+}
+if {[dict size $regfiles] != 4 || [dict size $delay_rams] != 4 || [dict size $coef_rams] != 2} {
+    error "expected 4 register files, 4 delay RAMs and 2 coefficient RAMs"
+}
+
+# Place the register files and delay RAMs, one per quarter, lane 0 at the top
+set quarter [expr {$height / 4.0}]
+foreach index {0 1 2 3} {
+    set centre [expr {$height - ($index + 0.5) * $quarter}]
+    place_column_macro [dict get $regfiles $index] [lindex [dict get $columns regfile] 0] $centre
+    place_column_macro [dict get $delay_rams $index] [lindex [dict get $columns delay] 0] $centre
+}
+
+# Place the coefficient RAMs, pipe 0 in the north half
+set half [expr {$height / 2.0}]
+foreach index {0 1} {
+    set centre [expr {$height - ($index + 0.5) * $half}]
+    place_column_macro [dict get $coef_rams $index] [lindex [dict get $columns coef] 0] $centre
+}
