@@ -57,7 +57,10 @@ module mbrc_deskew (
   logic        mismatch_q;
   logic        overflow_now;
   logic        lane_flush_now;
+  logic        offset_hit;
   logic        offset_now;
+  logic        retry;
+  logic        retried_q;
   logic        stall_now;
   logic [4:0]  sticky_set;
   logic        event_now;
@@ -69,11 +72,7 @@ module mbrc_deskew (
   logic        word_marker_q;
   logic [3:0][39:0] word_data_q;
   logic [4:0]  sticky_clear_q;
-  logic [4:0]  sticky_clear_d_q;
   logic        events_clear_q;
-  logic        events_clear_d_q;
-  logic [4:0]  sticky_clear_pulse;
-  logic        events_clear_pulse;
   logic [3:0]  lane_ready_q;
   logic        aligned_q;
   logic [4:0]  sticky_q;
@@ -84,21 +83,13 @@ module mbrc_deskew (
     if (!rst_n) begin
       enable_q <= 1'b0;
       sticky_clear_q <= 5'd0;
-      sticky_clear_d_q <= 5'd0;
       events_clear_q <= 1'b0;
-      events_clear_d_q <= 1'b0;
     end else begin
       enable_q <= enable;
       sticky_clear_q <= sticky_clear;
-      sticky_clear_d_q <= sticky_clear_q;
       events_clear_q <= events_clear;
-      events_clear_d_q <= events_clear_q;
     end
   end
-
-  // Act once per clear, which lasts a whole register-clock cycle
-  assign sticky_clear_pulse = sticky_clear_q & ~sticky_clear_d_q;
-  assign events_clear_pulse = events_clear_q & ~events_clear_d_q;
 
   assign searching = enable_q & (mode_q == MODE_SEARCH);
   assign waiting = enable_q & (mode_q == MODE_WAIT);
@@ -120,7 +111,7 @@ module mbrc_deskew (
   assign common_read = release_read | stream_read;
 
   assign lane_read = {4{common_read}} | ({4{searching}} & probe);
-  assign lane_pop = {4{common_read}} | ({4{searching}} & discard) | ({4{waiting}} & lane_has_word);
+  assign lane_pop = {4{common_read}} | ({4{searching}} & discard) | ({4{retry}} & marked_q) | ({4{waiting}} & lane_has_word);
 
   // Compare the marker bits of each common read
   assign markers_agree = (&markers) | ~(|markers);
@@ -128,7 +119,13 @@ module mbrc_deskew (
   // Collect events
   assign overflow_now = |lane_overflow;
   assign lane_flush_now = |lane_reset;
-  assign offset_now = (mode_q == MODE_SEARCH) & (|(marked_q & lane_level13)) & ~(&marked_q);
+  // Forgive the first offset in a search: the buffers restart empty at
+  // nearly the same time, so a late lane can hold a marker that an earlier
+  // lane passed before it was ready. The holding lanes drop that marker and
+  // all lanes meet at the next one; a second offset is an error.
+  assign offset_hit = (mode_q == MODE_SEARCH) & (|(marked_q & lane_level13)) & ~(&marked_q);
+  assign offset_now = offset_hit & retried_q;
+  assign retry = searching & offset_hit & ~retried_q;
   assign stall_now = (mode_q == MODE_STREAM) & (gap_q == 4'd15) & ~stream_read;
 
   assign sticky_set = {4'd0, mismatch_q} | {stall_now, offset_now, lane_flush_now, overflow_now, 1'b0};
@@ -172,7 +169,15 @@ module mbrc_deskew (
       marked_q <= 4'd0;
     end else begin
       look_q <= probe;
-      marked_q <= marked_q | (look_q & markers);
+      marked_q <= (marked_q & ~{4{retry}}) | (look_q & markers);
+    end
+  end
+
+  always_ff @(posedge clk) begin
+    if (!rst_n) begin
+      retried_q <= 1'b0;
+    end else begin
+      retried_q <= (mode_next == MODE_SEARCH) & (mode_q == MODE_SEARCH) & (retried_q | retry);
     end
   end
 
@@ -233,7 +238,7 @@ module mbrc_deskew (
     end else begin
       lane_ready_q <= lane_ready;
       aligned_q <= mode_next == MODE_STREAM;
-      sticky_q <= (sticky_q & ~sticky_clear_pulse) | ({5{enable_q}} & sticky_set);
+      sticky_q <= (sticky_q & ~sticky_clear_q) | ({5{enable_q}} & sticky_set);
     end
   end
 
@@ -241,12 +246,12 @@ module mbrc_deskew (
     if (!rst_n) begin
       events_q <= 16'd0;
     end else if (event_now) begin
-      if (events_clear_pulse) begin
+      if (events_clear_q) begin
         events_q <= 16'd1;
       end else if (events_q != 16'hffff) begin
         events_q <= events_q + 16'd1;
       end
-    end else if (events_clear_pulse) begin
+    end else if (events_clear_q) begin
       events_q <= 16'd0;
     end
   end
