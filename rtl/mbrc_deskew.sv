@@ -52,7 +52,7 @@ module mbrc_deskew (
   logic        common_read;
   logic        read_q;
   logic        first_q;
-  logic [3:0]  gap_q;
+  logic [4:0]  gap_q;
   logic        markers_agree;
   logic        mismatch_q;
   logic        overflow_now;
@@ -107,7 +107,7 @@ module mbrc_deskew (
   assign release_read = searching & (&marked_q) & (&lane_has_two);
 
   // Read all lanes at most once every four cycles
-  assign stream_read = streaming & (&lane_has_word) & (gap_q >= 4'd3);
+  assign stream_read = streaming & (&lane_has_word) & (gap_q >= 5'd3);
   assign common_read = release_read | stream_read;
 
   assign lane_read = {4{common_read}} | ({4{searching}} & probe);
@@ -126,9 +126,10 @@ module mbrc_deskew (
   assign offset_hit = (mode_q == MODE_SEARCH) & (|(marked_q & lane_level13)) & ~(&marked_q);
   assign offset_now = offset_hit & retried_q;
   assign retry = searching & offset_hit & ~retried_q;
-  assign stall_now = (mode_q == MODE_STREAM) & (gap_q == 4'd15) & ~stream_read;
+  assign stall_now = (mode_q == MODE_STREAM) & gap_q[4];
 
-  assign sticky_set = {4'd0, mismatch_q} | {stall_now, offset_now, lane_flush_now, overflow_now, 1'b0};
+  // Drop a mismatch found after another event has already restarted the search
+  assign sticky_set = {stall_now, offset_now, lane_flush_now, overflow_now, mismatch_q & (mode_q == MODE_STREAM)};
   assign event_now = enable_q & (|sticky_set);
   assign kill_next = event_now | (~enable_q & (mode_q != MODE_STOP));
 
@@ -181,14 +182,14 @@ module mbrc_deskew (
     end
   end
 
-  // Count cycles since the last common read
+  // Count cycles since the last common read, up to the stall at 16
   always_ff @(posedge clk) begin
     if (!rst_n) begin
-      gap_q <= 4'd0;
+      gap_q <= 5'd0;
     end else if (common_read) begin
-      gap_q <= 4'd0;
-    end else if (gap_q != 4'd15) begin
-      gap_q <= gap_q + 4'd1;
+      gap_q <= 5'd0;
+    end else if (!gap_q[4]) begin
+      gap_q <= gap_q + 5'd1;
     end
   end
 
@@ -205,9 +206,9 @@ module mbrc_deskew (
     end else begin
       read_q <= common_read;
       first_q <= release_read;
-      word_valid_q <= read_q & streaming & markers_agree & ~kill_next;
+      word_valid_q <= read_q & streaming & markers_agree;
       word_first_q <= first_q;
-      mismatch_q <= read_q & streaming & ~markers_agree & ~kill_next;
+      mismatch_q <= read_q & streaming & ~markers_agree;
       flush_q <= ~enable_q | event_now;
       kill_q <= kill_next;
     end
