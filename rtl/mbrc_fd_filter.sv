@@ -9,6 +9,8 @@ module mbrc_fd_filter #(
   input  logic                    shift_first,
   input  logic [19:0]             shift_sample,
   input  logic                    shift_marker,
+
+  input  logic                    band,
   input  logic                    window,
   input  logic                    mirror,
 
@@ -43,7 +45,7 @@ module mbrc_fd_filter #(
         tap_marker_q[shift_band][k] <= shift_first ? 1'b0 : tap_marker_q[shift_band][k-1];
       end
     end
-    band_q <= shift_band;
+    band_q <= band;
     window_q <= window;
     mirror_q <= mirror;
   end

@@ -264,8 +264,6 @@ module mbrc_pipe #(
   logic [LAST:0] band_q;
   logic [LAST:0] trigger_q;
   logic [LAST:0] shown_q;
-  logic          sample1_q;
-  logic          first_q;
 
   always_ff @(posedge clk) begin
     if (!rst_n) begin
@@ -279,8 +277,6 @@ module mbrc_pipe #(
     band_q <= {band_q[LAST-1:0], entry_b};
     trigger_q <= {trigger_q[LAST-1:0], entry_b ? trigger_b_q : trigger_a};
     shown_q <= {shown_q[LAST-1:0], entry_b ? shown_b_q : shown_a};
-    sample1_q <= entry_a1 | entry_b1;
-    first_q <= first_a | first_b;
   end
 
   // Clock the datapath only while samples move through it
@@ -296,17 +292,24 @@ module mbrc_pipe #(
     .gated_clk (datapath_clk)
   );
 
-  // Hold the word for its four entries
-  logic [19:0] word_sample_q [4];
-  logic [3:0]  word_marker_q;
+  // Pick the entering sample; the delay lines hold their word until the
+  // next one, which comes four cycles later at the earliest
+  logic [19:0] entry_sample;
+  logic        entry_marker;
 
-  always_ff @(posedge datapath_clk) begin
-    if (entry_a0) begin
-      word_sample_q[0] <= a_sample0;
-      word_sample_q[1] <= b_sample0;
-      word_sample_q[2] <= a_sample1;
-      word_sample_q[3] <= b_sample1;
-      word_marker_q <= {b_marker1, a_marker1, b_marker0, a_marker0};
+  always_comb begin
+    if (slot_q[0]) begin
+      entry_sample = b_sample0;
+      entry_marker = b_marker0;
+    end else if (slot_q[1]) begin
+      entry_sample = a_sample1;
+      entry_marker = a_marker1;
+    end else if (slot_q[2]) begin
+      entry_sample = b_sample1;
+      entry_marker = b_marker1;
+    end else begin
+      entry_sample = a_sample0;
+      entry_marker = a_marker0;
     end
   end
 
@@ -337,11 +340,12 @@ module mbrc_pipe #(
     .FD_TAPS (FD_TAPS)
   ) u_fd (
     .clk          (datapath_clk),
-    .shift        (valid_q[0]),
-    .shift_band   (band_q[0]),
-    .shift_first  (first_q),
-    .shift_sample (word_sample_q[{sample1_q, band_q[0]}]),
-    .shift_marker (word_marker_q[{sample1_q, band_q[0]}]),
+    .shift        (entry),
+    .shift_band   (entry_b),
+    .shift_first  (first_a | first_b),
+    .shift_sample (entry_sample),
+    .shift_marker (entry_marker),
+    .band         (band_q[0]),
     .window       (window),
     .mirror       (mirror_q[band_q[0]]),
     .coefficients (filter_coefficient_q),
