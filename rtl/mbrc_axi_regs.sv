@@ -52,8 +52,10 @@ module mbrc_axi_regs (
   localparam logic [1:0] RESP_DECERR = 2'b11;
   localparam logic [31:0] BLOCK_ID = 32'h4D42_5243;
 
-  // Wait after a command read for the pipe's read data, in axi_clk cycles
-  localparam int READ_WAIT = 6;
+  // Wait for the pipe's RAM data after a command read, in axi_clk cycles.
+  // The RAM is read three core_clk cycles after the strobe, and one more
+  // axi_clk cycle is spared
+  localparam int READ_WAIT = 2;
 
   typedef enum logic [3:0] {
     REG_NONE,
@@ -135,7 +137,7 @@ module mbrc_axi_regs (
   // Coefficient command sequencer
   logic        cmd_busy_q;
   logic        cmd_reading_q;
-  logic [2:0]  cmd_wait_q;
+  logic [1:0]  cmd_wait_q;
   logic        cmd_issue;
   logic        cmd_done;
   logic        capture;
@@ -282,14 +284,13 @@ module mbrc_axi_regs (
       cmd_read_q <= w_data_q[17];
     end else if (cmd_busy_q) begin
       if (cmd_wait_q != '0) begin
-        cmd_wait_q <= cmd_wait_q - 3'd1;
+        cmd_wait_q <= cmd_wait_q - 2'd1;
       end else if (cmd_write_q) begin
         cmd_write_q <= 1'b0;
-        cmd_wait_q <= 3'd2;
       end else if (cmd_read_q) begin
         cmd_read_q <= 1'b0;
         cmd_reading_q <= 1'b1;
-        cmd_wait_q <= 3'(READ_WAIT);
+        cmd_wait_q <= 2'(READ_WAIT);
       end else begin
         cmd_busy_q <= 1'b0;
         cmd_reading_q <= 1'b0;
