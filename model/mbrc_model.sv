@@ -230,7 +230,7 @@ package mbrc_model_pkg;
     function int delay_at(int band, int index);
       int value;
       value = settings.delay[band];
-      foreach (delay_change_index[band][c])
+      for (int c = 0; c < delay_change_index[band].size(); c++)
         if (index >= delay_change_index[band][c])
           value = delay_change_value[band][c];
       return value;
@@ -376,7 +376,7 @@ package mbrc_model_pkg;
       bit [3:0] flags;
       flags = '0;
       for (int k = 0; k < BANDS; k++)
-        foreach (range_error_index[k][e])
+        for (int e = 0; e < range_error_index[k].size(); e++)
           if (range_error_index[k][e] >= first && range_error_index[k][e] <= last)
             flags[k] = 1'b1;
       return flags;
