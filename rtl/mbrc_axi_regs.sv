@@ -286,7 +286,9 @@ module mbrc_axi_regs (
       if (cmd_wait_q != '0) begin
         cmd_wait_q <= cmd_wait_q - 2'd1;
       end else if (cmd_write_q) begin
+        // Leave a gap before the read so that each strobe makes its own pulse
         cmd_write_q <= 1'b0;
+        cmd_wait_q <= 2'd1;
       end else if (cmd_read_q) begin
         cmd_read_q <= 1'b0;
         cmd_reading_q <= 1'b1;
