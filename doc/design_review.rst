@@ -75,8 +75,8 @@ the entry says planned.
        masked meanwhile, and a stopped lane clock shows as not ready.
      - Planned bench run with core resets of 1, 3 and 10 ns and the write
        pointer in the upper half, an rx reset alone, and a core reset with an
-       rx clock stopped.  The RTL assertion that each Gray bus changes at most
-       one bit per source clock.
+       rx clock stopped.  The RTL assertions that each Gray bus changes at most
+       one bit per source clock outside the flush handshake.
    * - DR-6
      - The deskew unit aligned once and never checked again.  A lane that
        stopped for 40 ns lost 10 words, and the output stayed valid and 20
