@@ -13,8 +13,11 @@ ORFS = $(MAKE) --no-print-directory -f $(FLOW_HOME)/Makefile \
     DESIGN_CONFIG=$(CURDIR)/flow/config.mk WORK_HOME=$(CURDIR)/$(FLOW_DIR) \
     OPENROAD_EXE=$(PNR) SYNTH_NETLIST_FILES=$(CURDIR)/$(NETLIST) NUM_CORES=8
 
-# A router script on a saved stage, with the flow's variables
+# A router script on a saved stage, with the variables of the flow
 PNR_SCRIPT = $(ORFS) run RUN_SCRIPT=
 
 # Equivalence of the placed netlist and the RTL
 EQCHECK_JOB = tools/eqcheck_job.yaml
+
+# The floorplan check, a router script; $(1) are its environment settings
+check_floorplan = env FLOW_HOME=$(FLOW_HOME) $(1) $(PNR) -exit -no_splash scripts/check_floorplan.tcl
