@@ -3,22 +3,25 @@
 SHELL := bash
 .SHELLFLAGS := -eo pipefail -c
 
-RTL_FILES ?= $(sort $(wildcard rtl/*.sv))
+RTL_FILES ?= $(shell python3 -c 'import json; print(" ".join(json.load(open("design.json"))["files"]))')
 SDC_FUNC := constraints/mbrc_func.sdc
 SDC_FILES := constraints/mbrc_common.sdc constraints/mbrc_func.sdc constraints/mbrc_shift.sdc
 SYNTH_DIR := build/synth
 NETLIST := $(SYNTH_DIR)/mbrc.v
 FLOW_DIR := build/flow
-RESULTS := $(FLOW_DIR)/results/asap7/mbrc/base
+RESULTS = $(FLOW_DIR)/results/asap7/mbrc/base
 STAMPS := build/stamps
-STAMPED = scripts/run_if_changed.sh
+STAMPED := scripts/run_if_changed.sh
+FLOORPLAN_DEF = $(FLOW_DIR)/mbrc_floorplan.def
+PLACED_DEF = $(FLOW_DIR)/mbrc_placed.def
+SIGNOFF_CONFIG := signoff/mbrc.toml
 
 include tools/tools.mk
 
-FLOOR_INPUTS := $(NETLIST) $(SDC_FILES) flow/config.mk tools/tools.mk flow/plan.tcl flow/die_size.tcl \
-    flow/pins.tcl flow/scan_swap.tcl flow/macro_place.tcl flow/pdn.tcl flow/m7_bands.tcl flow/routing_layers.tcl
-PLACE_INPUTS := $(FLOOR_INPUTS) flow/scan_stitch.tcl
-PLACED_DEF := $(FLOW_DIR)/mbrc_placed.def
+FLOORPLAN_INPUTS = $(NETLIST) $(SDC_FILES) flow/config.mk tools/tools.mk flow/plan.tcl flow/die_size.tcl \
+    flow/pins.tcl flow/scan_swap.tcl flow/macro_place.tcl flow/pdn.tcl flow/m7_bands.tcl \
+    flow/routing_layers.tcl flow/write_stage_def.tcl
+PLACE_INPUTS = $(FLOORPLAN_INPUTS) flow/scan_stitch.tcl $(RESULTS)/2_floorplan.odb
 
 .PHONY: synth floorplan place early eqcheck check-floorplan test-checks timing-place clean-flow
 
@@ -26,21 +29,50 @@ PLACED_DEF := $(FLOW_DIR)/mbrc_placed.def
 synth:
 	@mkdir -p $(SYNTH_DIR)
 	@$(STAMPED) $(STAMPS)/synth '$(SYNTHESIZE)' $(RTL_FILES) $(SDC_FILES) tools/synth.tcl tools/tools.mk
-	@grep -h "FLOW-040" $(SYNTH_DIR)/synth.log || true
+	@grep -h "FLOW-040" $(SYNTH_DIR)/synth.log
 
 # Floorplan: die size, pins, scan swap, macros, taps and power grid
 floorplan: synth
-	@$(STAMPED) $(STAMPS)/floorplan '$(PNR_SCRIPT)flow/die_size.tcl DIE_AREA_FILE=$(CURDIR)/$(FLOW_DIR)/die_area.mk && $(ORFS) do-yosys do-1_synth do-floorplan' $(FLOOR_INPUTS)
+	@$(STAMPED) $(STAMPS)/floorplan '$(PNR_SCRIPT)flow/die_size.tcl DIE_AREA_FILE=$(CURDIR)/$(FLOW_DIR)/die_area.mk \
+	    && $(ORFS) do-yosys do-1_synth do-floorplan \
+	    && $(PNR_SCRIPT)flow/write_stage_def.tcl DEF_STAGE=2_floorplan DEF_FILE=$(CURDIR)/$(FLOORPLAN_DEF)' \
+	    $(FLOORPLAN_INPUTS)
 
 # Placement through detailed placement, with the scan chains stitched
 place: floorplan
-	@$(STAMPED) $(STAMPS)/place '$(ORFS) do-place && $(PNR_SCRIPT)flow/write_placed_def.tcl' $(PLACE_INPUTS) $(RESULTS)/2_floorplan.odb
-
-clean-flow:
-	rm -rf $(FLOW_DIR) $(STAMPS)/floorplan $(STAMPS)/place
+	@$(STAMPED) $(STAMPS)/place '$(ORFS) do-place \
+	    && $(PNR_SCRIPT)flow/write_stage_def.tcl DEF_STAGE=3_place DEF_FILE=$(CURDIR)/$(PLACED_DEF)' \
+	    $(PLACE_INPUTS)
 
 # Setup and hold per clock at both corners after placement
 timing-place: place
 	@$(PNR_SCRIPT)flow/timing_report.tcl TIMING_STAGE=3_place TIMING_SDC=$(CURDIR)/$(SDC_FUNC) \
 	    TIMING_REPORT=$(CURDIR)/$(FLOW_DIR)/timing_place.txt > $(FLOW_DIR)/timing_place.log 2>&1
 	@cat $(FLOW_DIR)/timing_place.txt
+
+# Constraints and taps of the placed design against the sign-off limits
+early: place
+	signoff run $(SIGNOFF_CONFIG) --early $(PLACED_DEF) --out build/signoff-early
+
+# Equivalence of the placed netlist and the RTL
+eqcheck: place
+	@$(EQCHECK)
+
+# Floorplan and scan targets, on the floorplan and on the placed design
+check-floorplan: place
+	@$(call check_floorplan,CHECK_DEF=$(FLOORPLAN_DEF) CHECK_STAGE=floorplan CHECK_CONFIG=flow/config.mk)
+	@$(call check_floorplan,CHECK_DEF=$(PLACED_DEF) CHECK_STAGE=placed CHECK_CONFIG=flow/config.mk)
+
+# The floorplan check must fail on a macro whose pins face west
+test-checks:
+	@echo "check_floorplan on tests/cases/macro_facing_west.def, which must fail"
+	@if $(call check_floorplan,CHECK_DEF=tests/cases/macro_facing_west.def CHECK_STAGE=floorplan \
+	        CHECK_CONFIG=flow/config.mk CHECK_ONLY=macros) > build/test_checks.log 2>&1; then \
+	    cat build/test_checks.log; echo "test-checks: the bad macro passed"; exit 1; fi
+	@cat build/test_checks.log
+	@grep -q "^FAIL macros: .* has its pins facing east" build/test_checks.log \
+	    || { echo "test-checks: failed for another reason"; exit 1; }
+	@echo "1 passed, 0 failed"
+
+clean-flow:
+	rm -rf $(FLOW_DIR) $(STAMPS)/floorplan $(STAMPS)/place

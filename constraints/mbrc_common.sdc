@@ -96,8 +96,15 @@ foreach chain {0 1 2 3 4 5 6 7 8 9 10 11 12} clock $scan_clocks {
 
 # Resets
 # Each reset port is asserted asynchronously and released through the reset
-# synchronizer of its domain, so it has no clock. Bound it to 800 ps instead.
+# synchronizer of its domain. The input delay only names the domain; the
+# bound that counts is the 800 ps maximum delay below.
 set reset_ports [get_ports {core_rst_n axi_rst_n rx_rst_n*}]
+set_input_delay {*}$core_outside 0 [get_ports core_rst_n]
+set_input_delay {*}$axi_outside 0 [get_ports axi_rst_n]
+foreach lane $lanes {
+    set_input_delay {*}[at_mean_arrival rx_clk$lane] 0 [get_ports rx_rst_n$lane]
+}
+# Asynchronous reset inputs, bounded instead of timed against a clock
 set_max_delay 800 -ignore_clock_latency -from $reset_ports
 # Reset release is resolved by the synchronizers, not by hold
 set_false_path -hold -from $reset_ports
@@ -106,7 +113,9 @@ set_false_path -hold -from $reset_ports
 # Gray pointers, flush and status bits cross between core_clk and the lane
 # clocks through two-flop synchronizers only. Each crossing is bounded to
 # 800 ps from launch to the first stage, and hold is left to the synchronizer.
-set first_stages [get_pins -hierarchical *stage1_q*/D]
+# The synchronizers inside the reset synchronizers take a flop of their own
+# domain and stay out of this set.
+set first_stages [get_pins -hierarchical *stage1_q*/D -filter "full_name !~ *reset_sync*"]
 foreach lane $lanes {
     # Asynchronous crossing from rx_clk into a synchronizer, bounded for the Gray pointers
     set_max_delay 800 -ignore_clock_latency -from [get_clocks rx_clk$lane] -to $first_stages
