@@ -113,7 +113,8 @@ the entry says planned.
        on both sides of each, and doubled M6 straps across the delay-RAM
        column.
      - Planned sign-off IR drop on the first routed layout, and the
-       floorplan check of the bands against the macros (planned).
+       floorplan check (``make check-floorplan``) of the bands against the
+       macros and of the straps beside them.
    * - DR-10
      - The skew plan of 50 ps from the tree and 30 ps scheduled left nothing
        for OCV, which the target includes, and came to about 100 ps against
@@ -132,14 +133,16 @@ the entry says planned.
      - minor
      - The outline is sized from the LEF areas and the tap cells, exactly 3:2
        on the site and row grid (about 202.5 x 135 um).
-     - Planned floorplan check in CI.
+     - The floorplan check (``make check-floorplan``) of the outline and the
+       utilization.
    * - DR-12
      - The deskew gather could neither avoid the reserved band over the west
        column nor be pipelined within the latency budget.
      - minor
      - The bands lie away from the west column, and the gather stays in one
        cycle on M3 and M5.
-     - Planned placed timing of the gather and release paths.
+     - Planned reading of the gather and release paths in the placed timing
+       report (``make timing-place``).
    * - DR-13
      - An asynchronous reset assertion could reach synchronous logic in a
        domain whose clock keeps running, where it can change inside a setup
