@@ -335,17 +335,19 @@ The macro area is the sum of the LEF areas (derivation).
      - 10
      - 4,965.384 um\ :sup:`2`
 
-The tap cells (``TAPCELL_ASAP7_75t_R``, 0.108 x 0.27 um, every 25 um in a
-checkerboard, and at both ends of every row and beside every macro) take
-about 150 um\ :sup:`2` (estimate, about 5,000 cells).  The cell area is to be
+The tap cells (``TAPCELL_ASAP7_75t_R``, 0.108 x 0.27 um) are counted as two
+end cells and one tap per 25 um in every row, plus the row ends beside the
+macros.  On the expected outline that is about 9,200 cells and 270
+um\ :sup:`2` (estimate).  The cell area is to be
 filled from the first synthesis run.  The floorplan script computes *n* from
 the synthesized cell area, so the outline follows the netlist and not this
 page.
 
 About 202.5 x 135 um (*n* = 250, 3,750 sites by 500 rows, 27,337.5
-um\ :sup:`2`) is expected.  That outline holds a cell area of about 8,550
+um\ :sup:`2`) is expected.  That outline holds a cell area of about 8,430
 um\ :sup:`2` at 50% (derivation from the expected outline), which is about
-0.18 um\ :sup:`2` for each of the 48,000 planned instances (estimate).
+0.18 um\ :sup:`2` for each of the 48,000 planned instances (estimate).  The
+outline is the core area, with no margin around it.
 
 Placement
 ~~~~~~~~~
@@ -411,7 +413,10 @@ M7 reservation
 
 The chip's timebase and trigger buses cross over the block on M7, and the
 block keeps a third of the M7 tracks free for them.  The reservation is three
-vertical bands over the full height, each a ninth of the width.  On the
+vertical bands over the full height, each a ninth of the width.  From west to
+east, the first band lies over the deskew channel between the register files
+and the delay RAMs, and the other two lie over the multipliers east of the
+coefficient RAMs, with equal gaps around them.  On the
 expected outline a band is 22.5 um wide and holds about 351 tracks at the
 0.064 um pitch (derivation).
 The block draws no shape in a band, and its LEF leaves the bands open.  No
@@ -420,10 +425,10 @@ band, so each region between the bands is fed from both sides.
 
 The bands take the layer that the long runs from the north edge and the
 coefficient fan-out would want.  The trigger and configuration runs therefore
-use the M7 between the bands or are pipelined, and the deskew gather and
-release stay in one cycle on M3 and M5, away from the bands.  The floorplan
-script places the bands from the macro positions, and the floorplan check
-holds them to these rules.
+use the M7 between the bands or are pipelined.  The deskew gather and
+release run under the first band and stay in one cycle on M3 and M5, which
+the bands leave free.  The floorplan script places the bands with the macro
+columns, and the floorplan check holds them to these rules.
 
 Power grid and IR drop
 ~~~~~~~~~~~~~~~~~~~~~~
