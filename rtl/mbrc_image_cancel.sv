@@ -84,7 +84,10 @@ module mbrc_image_cancel (
     end
   end
 
-  // Multipliers: tap t has re at [24t+11:24t] and im at [24t+23:24t+12]
+  // Multipliers: tap t has re at [24t+11:24t] and im at [24t+23:24t+12];
+  // the coefficient, known a cycle early, is the operand that the
+  // multiplier splits, so the late partner sample only meets the partial
+  // product selection
   logic signed [PRODUCT_WIDTH-1:0] re_i [2];
   logic signed [PRODUCT_WIDTH-1:0] im_q [2];
   logic signed [PRODUCT_WIDTH-1:0] im_i [2];
@@ -98,42 +101,42 @@ module mbrc_image_cancel (
     assign coefficient_im = coefficient_q[6][24*t+12 +: 12];
 
     mbrc_mult #(
-      .A_WIDTH (12),
-      .B_WIDTH (14)
+      .A_WIDTH (14),
+      .B_WIDTH (12)
     ) u_mult_re_i (
       .clk     (clk),
-      .a       (coefficient_re),
-      .b       (partner_i[t]),
+      .a       (partner_i[t]),
+      .b       (coefficient_re),
       .product (re_i[t])
     );
 
     mbrc_mult #(
-      .A_WIDTH (12),
-      .B_WIDTH (14)
+      .A_WIDTH (14),
+      .B_WIDTH (12)
     ) u_mult_im_q (
       .clk     (clk),
-      .a       (coefficient_im),
-      .b       (partner_q[t]),
+      .a       (partner_q[t]),
+      .b       (coefficient_im),
       .product (im_q[t])
     );
 
     mbrc_mult #(
-      .A_WIDTH (12),
-      .B_WIDTH (14)
+      .A_WIDTH (14),
+      .B_WIDTH (12)
     ) u_mult_im_i (
       .clk     (clk),
-      .a       (coefficient_im),
-      .b       (partner_i[t]),
+      .a       (partner_i[t]),
+      .b       (coefficient_im),
       .product (im_i[t])
     );
 
     mbrc_mult #(
-      .A_WIDTH (12),
-      .B_WIDTH (14)
+      .A_WIDTH (14),
+      .B_WIDTH (12)
     ) u_mult_re_q (
       .clk     (clk),
-      .a       (coefficient_re),
-      .b       (partner_q[t]),
+      .a       (partner_q[t]),
+      .b       (coefficient_re),
       .product (re_q[t])
     );
   end

@@ -162,10 +162,10 @@ module mbrc_pipe #(
     end
   end
 
+  // Band B enters exactly one edge after band A, so a sum taken at every
+  // edge holds the phase of band A's entry when band B needs it
   always_ff @(posedge clk) begin
-    if (trigger_a) begin
-      trigger_sum_b_q <= {1'b0, trig_phase} + {1'b0, offset_b_q};
-    end
+    trigger_sum_b_q <= {1'b0, trig_phase} + {1'b0, offset_b_q};
   end
 
   // The trigger unit expects the take one cycle after the entry edge
@@ -194,22 +194,26 @@ module mbrc_pipe #(
     wrap_b_q <= step_b[17];
   end
 
+  // Select without the valid and kill strobes, which only gate the loads,
+  // to keep the long wires from the delay line and the trigger capture off
+  // the RAM address path; in_first comes only with a word, so it can not
+  // meet a band-A sample 1 entry
   always_comb begin
-    if (first_a) begin
+    if (in_first) begin
       acc_a_next = {1'b0, offset_a_q};
-    end else if (trigger_a) begin
+    end else if (trig_pending && count_q == 2'(CENTRE)) begin
       acc_a_next = trigger_sum_a;
     end else begin
       acc_a_next = step_a_q;
     end
-    if (first_b) begin
+    if (word_first_q && slot_q[0]) begin
       acc_b_next = {1'b0, offset_b_q};
     end else if (trigger_b_q) begin
       acc_b_next = trigger_sum_b_q;
     end else begin
       acc_b_next = step_b_q;
     end
-    phase_next = entry_b ? acc_b_next[15:10] : acc_a_next[15:10];
+    phase_next = (slot_q[0] | slot_q[2]) ? acc_b_next[15:10] : acc_a_next[15:10];
   end
 
   always_ff @(posedge clk) begin
