@@ -3,6 +3,10 @@
 # gatesyn synthesizes, laypnr runs the ORFS flow and the router scripts, and
 # eqcheck proves the placed netlist against the RTL.
 
+empty :=
+space := $(empty) $(empty)
+comma := ,
+
 PNR := /usr/local/bin/laypnr
 
 # Synthesis of the RTL into SYNTH_DIR
@@ -16,8 +20,25 @@ ORFS = $(MAKE) --no-print-directory -f $(FLOW_HOME)/Makefile \
 # A router script on a saved stage, with the variables of the flow
 PNR_SCRIPT = $(ORFS) run RUN_SCRIPT=
 
-# Equivalence of the placed netlist and the RTL
-EQCHECK_JOB = tools/eqcheck_job.yaml
+# Equivalence of the placed netlist and the RTL. eqcheck refuses paths through
+# links and inputs in its own folder, so it runs in the real build folder with
+# its inputs one level below.
+EQ_DIR = $(realpath build)/eqcheck
+EQ_LIBERTY = $(foreach vt,LVT RVT SLVT,$(foreach group,AO_$(vt)_SS_nldm_211120.lib INVBUF_$(vt)_SS_nldm_220122.lib \
+    OA_$(vt)_SS_nldm_211120.lib SIMPLE_$(vt)_SS_nldm_211120.lib SEQ_$(vt)_SS_nldm_220123.lib,in/lib/asap7sc7p5t_$(group))) \
+    $(foreach cell,$(EQ_MACROS),in/lib/$(cell).lib)
+EQ_MACROS = fakeregfile_32x46 fakeram7_128x64 fakeram7_64x256
+EQCHECK = rm -rf $(EQ_DIR) && mkdir -p $(EQ_DIR)/in/lib \
+    && for lib in $(FLOW_HOME)/platforms/asap7/lib/NLDM/asap7sc7p5t_*_{LVT,RVT,SLVT}_SS_nldm_2*.lib* \
+        $(foreach cell,$(EQ_MACROS),$(FLOW_HOME)/platforms/asap7/lib/NLDM/$(cell).lib); do \
+        zcat -f $$lib > $(EQ_DIR)/in/lib/$$(basename $${lib%.gz}); done \
+    && $(PNR_SCRIPT)flow/write_stage_netlist.tcl NETLIST_STAGE=3_place NETLIST_FILE=$(EQ_DIR)/in/placed_full.v \
+    && scripts/drop_scan_outputs.py $(EQ_DIR)/in/placed_full.v $(EQ_DIR)/in/placed.v \
+    && gatesyn ref --top mbrc $(foreach lib,$(EQ_LIBERTY),--lib $(EQ_DIR)/$(lib)) \
+        --remove-port scan_out -o $(EQ_DIR)/in/ref.v $(RTL_FILES) \
+    && cp -r $(SYNTH_DIR)/stages $(EQ_DIR)/in/stages \
+    && sed "s|@LIBERTY@|$(subst $(space),$(comma)$(space),$(foreach lib,$(EQ_LIBERTY),'$(lib)'))|" tools/eqcheck_job.yaml > $(EQ_DIR)/job.yaml \
+    && cd $(EQ_DIR) && eqcheck --config job.yaml
 
 # The floorplan check, a router script; $(1) are its environment settings
 check_floorplan = env FLOW_HOME=$(FLOW_HOME) $(1) $(PNR) -exit -no_splash scripts/check_floorplan.tcl
