@@ -18,7 +18,7 @@ SIGNOFF_CONFIG := signoff/mbrc.toml
 
 include tools/tools.mk
 
-FLOORPLAN_INPUTS = $(NETLIST) $(SDC_FILES) flow/config.mk tools/tools.mk flow/plan.tcl flow/die_size.tcl \
+FLOORPLAN_INPUTS = $(NETLIST) $(SDC_FILES) flow/config.mk flow/plan.tcl flow/die_size.tcl \
     flow/pins.tcl flow/scan_swap.tcl flow/macro_place.tcl flow/pdn.tcl flow/m7_bands.tcl \
     flow/routing_layers.tcl flow/write_stage_def.tcl
 PLACE_INPUTS = $(FLOORPLAN_INPUTS) flow/scan_stitch.tcl $(RESULTS)/2_floorplan.odb
@@ -28,7 +28,7 @@ PLACE_INPUTS = $(FLOORPLAN_INPUTS) flow/scan_stitch.tcl $(RESULTS)/2_floorplan.o
 # Synthesis
 synth:
 	@mkdir -p $(SYNTH_DIR)
-	@$(STAMPED) $(STAMPS)/synth '$(SYNTHESIZE)' $(RTL_FILES) $(SDC_FILES) tools/synth.tcl tools/tools.mk
+	@$(STAMPED) $(STAMPS)/synth '$(SYNTHESIZE)' $(RTL_FILES) $(SDC_FILES) tools/synth.tcl
 	@grep -h "FLOW-040" $(SYNTH_DIR)/synth.log
 
 # Floorplan: die size, pins, scan swap, macros, taps and power grid

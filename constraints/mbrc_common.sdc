@@ -113,9 +113,9 @@ set_false_path -hold -from $reset_ports
 # Gray pointers, flush and status bits cross between core_clk and the lane
 # clocks through two-flop synchronizers only. Each crossing is bounded to
 # 800 ps from launch to the first stage, and hold is left to the synchronizer.
-# The synchronizers inside the reset synchronizers take a flop of their own
-# domain and stay out of this set.
-set first_stages [get_pins -hierarchical *stage1_q*/D -filter "full_name !~ *reset_sync*"]
+# The synchronizer inside each reset synchronizer (its instance u_sync) takes
+# a flop of its own domain and stays out of this set.
+set first_stages [get_pins -hierarchical *stage1_q*/D -filter "full_name !~ *.u_sync.stage1_q*"]
 foreach lane $lanes {
     # Asynchronous crossing from rx_clk into a synchronizer, bounded for the Gray pointers
     set_max_delay 800 -ignore_clock_latency -from [get_clocks rx_clk$lane] -to $first_stages
