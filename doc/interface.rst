@@ -337,9 +337,11 @@ the record starts at the same index in every band.  A second trigger before
 that pair replaces the first.  Counting the ``core_clk`` edge at which the
 block samples ``trig_valid`` as edge 0, the triggered pair is the first pair
 whose band-A sample is loaded into the output register at edge 13 or later.
-A trigger is discarded if the block is not streaming (not aligned, stopped or
-in reset) when it is sampled, and a pending trigger is discarded by an event,
-a stop or a core reset.
+The first pair that a trigger can mark is the alignment pair, so a trigger
+that would fall on one of the two samples before it (which are not output)
+is held to the alignment pair.  A trigger is discarded if the block is not
+streaming (not aligned, stopped or in reset) when it is sampled, and a pending
+trigger is discarded by an event, a stop or a core reset.
 
 Latency
 ~~~~~~~
