@@ -125,16 +125,18 @@ module mbrc_elastic_buffer (
 
   // Run the flush handshake: request, see the write side held at 0, clear
   // the read pointer, drop the request, see the write side leave
+  // A lane reset restarts the handshake when it begins, which then runs on
+  // while the write side is still in reset
   always_comb begin
     state_next = state_q;
-    if (flush | lane_reset) begin
+    if (flush | lane_reset_event) begin
       state_next = FLUSH_REQ;
     end else if (state_q == FLUSH_REQ) begin
       if (held_core) begin
         state_next = FLUSH_DROP;
       end
     end else if (state_q == FLUSH_DROP) begin
-      if (!held_core) begin
+      if (!held_core & !lane_reset) begin
         state_next = LANE_READY;
       end
     end

@@ -39,19 +39,19 @@ module mbrc_lane_rx (
   assign full = wr_gray_q == {~rd_gray_sync[5:4], rd_gray_sync[3:0]};
 
   // Write the port word straight into the register file
-  assign write = lane_valid & ~held_q & ~full;
+  assign write = lane_valid & rst_n & ~held_q & ~full;
   assign wr_ptr_next = wr_ptr_q + 6'd1;
 
   assign rf_wen = write;
   assign rf_waddr = wr_ptr_q[4:0];
   assign rf_wdata = {lane_marker, lane_data};
 
-  // Hold the pointer at 0 while the core asks for a flush; leave only when
-  // the read pointer is also seen at 0, so stale read pointers never look full
+  // Hold the pointer at 0 while the core asks for a flush. Leave only when
+  // the read pointer is also seen at 0, so a stale read pointer never looks
+  // full. The handshake runs on during reset, so that writes can start on
+  // the first cycle out of reset.
   always_ff @(posedge rx_clk) begin
-    if (!rst_n) begin
-      held_q <= 1'b1;
-    end else if (held_q) begin
+    if (held_q | ~rst_n) begin
       held_q <= flush_req_sync | (rd_gray_sync != 6'd0);
     end else begin
       held_q <= flush_req_sync;
