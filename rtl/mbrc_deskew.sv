@@ -45,7 +45,7 @@ module mbrc_deskew (
   logic [3:0]  probe;
   logic [3:0]  discard;
   logic        searching;
-  logic        waiting;
+  logic        discarding;
   logic        streaming;
   logic        release_read;
   logic        stream_read;
@@ -92,7 +92,9 @@ module mbrc_deskew (
   end
 
   assign searching = enable_q & (mode_q == MODE_SEARCH);
-  assign waiting = enable_q & (mode_q == MODE_WAIT);
+  // Drop every word while stopped or waiting for the lanes, so that no
+  // buffer fills up and the lanes stay ready
+  assign discarding = ~mode_q[1];
   assign streaming = enable_q & (mode_q == MODE_STREAM);
 
   // Probe each lane's oldest word, drop it unless it carries the marker
@@ -111,7 +113,7 @@ module mbrc_deskew (
   assign common_read = release_read | stream_read;
 
   assign lane_read = {4{common_read}} | ({4{searching}} & probe);
-  assign lane_pop = {4{common_read}} | ({4{searching}} & discard) | ({4{retry}} & marked_q) | ({4{waiting}} & lane_has_word);
+  assign lane_pop = {4{common_read}} | ({4{searching}} & discard) | ({4{retry}} & marked_q) | ({4{discarding}} & lane_has_word);
 
   // Compare the marker bits of each common read
   assign markers_agree = (&markers) | ~(|markers);
@@ -201,15 +203,22 @@ module mbrc_deskew (
       word_valid_q <= 1'b0;
       word_first_q <= 1'b0;
       mismatch_q <= 1'b0;
-      flush_q <= 1'b1;
-      kill_q <= 1'b1;
     end else begin
       read_q <= common_read;
       first_q <= release_read;
       word_valid_q <= read_q & streaming & markers_agree;
       word_first_q <= first_q;
       mismatch_q <= read_q & streaming & ~markers_agree;
-      flush_q <= ~enable_q | event_now;
+    end
+  end
+
+  // Flush the lanes on every event, stop and start; kill on events and stops
+  always_ff @(posedge clk) begin
+    if (!rst_n) begin
+      flush_q <= 1'b1;
+      kill_q <= 1'b1;
+    end else begin
+      flush_q <= event_now | (enable_q ^ (mode_q != MODE_STOP));
       kill_q <= kill_next;
     end
   end

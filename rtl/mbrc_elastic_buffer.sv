@@ -26,10 +26,12 @@ module mbrc_elastic_buffer (
   output logic        lane_reset_event
 );
 
-  typedef enum logic [1:0] {
-    FLUSH_DROP = 2'b00,
-    LANE_READY = 2'b01,
-    FLUSH_REQ  = 2'b10
+  // The request is a state bit of its own, so that it leaves a register
+  typedef enum logic [2:0] {
+    FLUSH_QUIET = 3'b000,
+    FLUSH_DROP  = 3'b001,
+    LANE_READY  = 3'b010,
+    FLUSH_REQ   = 3'b100
   } lane_state_t;
 
   lane_state_t state_q;
@@ -123,14 +125,20 @@ module mbrc_elastic_buffer (
 
   assign lane_reset_event = lane_reset & ~lane_reset_q;
 
-  // Run the flush handshake: request, see the write side held at 0, clear
-  // the read pointer, drop the request, see the write side leave
-  // A lane reset restarts the handshake when it begins, which then runs on
-  // while the write side is still in reset
+  // Run the flush handshake: see the write side free, request, see it held
+  // at 0, clear the read pointer, drop the request, see it leave. A new
+  // request waits for the last hold to fall, so that no stale hold is taken
+  // for an answer. A flush during a request needs no new one.
   always_comb begin
     state_next = state_q;
     if (flush | lane_reset_event) begin
-      state_next = FLUSH_REQ;
+      if (state_q != FLUSH_REQ) begin
+        state_next = FLUSH_QUIET;
+      end
+    end else if (state_q == FLUSH_QUIET) begin
+      if (!held_core) begin
+        state_next = FLUSH_REQ;
+      end
     end else if (state_q == FLUSH_REQ) begin
       if (held_core) begin
         state_next = FLUSH_DROP;
@@ -144,14 +152,13 @@ module mbrc_elastic_buffer (
 
   always_ff @(posedge core_clk) begin
     if (!core_rst_n) begin
-      state_q <= FLUSH_REQ;
+      state_q <= FLUSH_QUIET;
     end else begin
       state_q <= state_next;
     end
   end
 
-  // Send the request straight from its state bit
-  assign flush_req = state_q[1];
+  assign flush_req = state_q[2];
 
   assign ready = state_q == LANE_READY & ~flush & ~lane_reset;
 

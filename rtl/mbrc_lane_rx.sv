@@ -24,6 +24,7 @@ module mbrc_lane_rx (
   logic [5:0] wr_ptr_next;
   logic [5:0] wr_gray_q;
   logic       held_q;
+  logic       rd_zero_q;
   logic       overflow_q;
   logic       full;
   logic       write;
@@ -35,8 +36,9 @@ module mbrc_lane_rx (
     .rst_n  (rst_n)
   );
 
-  // Compare Gray pointers for full
-  assign full = wr_gray_q == {~rd_gray_sync[5:4], rd_gray_sync[3:0]};
+  // Compare Gray pointers for full, ignored after a flush until the read
+  // pointer has been seen at 0, because until then it may be stale
+  assign full = rd_zero_q & (wr_gray_q == {~rd_gray_sync[5:4], rd_gray_sync[3:0]});
 
   // Write the port word straight into the register file
   assign write = lane_valid & rst_n & ~held_q & ~full;
@@ -46,15 +48,18 @@ module mbrc_lane_rx (
   assign rf_waddr = wr_ptr_q[4:0];
   assign rf_wdata = {lane_marker, lane_data};
 
-  // Hold the pointer at 0 while the core asks for a flush. Leave only when
-  // the read pointer is also seen at 0, so a stale read pointer never looks
-  // full. The handshake runs on during reset, so that writes can start on
-  // the first cycle out of reset.
+  // Hold the pointer at 0 while the core asks for a flush. The hold follows
+  // the request also in reset, so that the handshake can finish before the
+  // write side leaves reset.
   always_ff @(posedge rx_clk) begin
-    if (held_q | ~rst_n) begin
-      held_q <= flush_req_sync | (rd_gray_sync != 6'd0);
-    end else begin
-      held_q <= flush_req_sync;
+    held_q <= flush_req_sync;
+  end
+
+  always_ff @(posedge rx_clk) begin
+    if (!rst_n | held_q) begin
+      rd_zero_q <= 1'b0;
+    end else if (rd_gray_sync == 6'd0) begin
+      rd_zero_q <= 1'b1;
     end
   end
 
