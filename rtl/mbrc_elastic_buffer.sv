@@ -52,6 +52,7 @@ module mbrc_elastic_buffer (
   logic [5:0]  level;
   logic        level13_q;
   logic        flush_req;
+
   // The top five bits of the macro are spare
   /* verilator lint_off UNUSEDSIGNAL */
   logic [45:0] rf_rdata;

@@ -55,6 +55,7 @@ module mbrc_lane_rx (
     held_q <= flush_req_sync;
   end
 
+  // Note the read pointer at 0 after each hold
   always_ff @(posedge rx_clk) begin
     if (!rst_n | held_q) begin
       rd_zero_q <= 1'b0;
