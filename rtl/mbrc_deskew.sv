@@ -92,10 +92,11 @@ module mbrc_deskew (
   end
 
   assign searching = enable_q & (mode_q == MODE_SEARCH);
+  assign streaming = enable_q & (mode_q == MODE_STREAM);
+
   // Drop every word while stopped or waiting for the lanes, so that no
   // buffer fills up and the lanes stay ready
   assign discarding = ~mode_q[1];
-  assign streaming = enable_q & (mode_q == MODE_STREAM);
 
   // Probe each lane's oldest word, drop it unless it carries the marker
   for (genvar k = 0; k < 4; k++) begin : g_lane
@@ -113,7 +114,10 @@ module mbrc_deskew (
   assign common_read = release_read | stream_read;
 
   assign lane_read = {4{common_read}} | ({4{searching}} & probe);
-  assign lane_pop = {4{common_read}} | ({4{searching}} & discard) | ({4{retry}} & marked_q) | ({4{discarding}} & lane_has_word);
+  assign lane_pop = {4{common_read}}
+                  | ({4{searching}} & discard)
+                  | ({4{retry}} & marked_q)
+                  | ({4{discarding}} & lane_has_word);
 
   // Compare the marker bits of each common read
   assign markers_agree = (&markers) | ~(|markers);
@@ -121,6 +125,8 @@ module mbrc_deskew (
   // Collect events
   assign overflow_now = |lane_overflow;
   assign lane_flush_now = |lane_reset;
+  assign stall_now = (mode_q == MODE_STREAM) & gap_q[4];
+
   // Forgive the first offset in a search: the buffers restart empty at
   // nearly the same time, so a late lane can hold a marker that an earlier
   // lane passed before it was ready. The holding lanes drop that marker and
@@ -128,7 +134,6 @@ module mbrc_deskew (
   assign offset_hit = (mode_q == MODE_SEARCH) & (|(marked_q & lane_level13)) & ~(&marked_q);
   assign offset_now = offset_hit & retried_q;
   assign retry = searching & offset_hit & ~retried_q;
-  assign stall_now = (mode_q == MODE_STREAM) & gap_q[4];
 
   // Drop a mismatch found after another event has already restarted the search
   assign sticky_set = {stall_now, offset_now, lane_flush_now, overflow_now, mismatch_q & (mode_q == MODE_STREAM)};
