@@ -1,8 +1,7 @@
 # Mantova-BRC clocks and port budgets
-#
-# Sourced by mbrc_func.sdc and mbrc_shift.sdc after they set sdc_mode.
-# Times in ps, capacitance in fF.
 
+# Times in ps, capacitance in fF. mbrc_func.sdc and mbrc_shift.sdc set
+# sdc_mode before they source this file.
 source /opt/signoff/sdc.tcl
 
 if {$sdc_mode eq "shift"} {
@@ -57,10 +56,17 @@ set_timing_derate -early 0.90 -cell_delay $macro_cells
 set_timing_derate -late 1.10 -cell_delay $macro_cells
 
 # Lanes
+# They are source-synchronous, so their delays count from rx_clk at the pin.
+# Shift mode has no such budget and takes the mean arrival like the rest.
 foreach lane $lanes {
     set lane_ports [get_ports "lane${lane}_*"]
-    set_input_delay -clock rx_clk$lane -max 1600 $lane_ports
-    set_input_delay -clock rx_clk$lane -min 400 $lane_ports
+    if {$sdc_mode eq "shift"} {
+        set lane_clock [at_mean_arrival rx_clk$lane]
+    } else {
+        set lane_clock [list -clock rx_clk$lane]
+    }
+    set_input_delay {*}$lane_clock -max 1600 $lane_ports
+    set_input_delay {*}$lane_clock -min 400 $lane_ports
 }
 
 # Trigger

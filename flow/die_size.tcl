@@ -1,8 +1,4 @@
 # Die size from the synthesized netlist
-#
-# Sizes the core for 50% utilization by cells, macros and tap cells, as an
-# exact 3:2 rectangle on the row grid, and writes DIE_AREA and CORE_AREA to
-# $::env(DIE_AREA_FILE).
 
 source [file join [file dirname [info script]] plan.tcl]
 
@@ -62,7 +58,7 @@ puts [format "Cell area %.1f um2, %d macros %.1f um2, taps about %.1f um2" $cell
 puts [format "Core %d sites x %d rows, %s x %s um, utilization %.1f%%" $sites $rows $width $height \
     [expr {100.0 * ($cell_area + $macro_area + $taps) / ($width * $height)}]]
 
-# Write the die and core for the flow
+# Write the die and core for the flow, which includes DIE_AREA_FILE
 set out [open $::env(DIE_AREA_FILE) w]
 puts $out "export DIE_AREA = 0 0 $width $height"
 puts $out "export CORE_AREA = 0 0 $width $height"

@@ -1,7 +1,4 @@
 # Reserved M7 bands
-#
-# Blocks the three full-height M7 bands that the chip keeps for its timebase
-# and trigger buses, so that no signal of the block routes there.
 
 source [file join [file dirname [info script]] plan.tcl]
 
@@ -9,6 +6,7 @@ set block [ord::get_db_block]
 set m7 [[ord::get_db_tech] findLayer M7]
 lassign [plan_die] width height
 set top [ord::microns_to_dbu $height]
+# Block M7 in each band, which the chip keeps for its own buses
 foreach band [plan_bands] {
     lassign $band left right
     set obstruction [odb::dbObstruction_create $block $m7 \

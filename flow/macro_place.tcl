@@ -1,17 +1,13 @@
 # Macro placement
-#
-# Data flows west to east. The register files stand in a column near the west
-# edge, each beside its lane's pins, then the delay RAMs, then the coefficient
-# RAM of each pipe with its multipliers east of it. Every macro is mirrored so
-# that its pins, on the left edge of the cell, face east towards the logic
-# that reads it.
 
 source [file join [file dirname [info script]] plan.tcl]
 
 lassign [plan_die] width height
 set columns [plan_columns]
 
-# Places one macro with its centre at a height, snapped to the row grid
+# Places one macro with its centre at a height, snapped to the row grid.
+# Every macro is mirrored, so that its pins, on the left edge of the cell,
+# face east towards the logic that reads it.
 proc place_column_macro {inst x centre_y} {
     set height [lindex [plan_macro_size [[$inst getMaster] getName]] 1]
     set y [plan_snap [expr {$centre_y - $height / 2}] $::plan_row]

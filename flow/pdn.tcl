@@ -1,10 +1,4 @@
 # Power grid
-#
-# M1 and M2 rails, M5 and M6 straps over the whole core, and M7 straps
-# everywhere but in the three reserved bands, with a pair on each side of
-# every band. M6 is doubled over the delay RAMs and over the coefficient RAMs
-# with their keep-out. The macros' supply pins are M4 rails, which the core
-# M5 straps cross.
 
 source [file join [file dirname [info script]] plan.tcl]
 
@@ -51,6 +45,7 @@ add_pdn_connect -grid core -layers {M5 M6}
 add_pdn_connect -grid core -layers {M6 M7} -cut_pitch {0.34 0.08}
 
 # Delay RAMs: M6 at half the core pitch over each RAM
+# The macros' supply pins are M4 rails, which the core M5 straps cross.
 define_pdn_grid -name delay_rams -macro -cells fakeram7_128x64 -voltage_domains CORE -halo 2.0
 add_pdn_stripe -grid delay_rams -layer M6 -width 0.288 -spacing 0.096 -pitch 2.7 -offset 0.513
 add_pdn_connect -grid delay_rams -layers {M4 M5}

@@ -1,9 +1,4 @@
 # Pin placement
-#
-# Lanes enter on the west, lane 0 at the top, each beside its register file.
-# AXI4-Lite and the trigger sit at the middle of the north edge, the output
-# stream on the east with pipe 0 above pipe 1, and the core clock, reset and
-# scan ports at the middle of the south edge.
 
 source [file join [file dirname [info script]] plan.tcl]
 

@@ -1,9 +1,4 @@
 # Scan chain stitching
-#
-# Chains stay within one clock domain: chains 0 to 7 on core_clk, balanced,
-# chain 8 on axi_clk and chains 9 to 12 on rx_clk0 to rx_clk3. Each domain's
-# scan flops are ordered along a path that snakes through horizontal strips of
-# the placement, and the core path is cut into eight equal pieces.
 
 # The flow sources this file inside a procedure, so the procedures below
 # share these as globals

@@ -1,10 +1,4 @@
 # Scan flop swap
-#
-# Replaces every flip-flop that has a scan twin by that twin, same drive and
-# threshold, and ties its scan enable to scan_en. The scan inputs are left open
-# until the chains are stitched after global placement. The first stages of
-# the synchronizers keep their plain flops, so that no chain passes or ends on
-# one, and flops with an asynchronous clear have no twin.
 
 set block [ord::get_db_block]
 set db [ord::get_db]
@@ -17,7 +11,10 @@ if {$scan_en eq "NULL"} {
     $scan_en_port connect $scan_en
 }
 
-# Swap the flops, keeping their names and connections
+# Swap each flop for its scan twin of the same drive and threshold, keeping
+# its name and connections. The scan inputs stay open until the chains are
+# stitched after global placement. The first stages of the synchronizers keep
+# their plain flops, so that no chain passes or ends on one.
 set swapped 0
 set kept 0
 foreach inst [$block getInsts] {

@@ -1,10 +1,6 @@
 # Timing of a saved stage at the slow and fast corners
-#
-# Reads the stage named by TIMING_STAGE with the functional constraints,
-# estimates wires from the placement and writes setup and hold WNS and TNS
-# per path group and corner, then the ten worst core_clk setup paths at the
-# slow corner, to TIMING_REPORT.
 
+# Load the stage with both corners and estimate its wires
 source $::env(SCRIPTS_DIR)/util.tcl
 source $::env(SCRIPTS_DIR)/read_liberty.tcl
 read_db $::env(RESULTS_DIR)/$::env(TIMING_STAGE).odb
