@@ -23,7 +23,7 @@ PNR_SCRIPT = $(ORFS) run RUN_SCRIPT=
 # Equivalence of the placed netlist and the RTL. eqcheck refuses paths through
 # links and inputs in its own folder, so it runs in the real build folder with
 # its inputs one level below.
-EQ_DIR = $(realpath build)/eqcheck
+EQ_DIR := $(shell mkdir -p build && cd build && pwd -P)/eqcheck
 EQ_LIBERTY = $(foreach vt,LVT RVT SLVT,$(foreach group,AO_$(vt)_SS_nldm_211120.lib INVBUF_$(vt)_SS_nldm_220122.lib \
     OA_$(vt)_SS_nldm_211120.lib SIMPLE_$(vt)_SS_nldm_211120.lib SEQ_$(vt)_SS_nldm_220123.lib,in/lib/asap7sc7p5t_$(group))) \
     $(foreach cell,$(EQ_MACROS),in/lib/$(cell).lib)
