@@ -65,6 +65,7 @@ check-floorplan: place
 
 # The floorplan check must fail on a macro whose pins face west
 test-checks:
+	@mkdir -p build
 	@echo "check_floorplan on tests/cases/macro_facing_west.def, which must fail"
 	@if $(call check_floorplan,CHECK_DEF=tests/cases/macro_facing_west.def CHECK_STAGE=floorplan \
 	        CHECK_CONFIG=flow/config.mk CHECK_ONLY=macros) > build/test_checks.log 2>&1; then \
