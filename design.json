@@ -109,8 +109,7 @@
   "flow": {
     "config": "flow/config.mk",
     "sdc": [
-      "constraints/mbrc_func.sdc",
-      "constraints/mbrc_shift.sdc"
+      "constraints/mbrc_func.sdc"
     ]
   },
   "goal": {
