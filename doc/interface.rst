@@ -450,10 +450,17 @@ Where requests meet
 Resets
 ------
 
-Each clock domain has its own reset.  A reset is asserted asynchronously and
-released in step with its clock.  No port accepts a transfer while the logic
-behind it is in reset: the AXI ready outputs are 0, ``out_valid`` is 0, and
-lane words are not written.
+Each clock domain has its own reset.  A reset input is caught asynchronously,
+so that a pulse of any width counts, and then passes through two more flops
+of its domain's clock before any logic uses it, because logic that saw the
+asynchronous edge directly could take half of a change.  A reset therefore
+acts from the 4th rising edge of its domain's clock after the reset input
+falls, and the logic leaves reset on the 4th or 5th edge after the input
+rises.  No port accepts a transfer while the logic behind it is in reset:
+the AXI ready and valid outputs are 0, ``out_valid`` is 0, and lane words are
+not written.  Status registers of a domain read as cleared by any AXI read
+that is accepted 4 or more ``axi_clk`` cycles after that domain's reset
+input falls, while the reset lasts and after it.
 
 .. list-table::
    :header-rows: 1
@@ -481,7 +488,8 @@ lane words are not written.
 
 An AXI request presented in the first cycle after ``axi_rst_n`` rises waits
 for the ready outputs, which rise within 6 ``axi_clk`` cycles, and then
-completes normally.  A trigger in the first cycles after ``core_rst_n`` rises
+completes normally.  A lane reset or a core reset that lasts less than one
+cycle of the clock of the domain that catches it is still caught.  A trigger in the first cycles after ``core_rst_n`` rises
 is discarded, because the block is not yet streaming.
 
 Scan
