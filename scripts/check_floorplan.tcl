@@ -1,14 +1,4 @@
 # Floorplan and scan check
-#
-# Holds a floorplanned or placed DEF and the flow settings to the floorplan
-# and scan targets. Environment:
-#   CHECK_DEF     the DEF to check
-#   CHECK_STAGE   floorplan (utilization about 50%) or placed (also the chains)
-#   CHECK_CONFIG  the flow settings, flow/config.mk
-#   CHECK_ONLY    optional list of groups to run: outline utilization keepout
-#                 pins macros layers bands straps chains
-# Prints one line per item and ends with 'N passed, N failed'. Any failure,
-# or a check that cannot run, exits 1.
 
 source [file join [file dirname [info script]] .. flow plan.tcl]
 
@@ -31,12 +21,14 @@ proc expect {group condition text} {
     if {[uplevel 1 [list expr $condition]]} { pass $group $text } else { fail $group $text }
 }
 
+# CHECK_ONLY may name some of the groups outline, utilization, keepout, pins,
+# macros, layers, bands, straps and chains; by default all run
 proc wanted {group} {
     if {![info exists ::env(CHECK_ONLY)] || $::env(CHECK_ONLY) eq ""} { return 1 }
     return [expr {$group in $::env(CHECK_ONLY)}]
 }
 
-# Returns a setting of the flow configuration
+# Returns a setting of the flow configuration, CHECK_CONFIG
 proc setting {name} {
     set file [open $::env(CHECK_CONFIG)]
     set text [read $file]
@@ -47,7 +39,8 @@ proc setting {name} {
     return $value
 }
 
-# Read the kit's abstracts and the design
+# Read the kit's abstracts and CHECK_DEF, a floorplan or a placed design as
+# CHECK_STAGE says
 set platform $::env(FLOW_HOME)/platforms/asap7
 read_lef $platform/lef/asap7_tech_1x_201209.lef
 foreach threshold {L R SL} {
@@ -382,6 +375,7 @@ if {[wanted chains] && $::env(CHECK_STAGE) eq "placed"} {
     expect chains {$scan_flops == $on_chain} "every scan flop is on a chain ($on_chain of $scan_flops)"
 }
 
+# Fail on any failed item, and on a run that checked nothing
 puts "$passed passed, $failed failed"
 if {$failed > 0 || $passed == 0} {
     exit 1
