@@ -353,28 +353,30 @@
   endfunction
 
   // sample the outputs between edges
-  always @(negedge core_clk) begin
-    if (counting) begin
-      counted_cycles++;
-      if (out_valid === 1)
-        valid_cycles++;
+  always @(negedge core_clk)
+    if (started) begin
+      if (counting) begin
+        counted_cycles++;
+        if (out_valid === 1)
+          valid_cycles++;
+      end
+      if (core_rst_n && axi_rst_n && out_valid !== 0 && out_valid !== 1)
+        fail("out_valid is unknown");
+      if (!core_rst_n && $realtime > core_reset_fell_time && out_valid === 1)
+        fail($sformatf("out_valid is high during core_rst_n, %0d cycles after it fell",
+                       cycle - core_reset_fell));
+      if (out_valid === 1) begin
+        if (quiet_from >= 0 && cycle >= quiet_from)
+          fail($sformatf("valid output while the stream is stopped: %s",
+                         describe_word(out_data)));
+        if (!ignore_until_gap)
+          take_output(out_data, cycle);
+        previous_valid = 1;
+      end else begin
+        previous_valid = 0;
+        ignore_until_gap = 0;
+      end
     end
-    if (core_rst_n && axi_rst_n && out_valid !== 0 && out_valid !== 1)
-      fail("out_valid is unknown");
-    if (!core_rst_n && $realtime > core_reset_fell_time && out_valid === 1)
-      fail($sformatf("out_valid is high during core_rst_n, %0d cycles after it fell",
-                     cycle - core_reset_fell));
-    if (out_valid === 1) begin
-      if (quiet_from >= 0 && cycle >= quiet_from)
-        fail($sformatf("valid output while the stream is stopped: %s", describe_word(out_data)));
-      if (!ignore_until_gap)
-        take_output(out_data, cycle);
-      previous_valid = 1;
-    end else begin
-      previous_valid = 0;
-      ignore_until_gap = 0;
-    end
-  end
 
   // waits on the stream
   task automatic wait_aligned(int timeout_cycles = 3000);

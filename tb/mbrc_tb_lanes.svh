@@ -169,11 +169,24 @@
   endtask
 
   // resets: asserted at any time, released between clock edges
+  longint core_reset_fell = 0;
+  longint axi_reset_fell = 0;
+  realtime core_reset_fell_time = 0;
+  realtime axi_reset_fell_time = 0;
+
+  bit started = 0;
+
+  // Judge the outputs only once the first reset has had a few cycles to act.
   task automatic reset_all();
     core_rst_n = 0;
     axi_rst_n = 0;
     rx_rst_n = '0;
+    core_reset_fell = cycle;
+    axi_reset_fell = cycle;
+    core_reset_fell_time = $realtime + 4.0 * period_ns;
+    axi_reset_fell_time = core_reset_fell_time;
     wait_cycles(12);
+    started = 1;
     rx_rst_n = 4'hF;
     axi_tick();
     axi_rst_n = 1;
@@ -182,11 +195,6 @@
     enabled = 0;
     wait_cycles(8);
   endtask
-
-  longint core_reset_fell = 0;
-  longint axi_reset_fell = 0;
-  realtime core_reset_fell_time = 0;
-  realtime axi_reset_fell_time = 0;
 
   function automatic void assert_core_reset();
     core_rst_n = 0;

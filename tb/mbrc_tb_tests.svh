@@ -94,8 +94,10 @@
 
   // DR-1: marker word to output at zero delay and phase 0
   task automatic test_latency();
+    real worst;
     start_block('{0, 0, 0, 0}, '{0, 0, 0, 0}, '{0, 0, 0, 0}, 4'hA);
     wait_pairs(50);
+    worst = 0.0;
     check_latency = 1;
     for (int round = 0; round < 3; round++) begin
       disable_stream();
@@ -109,13 +111,14 @@
       enable_stream($sformatf("latency round %0d", round));
       wait_aligned();
       wait_pairs(60);
-      if (latency_cycles >= 0)
-        $display("FIGURE latency_cycles %0.2f", latency_cycles);
-      else
+      if (latency_cycles < 0)
         fail("no latency measured");
+      else if (latency_cycles > worst)
+        worst = latency_cycles;
       latency_cycles = -1.0;
     end
     check_latency = 0;
+    $display("FIGURE latency_cycles %0.2f", worst);
   endtask
 
   // DR-2 and DR-3: carries, window switches, range errors and image taps in every phase
