@@ -40,6 +40,12 @@ set_keep_registers
 read_rtl -top $top $rtl_files
 read_sdc -read_dir /opt/signoff $sdc_file
 
+# Keep the clock gate cells that the RTL instantiates, also one whose enable
+# turns out constant
+set clock_gates [get_cells -hierarchical -filter "ref_name == ICGx1_ASAP7_75t_R" *]
+puts "Clock gate cells kept: [llength $clock_gates]"
+set_dont_touch $clock_gates
+
 set_thread_count 8
 synthesize -effort medium -stages $out_dir/stages
 
