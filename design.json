@@ -91,11 +91,23 @@
       "model/mbrc_model.sv",
       "tb/mbrc_tb.sv"
     ],
-    "inc": [],
+    "inc": [
+      "tb"
+    ],
     "data": [],
     "seconds": 40,
     "plusargs": [
-      "+test=workload"
+      "+test=workload",
+      "+test=latency",
+      "+test=phase",
+      "+test=trigger",
+      "+test=core_reset",
+      "+test=port_resets",
+      "+test=lane_stops",
+      "+test=delay",
+      "+test=deskew",
+      "+test=saturation",
+      "+test=registers"
     ]
   },
   "spec": "doc/interface.rst",
