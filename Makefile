@@ -23,7 +23,7 @@ FLOORPLAN_INPUTS = $(NETLIST) $(SDC_FILES) flow/config.mk flow/plan.tcl flow/die
     flow/routing_layers.tcl flow/write_stage_def.tcl
 PLACE_INPUTS = $(FLOORPLAN_INPUTS) flow/scan_stitch.tcl $(RESULTS)/2_floorplan.odb
 
-.PHONY: synth floorplan place early eqcheck check-floorplan test-checks timing-place clean-flow
+.PHONY: synth floorplan place early eqcheck check-floorplan test-checks timing-place clean-flow signoff-ci image-place ci
 
 # Synthesis
 synth:
@@ -77,3 +77,27 @@ test-checks:
 
 clean-flow:
 	rm -rf $(FLOW_DIR) $(STAMPS)/floorplan $(STAMPS)/place
+
+# Sign-off groups that need only the sources: lock, design.json, the bench
+# (and, once the bench passes, its mutants)
+SIGNOFF_CI_CHECKS ?= lock,design,bench
+signoff-ci:
+	signoff run $(SIGNOFF_CONFIG) --only $(SIGNOFF_CI_CHECKS) --out build/signoff-ci
+
+# Layout picture of the placed design
+image-place: place
+	QT_QPA_PLATFORM=offscreen IMAGE_DEF=$(PLACED_DEF) IMAGE_FILE=build/layout_placed.png \
+	    openroad -no_init -exit scripts/layout_image.tcl > build/layout_image.log 2>&1
+
+# Continuous integration: every step runs, and the summary counts them
+CI_STEPS = signoff-ci test-checks place timing-place check-floorplan early eqcheck
+ci:
+	@passed=0; failed=0; failures=""; \
+	for step in $(CI_STEPS); do \
+	    echo "=== ci step $$step"; \
+	    if $(MAKE) --no-print-directory $$step; then passed=$$((passed + 1)); \
+	    else failed=$$((failed + 1)); failures="$$failures $$step"; fi; \
+	done; \
+	echo "=== ci failures:$${failures:- none}"; \
+	echo "$$passed passed, $$failed failed"; \
+	test $$failed -eq 0
