@@ -13,6 +13,7 @@
   int lane_mute_until [4] = '{-1, -1, -1, -1};
   int lane_word [4] = '{-1, -1, -1, -1};
   bit [3:0] rx_running = 4'hF;
+  real lane_period [4] = '{4.0, 4.0, 4.0, 4.0};
 
   // when each lane took the words of each marker and the word after it
   realtime marker_write_time [4][int];
@@ -104,10 +105,10 @@
         if (lane_valid[k] && lane_word[k] >= 0 && lane_word[k] % MARKER_PERIOD <= 1)
           marker_write_time[k][lane_word[k]] = $realtime;
       end
-      #(2.0 * period_ns);
+      #(lane_period[k] / 2.0 * period_ns);
       rx_clk[k] = 0;
       drive_lane(k);
-      #(2.0 * period_ns);
+      #(lane_period[k] / 2.0 * period_ns);
     end
   endtask
 
@@ -160,6 +161,18 @@
 
   task automatic restart_rx_clock(int k);
     rx_running[k] = 1;
+  endtask
+
+  // Run a lane fast until the stream stops for the overflow, then pause it for the words
+  // that it ran ahead. Left ahead, the lane would look a whole marker period early to the
+  // next search, which no block can tell from an aligned lane.
+  task automatic lane_burst(int k, real period, int most);
+    lane_period[k] = period;
+    while (lane_slot[k] - lane_slot[0] < most && out_valid === 1)
+      @(negedge core_clk);
+    lane_period[k] = 4.0;
+    lane_skew[k] += lane_slot[k] - lane_slot[0];
+    note($sformatf("lane %0d ran %0d words ahead", k, lane_slot[k] - lane_slot[0]));
   endtask
 
   // all lanes pause together, so the stream pauses without losing alignment

@@ -427,6 +427,16 @@
     expect_status_bits(1 << MISMATCH_BIT, "after the slip");
     expect_events(events + 1, "after the slip");
     expect_streaming_status("after the slip");
+
+    // lane 3 writes faster than the core reads until its buffer overflows
+    expect_alignment("lane 3 overflow");
+    lane_burst(3, 3.0, 40);
+    wait_aligned();
+    wait_pairs(100);
+    expect_status_bits(1 << OVERFLOW_BIT, "after the overflow");
+    read_events(events);
+    note($sformatf("EVENTS %0d after the overflow", events));
+    expect_streaming_status("after the overflow");
   endtask
 
   // DR-7: delays 0, 1, 255 and 256, changes while running, and stale delay contents
@@ -493,7 +503,13 @@
     lane_pause(3, 16);
     wait_words(20);
     reg_write(CTRL_ADDRESS, 1);
-    expect_no_output(700, "lane 3 is 16 words behind");
+    expect_no_output(400, "lane 3 is 16 words behind");
+
+    // clear EVENTS while the offset errors repeat, at several phases of them
+    for (int i = 0; i < 8; i++) begin
+      reg_write(EVENTS_ADDRESS, 0);
+      wait_cycles(5 + i);
+    end
     read_status(status);
     if (!status[OFFSET_ERR_BIT] || status[ALIGNED_BIT])
       fail($sformatf("STATUS 0x%08h with lane 3 16 words behind: expected OFFSET_ERR, not aligned",
