@@ -187,9 +187,15 @@ package mbrc_model_pkg;
     // inputs: aligned samples per band, sample 0 is the alignment sample
     sample_t x [BANDS][$];
 
-    // inputs: delay writes while running (from sample index on) and triggers
+    // inputs: writes while running, each used from a sample index on, and triggers
     int delay_change_index [BANDS][$];
     int delay_change_value [BANDS][$];
+    int mirror_change_index [BANDS][$];
+    int mirror_change_value [BANDS][$];
+    int offset_change_index [BANDS][$];
+    int offset_change_value [BANDS][$];
+    int increment_change_index [BANDS][$];
+    int increment_change_value [BANDS][$];
     int trigger_phase [int];
 
     // results per band and sample index
@@ -236,6 +242,48 @@ package mbrc_model_pkg;
       return value;
     endfunction
 
+    function void add_mirror_change(int band, int index, bit value);
+      mirror_change_index[band].push_back(index);
+      mirror_change_value[band].push_back(value);
+    endfunction
+
+    function bit mirror_at(int band, int index);
+      bit value;
+      value = settings.mirror[band];
+      for (int c = 0; c < mirror_change_index[band].size(); c++)
+        if (index >= mirror_change_index[band][c])
+          value = mirror_change_value[band][c];
+      return value;
+    endfunction
+
+    function void add_offset_change(int band, int index, int value);
+      offset_change_index[band].push_back(index);
+      offset_change_value[band].push_back(value & 'hffff);
+    endfunction
+
+    function int offset_at(int band, int index);
+      int value;
+      value = settings.offset[band];
+      for (int c = 0; c < offset_change_index[band].size(); c++)
+        if (index >= offset_change_index[band][c])
+          value = offset_change_value[band][c];
+      return value;
+    endfunction
+
+    function void add_increment_change(int band, int index, int value);
+      increment_change_index[band].push_back(index);
+      increment_change_value[band].push_back(sign_extend(value, 17));
+    endfunction
+
+    function int increment_at(int band, int index);
+      int value;
+      value = settings.increment[band];
+      for (int c = 0; c < increment_change_index[band].size(); c++)
+        if (index >= increment_change_index[band][c])
+          value = increment_change_value[band][c];
+      return value;
+    endfunction
+
     // samples that can be computed from the inputs given
     function int available();
       int limit;
@@ -273,11 +321,11 @@ package mbrc_model_pkg;
       for (int k = 0; k < BANDS; k++) begin
         int value;
         if (m == 0)
-          value = settings.offset[k];
+          value = offset_at(k, m);
         else if (trigger_phase.exists(m))
-          value = trigger_phase[m] + settings.offset[k];
+          value = trigger_phase[m] + offset_at(k, m);
         else begin
-          value = acc[k][m - 1] + settings.increment[k];
+          value = acc[k][m - 1] + increment_at(k, m);
           if (value < 0 || value >= ACC_MODULUS) begin
             value = value < 0 ? value + ACC_MODULUS : value - ACC_MODULUS;
             range_error_index[k].push_back(m);
@@ -308,7 +356,7 @@ package mbrc_model_pkg;
           sum_q += longint'(h) * longint'(tap.q);
         end
         rounded_i = rnd(sum_i, 7);
-        rounded_q = settings.mirror[k] ? rnd(-sum_q, 7) : rnd(sum_q, 7);
+        rounded_q = mirror_at(k, m) ? rnd(-sum_q, 7) : rnd(sum_q, 7);
         filter_i[k].push_back(sat14(rounded_i));
         filter_q[k].push_back(sat14(rounded_q));
         filter_limited[k].push_back(limits14(rounded_i) || limits14(rounded_q));
