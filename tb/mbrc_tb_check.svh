@@ -195,7 +195,7 @@
       int value;
       value = candidates[0].acc[k][candidates[0].count - 1];
       for (int n = 0; n < samples; n++) begin
-        value += candidates[0].settings.increment[k];
+        value += candidates[0].increment_at(k, candidates[0].count + n);
         if (value < 0 || value >= ACC_MODULUS)
           flags[k] = 1;
       end

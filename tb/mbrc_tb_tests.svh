@@ -124,6 +124,7 @@
   // DR-2 and DR-3: carries, window switches, range errors and image taps in every phase
   task automatic test_phase();
     logic [31:0] status;
+    int index;
     start_block('{0, 2, 1, 0}, '{'hC000, 'hE000, 'h4000, 'h1000}, '{'h11, 'h200, 0, -'h300},
                 4'hA);
     wait_pairs(60);
@@ -147,6 +148,34 @@
       fail($sformatf("%0d triggered pairs, expected 3", trigger_flags_seen));
     expect_events(0, "after the phase run");
     check_phase_coverage();
+
+    // OFFSET_2 while running: used from the next trigger only, so nothing is masked
+    index = segment_index;
+    reg_write(OFFSET_ADDRESS + 8, 'hA000);
+    for (int c = 0; c < candidates.size(); c++)
+      candidates[c].add_offset_change(2, index + 4, 'hA000);
+    wait_pairs(40);
+
+    // INC_1 while running, settled by a trigger
+    index = segment_index;
+    reg_write(INC_ADDRESS + 4, -'h180 & 'h1FFFF);
+    mask_samples(index, index + 60);
+    for (int c = 0; c < candidates.size(); c++)
+      candidates[c].add_increment_change(1, index + 4, -'h180);
+    wait_cycles(40);
+    fire_trigger('h2000);
+    wait_pairs(80);
+
+    // MIRROR while running
+    index = segment_index;
+    reg_write(MIRROR_ADDRESS, 'h5);
+    mask_samples(index, index + 32);
+    for (int c = 0; c < candidates.size(); c++)
+      for (int k = 0; k < BANDS; k++)
+        candidates[c].add_mirror_change(k, index + 12, k % 2 == 0);
+    wait_pairs(100);
+    if (trigger_flags_seen != 4)
+      fail($sformatf("%0d triggered pairs in all, expected 4", trigger_flags_seen));
   endtask
 
   // confirm from the model that the run reached the cases it was written for
