@@ -74,6 +74,8 @@
   logic [3:0] write_strobe;
   bit write_at_once;
   bit write_tracked;
+  int write_address_delay = 0;
+  int write_data_delay = 0;
   logic [1:0] write_response;
   int writes_done = 0;
 
@@ -97,6 +99,15 @@
     write_requested = 1;
     wait (writes_done != done);
     response = write_response;
+  endtask
+
+  // a write whose address or data comes a number of cycles after the other
+  task automatic axi_write_split(input logic [15:0] address, input logic [31:0] data,
+                                 output logic [1:0] response, input int address_delay,
+                                 input int data_delay);
+    write_address_delay = address_delay;
+    write_data_delay = data_delay;
+    axi_write(address, data, response);
   endtask
 
   task automatic axi_read(input logic [15:0] address, output logic [31:0] data,
@@ -125,10 +136,10 @@
     if (!write_at_once)
       axi_tick();
     s_axi_awaddr = write_address;
-    s_axi_awvalid = 1;
+    s_axi_awvalid = write_address_delay == 0;
     s_axi_wdata = write_data;
     s_axi_wstrb = write_strobe;
-    s_axi_wvalid = 1;
+    s_axi_wvalid = write_data_delay == 0;
     s_axi_bready = 1;
 
     // a request presented off the driving point is first seen at the next axi_clk edge
@@ -147,11 +158,9 @@
         ready_wait_ticks = waited;
       end
       axi_tick();
-      if (address_taken)
-        s_axi_awvalid = 0;
-      if (data_taken)
-        s_axi_wvalid = 0;
       waited++;
+      s_axi_awvalid = !address_taken && waited >= write_address_delay;
+      s_axi_wvalid = !data_taken && waited >= write_data_delay;
     end
     if (!(address_taken && data_taken)) begin
       fail($sformatf("AXI write to 0x%02h not accepted", write_address));
@@ -182,6 +191,8 @@
                        write_address, write_response));
       shadow_write(write_address, write_data);
     end
+    write_address_delay = 0;
+    write_data_delay = 0;
     writes_done++;
   end
 

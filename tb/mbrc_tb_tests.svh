@@ -613,6 +613,14 @@
     reg_write(COEF_DATA_ADDRESS + 12, 'h0102_0304);
     axi_write(COEF_DATA_ADDRESS + 12, 'hA0B0_C0D0, response, 4'b1010);
     reg_expect(COEF_DATA_ADDRESS + 12, 'hA002_C004, "COEF_DATA_3 after a write of bytes 1 and 3");
+
+    // address and data in either order, and a byte address
+    axi_write_split(OFFSET_ADDRESS + 12, 'h0000_5A5A, response, 0, 3);
+    reg_expect(OFFSET_ADDRESS + 12, 'h5A5A, "OFFSET_3 after a write with the data 3 cycles late");
+    axi_write_split(OFFSET_ADDRESS + 12, 'h0000_A5A5, response, 4, 0);
+    reg_expect(OFFSET_ADDRESS + 12, 'hA5A5, "OFFSET_3 after a write with the address 4 cycles late");
+    axi_write(OFFSET_ADDRESS + 14, 'h0000_1357, response);
+    reg_expect(OFFSET_ADDRESS + 12, 'h1357, "OFFSET_3 after a write to its byte address 2");
     shadow.reset_registers();
     for (int k = 0; k < BANDS; k++) begin
       reg_write(DELAY_ADDRESS + 4 * k, 0);
