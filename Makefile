@@ -23,7 +23,7 @@ FLOORPLAN_INPUTS = $(NETLIST) $(SDC_FILES) flow/config.mk flow/plan.tcl flow/die
     flow/routing_layers.tcl flow/write_stage_def.tcl
 PLACE_INPUTS = $(FLOORPLAN_INPUTS) flow/scan_stitch.tcl $(RESULTS)/2_floorplan.odb
 
-.PHONY: synth floorplan place early eqcheck check-floorplan test-checks timing-place clean-flow signoff-ci image-place ci
+.PHONY: synth floorplan place early eqcheck check-floorplan test-checks case-floorplan timing-place clean-flow signoff-ci image-place ci
 
 # Synthesis
 synth:
@@ -63,8 +63,20 @@ check-floorplan: place
 	@$(call check_floorplan,CHECK_DEF=$(FLOORPLAN_DEF) CHECK_STAGE=floorplan CHECK_CONFIG=flow/config.mk)
 	@$(call check_floorplan,CHECK_DEF=$(PLACED_DEF) CHECK_STAGE=placed CHECK_CONFIG=flow/config.mk)
 
-# The floorplan check must fail on a macro whose pins face west
+# Every check must fail on its bad input; the summary counts the cases
+CHECK_CASES = case-floorplan
 test-checks:
+	@mkdir -p build
+	@passed=0; failed=0; \
+	for case in $(CHECK_CASES); do \
+	    if $(MAKE) --no-print-directory $$case; then passed=$$((passed + 1)); \
+	    else failed=$$((failed + 1)); fi; \
+	done; \
+	echo "$$passed passed, $$failed failed"; \
+	test $$failed -eq 0
+
+# The floorplan check must fail on a macro whose pins face west
+case-floorplan:
 	@mkdir -p build
 	@echo "check_floorplan on tests/cases/macro_facing_west.def, which must fail"
 	@if $(call check_floorplan,CHECK_DEF=tests/cases/macro_facing_west.def CHECK_STAGE=floorplan \
@@ -73,7 +85,6 @@ test-checks:
 	@cat build/test_checks.log
 	@grep -q "^FAIL macros: .* has its pins facing east" build/test_checks.log \
 	    || { echo "test-checks: failed for another reason"; exit 1; }
-	@echo "1 passed, 0 failed"
 
 clean-flow:
 	rm -rf $(FLOW_DIR) $(STAMPS)/floorplan $(STAMPS)/place
@@ -101,3 +112,62 @@ ci:
 	echo "=== ci failures:$${failures:- none}"; \
 	echo "$$passed passed, $$failed failed"; \
 	test $$failed -eq 0
+
+# Project checks beyond the sign-off command
+SCRIPTS_OUT := build/scripts
+CHECK_CASES += case-gray-spread case-gray-missing
+
+.PHONY: gray-report case-gray-spread case-gray-missing
+
+# Latest saved stage; another can be given.
+# With none, the report fails for want of a database.
+latest_stage = $(firstword $(foreach stage,$(1),$(if $(wildcard $(RESULTS)/$(stage).odb),$(stage))))
+GRAY_STAGE ?= $(call latest_stage,6_final 5_route 4_cts 3_place)
+
+# A report script at the slow and the fast corner, one session each; $(1) is
+# the report's name, $(2) its script and $(3) the settings naming the design
+define corner_reports
+	@mkdir -p $(SCRIPTS_OUT)/logs
+	@rm -f $(SCRIPTS_OUT)/$(1)_slow.txt $(SCRIPTS_OUT)/$(1)_fast.txt
+	@status=0; \
+	for corner in slow fast; do \
+	    echo "$(1): $$corner corner"; \
+	    $(PNR_SCRIPT)$(CURDIR)/$(2) REPORT_CORNER=$$corner REPORT_FILE=$(CURDIR)/$(SCRIPTS_OUT)/$(1)_$$corner.txt \
+	        LOG_DIR=$(CURDIR)/$(SCRIPTS_OUT)/logs RUN_LOG_NAME_STEM=$(1)_$$corner $(3) \
+	        > $(SCRIPTS_OUT)/$(1)_$$corner.log 2>&1 || status=1; \
+	    if [ ! -s $(SCRIPTS_OUT)/$(1)_$$corner.txt ]; then \
+	        tail -n 20 $(SCRIPTS_OUT)/$(1)_$$corner.log; echo "$(1): no report at the $$corner corner"; status=1; fi; \
+	done; \
+	cat $(SCRIPTS_OUT)/$(1)_slow.txt $(SCRIPTS_OUT)/$(1)_fast.txt > $(SCRIPTS_OUT)/$(1).txt 2> /dev/null || true; \
+	cat $(SCRIPTS_OUT)/$(1).txt; \
+	if [ $$status -ne 0 ]; then echo "$(1): FAIL"; exit 1; fi; \
+	echo "$(1): PASS at both corners"
+endef
+
+# Gray pointer buses: delay and spread to the first synchronizer stages
+GRAY_DESIGN ?= REPORT_STAGE=$(GRAY_STAGE) REPORT_SDC=$(CURDIR)/$(SDC_FUNC)
+gray-report:
+	$(call corner_reports,gray_report,scripts/gray_report.tcl,$(GRAY_DESIGN))
+
+# Runs the command $(2) on a bad input, which must fail with a line matching
+# the pattern $(3); $(1) names the case and its log
+define expect_failure
+	@mkdir -p $(SCRIPTS_OUT)
+	@echo "$(1): must fail"
+	@if $(2) > $(SCRIPTS_OUT)/$(1).log 2>&1; then \
+	    cat $(SCRIPTS_OUT)/$(1).log; echo "$(1): the bad input passed"; exit 1; fi
+	@grep -E '$(3)' $(SCRIPTS_OUT)/$(1).log \
+	    || { tail -n 30 $(SCRIPTS_OUT)/$(1).log; echo "$(1): failed for another reason"; exit 1; }
+endef
+
+# Settings naming a netlist of tests/cases: $(1) the netlist, $(2) its top, $(3) its constraints
+case_netlist = REPORT_NETLIST=$(CURDIR)/tests/cases/$(1) REPORT_TOP=$(2) REPORT_SDC=$(CURDIR)/tests/cases/$(3)
+
+# Gray report on a bus with one slow bit, and on a design without one bus
+case-gray-spread:
+	$(call expect_failure,case-gray-spread,$(MAKE) --no-print-directory gray-report SCRIPTS_OUT=$(SCRIPTS_OUT)/case-gray-spread \
+	    GRAY_DESIGN="$(call case_netlist,gray_slow_bit.v,gray_case,gray_case.sdc)",^FAIL SS lane 2 write: spread [0-9.]+ ps over 200)
+
+case-gray-missing:
+	$(call expect_failure,case-gray-missing,$(MAKE) --no-print-directory gray-report SCRIPTS_OUT=$(SCRIPTS_OUT)/case-gray-missing \
+	    GRAY_DESIGN="$(call case_netlist,gray_missing_bus.v,gray_case,gray_case.sdc)",^FAIL SS lane 3 read: no six-bit synchronizer from core_clk to rx_clk3)
