@@ -115,14 +115,15 @@ ci:
 
 # Project checks beyond the sign-off command
 SCRIPTS_OUT := build/scripts
-CHECK_CASES += case-gray-spread case-gray-missing
+CHECK_CASES += case-gray-spread case-gray-missing case-clock-skew
 
-.PHONY: gray-report case-gray-spread case-gray-missing
+.PHONY: gray-report clock-report case-gray-spread case-gray-missing case-clock-skew
 
-# Latest saved stage; another can be given.
+# Latest saved stage, and the latest with a clock tree; either can be given.
 # With none, the report fails for want of a database.
 latest_stage = $(firstword $(foreach stage,$(1),$(if $(wildcard $(RESULTS)/$(stage).odb),$(stage))))
 GRAY_STAGE ?= $(call latest_stage,6_final 5_route 4_cts 3_place)
+CLOCK_STAGE ?= $(call latest_stage,6_final 5_route 4_cts)
 
 # A report script at the slow and the fast corner, one session each; $(1) is
 # the report's name, $(2) its script and $(3) the settings naming the design
@@ -149,6 +150,11 @@ GRAY_DESIGN ?= REPORT_STAGE=$(GRAY_STAGE) REPORT_SDC=$(CURDIR)/$(SDC_FUNC)
 gray-report:
 	$(call corner_reports,gray_report,scripts/gray_report.tcl,$(GRAY_DESIGN))
 
+# Clock trees: insertion delay, skew and the offset of axi_clk
+CLOCK_DESIGN ?= REPORT_STAGE=$(CLOCK_STAGE) REPORT_SDC=$(CURDIR)/$(SDC_FUNC)
+clock-report:
+	$(call corner_reports,clock_report,scripts/clock_report.tcl,$(CLOCK_DESIGN))
+
 # Runs the command $(2) on a bad input, which must fail with a line matching
 # the pattern $(3); $(1) names the case and its log
 define expect_failure
@@ -171,3 +177,8 @@ case-gray-spread:
 case-gray-missing:
 	$(call expect_failure,case-gray-missing,$(MAKE) --no-print-directory gray-report SCRIPTS_OUT=$(SCRIPTS_OUT)/case-gray-missing \
 	    GRAY_DESIGN="$(call case_netlist,gray_missing_bus.v,gray_case,gray_case.sdc)",^FAIL SS lane 3 read: no six-bit synchronizer from core_clk to rx_clk3)
+
+# Clock report on a tree with a late branch on rx_clk2
+case-clock-skew:
+	$(call expect_failure,case-clock-skew,$(MAKE) --no-print-directory clock-report SCRIPTS_OUT=$(SCRIPTS_OUT)/case-clock-skew \
+	    CLOCK_DESIGN="$(call case_netlist,clock_late_branch.v,clock_case,clock_case.sdc)",^FAIL SS rx_clk2: setup skew [0-9.]+ ps over 80)
