@@ -115,9 +115,9 @@ ci:
 
 # Project checks beyond the sign-off command
 SCRIPTS_OUT := build/scripts
-CHECK_CASES += case-gray-spread case-gray-missing case-clock-skew
+CHECK_CASES += case-gray-spread case-gray-missing case-clock-skew case-vt-share
 
-.PHONY: gray-report clock-report case-gray-spread case-gray-missing case-clock-skew
+.PHONY: gray-report clock-report vt-share case-gray-spread case-gray-missing case-clock-skew case-vt-share
 
 # Latest saved stage, and the latest with a clock tree; either can be given.
 # With none, the report fails for want of a database.
@@ -155,6 +155,12 @@ CLOCK_DESIGN ?= REPORT_STAGE=$(CLOCK_STAGE) REPORT_SDC=$(CURDIR)/$(SDC_FUNC)
 clock-report:
 	$(call corner_reports,clock_report,scripts/clock_report.tcl,$(CLOCK_DESIGN))
 
+# SLVT share of the latest layout: the final DEF, else the placed one
+VT_DESIGN ?= $(firstword $(wildcard $(FLOW_DIR)/final/mbrc.def) $(PLACED_DEF))
+vt-share:
+	@test -f "$(VT_DESIGN)" || { echo "vt-share: no layout $(VT_DESIGN)"; exit 1; }
+	@scripts/vt_share.py $(VT_DESIGN)
+
 # Runs the command $(2) on a bad input, which must fail with a line matching
 # the pattern $(3); $(1) names the case and its log
 define expect_failure
@@ -182,3 +188,7 @@ case-gray-missing:
 case-clock-skew:
 	$(call expect_failure,case-clock-skew,$(MAKE) --no-print-directory clock-report SCRIPTS_OUT=$(SCRIPTS_OUT)/case-clock-skew \
 	    CLOCK_DESIGN="$(call case_netlist,clock_late_branch.v,clock_case,clock_case.sdc)",^FAIL SS rx_clk2: setup skew [0-9.]+ ps over 80)
+
+# SLVT share of cells that are 40% SLVT once the taps and fillers are left out
+case-vt-share:
+	$(call expect_failure,case-vt-share,scripts/vt_share.py tests/cases/vt_share_slvt_heavy.def,^FAIL vt-share: SLVT is 40.0% of the standard cells)
