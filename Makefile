@@ -168,7 +168,7 @@ define expect_failure
 	@echo "$(1): must fail"
 	@if $(2) > $(SCRIPTS_OUT)/$(1).log 2>&1; then \
 	    cat $(SCRIPTS_OUT)/$(1).log; echo "$(1): the bad input passed"; exit 1; fi
-	@grep -E '$(3)' $(SCRIPTS_OUT)/$(1).log \
+	@grep -m 1 -E '$(3)' $(SCRIPTS_OUT)/$(1).log \
 	    || { tail -n 30 $(SCRIPTS_OUT)/$(1).log; echo "$(1): failed for another reason"; exit 1; }
 endef
 
@@ -192,3 +192,46 @@ case-clock-skew:
 # SLVT share of cells that are 40% SLVT once the taps and fillers are left out
 case-vt-share:
 	$(call expect_failure,case-vt-share,scripts/vt_share.py tests/cases/vt_share_slvt_heavy.def,^FAIL vt-share: SLVT is 40.0% of the standard cells)
+
+# Models of the kit's cells, read where they lie. The kit gives Verilog for
+# its RVT cells only, so a netlist is simulated from a copy in which every
+# cell is its RVT twin, of the same function.
+KIT_MODELS = $(sort $(wildcard $(FLOW_HOME)/platforms/asap7/verilog/stdcell/asap7sc7p5t_*_RVT_TT_*.v)) \
+    $(FLOW_HOME)/platforms/asap7/verilog/stdcell/empty.v
+MACRO_MODELS = sim/fakeregfile_32x46.sv sim/fakeram7_128x64.sv sim/fakeram7_64x256.sv
+rvt_copy = sed -E 's/^(\s*\w+_ASAP7_75t_)(L|SL)(\s)/\1R\3/' $(1) > $(2)
+
+.PHONY: scan-sim scan-bench case-scan-chain
+CHECK_CASES += case-scan-chain
+
+# Scan shift through every chain of the latest stage's netlist
+SCAN_STAGE ?= $(call latest_stage,6_final 5_route 4_cts 3_place)
+scan-sim:
+	@mkdir -p $(SCRIPTS_OUT)/scan
+	@echo "scan-sim: netlist of $(SCAN_STAGE)"
+	@$(PNR_SCRIPT)flow/write_stage_netlist.tcl NETLIST_STAGE=$(SCAN_STAGE) \
+	    NETLIST_FILE=$(CURDIR)/$(SCRIPTS_OUT)/scan/mbrc.v LOG_DIR=$(CURDIR)/$(SCRIPTS_OUT)/logs \
+	    RUN_LOG_NAME_STEM=scan_netlist > $(SCRIPTS_OUT)/scan/netlist.log 2>&1 \
+	    || { tail -n 20 $(SCRIPTS_OUT)/scan/netlist.log; echo "scan-sim: no netlist of '$(SCAN_STAGE)'"; exit 1; }
+	@$(MAKE) --no-print-directory scan-bench SCAN_NETLIST=$(SCRIPTS_OUT)/scan/mbrc.v
+
+# The scan bench on SCAN_NETLIST, with the chain lengths that the stitching
+# wrote into SCAN_CHAINS
+SCAN_CHAINS ?= $(FLOW_DIR)/logs/asap7/mbrc/base/3_3_place_gp.log
+SCAN_OUT ?= $(SCRIPTS_OUT)/scan
+scan-bench:
+	@mkdir -p $(SCAN_OUT)
+	@lengths=$$(sed -nE 's/^Scan chain ([0-9]+): ([0-9]+) flops$$/+length\1=\2/p' $(SCAN_CHAINS)); \
+	echo "scan-sim: chains of $(SCAN_CHAINS):" $$lengths; \
+	if [ $$(echo $$lengths | wc -w) -ne 13 ]; then echo "scan-sim: FAIL, 13 chain lengths expected"; exit 1; fi; \
+	$(call rvt_copy,$(SCAN_NETLIST),$(SCAN_OUT)/netlist_rvt.v); \
+	printf '%s\n' $(KIT_MODELS) $(MACRO_MODELS) $(SCAN_OUT)/netlist_rvt.v tests/scan/scan_tb.sv > $(SCAN_OUT)/files.f; \
+	if $(call SIMULATE_NETLIST,$(SCAN_OUT)/files.f,scan_tb,$$lengths) > $(SCAN_OUT)/scan.log 2>&1; \
+	then status=0; else status=1; fi; \
+	cat $(SCAN_OUT)/scan.log; \
+	if [ $$status -ne 0 ] || ! grep -q "^scan: PASS" $(SCAN_OUT)/scan.log; then echo "scan-sim: FAIL"; exit 1; fi
+
+# Scan bench on a netlist whose chain 5 skips a flop that the report counts
+case-scan-chain:
+	$(call expect_failure,case-scan-chain,$(MAKE) --no-print-directory scan-bench SCAN_OUT=$(SCRIPTS_OUT)/case-scan-chain \
+	    SCAN_NETLIST=tests/cases/scan_skipped_flop.v SCAN_CHAINS=tests/cases/scan_skipped_flop_chains.txt,scan chain 5: 3 flops, [0-9]+ bits checked, [1-9][0-9]* wrong)
