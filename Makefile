@@ -201,8 +201,8 @@ KIT_MODELS = $(sort $(wildcard $(FLOW_HOME)/platforms/asap7/verilog/stdcell/asap
 MACRO_MODELS = sim/fakeregfile_32x46.sv sim/fakeram7_128x64.sv sim/fakeram7_64x256.sv
 rvt_copy = sed -E 's/^(\s*\w+_ASAP7_75t_)(L|SL)(\s)/\1R\3/' $(1) > $(2)
 
-.PHONY: scan-sim scan-bench case-scan-chain
-CHECK_CASES += case-scan-chain
+.PHONY: scan-sim scan-bench reset-x reset-bench case-scan-chain case-reset-x
+CHECK_CASES += case-scan-chain case-reset-x
 
 # Scan shift through every chain of the latest stage's netlist
 SCAN_STAGE ?= $(call latest_stage,6_final 5_route 4_cts 3_place)
@@ -231,7 +231,35 @@ scan-bench:
 	cat $(SCAN_OUT)/scan.log; \
 	if [ $$status -ne 0 ] || ! grep -q "^scan: PASS" $(SCAN_OUT)/scan.log; then echo "scan-sim: FAIL"; exit 1; fi
 
+# Four-state reset runs on the RTL and on the synthesized netlist
+reset-x:
+	@$(MAKE) --no-print-directory reset-bench RESET_RUN=rtl RESET_SIMULATE=SIMULATE \
+	    RESET_FILES="$(RTL_FILES) $(shell cat sim/files.f)"
+	@test -f $(NETLIST) || { echo "reset-x: FAIL, no synthesized netlist $(NETLIST)"; exit 1; }
+	@mkdir -p $(SCRIPTS_OUT)/reset_x
+	@$(call rvt_copy,$(NETLIST),$(SCRIPTS_OUT)/reset_x/netlist_rvt.v)
+	@$(MAKE) --no-print-directory reset-bench RESET_RUN=netlist RESET_SIMULATE=SIMULATE_NETLIST \
+	    RESET_FILES="$(KIT_MODELS) $(MACRO_MODELS) $(SCRIPTS_OUT)/reset_x/netlist_rvt.v"
+
+# The reset bench on RESET_FILES by the simulator call RESET_SIMULATE;
+# RESET_RUN names the run
+RESET_OUT ?= $(SCRIPTS_OUT)/reset_x
+reset-bench:
+	@mkdir -p $(RESET_OUT)
+	@echo "reset-x: $(RESET_RUN)"
+	@printf '%s\n' $(RESET_FILES) tests/reset_x/reset_x_tb.sv > $(RESET_OUT)/$(RESET_RUN).f
+	@if $(call $(RESET_SIMULATE),$(RESET_OUT)/$(RESET_RUN).f,reset_x_tb,) > $(RESET_OUT)/$(RESET_RUN).log 2>&1; \
+	then status=0; else status=1; fi; \
+	cat $(RESET_OUT)/$(RESET_RUN).log; \
+	if [ $$status -ne 0 ] || ! grep -q "^reset_x: PASS" $(RESET_OUT)/$(RESET_RUN).log; then \
+	    echo "reset-x: FAIL on the $(RESET_RUN)"; exit 1; fi
+
 # Scan bench on a netlist whose chain 5 skips a flop that the report counts
 case-scan-chain:
 	$(call expect_failure,case-scan-chain,$(MAKE) --no-print-directory scan-bench SCAN_OUT=$(SCRIPTS_OUT)/case-scan-chain \
 	    SCAN_NETLIST=tests/cases/scan_skipped_flop.v SCAN_CHAINS=tests/cases/scan_skipped_flop_chains.txt,scan chain 5: 3 flops, [0-9]+ bits checked, [1-9][0-9]* wrong)
+
+# Reset bench on a top level whose write response valid has no reset
+case-reset-x:
+	$(call expect_failure,case-reset-x,$(MAKE) --no-print-directory reset-bench RESET_OUT=$(SCRIPTS_OUT)/case-reset-x \
+	    RESET_RUN=rtl RESET_SIMULATE=SIMULATE RESET_FILES=tests/cases/reset_x_unreset_bvalid.sv,reset_x: s_axi_bvalid is x)
