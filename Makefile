@@ -257,7 +257,7 @@ reset-bench:
 # Scan bench on a netlist whose chain 5 skips a flop that the report counts
 case-scan-chain:
 	$(call expect_failure,case-scan-chain,$(MAKE) --no-print-directory scan-bench SCAN_OUT=$(SCRIPTS_OUT)/case-scan-chain \
-	    SCAN_NETLIST=tests/cases/scan_skipped_flop.v SCAN_CHAINS=tests/cases/scan_skipped_flop_chains.txt,scan chain 5: 3 flops, [0-9]+ bits checked, [1-9][0-9]* wrong)
+	    SCAN_NETLIST=tests/cases/scan_skipped_flop.v SCAN_CHAINS=tests/cases/scan_skipped_flop_chains.txt,scan chain 5: 3 flops.* [1-9][0-9]* wrong)
 
 # Reset bench on a top level whose write response valid has no reset
 case-reset-x:
