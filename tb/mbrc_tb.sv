@@ -133,6 +133,7 @@ module mbrc_tb;
   `include "mbrc_tb_lanes.svh"
   `include "mbrc_tb_check.svh"
   `include "mbrc_tb_tests.svh"
+  `include "mbrc_tb_tests_resets.svh"
 
   // verdict
   task automatic finish_run();

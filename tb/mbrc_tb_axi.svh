@@ -330,7 +330,6 @@
 
   // The ready outputs must stay low while the register domain is in reset.
   always @(negedge core_clk)
-    if (!axi_rst_n && $realtime > axi_reset_fell_time &&
-        (s_axi_awready || s_axi_wready || s_axi_arready))
+    if (!axi_rst_n && axi_reset_acting() && (s_axi_awready || s_axi_wready || s_axi_arready))
       fail($sformatf("AXI ready outputs high during axi_rst_n, %0d core cycles after it fell: awready %0b, wready %0b, arready %0b",
                      cycle - axi_reset_fell, s_axi_awready, s_axi_wready, s_axi_arready));

@@ -209,6 +209,17 @@
     wait_cycles(8);
   endtask
 
+  // A reset reaches synchronous logic through its catch flop and two more flops of its
+  // clock, so the outputs are judged from the third clock edge after the reset falls.
+  function automatic bit core_reset_acting();
+    return $realtime > core_reset_fell_time && cycle - core_reset_fell >= 3;
+  endfunction
+
+  function automatic bit axi_reset_acting();
+    return $realtime > axi_reset_fell_time &&
+           (cycle + 1) / 2 - (axi_reset_fell + 1) / 2 >= 3;
+  endfunction
+
   function automatic void assert_core_reset();
     core_rst_n = 0;
     core_reset_fell = cycle;
