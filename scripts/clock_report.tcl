@@ -8,6 +8,14 @@ set offset_limit 25.0
 
 set_propagated_clock [all_clocks]
 
+# Cut the enable checks of the clock gates for the skew. A gate sits inside
+# the tree, so its clock pin is no sink and would count the tree below it.
+set clock_gates [get_cells -quiet -hierarchical -filter "is_clock_gate == true" *]
+if {[llength $clock_gates] > 0} {
+    set_disable_timing -from CLK -to ENA $clock_gates
+    set_disable_timing -from CLK -to SE $clock_gates
+}
+
 # Returns the latest late latency of the rising edge over the register and
 # macro clock pins of a clock
 proc insertion_delay {clock} {
@@ -104,8 +112,9 @@ if {[dict exists $rows axi_clk] && [dict exists $rows core_clk]} {
 # Write the table and the verdict
 set out [open $::env(REPORT_FILE) w]
 puts $out "Clock trees at the $report_corner corner ($corner_label): $report_source, $wires, clocks propagated"
-puts $out "Insertion is the latest late latency at a register or macro clock pin. Skew is taken between registers joined"
-puts $out "by a path, with derates and common path pessimism removal, less the clock uncertainty. The mean is over the flops."
+puts $out "Insertion is the latest late latency at a register or macro clock pin. Skew is taken between registers and macros"
+puts $out "joined by a path, clock gates left out, with derates and common path pessimism removal, less the clock uncertainty."
+puts $out "The mean is over the flops."
 puts $out [format "Limits: insertion %.0f ps, skew %.0f ps, axi_clk mean within %.0f ps of core_clk's." \
     $insertion_limit $skew_limit $offset_limit]
 puts $out ""
