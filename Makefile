@@ -221,6 +221,8 @@ SCAN_CHAINS ?= $(FLOW_DIR)/logs/asap7/mbrc/base/3_3_place_gp.log
 SCAN_OUT ?= $(SCRIPTS_OUT)/scan
 scan-bench:
 	@mkdir -p $(SCAN_OUT)
+	@test -f "$(SCAN_NETLIST)" || { echo "scan-sim: FAIL, no netlist '$(SCAN_NETLIST)'"; exit 1; }
+	@test -f "$(SCAN_CHAINS)" || { echo "scan-sim: FAIL, no chain report '$(SCAN_CHAINS)'"; exit 1; }
 	@lengths=$$(sed -nE 's/^Scan chain ([0-9]+): ([0-9]+) flops$$/+length\1=\2/p' $(SCAN_CHAINS)); \
 	echo "scan-sim: chains of $(SCAN_CHAINS):" $$lengths; \
 	if [ $$(echo $$lengths | wc -w) -ne 13 ]; then echo "scan-sim: FAIL, 13 chain lengths expected"; exit 1; fi; \
