@@ -5,12 +5,13 @@ source [file join [file dirname [info script]] plan.tcl]
 lassign [plan_die] width height
 set columns [plan_columns]
 
-# Places one macro with its centre at a height, snapped to the row grid.
-# Every macro is mirrored, so that its pins, on the left edge of the cell,
-# face east towards the logic that reads it.
+# Places one macro with its centre at a height. Every macro is mirrored, so
+# that its pins, on the left edge of the cell, face east towards the logic
+# that reads it. The height is snapped to 2.16 um, a multiple of both the row
+# and the M4 track pitch, because the M4 pins are reachable only on tracks.
 proc place_column_macro {inst x centre_y} {
     set height [lindex [plan_macro_size [[$inst getMaster] getName]] 1]
-    set y [plan_snap [expr {$centre_y - $height / 2}] $::plan_row]
+    set y [plan_snap [expr {$centre_y - $height / 2}] 2.16]
     place_macro -macro_name [$inst getName] -location [list $x $y] -orientation MY -exact
     $inst setPlacementStatus FIRM
     puts [format "Placed %s at %.3f %.3f MY" [$inst getName] $x $y]
@@ -46,4 +47,19 @@ set half [expr {$height / 2.0}]
 foreach index {0 1} {
     set centre [expr {$height - ($index + 0.5) * $half}]
     place_column_macro [dict get $coef_rams $index] [lindex [dict get $columns coef] 0] $centre
+}
+
+# Keep the global placer out of a strip along the pin edge of each
+# coefficient RAM, reaching past its corners. Its 512 data pins fan out
+# there, and logic packed up to the keep-out left the vertical layers in
+# front of them over capacity.
+set strip 4.0
+foreach index {0 1} {
+    set box [[dict get $coef_rams $index] getBBox]
+    set left [expr {[$box xMax] + [ord::microns_to_dbu $::plan_halo]}]
+    set beyond [ord::microns_to_dbu $strip]
+    set blockage [odb::dbBlockage_create [ord::get_db_block] $left [expr {[$box yMin] - $beyond}] \
+        [expr {$left + [ord::microns_to_dbu $strip]}] [expr {[$box yMax] + $beyond}]]
+    $blockage setSoft
+    puts [format "Soft blockage %.1f um wide beside the pins of %s" $strip [[dict get $coef_rams $index] getName]]
 }
