@@ -47,3 +47,14 @@ export FASTROUTE_TCL = $(FLOW_SCRIPTS)/routing_layers.tcl
 # Placement and scan stitching
 export PLACE_DENSITY = 0.60
 export POST_GLOBAL_PLACE_TCL = $(FLOW_SCRIPTS)/scan_stitch.tcl
+
+# Clock trees: own trunk and H-tree, the builder below the taps, then the
+# port budgets from the built tree and timing repair at both corners
+export PRE_CTS_TCL = $(FLOW_SCRIPTS)/clock_tree.tcl
+export POST_CTS_TCL = $(FLOW_SCRIPTS)/clock_tree_post.tcl
+export SKIP_CTS_REPAIR_TIMING = 1
+export MBRC_FLOW_SDC = $(PROJECT_ROOT)/constraints/mbrc_flow.sdc
+export HOLD_SLACK_MARGIN = 15
+
+# Global routing: report timing once the repairs on the global routes are done
+export POST_GLOBAL_ROUTE_TCL = $(FLOW_SCRIPTS)/global_route_post.tcl

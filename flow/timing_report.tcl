@@ -1,48 +1,35 @@
 # Timing of a saved stage at the slow and fast corners
 
-# Load the stage with both corners and estimate its wires
+# Load the stage with both corners
 source $::env(SCRIPTS_DIR)/util.tcl
 source $::env(SCRIPTS_DIR)/read_liberty.tcl
+source [file join [file dirname [info script]] timing_summary.tcl]
 read_db $::env(RESULTS_DIR)/$::env(TIMING_STAGE).odb
-read_sdc $::env(TIMING_SDC)
 source $::env(PLATFORM_DIR)/setRC.tcl
-estimate_parasitics -placement
 
-set out [open $::env(TIMING_REPORT) w]
-puts $out "Timing of $::env(TIMING_STAGE) with $::env(TIMING_SDC), wires estimated from placement"
-puts $out ""
-puts $out [format "%-7s %-6s %-22s %10s %12s %10s" corner check group "WNS (ps)" "TNS (ps)" endpoints]
-
-# Returns {group {slack ..}} for every endpoint of one corner and check
-proc endpoint_slacks {corner delay} {
-    with_output_to_variable text {
-        report_checks -path_delay $delay -scenes $corner -group_path_count 1000000 \
-            -endpoint_path_count 1 -format end -digits 2 -no_line_splits
-    }
-    set slacks {}
-    set group ""
-    foreach line [split $text "\n"] {
-        if {[regexp {^(?:max_delay|min_delay)/(?:setup|hold) group (.+)$} [string trim $line] -> group]} continue
-        if {$group ne "" && [regexp {(-?[0-9.]+) \((MET|VIOLATED)\)\s*$} $line -> slack]} {
-            dict lappend slacks $group $slack
-        }
-    }
-    return $slacks
+# Behind the clock tree, take the port budgets from the built tree
+set placed [string match 3_* $::env(TIMING_STAGE)]
+if {!$placed} {
+    set ::clock_tree_built 1
+    set_wire_rc -clock -layer M5
 }
+read_sdc $::env(TIMING_SDC)
 
-# Summarize each path group at both corners
-foreach corner {slow fast} {
-    foreach {check delay} {setup max hold min} {
-        dict for {group slacks} [endpoint_slacks $corner $delay] {
-            set worst [tcl::mathfunc::min {*}$slacks]
-            set total 0.0
-            foreach slack $slacks { if {$slack < 0} { set total [expr {$total + $slack}] } }
-            puts $out [format "%-7s %-6s %-22s %10.1f %12.1f %10d" $corner $check $group $worst $total [llength $slacks]]
-        }
-    }
+# Estimate the wires from placement, or extract the routed ones
+if {[info exists ::env(TIMING_EXTRACT)] && $::env(TIMING_EXTRACT)} {
+    extract_parasitics -ext_model_file $::env(RCX_RULES)
+    set wires "wires extracted"
+} else {
+    estimate_parasitics -placement
+    set wires "wires estimated from placement"
 }
+if {!$placed} {
+    set_propagated_clock [all_clocks]
+}
+write_timing_summary $::env(TIMING_REPORT) "Timing of $::env(TIMING_STAGE) with [file tail $::env(TIMING_SDC)], $wires"
 
 # List the worst core_clk setup paths at the slow corner
+set out [open $::env(TIMING_REPORT) a]
 puts $out ""
 puts $out "Worst core_clk setup paths at the slow corner"
 foreach path [find_timing_paths -path_delay max -group_path_count 10 -endpoint_path_count 1 -path_group core_clk -scenes slow] {
@@ -50,4 +37,3 @@ foreach path [find_timing_paths -path_delay max -group_path_count 10 -endpoint_p
         [get_full_name [get_property $path startpoint]] [get_full_name [get_property $path endpoint]]]
 }
 close $out
-puts "Wrote $::env(TIMING_REPORT)"
