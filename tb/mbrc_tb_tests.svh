@@ -99,16 +99,26 @@
     wait_pairs(50);
     worst = 0.0;
     check_latency = 1;
-    for (int round = 0; round < 3; round++) begin
+    for (int round = 0; round < 5; round++) begin
       disable_stream();
       wait_cycles(60);
 
       // make a different lane the last one in each round
-      if (round > 0)
+      if (round == 1 || round == 2)
         lane_pause(round, 1);
       wait_after_marker(2);
       expected_marker_word = (source_now() / MARKER_PERIOD + 1) * MARKER_PERIOD;
       enable_stream($sformatf("latency round %0d", round));
+
+      // In the last rounds one lane stops for five words right after its marker word, and
+      // the release must wait for the word after the marker.
+      if (round >= 3) begin
+        int lane;
+        lane = round == 3 ? 3 : 0;
+        while (lane_last_word[lane] != expected_marker_word)
+          @(negedge core_clk);
+        lane_pause(lane, 5);
+      end
       wait_aligned();
       wait_pairs(60);
       if (latency_cycles < 0)
@@ -119,6 +129,7 @@
     end
     check_latency = 0;
     $display("FIGURE latency_cycles %0.2f", worst);
+    expect_events(0, "after the latency rounds");
   endtask
 
   // DR-2 and DR-3: carries, window switches, range errors and image taps in every phase
@@ -133,7 +144,15 @@
     fire_trigger('hFFFF);
     wait_pairs(90);
     fire_trigger('h8000);
-    wait_pairs(200);
+    wait_pairs(60);
+
+    // pauses of the whole source, which hold the accumulators between samples
+    for (int words = 1; words <= 3; words++) begin
+      source_pause(words);
+      wait_pairs(40 + 10 * words);
+    end
+    lane_pause(2, 1);
+    wait_pairs(30);
     read_status(status);
     check_range_status(status);
     if (!status[RANGE_ERR_LOW + 3] || status[RANGE_ERR_LOW + 2])
@@ -293,6 +312,16 @@
     pulse_rx_reset(0, 2);
     wait_aligned();
     wait_pairs(600);
+
+    // long and medium delays in the bands that had short ones
+    disable_stream();
+    reg_write(DELAY_ADDRESS, 256);
+    reg_write(DELAY_ADDRESS + 4, 100);
+    reg_write(DELAY_ADDRESS + 8, 2);
+    reg_write(DELAY_ADDRESS + 12, 37);
+    enable_stream("delays 256, 100, 2 and 37");
+    wait_aligned();
+    wait_pairs(500);
     expect_streaming_status("after the delay run");
   endtask
 

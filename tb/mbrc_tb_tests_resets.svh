@@ -261,22 +261,26 @@
     end
     reg_write(MIRROR_ADDRESS, 'hA);
 
-    // a write and a read of one register in the same cycle
-    for (int i = 0; i < 4; i++) begin
-      reg_read(OFFSET_ADDRESS + 8, old_value);
+    // a write and a read of one register in the same cycle, on a setting and on staging
+    for (int i = 0; i < 6; i++) begin
+      logic [15:0] address;
+      logic [31:0] value;
+      address = i < 3 ? OFFSET_ADDRESS + 8 : COEF_DATA_ADDRESS + 20;
+      value = i < 3 ? 'h1000 * (i + 1) + 'h55 : 'h1357_9BDF * i;
+      reg_read(address, old_value);
       fork
-        reg_write(OFFSET_ADDRESS + 8, 'h1000 * (i + 1) + 'h55);
-        reg_read(OFFSET_ADDRESS + 8, data);
+        reg_write(address, value);
+        reg_read(address, data);
       join
-      if (read_accept_edge <= write_accept_edge ? data !== old_value
-                                                : data !== 'h1000 * (i + 1) + 'h55)
-        fail($sformatf("read accepted at edge %0d with the write at edge %0d returned 0x%08h",
-                       read_accept_edge, write_accept_edge, data));
+      if (read_accept_edge <= write_accept_edge ? data !== old_value : data !== value)
+        fail($sformatf("read of 0x%02h accepted at edge %0d with the write at edge %0d returned 0x%08h",
+                       address, read_accept_edge, write_accept_edge, data));
       else
-        note($sformatf("write and read accepted at edges %0d and %0d, read 0x%08h",
-                       write_accept_edge, read_accept_edge, data));
+        note($sformatf("write and read of 0x%02h accepted at edges %0d and %0d, read 0x%08h",
+                       address, write_accept_edge, read_accept_edge, data));
     end
     reg_write(OFFSET_ADDRESS + 8, 0);
+    reg_write(COEF_DATA_ADDRESS + 20, 0);
 
     // unmapped addresses
     axi_read('h14, data, response);
@@ -298,8 +302,14 @@
       int phase;
       pipe = i % 2;
       phase = i == 0 ? 0 : i == 3 ? PHASES - 1 : random_range(1, PHASES - 2);
+      write_coefficient(pipe, phase, ~shadow.coefficient[pipe][phase]);
       write_coefficient(pipe, phase, shadow.coefficient[pipe][phase]);
       reg_expect(COEF_CMD_ADDRESS, (pipe << 8) | phase, "COEF_CMD after a write command");
+
+      // a write command leaves the staging registers as they were
+      for (int j = 0; j < 8; j++)
+        reg_expect(COEF_DATA_ADDRESS + 4 * j, shadow.coefficient[pipe][phase][32 * j +: 32],
+                   "COEF_DATA after a write command");
       for (int j = 0; j < 8; j++)
         reg_write(COEF_DATA_ADDRESS + 4 * j, 0);
       read_coefficient(pipe, phase, word);
