@@ -33,19 +33,24 @@ proc insertion_delay {clock} {
 }
 
 # Returns the skew of a clock at its setup or hold checks, with common path
-# pessimism removed and the clock uncertainty taken out again
+# pessimism removed and the clock uncertainty taken out again, and the two
+# clock pins that give it
 proc clock_skew {clock check} {
     with_output_to_variable text { report_clock_skew -$check -clock $clock -digits 3 }
     set uncertainty ""
     set total ""
+    set source ""
+    set target ""
     foreach line [split $text "\n"] {
+        regexp {^\s*-?[0-9.]+\s+source latency\s+(\S+)} $line -> source
+        regexp {^\s*-?[0-9.]+\s+target latency\s+(\S+)} $line -> target
         regexp {^\s*(-?[0-9.]+)\s+clock uncertainty$} $line -> uncertainty
         regexp "^\\s*(-?\[0-9.\]+)\\s+$check skew$" $line -> total
     }
     if {$uncertainty eq "" || $total eq ""} {
         error "no $check skew of $clock in:\n$text"
     }
-    return [expr {$total - $uncertainty}]
+    return [list [expr {$total - $uncertainty}] $source $target]
 }
 
 # Returns the mean latency, midway between early and late, at the flops of a
@@ -82,18 +87,20 @@ foreach name $expected {
     }
     set sinks [llength [all_registers -clock $clock -clock_pins]]
     set insertion [insertion_delay $clock]
-    set setup_skew [clock_skew $clock setup]
-    set hold_skew [clock_skew $clock hold]
+    lassign [clock_skew $clock setup] setup_skew setup_source setup_target
+    lassign [clock_skew $clock hold] hold_skew hold_source hold_target
     set mean [mean_arrival $clock]
     set result pass
     if {$insertion > $insertion_limit} {
         set result fail
         lappend misses [format "%s: insertion delay %.1f ps over %.0f" $name $insertion $insertion_limit]
     }
-    foreach check {setup hold} skew [list $setup_skew $hold_skew] {
+    foreach check {setup hold} skew [list $setup_skew $hold_skew] \
+        source [list $setup_source $hold_source] target [list $setup_target $hold_target] {
         if {abs($skew) > $skew_limit} {
             set result fail
-            lappend misses [format "%s: %s skew %.1f ps over %.0f" $name $check $skew $skew_limit]
+            lappend misses [format "%s: %s skew %.1f ps over %.0f, from %s to %s" \
+                $name $check $skew $skew_limit $source $target]
         }
     }
     dict set rows $name [list $sinks $insertion $setup_skew $hold_skew $mean $result]
