@@ -122,8 +122,8 @@ CHECK_CASES += case-gray-spread case-gray-missing case-clock-skew case-vt-share
 # Latest saved stage, and the latest with a clock tree; either can be given.
 # With none, the report fails for want of a database.
 latest_stage = $(firstword $(foreach stage,$(1),$(if $(wildcard $(RESULTS)/$(stage).odb),$(stage))))
-GRAY_STAGE ?= $(call latest_stage,6_final 5_route 4_cts 3_place)
-CLOCK_STAGE ?= $(call latest_stage,6_final 5_route 4_cts)
+GRAY_STAGE ?= $(call latest_stage,6_final 5_4_eco 5_route 4_cts 3_place)
+CLOCK_STAGE ?= $(call latest_stage,6_final 5_4_eco 5_route 4_cts)
 
 # A report script at the slow and the fast corner, one session each; $(1) is
 # the report's name, $(2) its script and $(3) the settings naming the design
@@ -205,7 +205,7 @@ rvt_copy = sed -E 's/^(\s*\w+_ASAP7_75t_)(L|SL)(\s)/\1R\3/' $(1) > $(2)
 CHECK_CASES += case-scan-chain case-reset-x
 
 # Scan shift through every chain of the latest stage's netlist
-SCAN_STAGE ?= $(call latest_stage,6_final 5_route 4_cts 3_place)
+SCAN_STAGE ?= $(call latest_stage,6_final 5_4_eco 5_route 4_cts 3_place)
 scan-sim:
 	@mkdir -p $(SCRIPTS_OUT)/scan
 	@echo "scan-sim: netlist of $(SCAN_STAGE)"
