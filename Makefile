@@ -155,11 +155,26 @@ CLOCK_DESIGN ?= REPORT_STAGE=$(CLOCK_STAGE) REPORT_SDC=$(CURDIR)/$(SDC_FUNC)
 clock-report:
 	$(call corner_reports,clock_report,scripts/clock_report.tcl,$(CLOCK_DESIGN))
 
-# SLVT share of the latest layout: the final DEF, else the placed one
-VT_DESIGN ?= $(firstword $(wildcard $(FLOW_DIR)/final/mbrc.def) $(PLACED_DEF))
+# Writes the netlist of the saved stage $(1) to $(2), without the tap cells
+define stage_netlist
+	@mkdir -p $(dir $(2)) $(SCRIPTS_OUT)/logs
+	@echo "Writing the netlist of '$(1)'"
+	@$(PNR_SCRIPT)flow/write_stage_netlist.tcl NETLIST_STAGE=$(1) NETLIST_FILE=$(CURDIR)/$(2) \
+	    LOG_DIR=$(CURDIR)/$(SCRIPTS_OUT)/logs RUN_LOG_NAME_STEM=netlist_$(notdir $(basename $(2))) \
+	    > $(2).log 2>&1 || { tail -n 20 $(2).log; echo "FAIL: no netlist of '$(1)'"; exit 1; }
+endef
+
+# SLVT share of the latest stage's netlist; VT_DESIGN may name a DEF or a
+# netlist instead
+VT_STAGE ?= $(call latest_stage,6_final 5_4_eco 5_route 4_cts 3_place)
 vt-share:
-	@test -f "$(VT_DESIGN)" || { echo "vt-share: no layout $(VT_DESIGN)"; exit 1; }
+ifeq ($(VT_DESIGN),)
+	$(call stage_netlist,$(VT_STAGE),$(SCRIPTS_OUT)/vt_share/mbrc.v)
+	@scripts/vt_share.py $(SCRIPTS_OUT)/vt_share/mbrc.v
+else
+	@test -f "$(VT_DESIGN)" || { echo "vt-share: no design $(VT_DESIGN)"; exit 1; }
 	@scripts/vt_share.py $(VT_DESIGN)
+endif
 
 # Runs the command $(2) on a bad input, which must fail with a line matching
 # the pattern $(3); $(1) names the case and its log
@@ -207,12 +222,7 @@ CHECK_CASES += case-scan-chain case-reset-x
 # Scan shift through every chain of the latest stage's netlist
 SCAN_STAGE ?= $(call latest_stage,6_final 5_4_eco 5_route 4_cts 3_place)
 scan-sim:
-	@mkdir -p $(SCRIPTS_OUT)/scan
-	@echo "scan-sim: netlist of $(SCAN_STAGE)"
-	@$(PNR_SCRIPT)flow/write_stage_netlist.tcl NETLIST_STAGE=$(SCAN_STAGE) \
-	    NETLIST_FILE=$(CURDIR)/$(SCRIPTS_OUT)/scan/mbrc.v LOG_DIR=$(CURDIR)/$(SCRIPTS_OUT)/logs \
-	    RUN_LOG_NAME_STEM=scan_netlist > $(SCRIPTS_OUT)/scan/netlist.log 2>&1 \
-	    || { tail -n 20 $(SCRIPTS_OUT)/scan/netlist.log; echo "scan-sim: no netlist of '$(SCAN_STAGE)'"; exit 1; }
+	$(call stage_netlist,$(SCAN_STAGE),$(SCRIPTS_OUT)/scan/mbrc.v)
 	@$(MAKE) --no-print-directory scan-bench SCAN_NETLIST=$(SCRIPTS_OUT)/scan/mbrc.v
 
 # The scan bench on SCAN_NETLIST, with the chain lengths that the stitching
