@@ -160,7 +160,7 @@ define stage_netlist
 	@mkdir -p $(dir $(2)) $(SCRIPTS_OUT)/logs
 	@echo "Writing the netlist of '$(1)'"
 	@$(PNR_SCRIPT)flow/write_stage_netlist.tcl NETLIST_STAGE=$(1) NETLIST_FILE=$(CURDIR)/$(2) \
-	    LOG_DIR=$(CURDIR)/$(SCRIPTS_OUT)/logs RUN_LOG_NAME_STEM=netlist_$(notdir $(basename $(2))) \
+	    LOG_DIR=$(CURDIR)/$(SCRIPTS_OUT)/logs RUN_LOG_NAME_STEM=netlist_$(notdir $(patsubst %/,%,$(dir $(2)))) \
 	    > $(2).log 2>&1 || { tail -n 20 $(2).log; echo "FAIL: no netlist of '$(1)'"; exit 1; }
 endef
 
