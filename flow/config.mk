@@ -58,3 +58,6 @@ export HOLD_SLACK_MARGIN = 15
 
 # Global routing: report timing once the repairs on the global routes are done
 export POST_GLOBAL_ROUTE_TCL = $(FLOW_SCRIPTS)/global_route_post.tcl
+
+# GDS: the fake macros have no layout and stay black boxes
+export GDS_ALLOW_EMPTY = fake.*
