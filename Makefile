@@ -22,6 +22,14 @@ FLOORPLAN_INPUTS = $(NETLIST) $(SDC_FILES) flow/config.mk flow/plan.tcl flow/die
     flow/pins.tcl flow/scan_swap.tcl flow/macro_place.tcl flow/pdn.tcl flow/m7_bands.tcl \
     flow/routing_layers.tcl flow/write_stage_def.tcl
 PLACE_INPUTS = $(FLOORPLAN_INPUTS) flow/scan_stitch.tcl $(RESULTS)/2_floorplan.odb
+CTS_INPUTS = $(PLACE_INPUTS) constraints/mbrc_flow.sdc flow/clock_tree.tcl flow/clock_tree_post.tcl \
+    flow/timing_summary.tcl $(RESULTS)/3_place.odb
+ROUTE_INPUTS = $(CTS_INPUTS) flow/global_route_post.tcl flow/route_extract.tcl $(RESULTS)/4_cts.odb
+ECO_INPUTS = $(ROUTE_INPUTS) flow/eco.tcl $(RESULTS)/5_3_fillcell.odb $(RESULTS)/5_route.spef
+FINAL_INPUTS = $(ECO_INPUTS) $(RESULTS)/5_4_eco.odb
+VIEWS_INPUTS = $(FINAL_INPUTS) flow/views.tcl constraints/mbrc_common.sdc $(RESULTS)/6_final.odb
+FINAL_DIR := $(FLOW_DIR)/final
+VIEWS_DIR := build/views
 
 .PHONY: synth floorplan place early eqcheck check-floorplan test-checks case-floorplan timing-place clean-flow signoff-ci image-place ci
 
@@ -43,6 +51,55 @@ place: floorplan
 	@$(STAMPED) $(STAMPS)/place '$(ORFS) do-place \
 	    && $(PNR_SCRIPT)flow/write_stage_def.tcl DEF_STAGE=3_place DEF_FILE=$(CURDIR)/$(PLACED_DEF)' \
 	    $(PLACE_INPUTS)
+
+# Clock trees, then timing repair on the built trees
+cts: place
+	@$(STAMPED) $(STAMPS)/cts '$(ORFS) do-cts' $(CTS_INPUTS)
+	@head -32 $(FLOW_DIR)/reports/asap7/mbrc/base/4_cts_timing.txt
+
+# Global routing with repair, detailed routing, fill cells, then the
+# extracted parasitics of the routed design
+route: cts
+	@$(STAMPED) $(STAMPS)/route '$(ORFS) do-route \
+	    && $(PNR_SCRIPT)$(CURDIR)/flow/route_extract.tcl RUN_LOG_NAME_STEM=5_2_route_extract' $(ROUTE_INPUTS)
+	@grep -h "DRT-0199" $(FLOW_DIR)/logs/asap7/mbrc/base/5_2_route.log | tail -1
+
+# Timing ECO on the routed design
+eco: route
+	@$(STAMPED) $(STAMPS)/eco '$(PNR_SCRIPT)$(CURDIR)/flow/eco.tcl RUN_LOG_NAME_STEM=5_4_eco' $(ECO_INPUTS)
+	@grep -h "DRT-0199" $(FLOW_DIR)/logs/asap7/mbrc/base/5_4_eco.log | tail -1
+
+# Final database, DEF and merged GDS for sign-off, from the ECO's database
+final: eco
+	@$(STAMPED) $(STAMPS)/final 'cp $(RESULTS)/5_4_eco.odb $(RESULTS)/5_route.odb \
+	    && cp $(RESULTS)/5_4_eco.sdc $(RESULTS)/5_route.sdc \
+	    && $(ORFS) do-finish do-gds \
+	    && mkdir -p $(FINAL_DIR) \
+	    && cp $(RESULTS)/6_final.def $(FINAL_DIR)/mbrc.def \
+	    && cp $(RESULTS)/6_final.gds $(FINAL_DIR)/mbrc.gds' $(FINAL_INPUTS)
+	@ls -l $(FINAL_DIR)
+
+# Hand-off views: abstract, Liberty at the slow and fast corners, netlist,
+# parasitics and the constraints of each mode, each in a session of its own
+views: final
+	@$(STAMPED) $(STAMPS)/views 'rm -rf $(VIEWS_DIR) && mkdir -p $(VIEWS_DIR) \
+	    && $(PNR_SCRIPT)$(CURDIR)/flow/views.tcl VIEW_JOB=slow CORNERS=slow VIEW_DIR=$(CURDIR)/$(VIEWS_DIR) RUN_LOG_NAME_STEM=views_slow \
+	    && $(PNR_SCRIPT)$(CURDIR)/flow/views.tcl VIEW_JOB=fast CORNERS=fast VIEW_DIR=$(CURDIR)/$(VIEWS_DIR) RUN_LOG_NAME_STEM=views_fast \
+	    && $(PNR_SCRIPT)$(CURDIR)/flow/views.tcl VIEW_JOB=func VIEW_DIR=$(CURDIR)/$(VIEWS_DIR) RUN_LOG_NAME_STEM=views_func \
+	    && $(PNR_SCRIPT)$(CURDIR)/flow/views.tcl VIEW_JOB=shift VIEW_DIR=$(CURDIR)/$(VIEWS_DIR) RUN_LOG_NAME_STEM=views_shift' \
+	    $(VIEWS_INPUTS)
+	@ls -l $(VIEWS_DIR)
+
+# Setup and hold per clock at both corners on the final routed design, with
+# the functional constraints and extracted wires
+timing-route: final
+	@$(PNR_SCRIPT)$(CURDIR)/flow/timing_report.tcl TIMING_STAGE=6_final TIMING_SDC=$(CURDIR)/$(SDC_FUNC) \
+	    TIMING_EXTRACT=1 TIMING_REPORT=$(CURDIR)/$(FLOW_DIR)/timing_route.txt > $(FLOW_DIR)/timing_route.log 2>&1
+	@cat $(FLOW_DIR)/timing_route.txt
+
+# Timing subset of sign-off on the routed design
+signoff-timing: final
+	signoff run $(SIGNOFF_CONFIG) --only slack,electrical,clocks --out build/signoff-timing
 
 # Setup and hold per clock at both corners after placement
 timing-place: place
@@ -87,7 +144,8 @@ case-floorplan:
 	    || { echo "test-checks: failed for another reason"; exit 1; }
 
 clean-flow:
-	rm -rf $(FLOW_DIR) $(STAMPS)/floorplan $(STAMPS)/place
+	rm -rf $(FLOW_DIR) $(VIEWS_DIR) $(STAMPS)/floorplan $(STAMPS)/place $(STAMPS)/cts $(STAMPS)/route \
+	    $(STAMPS)/eco $(STAMPS)/final $(STAMPS)/views
 
 # Sign-off groups that need only the sources: lock, design.json, the bench
 # (and, once the bench passes, its mutants)
