@@ -214,9 +214,9 @@ module mbrc_elastic_buffer (
   assign overflow_event = (overflow_core ^ overflow_seen_q) & ready;
 
   // Check one-bit Gray steps; the pointer returns to 0 only in the flush
-  // handshake, while the write side is held
+  // handshake, while the write side is held, or in reset
   assert property (@(posedge core_clk) disable iff (!core_rst_n)
-    $past(state_q) == FLUSH_REQ || $onehot0(rd_gray_q ^ $past(rd_gray_q)));
+    $past(state_q) == FLUSH_REQ || !$past(core_rst_n) || $onehot0(rd_gray_q ^ $past(rd_gray_q)));
   assert property (@(posedge core_clk) disable iff (!core_rst_n)
     state_q == FLUSH_DROP |-> rd_gray_q == 6'd0);
 

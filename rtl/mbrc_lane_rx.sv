@@ -91,9 +91,10 @@ module mbrc_lane_rx (
   assign held = held_q;
   assign overflow_toggle = overflow_q;
 
-  // Check one-bit Gray steps; the pointer returns to 0 only while held
+  // Check one-bit Gray steps; the pointer returns to 0 only while held or in
+  // reset, and the step out of reset compares with a value the reset cleared
   assert property (@(posedge rx_clk) disable iff (!rst_n)
-    held_q || $onehot0(wr_gray_q ^ $past(wr_gray_q)));
+    held_q || !$past(rst_n) || $onehot0(wr_gray_q ^ $past(wr_gray_q)));
   assert property (@(posedge rx_clk) disable iff (!rst_n)
     held_q |-> wr_gray_q == 6'd0);
 
