@@ -333,9 +333,10 @@ Trigger
 
 A trigger is a cycle with ``trig_valid`` = 1.  It is held and applied to the
 next sample pair of both pipes, all four bands at the same sample index, so
-the record starts at the same index in every band.  A trigger sampled while
-an earlier one is still pending replaces it, and the pair is then found from
-the later trigger's edge by the rule below.  Counting the ``core_clk`` edge at which the
+the record starts at the same index in every band.  Each trigger falls on a
+pair by the rule below.  When two triggers fall on the same pair, the later
+one replaces the earlier, so only its phase is loaded.  Triggers that fall on
+different pairs each start a record.  Counting the ``core_clk`` edge at which the
 block samples ``trig_valid`` as edge 0, the triggered pair is the first pair
 whose band-A sample is loaded into the output register at edge 13 or later.
 The first pair that a trigger can mark is the alignment pair, so a trigger
