@@ -148,8 +148,8 @@ clean-flow:
 	    $(STAMPS)/eco $(STAMPS)/final $(STAMPS)/views
 
 # Sign-off groups that need only the sources: lock, design.json, the bench
-# (and, once the bench passes, its mutants)
-SIGNOFF_CI_CHECKS ?= lock,design,bench
+# with its coverage and mutants
+SIGNOFF_CI_CHECKS ?= lock,design,bench,coverage,mutants
 signoff-ci:
 	signoff run $(SIGNOFF_CONFIG) --only $(SIGNOFF_CI_CHECKS) --out build/signoff-ci
 
