@@ -99,25 +99,36 @@
     wait_pairs(50);
     worst = 0.0;
     check_latency = 1;
-    for (int round = 0; round < 5; round++) begin
+    for (int round = 0; round < 6; round++) begin
       disable_stream();
       wait_cycles(60);
 
       // make a different lane the last one in each round
       if (round == 1 || round == 2)
         lane_pause(round, 1);
+
+      // bring every lane to the same skew, which leaves lane 3 last by its clock phase
+      if (round == 5)
+        for (int k = 0; k < 3; k++)
+          lane_pause(k, lane_skew[3] - lane_skew[k]);
       wait_after_marker(2);
       expected_marker_word = (source_now() / MARKER_PERIOD + 1) * MARKER_PERIOD;
       enable_stream($sformatf("latency round %0d", round));
 
-      // In the last rounds one lane stops for five words right after its marker word, and
-      // the release must wait for the word after the marker.
+      // In the last rounds one lane stops right after its marker word, and the release must
+      // wait for the word after the marker. In the final round that lane is the last to show
+      // its marker and stops for 32 core cycles, so a release without the next word would
+      // stall.
       if (round >= 3) begin
         int lane;
-        lane = round == 3 ? 3 : 0;
+        lane = round == 4 ? 0 : 3;
         while (lane_last_word[lane] != expected_marker_word)
           @(negedge core_clk);
-        lane_pause(lane, 5);
+        lane_pause(lane, round == 5 ? 8 : 5);
+        if (round == 5) begin
+          while (lane_last_word[lane] == expected_marker_word)
+            expect_no_output(1, "lane 3 waits after its marker word");
+        end
       end
       wait_aligned();
       wait_pairs(60);
