@@ -147,7 +147,7 @@
   task automatic test_phase();
     logic [31:0] status;
     int index;
-    start_block('{0, 2, 1, 0}, '{'hC000, 'hE000, 'h4000, 'h1000}, '{'h11, 'h200, 0, -'h300},
+    start_block('{0, 2, 1, 0}, '{'hC000, 'hE000, 'h4000, 'h1000}, '{'h15, 'h200, 0, -'h300},
                 4'hA);
     wait_pairs(60);
     fire_trigger('h6000);
@@ -157,10 +157,15 @@
     fire_trigger('h8000);
     wait_pairs(60);
 
-    // pauses of the whole source, which hold the accumulators between samples
-    for (int words = 1; words <= 3; words++) begin
-      source_pause(words);
-      wait_pairs(40 + 10 * words);
+    // Pause the whole source and single lanes while band 0 carries into its phase bits.
+    // Pausing lanes in the order 0, 3, 1, 2 moves the lane that paces the reads to another
+    // clock phase, which gives gaps of odd lengths between samples.
+    for (int i = 0; i < 40; i++) begin
+      if (i % 5 == 4)
+        source_pause(1 + i % 3);
+      else
+        lane_pause(i % 5 == 0 ? 0 : i % 5 == 1 ? 3 : i % 5 == 2 ? 1 : 2, 1);
+      wait_pairs(random_range(12, 24));
     end
     lane_pause(2, 1);
     wait_pairs(30);
