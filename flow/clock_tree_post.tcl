@@ -43,8 +43,12 @@ foreach inst [$block getInsts] {
     dict set leaves [$net getName] [list $port $net [pin_centre $clock_pin]]
 }
 
-# Hang each macro clock pin on the nearest leaf of its own clock, so that
-# the macro is clocked with the registers around it
+# Hang each macro clock pin on the register tree beside the nearest leaf of
+# its own clock. A macro clock pin loads as much as 60 flops (25 fF), so it
+# gets a buffer of its own, driven like that leaf's buffer from the level
+# above, which keeps the leaf's slew and clocks the macro with the registers
+# around it.
+set macro_buffer [[ord::get_db] findMaster BUFx6f_ASAP7_75t_L]
 foreach entry $::macro_clock_pins {
     lassign $entry inst_name pin_name port
     set iterm [[$block findInst $inst_name] findITerm $pin_name]
@@ -63,10 +67,21 @@ foreach entry $::macro_clock_pins {
     if {$best eq ""} {
         error "no $port leaf net for $inst_name/$pin_name"
     }
-    $iterm connect $best
-    puts [format "Macro clock pin %s/%s on %s, %.1f um from its register" $inst_name $pin_name \
-        [$best getName] [ord::dbu_to_microns $best_distance]]
+    set leaf_driver [[$best getFirstOutput] getInst]
+    set parent [[$leaf_driver findITerm A] getNet]
+    set name "clock_macro_[regsub -all {[^A-Za-z0-9_]} $inst_name _]_$pin_name"
+    set buffer [odb::dbInst_create $block $macro_buffer $name]
+    set net [odb::dbNet_create $block ${name}_out]
+    $net setSigType CLOCK
+    [$buffer findITerm A] connect $parent
+    [$buffer findITerm Y] connect $net
+    $iterm connect $net
+    $buffer setLocation [expr {$x + [ord::microns_to_dbu 2.5]}] $y
+    $buffer setPlacementStatus PLACED
+    puts [format "Macro clock pin %s/%s on %s, beside %s, %.1f um from its register" $inst_name $pin_name \
+        [$parent getName] [$best getName] [ord::dbu_to_microns $best_distance]]
 }
+detailed_placement
 estimate_parasitics -placement
 
 # Take the constraints again now that the tree stands, so that the port

@@ -31,6 +31,31 @@ global_route -start_incremental
 repair_design_helper
 repair_timing -setup -setup_margin 0 -verbose
 repair_timing -hold -hold_margin 8 -verbose
+
+# Give every signal port a buffer of its own. Repair can take away the one
+# that placement gave a port, and the scan chains end on their last flops.
+set clock_ports {core_clk axi_clk rx_clk0 rx_clk1 rx_clk2 rx_clk3}
+foreach bterm [$block getBTerms] {
+    set net [$bterm getNet]
+    set port [$bterm getName]
+    if {$net eq "NULL" || [$net isSpecial] || $port in $clock_ports} continue
+    set bare 0
+    foreach iterm [$net getITerms] {
+        if {![string match BUF* [[[$iterm getInst] getMaster] getName]]} { set bare 1 }
+    }
+    if {!$bare} continue
+    set box [$bterm getBBox]
+    set location [list [ord::dbu_to_microns [$box xMin]] [ord::dbu_to_microns [$box yMin]]]
+    set name [regsub -all {[^A-Za-z0-9_]} $port _]
+    if {[$bterm getIoType] eq "INPUT"} {
+        insert_buffer -net [get_nets [$net getName]] -buffer_cell BUFx4_ASAP7_75t_R -location $location \
+            -buffer_name port_buffer_$name -net_name port_net_$name
+    } else {
+        insert_buffer -load_pins [get_ports $port] -buffer_cell BUFx4_ASAP7_75t_R -location $location \
+            -buffer_name port_buffer_$name -net_name port_net_$name
+    }
+    puts "ECO: buffer added at port $port"
+}
 detailed_placement
 
 # Collect the nets of every cell that was added, removed, resized or moved

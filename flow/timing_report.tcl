@@ -17,7 +17,7 @@ read_sdc $::env(TIMING_SDC)
 
 # Estimate the wires from placement, or extract the routed ones
 if {[info exists ::env(TIMING_EXTRACT)] && $::env(TIMING_EXTRACT)} {
-    extract_parasitics -ext_model_file $::env(RCX_RULES)
+    extract_parasitics -ext_model_file $::env(RCX_RULES) -for_timing
     set wires "wires extracted"
 } else {
     estimate_parasitics -placement
