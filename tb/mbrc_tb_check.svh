@@ -20,6 +20,7 @@
   longint quiet_from = -1;
   bit previous_valid = 0;
   bit ignore_until_gap = 0;
+  bit end_at_gap = 0;
   int mismatches = 0;
 
   // triggers as sampled by the block, oldest first
@@ -375,6 +376,10 @@
       end else begin
         previous_valid = 0;
         ignore_until_gap = 0;
+        if (end_at_gap) begin
+          segment_active = 0;
+          end_at_gap = 0;
+        end
       end
     end
 

@@ -256,6 +256,7 @@
 
   // DR-4: trigger slots, back-to-back triggers, triggers in reset and while stopped
   task automatic test_trigger();
+    logic [1:0] response;
     start_block('{0, 1, 0, 3}, '{'h1000, 'h3000, 'h5000, 'h7000}, '{'h101, -'h33, 'h77, 'h10},
                 4'hA);
     wait_pairs(40);
@@ -288,6 +289,20 @@
     fire_trigger('h5555, 1, 1);
     wait_aligned();
     wait_pairs(80);
+
+    // A stop and a restart at once, with a trigger pending: the stream ends at the first
+    // gap, and nothing from before the stop, the trigger included, may leave after it.
+    for (int round = 0; round < 3; round++) begin
+      wait_pairs(20);
+      wait_cycles(round);
+      fire_trigger('h7777);
+      end_at_gap = 1;
+      reg_write(CTRL_ADDRESS, 0);
+      expect_alignment("restart at once after a stop");
+      axi_write(CTRL_ADDRESS, 1, response, 4'hF, 1, 1);
+      wait_aligned();
+    end
+    wait_pairs(60);
 
     // a trigger while stopped: discarded
     disable_stream();
