@@ -240,6 +240,15 @@
     core_rst_n = 1;
   endtask
 
+  // a pulse between two rx_clk edges, a fraction of the lane period wide
+  task automatic pulse_rx_reset_short(int k, real fraction);
+    @(negedge rx_clk[k]);
+    #(0.1 * lane_period[k] * period_ns);
+    rx_rst_n[k] = 0;
+    #(fraction * lane_period[k] * period_ns);
+    rx_rst_n[k] = 1;
+  endtask
+
   task automatic pulse_rx_reset(int k, int slots);
     @(negedge rx_clk[k]);
     rx_rst_n[k] = 0;

@@ -79,13 +79,36 @@
                 4'h5);
     wait_pairs(80);
 
-    // lane 1 reset alone
-    expect_alignment("lane 1 reset");
-    pulse_rx_reset(1, 3);
-    wait_aligned();
-    wait_pairs(100);
-    expect_status_bits(1 << LANE_FLUSH_BIT, "after the lane 1 reset");
-    expect_events(1, "after the lane 1 reset");
+    // Reset one lane alone for less than one rx_clk cycle, then for 3, 10 and 20 cycles,
+    // each starting just after a marker so that the lane is back before the next one.
+    for (int i = 0; i < 4; i++) begin
+      int slots;
+      int lane;
+      slots = i == 0 ? 0 : i == 1 ? 3 : i == 2 ? 10 : 20;
+      lane = i == 0 ? 0 : i == 1 ? 1 : 3;
+      wait_after_marker(2);
+      expect_alignment($sformatf("lane %0d reset of %0d cycles", lane, slots));
+      fork
+        if (slots == 0)
+          pulse_rx_reset_short(lane, 0.25);
+        else
+          pulse_rx_reset(lane, slots);
+        if (slots >= 10) begin
+          wait_words(slots - 4);
+          read_status(data);
+          if (data[lane] || data[ALIGNED_BIT] || !data[LANE_FLUSH_BIT])
+            fail($sformatf("STATUS 0x%08h during the lane %0d reset: expected the lane not ready, not aligned, LANE_FLUSH",
+                           data, lane));
+          else
+            note($sformatf("STATUS 0x%08h during the lane %0d reset", data, lane));
+        end
+      join
+      wait_aligned();
+      wait_pairs(60);
+      expect_status_bits(1 << LANE_FLUSH_BIT, $sformatf("after the lane %0d reset", lane));
+      expect_events(i + 1, $sformatf("after the lane %0d reset", lane));
+      expect_streaming_status($sformatf("after the lane %0d reset", lane));
+    end
 
     // register reset alone, with a write presented in the first cycle after it
     axi_tick();
@@ -125,7 +148,7 @@
     reg_expect(INC_ADDRESS, 0, "INC_0 after axi_rst_n");
     reg_expect(COEF_DATA_ADDRESS + 28, 0, "COEF_DATA_7 after axi_rst_n");
     expect_status_bits(1 << LANE_FLUSH_BIT, "after axi_rst_n");
-    expect_events(1, "after axi_rst_n");
+    expect_events(4, "after axi_rst_n");
     for (int i = 0; i < 3; i++) begin
       bit [255:0] word;
       int pipe;
@@ -148,6 +171,7 @@
   // DR-6: lane pause, lane stops of 40 and 200 ns, and a one-word slip
   task automatic test_lane_stops();
     int events;
+    logic [31:0] status;
     start_block('{1, 0, 0, 2}, '{'h0100, 'h8000, 'hF000, 'h0000}, '{'h9, 'h3, 'h11, 'h27},
                 4'hA);
     wait_pairs(80);
@@ -165,10 +189,18 @@
     expect_status_bits(1 << STALL_BIT, "after the 40 ns stop");
     expect_events(1, "after the 40 ns stop");
 
-    // lane 3's clock stops for 200 ns
+    // Lane 3's clock stops for 200 ns. The stall flushes every buffer, and lane 3 must stay
+    // not ready until its clock runs again.
     expect_alignment("lane 3 clock stop of 200 ns");
     stop_rx_clock(3);
-    wait_cycles(200);
+    wait_cycles(120);
+    read_status(status);
+    if (status[3:0] != 4'b0111 || status[ALIGNED_BIT] || !status[STALL_BIT])
+      fail($sformatf("STATUS 0x%08h with lane 3's clock stopped: expected LANE_READY 0111, not aligned, STALL",
+                     status));
+    else
+      note($sformatf("STATUS 0x%08h with lane 3's clock stopped", status));
+    wait_cycles(60);
     restart_rx_clock(3);
     wait_aligned();
     wait_pairs(100);
