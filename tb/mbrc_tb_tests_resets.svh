@@ -231,6 +231,29 @@
     expect_streaming_status("after the overflow");
   endtask
 
+  // Read COEF_CMD back to back while a command runs. The bit of the other command was
+  // written as 0, so it must read 0 throughout.
+  task automatic poll_command(logic [31:0] command);
+    logic [31:0] data;
+    logic [1:0] response;
+    int done;
+    int polls;
+    done = writes_done;
+    polls = 0;
+    fork
+      reg_write(COEF_CMD_ADDRESS, command);
+      while (writes_done == done) begin
+        axi_read(COEF_CMD_ADDRESS, data, response, 1);
+        polls++;
+        if (response !== OKAY || (data[17:16] & ~command[17:16]) != 0 || data[31:18] != 0 ||
+            data[15:9] != 0 || data[7:6] != 0)
+          fail($sformatf("COEF_CMD read 0x%08h (%02b) while the command 0x%08h ran",
+                         data, response, command));
+      end
+    join
+    note($sformatf("COEF_CMD read %0d times during the command 0x%08h", polls, command));
+  endtask
+
   // register behaviour
   task automatic test_registers();
     logic [1:0] response;
@@ -342,6 +365,8 @@
       for (int j = 0; j < 8; j++)
         reg_expect(COEF_DATA_ADDRESS + 4 * j, shadow.coefficient[pipe][phase][32 * j +: 32],
                    "COEF_DATA after a write command");
+      poll_command((1 << 16) | (pipe << 8) | phase);
+      poll_command((1 << 17) | (pipe << 8) | phase);
       for (int j = 0; j < 8; j++)
         reg_write(COEF_DATA_ADDRESS + 4 * j, 0);
       read_coefficient(pipe, phase, word);
