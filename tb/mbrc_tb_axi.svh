@@ -143,7 +143,7 @@
     s_axi_bready = 1;
 
     // a request presented off the driving point is first seen at the next axi_clk edge
-    if (write_at_once && cycle % 2 != 0)
+    if (write_at_once && (cycle % 2 != 0 || core_clk))
       axi_tick();
 
     // address and data, in either order
@@ -209,7 +209,7 @@
     s_axi_araddr = read_address;
     s_axi_arvalid = 1;
     s_axi_rready = 1;
-    if (read_at_once && cycle % 2 != 0)
+    if (read_at_once && (cycle % 2 != 0 || core_clk))
       axi_tick();
 
     // address
@@ -328,8 +328,10 @@
     expect_quiet(cycle + 40);
   endtask
 
-  // The ready outputs must stay low while the register domain is in reset.
+  // The ready and valid outputs must stay low while the register domain is in reset.
   always @(negedge core_clk)
-    if (!axi_rst_n && axi_reset_acting() && (s_axi_awready || s_axi_wready || s_axi_arready))
-      fail($sformatf("AXI ready outputs high during axi_rst_n, %0d core cycles after it fell: awready %0b, wready %0b, arready %0b",
-                     cycle - axi_reset_fell, s_axi_awready, s_axi_wready, s_axi_arready));
+    if (axi_reset_acting() &&
+        (s_axi_awready || s_axi_wready || s_axi_arready || s_axi_bvalid || s_axi_rvalid))
+      fail($sformatf("AXI outputs high while axi_rst_n acts, %0d axi cycles after it fell: awready %0b, wready %0b, arready %0b, bvalid %0b, rvalid %0b",
+                     axi_edges_since(axi_reset_fell), s_axi_awready, s_axi_wready,
+                     s_axi_arready, s_axi_bvalid, s_axi_rvalid));

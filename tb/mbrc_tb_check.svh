@@ -363,8 +363,8 @@
       end
       if (core_rst_n && axi_rst_n && out_valid !== 0 && out_valid !== 1)
         fail("out_valid is unknown");
-      if (!core_rst_n && core_reset_acting() && out_valid === 1)
-        fail($sformatf("out_valid is high during core_rst_n, %0d cycles after it fell",
+      if (core_reset_acting() && out_valid === 1)
+        fail($sformatf("out_valid is high while core_rst_n acts, %0d cycles after it fell",
                        cycle - core_reset_fell));
       if (out_valid === 1) begin
         if (quiet_from >= 0 && cycle >= quiet_from)

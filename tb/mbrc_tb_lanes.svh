@@ -209,15 +209,38 @@
     wait_cycles(8);
   endtask
 
-  // A reset reaches synchronous logic through its catch flop and two more flops of its
-  // clock, so the outputs are judged from the third clock edge after the reset falls.
+  // A reset acts from the 4th rising edge of its clock after the input falls, and the logic
+  // leaves it on the 4th or 5th edge after the input rises. A pulse shorter than a cycle
+  // still holds the state after the 4th edge in reset.
+  longint core_reset_rose = 0;
+  longint axi_reset_rose = 0;
+
+  always @(posedge core_rst_n)
+    core_reset_rose = cycle;
+
+  always @(posedge axi_rst_n)
+    axi_reset_rose = cycle;
+
+  function automatic bit reset_acting(bit reset_n, longint edges_after_fall,
+                                      longint edges_after_rise);
+    if (edges_after_fall < 4)
+      return 0;
+    return !reset_n || edges_after_rise <= 3 || edges_after_fall == 4;
+  endfunction
+
+  function automatic longint axi_edges_since(longint mark);
+    return (cycle + 1) / 2 - (mark + 1) / 2;
+  endfunction
+
   function automatic bit core_reset_acting();
-    return $realtime > core_reset_fell_time && cycle - core_reset_fell >= 3;
+    return $realtime > core_reset_fell_time &&
+           reset_acting(core_rst_n, cycle - core_reset_fell, cycle - core_reset_rose);
   endfunction
 
   function automatic bit axi_reset_acting();
     return $realtime > axi_reset_fell_time &&
-           (cycle + 1) / 2 - (axi_reset_fell + 1) / 2 >= 3;
+           reset_acting(axi_rst_n, axi_edges_since(axi_reset_fell),
+                        axi_edges_since(axi_reset_rose));
   endfunction
 
   function automatic void assert_core_reset();

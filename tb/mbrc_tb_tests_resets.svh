@@ -2,10 +2,11 @@
 
   // DR-5: core resets in mid-traffic, and one with a lane clock stopped
   task automatic test_core_reset();
-    real widths [3] = '{1.0, 3.0, 10.0};
-    int targets [3] = '{52, 55, 58};
+    real widths [5] = '{1.0, 3.0, 10.0, 0.4, 30.0};
+    int targets [5] = '{52, 55, 58, 54, 50};
     logic [1:0] response;
     logic [31:0] status;
+    logic [31:0] count;
     int flush_word;
     start_block('{0, 1, 2, 0}, '{'h2000, 'h0000, 'h9000, 'h1000}, '{'h13, 'h0, -'h7, 'h5},
                 4'hA);
@@ -22,25 +23,50 @@
                      response));
     expect_status_bits((1 << STALL_BIT) | (1 << COEF_ERR_BIT), "before the core resets");
 
-    // Pulse core_rst_n when about 52 to 60 words have entered the buffers since their last
-    // flush, which puts the write pointer in the upper half of its range.
-    for (int i = 0; i < 3; i++) begin
+    // Pulse core_rst_n when about 50 to 60 words have entered the buffers since their last
+    // flush, which puts the write pointer in the upper half of its range. The widths run
+    // from under one core cycle to 30 cycles.
+    for (int i = 0; i < 5; i++) begin
       while ((source_now() - flush_word) % 64 != targets[i])
         @(negedge core_clk);
       note($sformatf("core reset of %0.1f ns, %0d words after the last flush", widths[i],
                      source_now() - flush_word));
-      pulse_core_reset(widths[i] * period_ns);
+
+      // Read the status during the longest reset: the core status reads as cleared and
+      // COEF_ERR, which belongs to the register domain, is kept.
+      fork
+        pulse_core_reset(widths[i] * period_ns);
+        if (widths[i] > 20.0) begin
+          wait_cycles(10);
+          reg_read(STATUS_ADDRESS, status);
+          reg_read(EVENTS_ADDRESS, count);
+          if (core_rst_n)
+            fail("the reads meant for the reset came after it");
+          if (status[13:0] != 0 || !status[COEF_ERR_BIT] || count != 0)
+            fail($sformatf("STATUS 0x%08h and EVENTS %0d during the core reset: expected only COEF_ERR",
+                           status, count));
+          else
+            note($sformatf("STATUS 0x%08h and EVENTS %0d during the core reset", status, count));
+        end
+      join
       flush_word = source_now();
 
-      // An access and a trigger in the first cycle after the reset. The specification
-      // gives no time for the core status to clear, so the first read is only reported.
+      // An access and a trigger in the first cycle after the reset. A read accepted 4 or
+      // more axi_clk cycles after the reset fell sees the core status cleared.
       fork
         fire_trigger('h3C3C, 1, 1);
         axi_read(STATUS_ADDRESS, status, response, 1);
       join
       if (response !== OKAY)
         fail("STATUS read right after the core reset did not answer OKAY");
-      note($sformatf("STATUS 0x%08h in the first read after the core reset", status));
+      if ((read_accept_edge - 0.5) * period_ns < core_reset_fell_time + 8.0 * period_ns)
+        note($sformatf("STATUS 0x%08h in the first read after the core reset, accepted too early to judge",
+                       status));
+      else if (status[13:4] != 0 || !status[COEF_ERR_BIT])
+        fail($sformatf("STATUS 0x%08h in the first read after the core reset: expected the sticky bits but COEF_ERR clear, not aligned",
+                       status));
+      else
+        note($sformatf("STATUS 0x%08h in the first read after the core reset", status));
       wait_cycles(10);
       read_status(status);
       if (status[13:5] != 0 || !status[COEF_ERR_BIT] || status[ALIGNED_BIT])
@@ -110,6 +136,13 @@
       expect_streaming_status($sformatf("after the lane %0d reset", lane));
     end
 
+    // a refused coefficient command sets COEF_ERR, the register domain's own status bit
+    axi_write(COEF_CMD_ADDRESS, (1 << 17) | 9, response);
+    if (response !== SLVERR)
+      fail($sformatf("coefficient command while running answered %02b, expected SLVERR",
+                     response));
+    expect_status_bits(1 << COEF_ERR_BIT, "after a refused command");
+
     // register reset alone, with a write presented in the first cycle after it
     axi_tick();
     assert_axi_reset();
@@ -147,7 +180,12 @@
     reg_expect(OFFSET_ADDRESS + 8, 0, "OFFSET_2 after axi_rst_n");
     reg_expect(INC_ADDRESS, 0, "INC_0 after axi_rst_n");
     reg_expect(COEF_DATA_ADDRESS + 28, 0, "COEF_DATA_7 after axi_rst_n");
-    expect_status_bits(1 << LANE_FLUSH_BIT, "after axi_rst_n");
+    read_status(data);
+    if (!data[LANE_FLUSH_BIT] || data[COEF_ERR_BIT])
+      fail($sformatf("STATUS 0x%08h after axi_rst_n: expected LANE_FLUSH kept and COEF_ERR clear",
+                     data));
+    else
+      note($sformatf("STATUS 0x%08h after axi_rst_n", data));
     expect_events(4, "after axi_rst_n");
     for (int i = 0; i < 3; i++) begin
       bit [255:0] word;
