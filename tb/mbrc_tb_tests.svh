@@ -257,6 +257,8 @@
   // DR-4: trigger slots, back-to-back triggers, triggers in reset and while stopped
   task automatic test_trigger();
     logic [1:0] response;
+    int marker;
+    int flags;
     start_block('{0, 1, 0, 3}, '{'h1000, 'h3000, 'h5000, 'h7000}, '{'h101, -'h33, 'h77, 'h10},
                 4'hA);
     wait_pairs(40);
@@ -276,9 +278,33 @@
     wait_output_band(1);
     fire_trigger('hC000, 2, 1);
     wait_pairs(40);
-    if (trigger_flags_seen != 5 || replaced_triggers != 1)
-      fail($sformatf("%0d triggered pairs and %0d replaced triggers after the slot and back-to-back triggers, expected 5 and 1",
+
+    // Two back to back, fired where they fall on different pairs: each starts a record.
+    wait_output_band(0);
+    fire_trigger('h3000, 2, 1);
+    wait_pairs(40);
+    if (trigger_flags_seen != 7 || replaced_triggers != 1)
+      fail($sformatf("%0d triggered pairs and %0d replaced triggers after the slot and back-to-back triggers, expected 7 and 1",
                      trigger_flags_seen, replaced_triggers));
+
+    // A trigger sampled 5 or 6 cycles after the last lane took the word after the marker
+    // comes after the release, and marks the alignment pair.
+    disable_stream();
+    wait_cycles(60);
+    wait_after_marker(2);
+    marker = (source_now() / MARKER_PERIOD + 1) * MARKER_PERIOD;
+    enable_stream("trigger just after a release");
+    while (!(marker_write_time[0].exists(marker + 1) && marker_write_time[1].exists(marker + 1) &&
+             marker_write_time[2].exists(marker + 1) && marker_write_time[3].exists(marker + 1)))
+      @(negedge core_clk);
+    wait_cycles(4);
+    flags = trigger_flags_seen;
+    fire_trigger('h5A5A, 1, 1);
+    wait_aligned();
+    wait_pairs(40);
+    if (trigger_flags_seen != flags + 1 || candidates.size() == 0 ||
+        !candidates[0].trigger_phase.exists(2))
+      fail("the trigger just after the release did not mark the alignment pair");
 
     // a trigger during a core reset and one in the first cycle after it: both discarded
     @(negedge core_clk);
@@ -312,8 +338,8 @@
     enable_stream("enable after a stop");
     wait_aligned();
     wait_pairs(60);
-    if (trigger_flags_seen != 5)
-      fail($sformatf("%0d triggered pairs in all, expected 5", trigger_flags_seen));
+    if (trigger_flags_seen != 8)
+      fail($sformatf("%0d triggered pairs in all, expected 8", trigger_flags_seen));
     note($sformatf("%0d triggered pairs", trigger_flags_seen));
   endtask
 
