@@ -21,29 +21,31 @@ if {$job in {func shift}} {
     read_sdc constraints/mbrc_$job.sdc
     write_sdc $out_dir/mbrc_$job.sdc
     puts "Wrote $out_dir/mbrc_$job.sdc"
-    return
-}
+} else {
+    # Read the functional constraints without their port drivers. A driving
+    # cell would be counted into every arc of the model, and the chip's own
+    # drivers take its place, so set_driving_cell is skipped while they load.
+    rename set_driving_cell view_set_driving_cell
+    proc set_driving_cell {args} {}
+    read_sdc constraints/mbrc_func.sdc
+    rename set_driving_cell {}
+    rename view_set_driving_cell set_driving_cell
+    read_spef $::env(RESULTS_DIR)/6_final.spef
+    set_propagated_clock [all_clocks]
 
-# Read the functional constraints without their port drivers. A driving
-# cell would be counted into every arc of the model, and the chip's own
-# drivers take its place, so set_driving_cell is skipped while they load.
-rename set_driving_cell view_set_driving_cell
-proc set_driving_cell {args} {}
-read_sdc constraints/mbrc_func.sdc
-rename set_driving_cell {}
-rename view_set_driving_cell set_driving_cell
-read_spef $::env(RESULTS_DIR)/6_final.spef
-set_propagated_clock [all_clocks]
+    # Write the timing model of this corner
+    write_timing_model -scene $job -library_name mbrc_$job -cell_name mbrc $out_dir/mbrc_$job.lib
+    puts "Wrote $out_dir/mbrc_$job.lib"
 
-# Write the timing model of this corner
-write_timing_model -scene $job -library_name mbrc_$job -cell_name mbrc $out_dir/mbrc_$job.lib
-puts "Wrote $out_dir/mbrc_$job.lib"
-
-# Write the abstract, netlist and parasitics once. The abstract keeps the
-# shapes as drawn, so the reserved M7 bands stay open.
-if {$job eq "slow"} {
-    write_abstract_lef $out_dir/mbrc.lef
-    write_verilog -remove_cells [find_physical_only_masters] $out_dir/mbrc.v
-    file copy -force $::env(RESULTS_DIR)/6_final.spef $out_dir/mbrc.spef
-    puts "Wrote $out_dir/mbrc.lef, mbrc.v and mbrc.spef"
+    # Write the abstract, netlist and parasitics once. The routing
+    # obstructions over the reserved M7 bands go first, since the abstract
+    # would close the bands with them, and the rest of its shapes are as drawn.
+    if {$job eq "slow"} {
+        source $::env(SCRIPTS_DIR)/deleteRoutingObstructions.tcl
+        deleteRoutingObstructions
+        write_abstract_lef $out_dir/mbrc.lef
+        write_verilog -remove_cells [find_physical_only_masters] $out_dir/mbrc.v
+        file copy -force $::env(RESULTS_DIR)/6_final.spef $out_dir/mbrc.spef
+        puts "Wrote $out_dir/mbrc.lef, mbrc.v and mbrc.spef"
+    }
 }
