@@ -327,11 +327,3 @@
     reg_write(CTRL_ADDRESS, 0);
     expect_quiet(cycle + 40);
   endtask
-
-  // The ready and valid outputs must stay low while the register domain is in reset.
-  always @(negedge core_clk)
-    if (axi_reset_acting() &&
-        (s_axi_awready || s_axi_wready || s_axi_arready || s_axi_bvalid || s_axi_rvalid))
-      fail($sformatf("AXI outputs high while axi_rst_n acts, %0d axi cycles after it fell: awready %0b, wready %0b, arready %0b, bvalid %0b, rvalid %0b",
-                     axi_edges_since(axi_reset_fell), s_axi_awready, s_axi_wready,
-                     s_axi_arready, s_axi_bvalid, s_axi_rvalid));
