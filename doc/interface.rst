@@ -202,12 +202,15 @@ releases: the four marker words are read in one common read, and the stream
 starts with them.  ``STATUS.ALIGNED`` is then 1.
 
 Offsets of up to 10 lane cycles between the lanes are always absorbed, which
-covers the 8 that the block must absorb.  If a lane that holds its marker
-word has 13 or more words buffered while another lane is still searching, the
-search ends with an offset error (an event, below).  An offset of 14 lane
-cycles or more therefore always gives an offset error, and offsets of 11 to
-13 give one or not depending on the clock phases.  In no case is a misaligned
-sample sent as valid.
+covers the 8 that the block must absorb.  A lane that holds its marker word
+and has 13 or more words buffered while another lane is still searching shows
+an offset.  The first time this happens in a search, the holding lanes drop
+their marker words and every lane searches on for the next marker, because
+lanes that leave a flush a word apart can catch different markers.  The
+second time, the search ends with an offset error (an event, below).  An
+offset of 14 lane cycles or more therefore always gives an offset error, one
+marker interval later, and offsets of 11 to 13 give one or not depending on
+the clock phases.  In no case is a misaligned sample sent as valid.
 
 After the release every common read compares the four marker bits.  These
 conditions are events:
@@ -428,7 +431,10 @@ Registers are at word addresses; address bits ``[1:0]`` are ignored.
 
 A write to ``COEF_CMD`` with WRITE set copies the staging registers into word
 ADDR of pipe PIPE; with READ set it copies that word into the staging
-registers, readable from the next access on.  Both are done only while
+registers, readable from the next access on.  With both set, the write is
+done first.  The write response of a command comes at most 8 ``axi_clk``
+cycles after the later of its address and data is accepted, and other
+requests wait until then.  Both are done only while
 ``ENABLE`` is 0.  While ``ENABLE`` is 1 the command is not carried out, the
 response is ``SLVERR`` and ``COEF_ERR`` is set.  The stream never reads a
 coefficient word that a command is changing.
@@ -456,8 +462,8 @@ Each clock domain has its own reset.  A reset input is caught asynchronously,
 so that a pulse of any width counts, and then passes through two more flops
 of its domain's clock before any logic uses it, because logic that saw the
 asynchronous edge directly could take half of a change.  A reset therefore
-acts from the 4th rising edge of its domain's clock after the reset input
-falls, and the logic leaves reset on the 4th or 5th edge after the input
+acts no later than the 4th rising edge of its domain's clock after the reset
+input falls, and the logic leaves reset on the 4th or 5th edge after the input
 rises.  No port accepts a transfer while the logic behind it is in reset:
 the AXI ready and valid outputs are 0, ``out_valid`` is 0, and lane words are
 not written.  Status registers of a domain read as cleared by any AXI read
@@ -479,8 +485,8 @@ input falls, while the reset lasts and after it.
    * - ``axi_rst_n``
      - The configuration returns to its reset values, so ``ENABLE`` is 0 and
        the stream stops: ``out_valid`` falls no later than the cycle in which
-       the cleared settings could first be used.  The coefficient memories
-       and the core status are kept.  An AXI transaction under way is lost.
+       the cleared settings could first be used.  ``COEF_ERR`` clears.  The
+       coefficient memories and the core status are kept.  An AXI transaction under way is lost.
        The stream stays stopped until software sets ``ENABLE`` again.
    * - ``rx_rst_n<k>``
      - Lane *k*'s buffer is flushed, which is a ``LANE_FLUSH`` event: the
