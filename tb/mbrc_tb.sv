@@ -142,6 +142,7 @@ module mbrc_tb;
     finished = 1;
     note($sformatf("%0d output pairs checked in %0d alignments, %0d triggered pairs, %0d saturated samples",
                    checked_pairs, segments, trigger_flags_seen, saturated_samples));
+    report_commands();
     if (report::errors == 0)
       $display("BENCH PASS");
     else begin

@@ -31,10 +31,21 @@
   mbrc_settings shadow = new();
   bit enabled = 0;
 
-  // edges of the last accepted write and read
+  // edges of the last accepted write and read, and of the last write response
   longint write_accept_edge;
   longint read_accept_edge;
+  longint write_response_edge;
   int ready_wait_ticks;
+
+  // coefficient command response times in axi_clk cycles, by kind: refused, WRITE, READ, both
+  localparam int COMMAND_LIMIT = 8;
+  localparam string COMMAND_KIND [4] = '{"refused", "WRITE", "READ", "WRITE+READ"};
+  int command_count [4] = '{0, 0, 0, 0};
+  int command_fastest [4] = '{0, 0, 0, 0};
+  int command_slowest [4] = '{0, 0, 0, 0};
+  longint read_accepts [$];
+  longint read_answers [$];
+  int reads_in_commands = 0;
 
   // Move to the next driving point: the core_clk falling edge just before an axi_clk
   // rising edge. Inputs change there and outputs are stable.
@@ -174,6 +185,7 @@
         axi_settle();
         if (s_axi_bvalid) begin
           write_response = s_axi_bresp;
+          write_response_edge = cycle - 1;
           axi_tick();
           break;
         end
@@ -185,6 +197,9 @@
       end
     end
     s_axi_bready = 0;
+    if (write_response !== 2'bxx && (write_address & 16'hFFFC) == COEF_CMD_ADDRESS &&
+        write_strobe[2] && write_data[17:16] != 0)
+      time_command(write_data, write_response);
     if (write_tracked) begin
       if (write_response !== OKAY)
         fail($sformatf("write of 0x%08h to 0x%02h answered %02b, expected OKAY", write_data,
@@ -217,6 +232,8 @@
       axi_settle();
       if (s_axi_arready) begin
         read_accept_edge = cycle + 1;
+        read_accepts.push_back(read_accept_edge);
+        read_answers.push_back(-1);
         ready_wait_ticks = waited;
         axi_tick();
         break;
@@ -235,6 +252,8 @@
       forever begin
         axi_settle();
         if (s_axi_rvalid) begin
+          if (read_answers.size() > 0)
+            read_answers[read_answers.size() - 1] = cycle - 1;
           read_data = s_axi_rdata;
           read_response = s_axi_rresp;
           axi_tick();
@@ -250,6 +269,44 @@
     s_axi_rready = 0;
     reads_done++;
   end
+
+  // Time a coefficient command from the later of its address and data to the rise of its
+  // response. The slave may take a read while the command runs, but must hold its answer
+  // until the command has answered.
+  function automatic void time_command(logic [31:0] data, logic [1:0] response);
+    int kind;
+    int cycles;
+    kind = response == SLVERR ? 0 : int'(data[17:16]);
+    cycles = int'(write_response_edge - write_accept_edge) / 2;
+    if (command_count[kind] == 0 || cycles < command_fastest[kind])
+      command_fastest[kind] = cycles;
+    if (command_count[kind] == 0 || cycles > command_slowest[kind])
+      command_slowest[kind] = cycles;
+    command_count[kind]++;
+    if (cycles > COMMAND_LIMIT)
+      fail($sformatf("%s command 0x%08h answered %0d axi_clk cycles after its acceptance, limit %0d",
+                     COMMAND_KIND[kind], data, cycles, COMMAND_LIMIT));
+    foreach (read_accepts[i])
+      if (read_accepts[i] > write_accept_edge && read_accepts[i] < write_response_edge) begin
+        reads_in_commands++;
+        if (read_answers[i] >= 0 && read_answers[i] < write_response_edge)
+          fail($sformatf("a read accepted %0d axi_clk cycles into the %s command 0x%08h answered after %0d, before the command's own response after %0d",
+                         int'(read_accepts[i] - write_accept_edge) / 2, COMMAND_KIND[kind], data,
+                         int'(read_answers[i] - write_accept_edge) / 2, cycles));
+      end
+    read_accepts.delete();
+    read_answers.delete();
+  endfunction
+
+  function automatic void report_commands();
+    for (int kind = 0; kind < 4; kind++)
+      if (command_count[kind] > 0)
+        note($sformatf("%0d %s commands answered after %0d to %0d axi_clk cycles", command_count[kind],
+                       COMMAND_KIND[kind], command_fastest[kind], command_slowest[kind]));
+    if (reads_in_commands > 0)
+      note($sformatf("%0d reads accepted while a command ran, each answered after it",
+                     reads_in_commands));
+  endfunction
 
   // register accesses that must answer OKAY
   task automatic reg_write(logic [15:0] address, logic [31:0] data);

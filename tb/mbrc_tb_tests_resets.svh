@@ -411,6 +411,21 @@
       if (word !== shadow.coefficient[pipe][phase])
         fail($sformatf("coefficient word %0d of pipe %0d reads back as %064h, written %064h",
                        phase, pipe, word, shadow.coefficient[pipe][phase]));
+
+      // WRITE and READ in one command: the write comes first, so the staging registers
+      // keep the new word, and the old one must not come back
+      for (int j = 0; j < 8; j++)
+        reg_write(COEF_DATA_ADDRESS + 4 * j, ~shadow.coefficient[pipe][phase][32 * j +: 32]);
+      poll_command((3 << 16) | (pipe << 8) | phase);
+      for (int j = 0; j < 8; j++)
+        reg_expect(COEF_DATA_ADDRESS + 4 * j, ~shadow.coefficient[pipe][phase][32 * j +: 32],
+                   "COEF_DATA after a WRITE+READ command");
+      for (int j = 0; j < 8; j++)
+        reg_write(COEF_DATA_ADDRESS + 4 * j, 0);
+      read_coefficient(pipe, phase, word);
+      if (word !== ~shadow.coefficient[pipe][phase])
+        fail($sformatf("coefficient word %0d of pipe %0d reads back as %064h after a WRITE+READ command of %064h",
+                       phase, pipe, word, ~shadow.coefficient[pipe][phase]));
     end
     note("loading the coefficient memories");
     load_coefficients();
