@@ -136,6 +136,14 @@
       @(negedge core_clk);
   endtask
 
+  // wait until lane k has taken a word at a rising edge of its clock
+  task automatic wait_word_taken(int k, int word, output realtime taken);
+    while (lane_last_word[k] < word)
+      @(negedge core_clk);
+    @(posedge rx_clk[k]);
+    taken = $realtime;
+  endtask
+
   // Wait until the source has just sent a marker on lane 0, plus a number of words.
   task automatic wait_after_marker(int words);
     while (source_now() % MARKER_PERIOD != words)

@@ -389,6 +389,45 @@
       candidates[c].add_delay_change(band, index + 12, value);
   endfunction
 
+  // Read STATUS back to back until OFFSET_ERR shows or lane 0 could show a third offset.
+  // A read answered before lane 3 took the 13th word of its marker must not show it.
+  int offset_marker;
+  realtime second_offset_time;
+  realtime third_offset_time;
+
+  task automatic poll_offset_error();
+    logic [31:0] status;
+    logic [1:0] response;
+    realtime answered;
+    int polls;
+    second_offset_time = 0;
+    third_offset_time = 0;
+    polls = 0;
+    forever begin
+      axi_read(STATUS_ADDRESS, status, response, 1);
+      polls++;
+      if (read_answers.size() == 0) begin
+        fail("a STATUS read during the offset search left no answer time");
+        break;
+      end
+      answered = (read_answers[read_answers.size() - 1] - 0.5) * period_ns;
+      if (status[OFFSET_ERR_BIT]) begin
+        if (second_offset_time == 0 || answered <= second_offset_time)
+          fail($sformatf("OFFSET_ERR read at %0.1f ns, before lane 3 took word %0d, the 13th of its marker word, so on the first offset",
+                         answered, offset_marker + 12));
+        else
+          note($sformatf("OFFSET_ERR read at %0.1f ns, %0.1f ns after lane 3 took word %0d, in read %0d",
+                         answered, answered - second_offset_time, offset_marker + 12, polls));
+        break;
+      end
+      if (third_offset_time > 0 && (read_accept_edge - 0.5) * period_ns > third_offset_time) begin
+        fail($sformatf("OFFSET_ERR still clear in a read accepted after lane 0 took word %0d",
+                       offset_marker + MARKER_PERIOD + 12));
+        break;
+      end
+    end
+  endtask
+
   // deskew offsets of 0, 8 and 9 lane cycles, and 16 flagged
   task automatic test_deskew();
     logic [31:0] status;
@@ -412,12 +451,48 @@
     wait_pairs(150);
     expect_events(0, "with offsets of 8 and 9");
 
-    // lane 3 sixteen words behind: an offset error, and nothing valid
+    // Lane 1 takes each marker 9 words after lane 0, so a flush that ends between the two
+    // leaves the lanes on different markers, and the search must retry rather than fail.
+    // Enabling at eight points 4 words apart puts at least two flushes there, whatever
+    // time the flush takes.
+    for (int round = 0; round < 8; round++) begin
+      int enable_word;
+      disable_stream();
+      wait_words(4);
+      while (source_now() % MARKER_PERIOD != 4 * round)
+        @(negedge core_clk);
+      enable_word = source_now();
+      enable_stream($sformatf("enable %0d words after a marker", 4 * round));
+      wait_aligned();
+      wait_pairs(30);
+      if (candidates.size() > 0)
+        note($sformatf("enabled at word %0d, aligned on marker word %0d", enable_word,
+                       candidate_word[0]));
+    end
+    read_status(status);
+    if (status[OFFSET_ERR_BIT])
+      fail($sformatf("STATUS 0x%08h after enables across the marker interval: OFFSET_ERR set",
+                     status));
+    expect_events(0, "after enables across the marker interval");
+
+    // Lane 3 sixteen words behind, enabled 20 words after lane 0's marker, when every lane
+    // has taken its last marker. Lane 0 then holds marker M and has 13 words while lane 3 still
+    // searches, which is the first offset: it must only restart the search. Lane 3 then holds
+    // M and has 13 words while the others search, the second offset, which must give
+    // OFFSET_ERR before lane 0 could show a third. Nothing valid may leave meanwhile.
     disable_stream();
     lane_pause(3, 16);
     wait_words(20);
+    while (source_now() % MARKER_PERIOD != 20)
+      @(negedge core_clk);
+    offset_marker = (source_now() / MARKER_PERIOD + 1) * MARKER_PERIOD;
     reg_write(CTRL_ADDRESS, 1);
-    expect_no_output(400, "lane 3 is 16 words behind");
+    fork
+      expect_no_output(400, "lane 3 is 16 words behind");
+      wait_word_taken(3, offset_marker + 12, second_offset_time);
+      wait_word_taken(0, offset_marker + MARKER_PERIOD + 12, third_offset_time);
+      poll_offset_error();
+    join
 
     // clear EVENTS while the offset errors repeat, at several phases of them
     for (int i = 0; i < 8; i++) begin
