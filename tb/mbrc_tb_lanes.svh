@@ -217,9 +217,10 @@
     wait_cycles(8);
   endtask
 
-  // A reset acts from the 4th rising edge of its clock after the input falls, and the logic
-  // leaves it on the 4th or 5th edge after the input rises. A pulse shorter than a cycle
-  // still holds the state after the 4th edge in reset.
+  // A reset acts no later than the 4th rising edge of its clock after the input falls, and
+  // the logic leaves it on the 4th or 5th edge after the input rises. Earlier action is
+  // allowed, so only the outputs from the 4th edge on are judged. A pulse shorter than a
+  // cycle still holds the state after the 4th edge in reset.
   longint core_reset_rose = 0;
   longint axi_reset_rose = 0;
 
