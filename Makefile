@@ -24,7 +24,7 @@ FLOORPLAN_INPUTS = $(NETLIST) $(SDC_FILES) flow/config.mk flow/plan.tcl flow/die
 PLACE_INPUTS = $(FLOORPLAN_INPUTS) flow/scan_stitch.tcl $(RESULTS)/2_floorplan.odb
 CTS_INPUTS = $(PLACE_INPUTS) constraints/mbrc_flow.sdc flow/clock_tree.tcl flow/clock_tree_post.tcl \
     flow/timing_summary.tcl $(RESULTS)/3_place.odb
-ROUTE_INPUTS = $(CTS_INPUTS) flow/global_route_post.tcl flow/route_extract.tcl $(RESULTS)/4_cts.odb
+ROUTE_INPUTS = $(CTS_INPUTS) flow/global_route_pre.tcl flow/global_route_post.tcl flow/route_extract.tcl $(RESULTS)/4_cts.odb
 ECO_INPUTS = $(ROUTE_INPUTS) flow/eco.tcl $(RESULTS)/5_3_fillcell.odb $(RESULTS)/5_route.spef
 FINAL_INPUTS = $(ECO_INPUTS) $(RESULTS)/5_4_eco.odb
 VIEWS_INPUTS = $(FINAL_INPUTS) flow/views.tcl constraints/mbrc_common.sdc $(RESULTS)/6_final.odb

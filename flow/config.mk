@@ -56,7 +56,9 @@ export SKIP_CTS_REPAIR_TIMING = 1
 export MBRC_FLOW_SDC = $(PROJECT_ROOT)/constraints/mbrc_flow.sdc
 export HOLD_SLACK_MARGIN = 15
 
-# Global routing: report timing once the repairs on the global routes are done
+# Global routing: the upper layers' capacity, and a timing report once the
+# repairs on the global routes are done
+export PRE_GLOBAL_ROUTE_TCL = $(FLOW_SCRIPTS)/global_route_pre.tcl
 export POST_GLOBAL_ROUTE_TCL = $(FLOW_SCRIPTS)/global_route_post.tcl
 
 # GDS: the fake macros have no layout and stay black boxes

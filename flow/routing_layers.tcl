@@ -5,7 +5,3 @@
 set_routing_layers -signal $::env(MIN_ROUTING_LAYER)-$::env(MAX_ROUTING_LAYER)
 set_routing_layers -clock $::env(MIN_CLK_ROUTING_LAYER)-$::env(MAX_ROUTING_LAYER)
 set_global_routing_layer_adjustment $::env(MIN_ROUTING_LAYER)-$::env(MAX_ROUTING_LAYER) 0.25
-
-# Derate M6 less, because its horizontal tracks east of the coefficient RAMs
-# carry the RAM data across the pipe, and M6 stays under a third full
-set_global_routing_layer_adjustment M6 0.1
