@@ -38,7 +38,7 @@
   int ready_wait_ticks;
 
   // coefficient command response times in axi_clk cycles, by kind: refused, WRITE, READ, both
-  localparam int COMMAND_LIMIT = 8;
+  localparam int COMMAND_LIMIT [4] = '{0, 5, 6, 8};
   localparam string COMMAND_KIND [4] = '{"refused", "WRITE", "READ", "WRITE+READ"};
   int command_count [4] = '{0, 0, 0, 0};
   int command_fastest [4] = '{0, 0, 0, 0};
@@ -283,9 +283,9 @@
     if (command_count[kind] == 0 || cycles > command_slowest[kind])
       command_slowest[kind] = cycles;
     command_count[kind]++;
-    if (cycles > COMMAND_LIMIT)
+    if (cycles > COMMAND_LIMIT[data[17:16]])
       fail($sformatf("%s command 0x%08h answered %0d axi_clk cycles after its acceptance, limit %0d",
-                     COMMAND_KIND[kind], data, cycles, COMMAND_LIMIT));
+                     COMMAND_KIND[kind], data, cycles, COMMAND_LIMIT[data[17:16]]));
     foreach (read_accepts[i])
       if (read_accepts[i] > write_accept_edge && read_accepts[i] < write_response_edge) begin
         reads_in_commands++;
