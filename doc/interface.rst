@@ -434,7 +434,8 @@ ADDR of pipe PIPE; with READ set it copies that word into the staging
 registers, readable from the next access on.  With both set, the write is
 done first.  The write response of a command comes at most 5 ``axi_clk``
 cycles (WRITE), 6 cycles (READ) or 8 cycles (both) after the later of its
-address and data is accepted, and other requests wait until then.  Both are done only while
+address and data is accepted.  A read accepted meanwhile is answered only
+after that response.  Both are done only while
 ``ENABLE`` is 0.  While ``ENABLE`` is 1 the command is not carried out, the
 response is ``SLVERR`` and ``COEF_ERR`` is set.  The stream never reads a
 coefficient word that a command is changing.
