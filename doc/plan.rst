@@ -7,15 +7,16 @@ programmed fraction of a sample, removes the image that each band carries from
 its conjugate partner, and sends the corrected bands to the synthesis filter.
 Four lanes enter on the west at 250 MHz with two complex samples a clock, the
 core runs at 1.0 GHz, and two complex samples a cycle leave on the east, which
-is 2 GS/s in all.  The block is hardened flat as one level named ``mbrc`` of
-about 48,000 instances and ten SRAM macros, and the acquisition ASIC places
-two copies, one per input channel.
+is 2 GS/s in all.  The block is hardened flat as one level named ``mbrc``
+with ten SRAM macros, and the acquisition ASIC places two copies, one per
+input channel.  The first synthesis gave 31,863 cells (run r01), and the
+placed block holds 37,811 instances on 173.34 x 115.56 um (run r02).
 
 What is seen at the ports and registers is specified in :doc:`interface`.
 This plan adds how the block is built: its units, memories, clocks, latency,
 floorplan and budgets.  Every figure in it is a requirement, a derivation
-shown beside it, or an estimate marked as one.  Results of runs are recorded
-in ``runs/``.
+shown beside it, an estimate marked as one, or a result that names its run.
+The run records are in ``runs/``.
 
 Units and data flow
 -------------------
@@ -77,8 +78,8 @@ take alternate cycles (A0, B0, A1, B1).  One sample a pipe a cycle is
 therefore the full rate.
 
 The fractional-delay filter has ``FD_TAPS`` real 12-bit taps on I and on Q,
-so it takes 2 x ``FD_TAPS`` multipliers.  Six taps are planned, four to six are
-accepted, and the RTL must work for each.  A mirrored band is conjugated by
+so it takes 2 x ``FD_TAPS`` multipliers.  The block is built with six taps.
+Four to six are accepted, and the RTL must work for each.  A mirrored band is conjugated by
 negating the filtered Q sum, which keeps the full-scale input (-512) from
 ever being negated.  The image canceller applies two complex taps to the
 conjugate of the partner band with eight multipliers.  With six taps a pipe
@@ -296,13 +297,13 @@ fixed at RTL freeze.  It lies exactly on the site and row grid (0.054 um by
 0.27 um).  A width of 0.054 *S* and a height of 0.27 *R* are in the ratio 3:2
 only when *S* = 7.5 *R*, so the outline grows in steps of 15 sites by 2 rows,
 which is 0.81 um by 0.54 um.  With *n* such steps the outline is
-0.81 *n* x 0.54 *n* um, of area 0.4374 *n*\ :sup:`2` um\ :sup:`2`.
+0.81 *n* x 0.54 *n* um, of area 0.4374 *n*\ :sup:`2` um\ :sup:`2`.  The
+floorplan script takes the smallest *n* that satisfies the formula below.
 
 .. code-block:: text
 
-   A_outline = (A_cells + A_macros + A_taps) / 0.5
-   n         = ceil(sqrt(A_outline / 0.4374))
-   outline   = 0.81 n x 0.54 n um
+   0.4374 n^2 >= (A_cells + A_macros + A_taps(n)) / 0.5
+   outline     = 0.81 n x 0.54 n um (15 n sites by 2 n rows)
 
 The macro area is the sum of the LEF areas (derivation).
 
@@ -335,46 +336,110 @@ The macro area is the sum of the LEF areas (derivation).
      - 10
      - 4,965.384 um\ :sup:`2`
 
-The tap cells (``TAPCELL_ASAP7_75t_R``, 0.108 x 0.27 um) are counted as two
-end cells and one tap per 25 um in every row, plus the row ends beside the
-macros.  On the expected outline that is about 9,200 cells and 270
-um\ :sup:`2` (estimate).  The cell area is to be
-filled from the first synthesis run.  The floorplan script computes *n* from
-the synthesized cell area, so the outline follows the netlist and not this
-page.
+The script estimates the tap cells (``TAPCELL_ASAP7_75t_R``, 0.108 x 0.27
+um) from the row count.  It counts two end cells and one tap per 25 um in
+every row, and for each macro it adds one cell on either side in every row of
+a 50 um height.  This is deliberately generous.  At 428 rows it comes to
+7,556 cells or 220.3 um\ :sup:`2`, where 3,610 tap cells (105.3
+um\ :sup:`2`) were placed (run r02).
 
-About 202.5 x 135 um (*n* = 250, 3,750 sites by 500 rows, 27,337.5
-um\ :sup:`2`) is expected.  That outline holds a cell area of about 8,430
-um\ :sup:`2` at 50% (derivation from the expected outline), which is about
-0.18 um\ :sup:`2` for each of the 48,000 planned instances (estimate).  The
-outline is the core area, with no margin around it.
+The outline follows from the first synthesis as shown below.
+
+.. list-table::
+   :header-rows: 1
+
+   * - Figure
+     - Value
+     - Source
+   * - Standard-cell area
+     - 4,771.5 um\ :sup:`2` (31,863 cells)
+     - run r01
+   * - Macro area
+     - 4,965.4 um\ :sup:`2`
+     - LEF sum above
+   * - Tap cells
+     - 220.3 um\ :sup:`2`
+     - script estimate at 428 rows
+   * - Area needed at 50%
+     - 19,914.4 um\ :sup:`2`
+     - derivation, (4,771.5 + 4,965.4 + 220.3) / 0.5
+   * - Step count *n*
+     - 214, because *n* = 213 gives only 19,844.4 um\ :sup:`2`
+     - derivation
+   * - Outline
+     - 173.340 x 115.560 um, 3210 sites by 428 rows, 20,031.2 um\ :sup:`2`
+     - run r02
+   * - Utilization
+     - 49.7% by the script's count, 52% after the scan swap and placement
+     - run r02
+
+The outline is the core area, with no margin around it.
+
+The design is smaller than the plan expected.  The estimate was about 48,000
+instances and an outline near 202.5 x 135 um.  ``FD_TAPS`` is the parameter
+that moves the size most, and it is already 6, the largest value that is
+accepted, so it cannot bring the design closer to that estimate.  No logic
+was added to reach the planned size.  A cell averages 0.150 um\ :sup:`2`
+(derivation, 4,771.5 / 31,863) where 0.18 um\ :sup:`2` was estimated.
 
 Placement
 ~~~~~~~~~
 
 The placement follows the data flow from west to east, with pipe 0 in the
-north half and pipe 1 in the south half.
+north half and pipe 1 in the south half.  Every macro is mirrored (``MY``),
+so that its pins, which lie on the left edge of its LEF, face east towards the
+logic that reads it.  The macro script places them at the positions below,
+given as the lower-left corner of each macro.
 
-* The four register files stand in a column near the west edge beside their
-  lanes' pins, lane 0 at the top.  They are mirrored so that their pins face
-  east, and the rx-domain logic and the synchronizers sit in front of them.
-* The deskew unit sits east of that column at its vertical centre, so its
-  gather and release paths to the four lanes are about equally long.
-* The four delay RAMs form the next column, bands 0 and 1 in the north half,
-  with their pins facing east.
-* Each coefficient RAM stands west of its pipe's multipliers with its pins
-  facing east, and the accumulators sit at its pin edge.  The multipliers fill
-  the rest of the half toward the east.
-* The output stage sits on the east edge.
-* The registers and the trigger capture sit at the middle of the north edge.
+.. list-table::
+   :header-rows: 1
 
-Every macro has a halo, and the floorplan check holds the placed design to
-these columns, orientations and halos.
+   * - Macros
+     - x (um)
+     - y (um)
+   * - ``u_elastic0`` to ``u_elastic3`` (register files)
+     - 17.010
+     - 92.880, 64.800, 34.560, 6.480
+   * - ``u_delay0`` to ``u_delay3`` (delay RAMs)
+     - 44.874
+     - 90.720, 60.480, 32.400, 4.320
+   * - ``u_pipe0`` and ``u_pipe1`` (coefficient RAMs)
+     - 81.594
+     - 62.640, 6.480
+
+The columns are derived from the left.  The register files stand beyond a
+15 um strip along the west edge and their 2 um keep-out, snapped to the site
+grid (17.010 um), because the strip must keep at least 14 um of row to get
+tap cells.  The first M7 band begins 1 um east of them, and the delay RAMs
+stand 1.5 um east of that band, snapped to the site grid (44.874 um).  The
+coefficient RAMs stand 20 um east of the delay RAMs (81.594 um) and end at
+114.844 um.  A register file and a delay RAM are centred on each quarter of
+the height (28.89 um), lane 0 at the top, and a coefficient RAM on each half.
+Each lower edge is snapped to 2.16 um, a multiple of both the row height and
+the M4 pitch, because the macros' M4 pins can only be reached on tracks.
+
+* The rx-domain logic and the synchronizers sit in front of the register
+  files, beside their lanes' pins.
+* The deskew unit sits in the channel between the register files and the
+  delay RAMs, under the first band, so its gather and release paths to the
+  four lanes are about equally long.
+* The accumulators sit at the pin edge of each coefficient RAM, and the
+  multipliers fill the rest of the half toward the east.
+* The output stage sits on the east edge, and the registers and the trigger
+  capture at the middle of the north edge.
+
+Every macro has a keep-out of 2 um.  A soft placement blockage 4 um wide
+runs along the pin edge of each coefficient RAM, 2 um off it (116.844 to
+120.844 um) and 4 um past its corners.  It was added because logic packed up
+to the keep-out left the vertical layers in front of the RAM's 512 data pins
+over capacity.  The floorplan check holds the placed design to these columns,
+orientations and keep-outs.
 
 Pins
 ~~~~
 
-The block has 403 signal pins.
+The block has 403 signal pins.  The pin script spreads each group evenly and
+snaps every pin to a track of its layer (0.048 um pitch on M4 and M5).
 
 .. list-table::
    :header-rows: 1
@@ -382,60 +447,191 @@ The block has 403 signal pins.
    * - Edge
      - Ports
      - Pins
+     - Layer
+     - Spacing
      - Order
    * - West
      - ``lane<k>_data``, ``lane<k>_valid``, ``lane<k>_marker``,
        ``rx_clk<k>``, ``rx_rst_n<k>``
      - 176
-     - lane 0 at the top and lane 3 at the bottom, each lane's clock and reset
-       beside its lane
+     - M4
+     - 0.470 um on average
+     - lane 0 at the top, each lane's 44 pins over the middle 70% of its
+       quarter with its clock and reset in the middle
    * - North
      - ``trig_phase``, ``trig_valid``, ``s_axi_*``, ``axi_clk``,
        ``axi_rst_n``
      - 133
-     - at the middle of the edge, beside the registers and the trigger capture
+     - M5
+     - 0.432 um
+     - from 58.16 to 115.18 um, trigger at the west end, ``axi_clk`` at
+       91.40 um
    * - East
      - ``out_valid``, ``out_data``
      - 65
-     - ``out_data[31:0]`` (pipe 0) on the upper half, ``out_data[63:32]``
-       (pipe 1) on the lower half
+     - M4
+     - 1.491 um
+     - ``out_data[31:0]`` (pipe 0) from 63.56 to 109.78 um,
+       ``out_data[63:32]`` (pipe 1) from 5.78 to 52.00 um, ``out_valid`` at
+       57.78 um
    * - South
      - ``core_clk``, ``core_rst_n``, ``scan_en``, ``scan_in``, ``scan_out``
      - 29
-     - ``core_clk`` at the middle
+     - M5
+     - 0.864 um
+     - ``scan_in`` to the west, ``core_clk`` at the middle (86.67 um),
+       ``scan_out`` to the east
 
-The west edge is the densest.  Its 176 pins on 135 um take one M4 track in 16
-(derivation with the 0.048 um pitch), so the pin count does not limit the
-outline.
+The spacings are derivations.  On the west edge a lane's 44 pins share 20.22
+um (0.7 x 115.56 / 4), which is 0.470 um between pins or one M4 track in
+about ten, so the pin count does not limit the outline.  The north group is
+fixed at 0.432 um (nine tracks), the south group at 0.864 um (18 tracks), and
+each half of ``out_data`` spreads over 80% of its half of the east edge.
 
 M7 reservation
 ~~~~~~~~~~~~~~
 
 The chip's timebase and trigger buses cross over the block on M7, and the
 block keeps a third of the M7 tracks free for them.  The reservation is three
-vertical bands over the full height, each a ninth of the width.  From west to
-east, the first band lies over the deskew channel between the register files
-and the delay RAMs, and the other two lie over the multipliers east of the
-coefficient RAMs, with equal gaps around them.  On the
-expected outline a band is 22.5 um wide and holds about 351 tracks at the
-0.064 um pitch (derivation).
-The block draws no shape in a band, and its LEF leaves the bands open.  No
-band lies over a macro, and M7 supply straps stand on both sides of every
-band, so each region between the bands is fed from both sides.
+vertical bands over the full height, each a ninth of the width.  On this
+outline a band is 19.26 um wide and holds about 300 tracks at the 0.064 um
+pitch (derivation, 173.34 / 9 and 19.26 / 0.064).
+
+.. list-table::
+   :header-rows: 1
+
+   * - Band
+     - x (um)
+     - Lies over
+   * - 1
+     - 24.090 to 43.350
+     - the deskew channel between the register files (east edge at 23.090
+       um) and the delay RAMs (west edge at 44.874 um)
+   * - 2
+     - 121.503 to 140.763
+     - the multipliers
+   * - 3
+     - 147.421 to 166.681
+     - the multipliers
+
+The two east bands leave equal gaps of 6.659 um between the coefficient RAMs,
+the bands and the east edge (derivation, (173.340 - 114.844 - 2 x 19.260) /
+3).  The floorplan script stops with an error if that gap falls below 4 um,
+which would be too little for the M7 straps beside the bands.  No band lies
+over a macro.
+
+The flow places a routing obstruction on M7 over each band, so the block
+draws no signal there.  The obstructions are taken off before the abstract is
+written, so the LEF leaves the bands open.  M7 supply straps stand on both
+sides of every band, so each region between the bands is fed from both sides.
 
 The bands take the layer that the long runs from the north edge and the
 coefficient fan-out would want.  The trigger and configuration runs therefore
 use the M7 between the bands or are pipelined.  The deskew gather and
 release run under the first band and stay in one cycle on M3 and M5, which
-the bands leave free.  The floorplan script places the bands with the macro
-columns, and the floorplan check holds them to these rules.
+the bands leave free.  The floorplan check holds the bands and their straps
+to these rules.
 
 Power grid and IR drop
 ~~~~~~~~~~~~~~~~~~~~~~
 
-The grid has M1 and M2 rails, M5 and M6 straps, and M7 straps between the
-reserved bands.  The M6 straps are doubled across the delay-RAM column and
-around the coefficient RAMs, where the macro currents gather.
+The block has one supply pair (``VDD`` and ``VSS``) in one domain, and its
+supply pins are its M7 straps.  The power-grid script builds the layers below.
+
+.. list-table::
+   :header-rows: 1
+
+   * - Layer
+     - Direction
+     - Width and pair spacing
+     - Pitch of each net
+     - Where
+   * - M1, M2
+     - along the rows
+     - 0.018 um
+     - every row
+     - the whole core
+   * - M5
+     - vertical
+     - 0.12 um, 0.072 um
+     - 5.4 um (first at 0.3 um)
+     - the whole core
+   * - M6
+     - horizontal
+     - 0.288 um, 0.096 um
+     - 5.4 um (first at 0.513 um)
+     - the whole core
+   * - M6
+     - horizontal
+     - 0.288 um, 0.096 um
+     - 2.7 um
+     - over each delay RAM and coefficient RAM with its 2 um keep-out, and
+       over each register file
+   * - M5
+     - vertical
+     - 0.12 um, 0.072 um
+     - 1.62 um, three pairs
+     - over each register file, stopping short of its pin edge
+   * - M7
+     - vertical
+     - 0.544 um, 0.544 um
+     - 3.968 to 10.752 um
+     - 15 pairs in the four stretches between the bands
+
+The doubled M6 straps therefore stand over the ten macros only.  Between the
+macros, including the gaps between the delay RAMs, M6 keeps the core pitch.
+On the floorplan that the current scripts build, 16 M6 straps cross each
+delay RAM (21.6 um high), 36 cross each coefficient RAM (46.8 um) and 12 or
+13 cross each register file (16.8 um), against 15 on 40 um of the core
+elsewhere.  The macros' own supply pins are M4 rails, which the M5 straps
+cross.  The register files get the extra M5 straps because the core straps
+cross each of them only once a net, and with the core straps alone their
+supply pins dropped 2.8% in a trial IR run that has no record in ``runs/``.
+
+Each stretch of M7 gets pairs at no more than about 10.8 um, the first 0.5
+um from the stretch's west end and the last ending 0.5 um short of its east
+end, with the pitch rounded down to the 0.064 um track.  The centre lines
+come out as follows (derivation, checked against the built floorplan).
+
+.. list-table::
+   :header-rows: 1
+
+   * - Stretch
+     - x (um)
+     - Pairs
+     - Pitch
+     - First ``VSS`` to last ``VDD`` strap
+   * - West of band 1
+     - 0 to 24.090
+     - 3
+     - 10.688 um
+     - 0.500 to 22.964 um
+   * - Band 1 to band 2
+     - 43.350 to 121.503
+     - 8
+     - 10.752 um
+     - 43.850 to 120.202 um
+   * - Band 2 to band 3
+     - 140.763 to 147.421
+     - 2
+     - 3.968 um
+     - 141.263 to 146.319 um
+   * - East of band 3
+     - 166.681 to 173.340
+     - 2
+     - 3.968 um
+     - 167.181 to 172.237 um
+
+The layers are joined by via arrays from M1 to M2, M2 to M5, M5 to M6 and M6
+to M7, and the macro grids join the macros' M4 rails to M5.  The M6 to M7
+arrays use a cut pitch of 0.34 x 0.08 um, because the default arrays break
+the V6 spacing rule.
+
+The layout that the current scripts build also holds a ``VSS`` strap on M7
+at x = 33.04 um, in four pieces along the height inside band 1.  It comes
+with M6 pieces that run from the register files to 38.4 um, and the
+floorplan check (``make check-floorplan``, item straps) fails on it.  The
+strap must be removed before the views are handed over.
 
 The static drop must stay within 2.5% per rail, which is 17.5 mV at the
 nominal 0.7 V that the sign-off uses (15.75 mV if taken at 0.63 V).  The
@@ -477,29 +673,74 @@ it at both voltages.
      - 47.6 mA
 
 A coefficient RAM alone at 9.52 mA may thus see no more than about 1.8 ohm of
-effective grid resistance on each rail (derivation, 17.5 mV / 9.52 mA).  The
-cells' power comes from the workload run on the final netlist and adds to
-these currents.
+effective grid resistance on each rail (derivation, 17.5 mV / 9.52 mA), and a
+register file at 2.38 mA about 7.4 ohm.  The cells' power comes from the
+workload run on the final netlist and adds to these currents.  The sign-off
+IR check on the routed layout decides the margin, and no IR figure has been
+recorded yet.
 
-The block's supply pins are its M7 straps, and the sign-off feeds each supply
-net at those pins, so the 2.5% is the block's own share, measured from the
-straps.  The
-chip's drop from its supply to those straps adds to it, because drops at the
-two levels add, and the chip's budget must hold the sum.
+The sign-off feeds each supply net at the block's M7 straps, so the 2.5% is
+the block's own share, measured from the straps.  The chip's drop from its
+supply to those straps adds to it, because drops at the two levels add, and
+the chip's budget must hold the sum.
 
 Clock trees
 -----------
 
-``core_clk`` enters at the middle of the south edge.  A trunk drives it to the
-centre of the block, an H-tree takes it to four taps, and below them the tree
-builder balances each quadrant.  The RAM clock pins are balanced with the
-registers.  ``axi_clk`` enters on the north and is balanced to the mean
-arrival of ``core_clk`` within 25 ps, because the two are timed together.
-Each ``rx_clk<k>`` drives a small local tree beside its lane.
+The clock-tree script builds the top of the ``core_clk`` tree itself, from
+``BUFx16f_ASAP7_75t_L`` buffers, and leaves the rest to the tree builder.
+
+.. list-table::
+   :header-rows: 1
+
+   * - Level
+     - Cells
+     - Position (um)
+   * - Trunk
+     - ``clock_trunk_south``, then ``clock_trunk_centre``
+     - (86.67, 1.5) above the port, then the centre (86.67, 57.78)
+   * - H-tree bars
+     - ``clock_htree_west`` and ``clock_htree_east``
+     - (43.34, 57.78) and (130.01, 57.78)
+   * - Quadrant taps
+     - ``clock_tap_<half>_<side>``
+     - (43.34 or 130.01, 28.89 or 86.67)
+
+Every ``core_clk`` register moves onto the tap of its quadrant.  A clock gate
+whose registers lie in several quadrants gets one copy per quadrant, driven
+from the H-tree bar like the tap and placed 2 um beside the tap buffer, so
+that its branch starts level with the ungated one.  Each copy takes the
+original enable, and all are ``ICGx4_ASAP7_75t_L``.  ``axi_clk`` gets a
+root buffer of its own (``axi_clk_root``) 1.5 um inside the north edge at
+its pin, with the clock gate of the staging registers beside it.  Each
+``rx_clk<k>`` is left to the tree builder from its port.
+
+The tree builder then balances the four taps, the gated branches, the two
+``axi_clk`` branches and the four lane clocks.  It uses LVT buffers from
+``BUFx4`` to ``BUFx16f``, a skew bound of 40 ps, which keeps it from spending
+skew on timing, and a slew aim of 60 ps.  Clock wires are estimated on M5,
+where the trees are routed (M4 and above).
+
+The macro clock pins are taken off their clocks before the tree is built,
+because the tree builder would give them a tree of their own, clocked well
+ahead of the registers.  Afterwards each one gets a ``BUFx6f_ASAP7_75t_L``
+2.5 um from its pin, driven from the level above the nearest leaf of its own
+clock, because a macro clock pin loads as much as about 60 flops.  The RAMs
+are thus clocked with the registers around them.
+
+After the tree stands, the script delays the earlier ``core_clk`` taps and
+gated branches with ``BUFx2_ASAP7_75t_L`` cells until each lies within half
+a buffer (about 10 ps) of the latest, and balances the two ``axi_clk``
+branches the same way.  It then delays ``axi_clk`` at its root, one
+``BUFx4_ASAP7_75t_L`` (about 25 ps) at a time, until its mean arrival at SS
+lies less than 12.5 ps ahead of that of ``core_clk``, because the two are
+timed together.  The constraints are then read again with propagated clocks,
+so that the port budgets count from the mean arrival of the built tree, and
+setup and hold are repaired at both corners.
 
 Every tree must meet 350 ps of insertion delay and 80 ps of skew at SS, both
-measured with the 5% derates and common-path credit.  The core skew
-target is split as follows.
+measured with the 5% derates and common-path credit (``make clock-report``,
+not yet recorded).  The core skew target is split as follows.
 
 .. list-table::
    :header-rows: 1
@@ -662,9 +903,9 @@ Known risks
 * The reserved M7 tracks remove the layer that the long buses want, which
   puts more of them on M5 and M6 and may need pipeline stages on the north
   runs.
-* The cell area is not known before the first synthesis, and the outline is
-  fixed at RTL freeze.  A larger netlist than planned grows the outline, and
-  ``FD_TAPS`` is the parameter that moves the size most.
+* The outline is fixed at RTL freeze.  A netlist that grows after that must
+  fit in 173.34 x 115.56 um, and the east bands leave only 6.66 um beside
+  them for the straps.
 * The macros have a typical timing view only, so their timing and the IR
   figures that rest on their assumed power are estimates.
 * Any rx tree insertion beyond the 350 ps target eats directly into the lane
