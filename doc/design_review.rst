@@ -9,9 +9,11 @@ every fix below.  A second reading of the fixed plan found four more cases
 (DR-13 to DR-16).  Later changes to the architecture get the same review, and
 their findings are added here.
 
-The last column names the test or run that covers each finding.  A bench run
-is named by its ``+test=`` name.  Where the covering run does not exist yet,
-the entry says planned.
+The last column names the bench run or the check that covers each finding.
+A bench run is named by its ``+test=`` name.  The eleven bench runs passed in
+the simulator at commit 92ab1b4, and the floorplan check and the placed
+timing report passed at commit 2e7cbf5 (run r02).  The clock report and the
+sign-off IR check have no recorded result yet.
 
 .. list-table::
    :header-rows: 1
@@ -29,9 +31,9 @@ the entry says planned.
      - serious
      - Delays 0 and 1 bypass the RAM, the conjugation moves into the filter's
        Q sum, and the latency schedule counts the look-ahead.
-     - Planned bench run at zero delay and phase 0 in both pipes, checking
-       that the last sample of the marker word leaves at most 20 cycles after
-       the read.
+     - Bench run latency, six realignments at zero delay and phase 0 with a
+       different lane last each time, each timed from the marker word to the
+       output register.
    * - DR-2
      - The phase accumulator dropped its carry.  An offset of 0.3 plus a
        trigger phase of 0.75 wrapped to 0.05, so the band ran a whole sample
@@ -40,9 +42,9 @@ the entry says planned.
      - An integer bit selects one of two tap windows (``FD_TAPS`` + 1 samples
        a band).  A value that leaves [0, 2) wraps and sets a sticky range
        error.
-     - Planned bench run checked against the reference model, with offset
-       plus trigger phase above 1, an increment that crosses 1.0 within a
-       record and one that leaves [0, 2).
+     - Bench run phase, checked against the reference model, with carries
+       into the phase bits across pauses of odd lengths, window switches and
+       increments that leave [0, 2).
    * - DR-3
      - The image coefficients reached their multipliers about six cycles
        before their sample.  A phase ramp or a trigger then applied another
@@ -50,9 +52,9 @@ the entry says planned.
      - serious
      - The image coefficients of a sample travel with it through a delay that
        matches the filter's depth.
-     - Planned bench run with a nonzero increment, distinct image taps in
-       every phase and a trigger in mid-stream, checked sample by sample
-       against the reference model.
+     - Bench run phase, with nonzero increments, distinct image taps in every
+       phase and triggers in mid-stream, checked sample by sample against the
+       reference model.
    * - DR-4
      - A trigger on an odd cycle of the interleave loaded the two bands of a
        pipe one sample apart, and two triggers back to back left one band on
@@ -61,8 +63,9 @@ the entry says planned.
      - A trigger is held to the next pair boundary and applied to all four
        accumulators.  A later trigger replaces a pending one, and the flag
        marks the same sample index in every band.
-     - Planned bench run with triggers on each of the four slot cycles, two
-       back to back, and one during a core reset.
+     - Bench run trigger, with a trigger on each cycle of the four-cycle read
+       pattern, pairs back to back on the same and on different pairs, and
+       triggers during a core reset, just after it and while stopped.
    * - DR-5
      - A flush through a synchronized reset let the core read stale entries
        after a short core reset, and the write pointer's jump to 0 changed
@@ -73,10 +76,12 @@ the entry says planned.
        asynchronously.  The core holds the lane in flush until it has seen
        the rx side in reset and out again with its pointer at 0, overflow is
        masked meanwhile, and a stopped lane clock shows as not ready.
-     - Planned bench run with core resets of 1, 3 and 10 ns and the write
-       pointer in the upper half, an rx reset alone, and a core reset with an
-       rx clock stopped.  The RTL assertions that each Gray bus changes at most
-       one bit per source clock outside the flush handshake.
+     - Bench run core_reset, with core resets of 0.4 to 30 cycles while the
+       write pointers are in the upper half and one while lane 2's clock is
+       stopped.  Bench run port_resets for the lane reset alone, on lanes 0, 1
+       and 3 for under one to 20 ``rx_clk`` cycles.  The RTL assertions that
+       each Gray bus changes at most one bit per source clock outside the
+       flush handshake.
    * - DR-6
      - The deskew unit aligned once and never checked again.  A lane that
        stopped for 40 ns lost 10 words, and the output stayed valid and 20
@@ -86,15 +91,15 @@ the entry says planned.
        disagreement, an overflow or a flush drops ``out_valid``, sets a
        sticky bit, counts an event, flushes all buffers and starts a new
        search.
-     - Planned bench run with lane stops of 40 ns and 200 ns and a one-word
-       slip on one lane.
+     - Bench run lane_stops, with a lane stop of 40 ns, a lane clock stopped
+       for 200 ns, a one-word slip on lane 2 and an overflow on lane 3.
    * - DR-7
      - The coarse delay stopped at 255 samples against 256, because delay 256
        read the word that its slot had just written.
      - minor
      - Each slot reads before it writes, delays 0 and 1 come from the bypass,
        and the delay field has 9 bits.
-     - Planned bench run with delays 0, 1, 255 and 256 and a delay change
+     - Bench run delay, with delays 0, 1, 255 and 256 and delay changes
        while running.
    * - DR-8
      - The high band-tag bit was constant in each half of the output word,
@@ -102,19 +107,21 @@ the entry says planned.
      - minor
      - Each sample carries one band bit (A or B of its pipe), and the freed
        bit holds a saturation flag.
-     - The sign-off's structure check, and a planned bench run that
-       saturates at both extremes.
+     - The sign-off's structure check, and bench run saturation, which must
+       reach both limits of I and Q and show the flag.
    * - DR-9
      - With the reserved M7 in one band over the west macro columns, the
        register files and delay RAMs were fed over M6 from one side only,
        which gave about 40 mV (5.7%) against 17.5 mV.
      - serious
      - Three bands of a ninth of the width, none over a macro, with M7 straps
-       on both sides of each, and doubled M6 straps across the delay-RAM
-       column.
-     - Planned sign-off IR drop on the first routed layout, and the
-       floorplan check (``make check-floorplan``) of the bands against the
-       macros and of the straps beside them.
+       on both sides of each, and M6 straps at twice the core density over
+       every RAM and register file.
+     - The sign-off IR check on the routed layout, and the floorplan check
+       (``make check-floorplan``) of the bands against the macros and of the
+       straps beside them.  The floorplan check passed in run r02, and it
+       fails on the current power grid, which has a ``VSS`` strap inside the
+       first band.
    * - DR-10
      - The skew plan of 50 ps from the tree and 30 ps scheduled left nothing
        for OCV, which the target includes, and came to about 100 ps against
@@ -125,14 +132,14 @@ the entry says planned.
        scheduled on listed registers.  RAM clocks are balanced and their hold
        is met with delay cells.  Skew is measured with derates and
        common-path credit.
-     - Planned clock report at SS and FF from the first clock tree on.
+     - The clock report (``make clock-report``) at SS and FF.
    * - DR-11
      - The outline was sized from the macros' Liberty areas (4,740
        um\ :sup:`2`) where their LEFs give 4,965 um\ :sup:`2`, and 200 x 135
        um is not 3:2.
      - minor
      - The outline is sized from the LEF areas and the tap cells, exactly 3:2
-       on the site and row grid (about 202.5 x 135 um).
+       on the site and row grid (173.34 x 115.56 um at 49.7%, run r02).
      - The floorplan check (``make check-floorplan``) of the outline and the
        utilization.
    * - DR-12
@@ -141,8 +148,8 @@ the entry says planned.
      - minor
      - The bands lie away from the west column, and the gather stays in one
        cycle on M3 and M5.
-     - Planned reading of the gather and release paths in the placed timing
-       report (``make timing-place``).
+     - The placed timing report (``make timing-place``), in which
+       ``core_clk`` meets setup with 28.4 ps to spare (run r02).
    * - DR-13
      - An asynchronous reset assertion could reach synchronous logic in a
        domain whose clock keeps running, where it can change inside a setup
@@ -150,8 +157,9 @@ the entry says planned.
      - serious
      - Every reset's catch flops feed two more flops of the destination clock
        before any synchronous logic.
-     - The sign-off's clock-domain crossing check, and planned bench runs of
-       each reset alone in mid-traffic.
+     - The sign-off's clock-domain crossing check, and bench runs core_reset
+       and port_resets, which reset each domain alone in mid-traffic and judge
+       every port from the 4th edge after the reset falls.
    * - DR-14
      - The marker-word latency reached 21 cycles when the word after the
        marker was read a cycle late.
@@ -159,8 +167,9 @@ the entry says planned.
      - The release waits for the marker word and the word after it in every
        lane, so the next read follows four cycles after the first, and the
        schedule gives 20 cycles.
-     - Planned bench run at zero delay (as for DR-1), with the word after
-       the marker arriving last on one lane.
+     - Bench run latency, whose last rounds stop one lane right after its
+       marker word, in the final one for 32 core cycles with that lane the
+       last to show its marker.
    * - DR-15
      - After a realignment, stale delay-line contents from before it could
        be sent as valid samples.
@@ -168,7 +177,8 @@ the entry says planned.
      - Samples from before the release read as zero, and the histories (delay
        count, tap lines, partner history, accumulators) clear at each
        release.
-     - Planned bench run with a realignment and a long delay in one band.
+     - Bench run delay, which realigns with band 2 at a delay of 256 and
+       expects the samples from before the release to read as zero.
    * - DR-16
      - The effect of ``axi_rst_n`` alone was undefined, so the core could
        run on settings that had been cleared under it.
@@ -176,5 +186,6 @@ the entry says planned.
      - ``axi_rst_n`` stops the stream before any cleared setting is used,
        keeps the coefficients, and leaves the stream stopped until software
        sets ``ENABLE`` again.
-     - Planned bench run with ``axi_rst_n`` alone in mid-traffic and an AXI
-       access in the first cycle after it ends.
+     - Bench run port_resets, with ``axi_rst_n`` alone in mid-traffic, a
+       write and a read presented in the first cycle after it, and the
+       restart by software.
