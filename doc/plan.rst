@@ -719,7 +719,7 @@ The tree builder then balances the four taps, the gated branches, the two
 ``axi_clk`` branches and the four lane clocks.  It uses LVT buffers from
 ``BUFx4`` to ``BUFx16f``, a skew bound of 40 ps, which keeps it from spending
 skew on timing, and a slew aim of 60 ps.  Clock wires are estimated on M5,
-where the trees are routed (M4 and above).
+where the trees are routed.
 
 The macro clock pins are taken off their clocks before the tree is built,
 because the tree builder would give them a tree of their own, clocked well
