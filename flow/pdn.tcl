@@ -60,12 +60,10 @@ add_pdn_connect -grid coef_rams -layers {M5 M6}
 add_pdn_connect -grid coef_rams -layers {M6 M7} -cut_pitch {0.34 0.08}
 
 # Register files: M5 at three times the core density over each register
-# file, which the core straps cross only once a net, and M6 at half the core
-# pitch. With the core straps alone their supply pins dropped 2.8%. The M5
-# straps stop short of the east edge, where the signal pins are.
-define_pdn_grid -name regfiles -macro -cells fakeregfile_32x46 -voltage_domains CORE -halo 0.0
+# file, which the core straps cross only once a net, tied to the core M6
+# straps above. With the core straps alone their supply pins dropped 2.8%.
+# The M5 straps stop short of the east edge, where the signal pins are.
+define_pdn_grid -name regfiles -macro -cells fakeregfile_32x46 -voltage_domains CORE -halo 2.0
 add_pdn_stripe -grid regfiles -layer M5 -width 0.12 -spacing 0.072 -pitch 1.62 -offset 0.6 -number_of_straps 3
-add_pdn_stripe -grid regfiles -layer M6 -width 0.288 -spacing 0.096 -pitch 2.7 -offset 0.513
 add_pdn_connect -grid regfiles -layers {M4 M5}
 add_pdn_connect -grid regfiles -layers {M5 M6}
-add_pdn_connect -grid regfiles -layers {M6 M7} -cut_pitch {0.34 0.08}
