@@ -115,13 +115,11 @@ sign-off IR check have no recorded result yet.
        which gave about 40 mV (5.7%) against 17.5 mV.
      - serious
      - Three bands of a ninth of the width, none over a macro, with M7 straps
-       on both sides of each, and M6 straps at twice the core density over
-       every RAM and register file.
+       on both sides of each, M6 straps at twice the core density over every
+       RAM, and three more M5 straps a net over every register file.
      - The sign-off IR check on the routed layout, and the floorplan check
        (``make check-floorplan``) of the bands against the macros and of the
-       straps beside them.  The floorplan check passed in run r02, and it
-       fails on the current power grid, which has a ``VSS`` strap inside the
-       first band.
+       straps beside them.
    * - DR-10
      - The skew plan of 50 ps from the tree and 30 ps scheduled left nothing
        for OCV, which the target includes, and came to about 100 ps against

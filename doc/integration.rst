@@ -186,9 +186,7 @@ width (19.26 um, about 300 tracks), and the LEF leaves them open.
 
 The block routes no signal in the bands, and nothing above M7.  Its M7
 supply straps stand on both sides of every band, so keep your bus wires
-within the band edges.  No band lies over a macro.  The layout that the
-current scripts build still holds one ``VSS`` strap inside band 1 (see
-:doc:`plan`), so take the LEF of a layout that passes the floorplan check.
+within the band edges.  No band lies over a macro.
 
 Resets
 ------

@@ -565,8 +565,7 @@ supply pins are its M7 straps.  The power-grid script builds the layers below.
      - horizontal
      - 0.288 um, 0.096 um
      - 2.7 um
-     - over each delay RAM and coefficient RAM with its 2 um keep-out, and
-       over each register file
+     - over each delay RAM and coefficient RAM with its 2 um keep-out
    * - M5
      - vertical
      - 0.12 um, 0.072 um
@@ -578,15 +577,14 @@ supply pins are its M7 straps.  The power-grid script builds the layers below.
      - 3.968 to 10.752 um
      - 15 pairs in the four stretches between the bands
 
-The doubled M6 straps therefore stand over the ten macros only.  Between the
+The doubled M6 straps therefore stand over the six RAMs only.  Between the
 macros, including the gaps between the delay RAMs, M6 keeps the core pitch.
 On the floorplan that the current scripts build, 16 M6 straps cross each
-delay RAM (21.6 um high), 36 cross each coefficient RAM (46.8 um) and 12 or
-13 cross each register file (16.8 um), against 15 on 40 um of the core
-elsewhere.  The macros' own supply pins are M4 rails, which the M5 straps
+delay RAM (21.6 um high) and 36 cross each coefficient RAM (46.8 um),
+against 15 on 40 um of the core elsewhere.  The macros' own supply pins are M4 rails, which the M5 straps
 cross.  The register files get the extra M5 straps because the core straps
 cross each of them only once a net, and with the core straps alone their
-supply pins dropped 2.8% in a trial IR run that has no record in ``runs/``.
+supply pins dropped 2.8% (run r05).
 
 Each stretch of M7 gets pairs at no more than about 10.8 um, the first 0.5
 um from the stretch's west end and the last ending 0.5 um short of its east
@@ -627,11 +625,13 @@ to M7, and the macro grids join the macros' M4 rails to M5.  The M6 to M7
 arrays use a cut pitch of 0.34 x 0.08 um, because the default arrays break
 the V6 spacing rule.
 
-The layout that the current scripts build also holds a ``VSS`` strap on M7
-at x = 33.04 um, in four pieces along the height inside band 1.  It comes
-with M6 pieces that run from the register files to 38.4 um, and the
-floorplan check (``make check-floorplan``, item straps) fails on it.  The
-strap must be removed before the views are handed over.
+The register files get three more M5 straps of each net over their
+footprint, tied to their M4 rails and to the core M6 straps above, because
+the core M5 pitch crosses a register file only once a net.  An earlier grid
+also put doubled M6 straps over them, which made the grid generator add M7
+pieces inside band 1, so their extra straps stay on M5.  The floorplan check
+(``make check-floorplan``, item straps) holds every band free of supply
+straps.
 
 The static drop must stay within 2.5% per rail, which is 17.5 mV at the
 nominal 0.7 V that the sign-off uses (15.75 mV if taken at 0.63 V).  The
