@@ -8,3 +8,7 @@ Runs
 
    r01_synthesis
    r02_placement
+   r03_clock_tree_route
+   r04_clocks_electrical
+   r05_power_grid
+   r06_global_route

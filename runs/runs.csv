@@ -1,3 +1,7 @@
 run,commit,stage,core_clk_wns_ps,core_clk_tns_ps,hold_wns_ps,overflow,drc,instances,area_um2,note
 r01_synthesis,2e7cbf5,synthesis,0,0,,,,31863,4771.5,synthesis estimate; FD_TAPS 6; cell area from the cells' LEF
 r02_placement,2e7cbf5,global+detailed placement,28.4,0,-0.5,,,37811,20031.2,die 173.34 x 115.56 um; hold at FF with ideal clocks
+r03_clock_tree_route,0696a89,clock tree + route + ECO,16.5,0,14.2,0,0,37069,20031.2,hold at FF; instances without fill and taps
+r04_clocks_electrical,0696a89,timing sign-off subset,28.7,0,12.7,0,0,37069,20031.2,clocks and electrical fixed; sign-off figures
+r05_power_grid,c6194a9,routed; power and ir,,,,0,0,,20031.2,IR 1.32% VDD and 1.11% VSS after the register-file straps
+r06_global_route,c6194a9,global route,,,,0,,,20031.2,overflow 30 to 0 tracks; pin access mended by snapping macros
