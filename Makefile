@@ -333,3 +333,23 @@ case-scan-chain:
 case-reset-x:
 	$(call expect_failure,case-reset-x,$(MAKE) --no-print-directory reset-bench RESET_OUT=$(SCRIPTS_OUT)/case-reset-x \
 	    RESET_RUN=rtl RESET_SIMULATE=SIMULATE RESET_FILES=tests/cases/reset_x_unreset_bvalid.sv,reset_x: s_axi_bvalid is x)
+
+# Whole sign-off: rebuild to GDS and the hand-off views, run the sign-off
+# command, then the project's own scripts for what it doesn't measure. Every
+# step runs; the summary counts them and the target fails on any miss.
+SIGNOFF_STEPS = signoff-run check-floorplan gray-report clock-report vt-share scan-sim reset-x
+signoff-run: final views
+	signoff run $(SIGNOFF_CONFIG) --out build/signoff/mbrc | tee build/signoff-run.log
+	@tail -n 1 build/signoff-run.log | grep -q '^SIGNOFF PASS' \
+	    || { echo "signoff-run: not signed off"; exit 1; }
+signoff: final views
+	@passed=0; failed=0; failures=""; \
+	for step in $(SIGNOFF_STEPS); do \
+	    echo "=== signoff step $$step"; \
+	    if $(MAKE) --no-print-directory $$step; then passed=$$((passed + 1)); \
+	    else failed=$$((failed + 1)); failures="$$failures $$step"; fi; \
+	done; \
+	echo "=== signoff failures:$${failures:- none}"; \
+	echo "$$passed passed, $$failed failed"; \
+	test $$failed -eq 0
+.PHONY: signoff signoff-run
