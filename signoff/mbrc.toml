@@ -1,6 +1,9 @@
 include = "signoff/mbrc.limits.toml"
 design = "design.json"
 
+# axi_clk is core_clk divided by two with its edges aligned, timed together
+related_clocks = [["axi_clk", "core_clk"]]
+
 [files]
 synth = "build/synth/mbrc.v"
 def = "build/flow/final/mbrc.def"
@@ -51,3 +54,34 @@ name = "*"
 modes = ["shift"]
 input_ns = [0.4, 0.5]
 output_ns = [0.0, 0.45]
+
+
+# Register addresses are word addresses, so the two byte-address bits are not read
+[[allow]]
+what = "unread_input"
+names = ["s_axi_awaddr[0]", "s_axi_awaddr[1]", "s_axi_araddr[0]", "s_axi_araddr[1]"]
+reason = "AXI4-Lite byte address bits 1 and 0 are ignored, as the specification's register interface says"
+
+# Crossings between the lane clocks and core_clk
+[[crossing]]
+scheme = "synchroniser"
+from = ["u_elastic*.rd_gray_q", "u_elastic*.state_q", "u_lane_rx*.held_q", "u_lane_rx*.overflow_q", "u_lane_rx*.wr_gray_q"]
+reason = "Gray write and read pointers, the flush request and hold of the four-phase flush handshake, and the overflow toggle, each through a two-flop synchronizer"
+
+[[crossing]]
+scheme = "reset"
+from = ["rx_rst_n*"]
+to = ["u_elastic*.u_lane_reset_sync.catch_q", "u_lane_rx*.u_reset_sync.catch_q"]
+reason = "a lane reset is caught asynchronously on its own side and on the core side of its elastic buffer"
+
+[[crossing]]
+scheme = "reset"
+from = ["core_rst_n"]
+to = ["u_core_reset.catch_q", "u_lane_rx*.u_reset_sync.catch_q"]
+reason = "the core reset is caught asynchronously in the core domain and on the write side of every elastic buffer"
+
+[[crossing]]
+scheme = "reset"
+from = ["axi_rst_n"]
+to = ["u_axi_reset.catch_q"]
+reason = "the register reset is caught asynchronously in the register domain"
