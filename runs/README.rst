@@ -12,3 +12,6 @@ Runs
    r04_clocks_electrical
    r05_power_grid
    r06_global_route
+   r07_signoff
+   r08_own_checks
+   scheduled_skew

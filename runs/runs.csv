@@ -5,3 +5,5 @@ r03_clock_tree_route,0696a89,clock tree + route + ECO,16.5,0,14.2,0,0,37069,2003
 r04_clocks_electrical,0696a89,timing sign-off subset,28.7,0,12.7,0,0,37069,20031.2,clocks and electrical fixed; sign-off figures
 r05_power_grid,c6194a9,routed; power and ir,,,,0,0,,20031.2,IR 1.32% VDD and 1.11% VSS after the register-file straps
 r06_global_route,c6194a9,global route,,,,0,,,20031.2,overflow 30 to 0 tracks; pin access mended by snapping macros
+r07_signoff,b07c4d9,whole sign-off,29.0,0,13.1,0,0,37101,20031.2,SIGNOFF FAIL on structure crossings record (configuration); IR 1.74%
+r08_own_checks,b07c4d9,own checks on the routed layout,,,,,,,,Gray clock SLVT scan and reset checks pass
