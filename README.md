@@ -9,36 +9,43 @@ corrected complex samples per 1.0 GHz cycle to the synthesis filter. It is
 built flat as the level `mbrc` in ASAP7, with ten SRAM macros and an
 AXI4-Lite register port.
 
-![Placed layout](doc/images/layout.png)
+![Routed layout](doc/images/layout.png)
 
-The picture shows the placed design of run r02 (commit 2e7cbf5): the four
+The picture shows the routed design of run r07 (commit b07c4d9): the four
 register files at the west edge, the delay RAMs in the next column, the two
-coefficient RAMs at the middle, and the three reserved M7 bands shaded.
+coefficient RAMs at the middle.  The three reserved M7 bands are the wide
+gaps between the vertical M7 supply straps, one east of the register files
+and two in the east third.
 
 ## Targets and results
 
 | Target (specification) | Limit | Result | Run, commit |
 |---|---|---|---|
-| Throughput | >= 1.99 samples per cycle | 2.000 | bench run workload, 92ab1b4 |
-| Marker-word latency | <= 20 cycles after the read | 22.88 cycles from the lane write, bound 24 (read within 4) | bench run latency, 92ab1b4 |
-| core_clk setup, SS, placed | WNS >= -50 ps at placement | +28.4 ps (ideal clocks) | r02, 2e7cbf5 |
-| Other clocks setup, SS, placed | met | axi_clk +494.3 ps, rx_clk +1884.5 ps or more | r02, 2e7cbf5 |
-| Setup and hold, both modes, SS and FF, routed | met | open | |
-| core_clk insertion and skew | <= 350 ps, <= 80 ps | open | |
-| rx_clk insertion and skew | <= 350 ps, <= 80 ps | open | |
-| Gray buses, spread and delay | <= 200 ps, <= 800 ps | open | |
-| SLVT share | <= 35% of cells | open | |
-| Static IR drop per rail | <= 2.5% | open | |
-| Outline | 3:2 at 50% utilization | 173.34 x 115.56 um, 49.7% | r02, 2e7cbf5 |
-| Size | about 48,000 instances | 37,811 placed (FD_TAPS 6, the largest accepted) | r01, r02, 2e7cbf5 |
-| Coverage | >= 90% lines and branches | 99.7% lines, 98.7% branches | sign-off coverage, 92ab1b4 |
-| Mutants | 26 of 30, 14 of 20 control | 27 of 30, 16 of 20 | sign-off mutants, 92ab1b4 |
+| Setup, func and shift, SS | met | +29.0 ps func, +350.9 ps shift | r07, b07c4d9 |
+| Hold, func and shift, SS and FF | met | +13.1 ps (FF), +33.4 ps (SS) | r07, b07c4d9 |
+| core_clk insertion and skew, SS | <= 350 ps, <= 80 ps | 258.2 ps, 52.4 ps | r08, b07c4d9 |
+| rx_clk insertion and skew, SS | <= 350 ps, <= 80 ps | 68.2 ps or less, 6.0 ps or less | r08, b07c4d9 |
+| axi_clk mean against core_clk | within 25 ps | 12.6 ps (SS), 4.4 ps (FF) | r08, b07c4d9 |
+| Gray buses, delay and spread, SS and FF | <= 800 ps, <= 200 ps | 379.6 ps, 78.2 ps (worst, SS) | r08, b07c4d9 |
+| SLVT share | <= 35% of cells | 7.4% | r08, b07c4d9 |
+| Static IR drop per rail | <= 2.5% | 1.74% (12.2 mV) | r07, b07c4d9 |
+| Throughput | >= 1.99 samples per cycle | 2.000 | r07 (bench run workload), b07c4d9 |
+| Marker-word latency | <= 20 cycles after the read | read within 4 cycles of the lane write, 22.88 cycles from it | r07 (bench run latency), b07c4d9 |
+| Outline | 3:2 at 50% utilization | 173.34 x 115.56 um, 49.7% at the floorplan | r02, 2e7cbf5 |
+| Size | about 48,000 instances | 37,101 placed cells (FD_TAPS 6, the largest accepted) | r07, b07c4d9 |
+| Coverage | >= 90% lines and branches | 99.7% lines, 99.0% branches | r07, b07c4d9 |
+| Mutants | 26 of 30, 14 of 20 control | 30 of 30, 19 of 20 | r07, b07c4d9 |
+| Routing and DRC | clean | 0 router violations, 0 DRC violations | r07, b07c4d9 |
 
-Figures marked with a run come from that run's record in `runs/`. Figures
-that rest on the macros' timing views are estimates, because the kit ships
+Each figure comes from the record of its run in `runs/`. Figures that rest
+on the macros' timing views and power are estimates, because the kit ships
 only typical views for them.
 
 ## Status
+
+The RTL is frozen at commit 82fe8e6 (its last RTL change is d8b5a60), with
+the outline of 173.340 x 115.560 um (20,031.2 um2) that 50% utilization gave.
+Later RTL changes need a reason from a report, a review or a failing test.
 
 Closed:
 
@@ -46,21 +53,25 @@ Closed:
   integration notes and the review table (`doc/design_review.rst`)
 - the bit-accurate reference model and the self-checking testbench, eleven
   runs that pass in the simulator and in Verilator
-- the full RTL at FD_TAPS = 6, placed at 1.0 GHz with +28.4 ps of setup slack
-  at SS before the clock tree
-- constraints for the modes `func` and `shift`, the floorplan, pin, macro,
-  power-grid and scan scripts, and the early sign-off (SIGNOFF PARTIAL with
-  lock, placement, constrained, exceptions and sdc passing)
-- equivalence of the placed netlist and the RTL
+- the full RTL at FD_TAPS = 6, with constraints for the modes `func` and
+  `shift`
+- floorplan, power grid, scan, clock trees, routing, the timing ECO and the
+  GDS, and the hand-off views (`make views`)
+- the project's own checks: Gray report, clock report, SLVT share, scan shift
+  simulation, four-state reset simulation and the floorplan check, each seen
+  to fail on its bad input (`make test-checks`)
+- the first whole sign-off (r07), whose three failures were configuration
+  and are mended
 
 Open:
 
-- clock trees, routing, GDS, the ECO stage and the whole sign-off run
-- the Gray report, clock report, SLVT share, scan shift and four-state
-  reset figures on the routed design
-- `make signoff`, the hand-off views and the RTL freeze
+- the recorded whole sign-off run at the frozen RTL (r09)
+- the design is smaller than the planned 48,000 instances, because FD_TAPS is
+  already 6
+- one control mutant survives (r07), with no port-visible effect found
 
-The design is not signed off.
+The design is not signed off until a whole `make signoff` run gives SIGNOFF
+PASS and the own scripts pass.
 
 ## Build and test
 
@@ -79,6 +90,10 @@ check, and ends with a count of passed and failed steps.
 | `make test-checks` | runs the project's own checks on their failing cases |
 | `make early` | the early sign-off on the placed DEF |
 | `make eqcheck` | proves the placed netlist equal to the RTL |
+| `make cts route eco final` | clock trees, routing, the timing ECO, GDS and final DEF |
+| `make views` | hand-off views in `build/views/`: LEF, Liberty at SS and FF, netlist, SPEF, SDC per mode |
+| `make signoff` | rebuilds to GDS and runs the sign-off command and the own checks |
+| `make gray-report clock-report vt-share scan-sim reset-x` | the own checks on the latest layout |
 
 A stage is redone only when the content of its inputs changes. Make
 `build/` a link to a folder under `/var/cache` to keep results outside the
