@@ -15,3 +15,4 @@ Runs
    r07_signoff
    r08_own_checks
    scheduled_skew
+   rtl_freeze
