@@ -159,7 +159,7 @@ image-place: place
 	    openroad -no_init -exit scripts/layout_image.tcl > build/layout_image.log 2>&1
 
 # Continuous integration: every step runs, and the summary counts them
-CI_STEPS = signoff-ci test-checks place timing-place check-floorplan early eqcheck
+CI_STEPS = signoff-ci test-checks place check-placed timing-place check-floorplan early eqcheck
 ci:
 	@passed=0; failed=0; failures=""; \
 	for step in $(CI_STEPS); do \
@@ -353,3 +353,24 @@ signoff: final views
 	echo "$$passed passed, $$failed failed"; \
 	test $$failed -eq 0
 .PHONY: signoff signoff-run
+
+# Placed design gate: constraints that match nothing, unconstrained
+# endpoints, illegal placement of cells or macros, unconnected supplies
+GATE_SDC ?= $(CURDIR)/$(SDC_FUNC)
+check-placed: place
+	@$(PNR_SCRIPT)$(CURDIR)/flow/check_placed.tcl GATE_STAGE=3_place GATE_SDC=$(GATE_SDC) \
+	    RUN_LOG_NAME_STEM=check_placed > $(FLOW_DIR)/check_placed.log 2>&1 \
+	    || { grep -E "^(FAIL|unmatched|Error)" $(FLOW_DIR)/check_placed.log; tail -n 5 $(FLOW_DIR)/check_placed.log; exit 1; }
+	@grep -E "^(PASS|Unconstrained)" $(FLOW_DIR)/check_placed.log
+.PHONY: check-placed
+
+# The placed gate must fail on constraints that name nothing and on an
+# unclocked domain
+case-placed-unmatched: place
+	$(call expect_failure,case-placed-unmatched,$(MAKE) --no-print-directory check-placed \
+	    GATE_SDC=$(CURDIR)/tests/cases/gate_unmatched.sdc,^FAIL placed gate: 2 constraint names match nothing)
+case-placed-unclocked: place
+	$(call expect_failure,case-placed-unclocked,$(MAKE) --no-print-directory check-placed \
+	    GATE_SDC=$(CURDIR)/tests/cases/gate_unclocked.sdc,^FAIL placed gate: [0-9]+ warnings of unconstrained endpoints or unclocked registers)
+CHECK_CASES += case-placed-unmatched case-placed-unclocked
+.PHONY: case-placed-unmatched case-placed-unclocked

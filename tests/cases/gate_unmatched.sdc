@@ -1,0 +1,5 @@
+# Deliberately broken constraints for the placed-design gate: exceptions on a
+# port and a pin that match nothing
+source constraints/mbrc_func.sdc
+set_false_path -hold -from [get_ports lane9_data*]
+set_max_delay 800 -from [get_pins u_missing_unit/q_reg/CLK]
