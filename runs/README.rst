@@ -14,5 +14,6 @@ Runs
    r06_global_route
    r07_signoff
    r08_own_checks
+   r09_signoff_pass
    scheduled_skew
    rtl_freeze

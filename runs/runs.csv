@@ -7,3 +7,4 @@ r05_power_grid,c6194a9,routed; power and ir,,,,0,0,,20031.2,IR 1.32% VDD and 1.1
 r06_global_route,c6194a9,global route,,,,0,,,20031.2,overflow 30 to 0 tracks; pin access mended by snapping macros
 r07_signoff,b07c4d9,whole sign-off,29.0,0,13.1,0,0,37101,20031.2,SIGNOFF FAIL on structure crossings record (configuration); IR 1.74%
 r08_own_checks,b07c4d9,own checks on the routed layout,,,,,,,,Gray clock SLVT scan and reset checks pass
+r09_signoff_pass,82fe8e6,whole sign-off,29.0,0,13.1,0,0,37101,20031.2,SIGNOFF PASS with 28 checks; figures recorded in signoff.csv
