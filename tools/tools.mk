@@ -28,7 +28,7 @@ EQ_LIBERTY = $(foreach vt,LVT RVT SLVT,$(foreach group,AO_$(vt)_SS_nldm_211120.l
     OA_$(vt)_SS_nldm_211120.lib SIMPLE_$(vt)_SS_nldm_211120.lib SEQ_$(vt)_SS_nldm_220123.lib,in/lib/asap7sc7p5t_$(group))) \
     $(foreach cell,$(EQ_MACROS),in/lib/$(cell).lib)
 EQ_MACROS = fakeregfile_32x46 fakeram7_128x64 fakeram7_64x256
-EQCHECK = rm -rf $(EQ_DIR) && mkdir -p $(EQ_DIR)/in/lib \
+EQUIVALENCE_CHECK = rm -rf $(EQ_DIR) && mkdir -p $(EQ_DIR)/in/lib \
     && for lib in $(FLOW_HOME)/platforms/asap7/lib/NLDM/asap7sc7p5t_*_{LVT,RVT,SLVT}_SS_nldm_2*.lib* \
         $(foreach cell,$(EQ_MACROS),$(FLOW_HOME)/platforms/asap7/lib/NLDM/$(cell).lib); do \
         zcat -f $$lib > $(EQ_DIR)/in/lib/$$(basename $${lib%.gz}); done \
@@ -47,3 +47,4 @@ check_floorplan = env FLOW_HOME=$(FLOW_HOME) $(1) $(PNR) -exit -no_splash script
 # bench's top, $(3) plusargs. Netlists run with the cells' timing left out.
 SIMULATE = poppy sim -f $(1) --top $(2) $(3)
 SIMULATE_NETLIST = poppy sim -f $(1) --top $(2) -nospecify $(3)
+EQCHECK = $(EQUIVALENCE_CHECK)
