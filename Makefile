@@ -31,7 +31,7 @@ VIEWS_INPUTS = $(FINAL_INPUTS) flow/views.tcl constraints/mbrc_common.sdc $(RESU
 FINAL_DIR := $(FLOW_DIR)/final
 VIEWS_DIR := build/views
 
-.PHONY: synth floorplan place early eqcheck check-floorplan test-checks case-floorplan timing-place clean-flow signoff-ci image-place ci
+.PHONY: synth floorplan place early check-floorplan test-checks case-floorplan timing-place clean-flow signoff-ci image-place ci equivalence
 
 # Synthesis
 synth:
@@ -112,8 +112,8 @@ early: place
 	signoff run $(SIGNOFF_CONFIG) --early $(PLACED_DEF) --out build/signoff-early
 
 # Equivalence of the placed netlist and the RTL
-eqcheck: place
-	@$(EQCHECK)
+equivalence: place
+	@$(EQUIVALENCE_CHECK)
 
 # Floorplan and scan targets, on the floorplan and on the placed design
 check-floorplan: place
@@ -159,7 +159,7 @@ image-place: place
 	    openroad -no_init -exit scripts/layout_image.tcl > build/layout_image.log 2>&1
 
 # Continuous integration: every step runs, and the summary counts them
-CI_STEPS = signoff-ci test-checks place check-placed timing-place check-floorplan early eqcheck
+CI_STEPS = signoff-ci test-checks place check-placed timing-place check-floorplan early equivalence
 ci:
 	@passed=0; failed=0; failures=""; \
 	for step in $(CI_STEPS); do \

@@ -51,5 +51,5 @@ clock tree.
 
 ``make check-floorplan`` passed 64 of 64 items at the floorplan and 105 of
 105 after placement.  ``make early`` gave SIGNOFF PARTIAL with lock,
-placement, constrained, exceptions and sdc passing, and ``make eqcheck``
+placement, constrained, exceptions and sdc passing, and ``make equivalence``
 proved the placed netlist equal to the RTL.

@@ -89,7 +89,7 @@ check, and ends with a count of passed and failed steps.
 | `make check-floorplan` | holds the floorplan and placed design to the floorplan and scan targets |
 | `make test-checks` | runs the project's own checks on their failing cases |
 | `make early` | the early sign-off on the placed DEF |
-| `make eqcheck` | proves the placed netlist equal to the RTL |
+| `make equivalence` | proves the placed netlist equal to the RTL |
 | `make cts route eco final` | clock trees, routing, the timing ECO, GDS and final DEF |
 | `make views` | hand-off views in `build/views/`: LEF, Liberty at SS and FF, netlist, SPEF, SDC per mode |
 | `make signoff` | rebuilds to GDS and runs the sign-off command and the own checks |
