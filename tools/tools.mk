@@ -47,4 +47,3 @@ check_floorplan = env FLOW_HOME=$(FLOW_HOME) $(1) $(PNR) -exit -no_splash script
 # bench's top, $(3) plusargs. Netlists run with the cells' timing left out.
 SIMULATE = poppy sim -f $(1) --top $(2) $(3)
 SIMULATE_NETLIST = poppy sim -f $(1) --top $(2) -nospecify $(3)
-EQCHECK = $(EQUIVALENCE_CHECK)
