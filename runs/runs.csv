@@ -8,4 +8,4 @@ r06_global_route,c6194a9,global route,,,,0,,,20031.2,overflow 30 to 0 tracks; pi
 r07_signoff,b07c4d9,whole sign-off,29.0,0,13.1,0,0,37101,20031.2,SIGNOFF FAIL on structure crossings record (configuration); IR 1.74%
 r08_own_checks,b07c4d9,own checks on the routed layout,,,,,,,,Gray clock SLVT scan and reset checks pass
 r09_signoff_pass,82fe8e6,whole sign-off,29.0,0,13.1,0,0,37101,20031.2,SIGNOFF PASS with 28 checks; figures recorded in signoff.csv
-r10_placement_recheck,67efeea,global+detailed placement,-54.0,-54.0,-1.6,,,,20031.2,one endpoint after the routing fixes of r06; next worst +18.6 ps; routed design meets
+r06_global_route,67efeea,global+detailed placement,-54.0,-54.0,-1.6,,,,20031.2,one endpoint after the routing fixes of r06; next worst +18.6 ps; routed design meets
