@@ -10,10 +10,10 @@ every fix below.  A second reading of the fixed plan found four more cases
 their findings are added here.
 
 The last column names the bench run or the check that covers each finding.
-A bench run is named by its ``+test=`` name.  The eleven bench runs passed in
-the simulator at commit 92ab1b4, and the floorplan check and the placed
-timing report passed at commit 2e7cbf5 (run r02).  The clock report and the
-sign-off IR check have no recorded result yet.
+A bench run is named by its ``+test=`` name.  The eleven bench runs, the
+sign-off IR check and the routed timing passed in the whole sign-off of run
+r09 (commit 82fe8e6), and the clock report and the floorplan check passed on
+the same layout (run r08).
 
 .. list-table::
    :header-rows: 1
@@ -146,8 +146,8 @@ sign-off IR check have no recorded result yet.
      - minor
      - The bands lie away from the west column, and the gather stays in one
        cycle on M3 and M5.
-     - The placed timing report (``make timing-place``), in which
-       ``core_clk`` meets setup with 28.4 ps to spare (run r02).
+     - The placed timing report (``make timing-place``) and the sign-off's
+       slack check on the routed layout, which passed in run r09.
    * - DR-13
      - An asynchronous reset assertion could reach synchronous logic in a
        domain whose clock keeps running, where it can change inside a setup
