@@ -15,5 +15,9 @@ Runs
    r07_signoff
    r08_own_checks
    r09_signoff_pass
+   r10_make_signoff
    scheduled_skew
    rtl_freeze
+
+``gray_report.txt`` is the per-bit Gray report of run r10, written by
+``make gray-report``.

@@ -9,3 +9,4 @@ r07_signoff,b07c4d9,whole sign-off,29.0,0,13.1,0,0,37101,20031.2,SIGNOFF FAIL on
 r08_own_checks,b07c4d9,own checks on the routed layout,,,,,,,,Gray clock SLVT scan and reset checks pass
 r09_signoff_pass,82fe8e6,whole sign-off,29.0,0,13.1,0,0,37101,20031.2,SIGNOFF PASS with 28 checks; figures recorded in signoff.csv
 r06_global_route,67efeea,global+detailed placement,-54.0,-54.0,-1.6,,,,20031.2,one endpoint after the routing fixes of r06; next worst +18.6 ps; routed design meets
+r10_make_signoff,f4e0c73,make signoff from a clean checkout,29.0,0,13.1,0,0,37101,20031.2,SIGNOFF PASS with 29 checks; own checks pass; figures equal r09
