@@ -30,3 +30,7 @@ report of this run is ``gray_report.txt``, a generated file that
 
 With this run the block is signed off: SIGNOFF PASS at its only level, and
 the project's own scripts pass.
+
+``signoff run signoff/mbrc.toml --release`` on the same build, which holds
+the release bars with nothing open, also gave SIGNOFF PASS with 29 checks in
+15 minutes.
