@@ -85,3 +85,15 @@ output_ns = [0.0, 0.45]
 [[goal]]
 figure = "bench_samples_per_cycle"
 min = 1.99
+
+# Latency: with zero programmed delay, the marker word's last sample is in the
+# output register at most 20 core cycles after the elastic-buffer read of the
+# marker word (FIGURE latency_cycles, counted from that read)
+[[goal]]
+figure = "bench_latency_cycles"
+max = 20.0
+
+# Outline fixed at RTL freeze: 173.34 x 115.56 um, 3:2 at 50% utilization
+[[goal]]
+figure = "die_area_um2"
+max = 20031.2
