@@ -193,7 +193,16 @@ Elastic buffers and alignment
 
 Each lane writes its words into a 32-word buffer on its own clock.  The core
 reads all four buffers in the same cycle (a common read), at most once every
-four core cycles and only when every buffer holds a word.
+four core cycles and only when every buffer holds a word.  A common read
+removes the word that it reads from each buffer.
+
+The buffers are read at no other time, with one exception: during the search
+the core reads the oldest word of a lane that holds no marker word yet, to
+inspect its marker bit, and reads each such word once.  So a word is read at
+most twice between its write and its removal (once by the search and once by
+the common read), and while the block streams every read is a common read.
+Removing a word without a read (a discard, a flush or a dropped marker) is
+allowed at any time.
 
 Alignment (the search) works as follows.  A lane whose oldest word carries no
 marker discards it.  A lane whose oldest word carries a marker keeps it.  When
@@ -353,10 +362,14 @@ Latency
 
 With ``DELAY_k`` = 0, the last sample of the marker word leaves the output
 register at most 20 core cycles after the buffers are read for the marker
-word, in both bands of both pipes.  The read of the marker word follows the
-core's sight of the word after the marker on the last lane, which comes
-within 4 core cycles of the ``rx_clk`` edge that took that word (pointer
-synchronizer and release decision).
+word, in both bands of both pipes.  The count runs from the ``core_clk`` edge
+at which the release's common read takes the marker words out of the buffers
+(edge 0) to the edge that loads the marker word's last sample into the output
+register.  The read of the marker word follows the core's sight of the word
+after the marker on the last lane, which comes within 4 core cycles of the
+``rx_clk`` edge that took that word (pointer synchronizer and release
+decision), so at the ports the same sample leaves at most 24 core cycles
+after that ``rx_clk`` edge.
 
 Register interface
 ------------------
