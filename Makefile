@@ -374,3 +374,6 @@ case-placed-unclocked: place
 	    GATE_SDC=$(CURDIR)/tests/cases/gate_unclocked.sdc,^FAIL placed gate: [0-9]+ warnings of unconstrained endpoints or unclocked registers)
 CHECK_CASES += case-placed-unmatched case-placed-unclocked
 .PHONY: case-placed-unmatched case-placed-unclocked
+
+include tests/bench_cases.mk
+include scripts/views_check.mk
