@@ -203,6 +203,15 @@ define corner_reports
 	echo "$(1): PASS at both corners"
 endef
 
+# Worst setup and hold paths by class, in each mode at both corners, with
+# the sign-off run's parasitics where one has run on this layout
+PATH_SPEF_DIR ?= $(wildcard build/signoff/mbrc/parasitics)
+PATH_DESIGN = REPORT_STAGE=$(GRAY_STAGE) $(if $(PATH_SPEF_DIR),REPORT_SPEF_DIR=$(CURDIR)/$(PATH_SPEF_DIR))
+path-classes:
+	$(call corner_reports,path_classes_func,scripts/path_classes.tcl,$(PATH_DESIGN) REPORT_SDC=$(CURDIR)/$(SDC_FUNC))
+	$(call corner_reports,path_classes_shift,scripts/path_classes.tcl,$(PATH_DESIGN) REPORT_SDC=$(CURDIR)/constraints/mbrc_shift.sdc)
+.PHONY: path-classes
+
 # Gray pointer buses: delay and spread to the first synchronizer stages
 GRAY_DESIGN ?= REPORT_STAGE=$(GRAY_STAGE) REPORT_SDC=$(CURDIR)/$(SDC_FUNC)
 gray-report:

@@ -34,6 +34,9 @@ read_sdc $::env(REPORT_SDC)
 # A bare netlist has no wires, so only its cells are timed.
 if {[info exists ::env(REPORT_NETLIST)] && $::env(REPORT_NETLIST) ne ""} {
     set wires "cells only, no wires"
+} elseif {[info exists ::env(REPORT_SPEF_DIR)] && $::env(REPORT_SPEF_DIR) ne ""} {
+    read_spef $::env(REPORT_SPEF_DIR)/$corner_label.spef
+    set wires "wires from $::env(REPORT_SPEF_DIR)/$corner_label.spef"
 } elseif {[design_is_routed]} {
     extract_parasitics -for_timing -ext_model_file $::env(PLATFORM_DIR)/rcx_patterns.rules
     set wires "wires extracted from the routing"

@@ -1,0 +1,104 @@
+# Worst paths by class
+
+# Port budgets count from the built tree's mean arrival
+set ::clock_tree_built 1
+source [file join [file dirname [info script]] stage_timing.tcl]
+
+set_propagated_clock [all_clocks]
+set mode [file rootname [file tail $::env(REPORT_SDC)]]
+set list_length 20
+set path_limit 50000
+set classes {scan port crossing "macro read" "macro input" "coefficient fan-out" multiplier "register logic"}
+
+# Returns the class of a path, by its start and end and the mode
+proc path_class {path} {
+    set start [get_property $path startpoint]
+    set end [get_property $path endpoint]
+    set start_name [get_full_name $start]
+    set end_name [get_full_name $end]
+    set start_port [expr {[llength [get_ports -quiet $start_name]] > 0}]
+    set end_port [expr {[llength [get_ports -quiet $end_name]] > 0}]
+
+    if {[string match scan_* $start_name] || [string match scan_* $end_name]
+        || [string match */SI $end_name] || [string match */SE $end_name]} {
+        return scan
+    }
+    if {$start_port || $end_port} {
+        return port
+    }
+    if {[regexp {\.(stage1_q|catch_q)} $end_name]} {
+        return crossing
+    }
+    set start_cell [get_property [get_cells -of_objects [get_pins $start_name]] ref_name]
+    set end_cell [get_property [get_cells -of_objects [get_pins $end_name]] ref_name]
+    if {[string match fake* $start_cell]} {
+        return "macro read"
+    }
+    if {[string match fake* $end_cell]} {
+        return "macro input"
+    }
+    if {[string match *coefficient_q* $start_name]} {
+        return "coefficient fan-out"
+    }
+    if {[string match *u_mult* $start_name] || [string match *u_mult* $end_name]} {
+        return multiplier
+    }
+    return "register logic"
+}
+
+# Writes the worst endpoints of one check and the worst path of each class
+proc report_check {out check} {
+    global list_length path_limit classes mode
+    set delay [dict get {setup max hold min} $check]
+    set paths [find_timing_paths -path_delay $delay -group_path_count $path_limit -endpoint_path_count 1 -sort_by_slack]
+    if {[llength $paths] == 0} {
+        error "no $check paths to report"
+    }
+    puts $out ""
+    puts $out "Worst $list_length $check endpoints"
+    puts $out [format "%9s  %-20s  %s" "slack ps" class "startpoint -> endpoint"]
+    set worst [dict create]
+    set count [dict create]
+    set index 0
+    set scan_data 0
+    foreach path $paths {
+        set end_name [get_full_name [get_property $path endpoint]]
+        if {$mode eq "mbrc_func" && [string match */SI $end_name]} {
+            incr scan_data
+            continue
+        }
+        set slack [get_property $path slack]
+        set class [path_class $path]
+        if {$index < $list_length} {
+            puts $out [format "%9.1f  %-20s  %s -> %s" $slack $class \
+                [get_full_name [get_property $path startpoint]] [get_full_name [get_property $path endpoint]]]
+        }
+        incr index
+        dict incr count $class
+        if {![dict exists $worst $class]} {
+            dict set worst $class [list $slack [get_full_name [get_property $path endpoint]]]
+        }
+    }
+    puts $out ""
+    if {$scan_data > 0} {
+        puts $out "$scan_data scan data pins left out: scan_en is 0 in this mode, and shift mode times them"
+    }
+    puts $out "Worst $check path of each class ($index endpoints)"
+    puts $out [format "%-20s  %9s  %9s  %s" class endpoints "slack ps" endpoint]
+    foreach class $classes {
+        if {[dict exists $worst $class]} {
+            lassign [dict get $worst $class] slack endpoint
+            puts $out [format "%-20s  %9d  %9.1f  %s" $class [dict get $count $class] $slack $endpoint]
+        } else {
+            puts $out [format "%-20s  %9d  %9s" $class 0 -]
+        }
+    }
+}
+
+# Write both checks at this corner
+set out [open $::env(REPORT_FILE) w]
+puts $out "Worst paths by class: $report_source, $mode, $report_corner corner ($corner_label), $wires"
+report_check $out setup
+report_check $out hold
+close $out
+puts "Wrote $::env(REPORT_FILE)"
