@@ -132,6 +132,7 @@ module mbrc_tb;
   `include "mbrc_tb_axi.svh"
   `include "mbrc_tb_lanes.svh"
   `include "mbrc_tb_check.svh"
+  `include "mbrc_tb_buffers.svh"
   `include "mbrc_tb_tests.svh"
   `include "mbrc_tb_tests_resets.svh"
 
@@ -143,6 +144,7 @@ module mbrc_tb;
     note($sformatf("%0d output pairs checked in %0d alignments, %0d triggered pairs, %0d saturated samples",
                    checked_pairs, segments, trigger_flags_seen, saturated_samples));
     report_commands();
+    report_buffer_reads();
     if (report::errors == 0)
       $display("BENCH PASS");
     else begin

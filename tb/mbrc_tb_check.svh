@@ -9,6 +9,7 @@
   int segment_index = 0;
   bit expect_band = 0;
   longint segment_start_edge = 0;
+  realtime segment_start_time = 0;
   int segments = 0;
   int mask_low [$];
   int mask_high [$];
@@ -38,7 +39,7 @@
   bit [3:0] extremes_seen = '0;
   bit check_latency = 0;
   int expected_marker_word = -1;
-  real latency_cycles = -1.0;
+  real port_latency_cycles = -1.0;
   int range_clear_index = 0;
   bit [3:0] range_history = '0;
   bit [3:0] range_history_possible = '0;
@@ -135,10 +136,12 @@
     return phase;
   endfunction
 
-  // latency of the marker word's last sample from the lane write of the word after it
+  // Latency of the marker word's last sample, from the release read and, at the ports, from
+  // the lane write of the word after the marker.
   function automatic void measure_latency(int marker_word);
     realtime lane_time;
     realtime load_time;
+    measure_read_latency(marker_word);
     lane_time = 0;
     for (int k = 0; k < 4; k++) begin
       if (!marker_write_time[k].exists(marker_word + 1))
@@ -147,12 +150,12 @@
         lane_time = marker_write_time[k][marker_word + 1];
     end
     load_time = $realtime - period_ns / 2.0;
-    latency_cycles = (load_time - lane_time) / period_ns;
+    port_latency_cycles = (load_time - lane_time) / period_ns;
     note($sformatf("marker word %0d: last sample left %0.2f core cycles after the last lane took word %0d",
-                   marker_word, latency_cycles, marker_word + 1));
-    if (check_latency && latency_cycles > 24.0)
+                   marker_word, port_latency_cycles, marker_word + 1));
+    if (check_latency && port_latency_cycles > 24.0)
       fail($sformatf("latency %0.2f cycles from the lane write exceeds 24 (4 to the read and 20 after it)",
-                     latency_cycles));
+                     port_latency_cycles));
     if (check_latency && expected_marker_word >= 0 && marker_word != expected_marker_word)
       fail($sformatf("the release used marker word %0d, expected %0d", marker_word,
                      expected_marker_word));
@@ -283,6 +286,7 @@
     segment_index = 2;
     expect_band = 1;
     segment_start_edge = load_edge;
+    segment_start_time = $realtime - period_ns / 2.0;
     mask_low.delete();
     mask_high.delete();
     segments++;
@@ -331,6 +335,7 @@
       note_saturation(word);
       if (band == 1 && index == 3 && candidates.size() == 1)
         measure_latency(candidate_word[0]);
+      follow_stream_reads(index);
       return;
     end
 

@@ -94,14 +94,18 @@
 
   // DR-1: marker word to output at zero delay and phase 0
   task automatic test_latency();
-    real worst;
+    int worst;
+    real port_worst;
     start_block('{0, 0, 0, 0}, '{0, 0, 0, 0}, '{0, 0, 0, 0}, 4'hA);
     wait_pairs(50);
-    worst = 0.0;
+    worst = 0;
+    port_worst = 0.0;
     check_latency = 1;
     for (int round = 0; round < 6; round++) begin
       disable_stream();
       wait_cycles(60);
+      read_latency_cycles = -1;
+      port_latency_cycles = -1.0;
 
       // make a different lane the last one in each round
       if (round == 1 || round == 2)
@@ -132,14 +136,19 @@
       end
       wait_aligned();
       wait_pairs(60);
-      if (latency_cycles < 0)
-        fail("no latency measured");
-      else if (latency_cycles > worst)
-        worst = latency_cycles;
-      latency_cycles = -1.0;
+      if (buffers_bound && read_latency_cycles < 0)
+        fail($sformatf("round %0d: no latency from a release read", round));
+      else if (read_latency_cycles > worst)
+        worst = read_latency_cycles;
+      if (port_latency_cycles < 0)
+        fail($sformatf("round %0d: no latency from the lane writes", round));
+      else if (port_latency_cycles > port_worst)
+        port_worst = port_latency_cycles;
     end
     check_latency = 0;
-    $display("FIGURE latency_cycles %0.2f", worst);
+    $display("FIGURE port_latency_cycles %0.2f", port_worst);
+    if (buffers_bound)
+      $display("FIGURE latency_cycles %0d", worst);
     expect_events(0, "after the latency rounds");
   endtask
 
