@@ -48,7 +48,7 @@ proc path_class {path} {
 
 # Writes the worst endpoints of one check and the worst path of each class
 proc report_check {out check} {
-    global list_length path_limit classes mode
+    global list_length path_limit classes
     set delay [dict get {setup max hold min} $check]
     set paths [find_timing_paths -path_delay $delay -group_path_count $path_limit -endpoint_path_count 1 -sort_by_slack]
     if {[llength $paths] == 0} {
@@ -60,13 +60,7 @@ proc report_check {out check} {
     set worst [dict create]
     set count [dict create]
     set index 0
-    set scan_data 0
     foreach path $paths {
-        set end_name [get_full_name [get_property $path endpoint]]
-        if {$mode eq "mbrc_func" && [string match */SI $end_name]} {
-            incr scan_data
-            continue
-        }
         set slack [get_property $path slack]
         set class [path_class $path]
         if {$index < $list_length} {
@@ -80,9 +74,6 @@ proc report_check {out check} {
         }
     }
     puts $out ""
-    if {$scan_data > 0} {
-        puts $out "$scan_data scan data pins left out: scan_en is 0 in this mode, and shift mode times them"
-    }
     puts $out "Worst $check path of each class ($index endpoints)"
     puts $out [format "%-20s  %9s  %9s  %s" class endpoints "slack ps" endpoint]
     foreach class $classes {
