@@ -1,13 +1,12 @@
 #!/usr/bin/env python3
-"""Copy of a netlist whose scan_out port becomes an inner wire.
+# Netlist copy without the scan_out port
 
-The RTL ties scan_out low and the layout drives it from the chains, so the
-equivalence check compares both designs without that port.
-"""
 import re
 import sys
 
 
+# The RTL ties scan_out low and the layout drives it from the chains, so the
+# equivalence check compares both designs without that port
 def main():
     source, target = sys.argv[1], sys.argv[2]
     print(f"drop_scan_outputs: {source} -> {target}")

@@ -1,11 +1,5 @@
 #!/usr/bin/env bash
 # Content-stamped build step
-#
-#   scripts/run_if_changed.sh STAMP COMMAND INPUT..
-#
-# Runs COMMAND only when the command text or the content of an input differs
-# from what STAMP recorded at the last successful run. File dates are not
-# looked at. A missing input is an error.
 set -euo pipefail
 
 stamp=$1
@@ -19,6 +13,7 @@ for input in "$@"; do
     fi
 done
 
+# Digest the command text and the inputs' content; file dates are not read
 digest=$( { printf '%s\n' "$command"; for input in "$@"; do printf '%s %s\n' "$input" "$(sha256sum < "$input" | cut -c1-64)"; done; } | sha256sum | cut -c1-64)
 
 if [[ -f $stamp && $(cat "$stamp") == "$digest" ]]; then
