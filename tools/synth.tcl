@@ -1,10 +1,6 @@
 # Synthesis of mbrc with gatesyn
-#
-#   gatesyn tools/synth.tcl OUT_DIR SDC RTL_FILES..
-#
-# Writes OUT_DIR/mbrc.v, the stages for eqcheck in OUT_DIR/stages and the
-# reports beside them.
 
+# Take the output folder, the constraints and the RTL files from the command line
 lassign $argv out_dir sdc_file
 set rtl_files [lrange $argv 2 end]
 set top mbrc
@@ -46,9 +42,11 @@ set clock_gates [get_cells -hierarchical -filter "ref_name == ICGx1_ASAP7_75t_R"
 puts "Clock gate cells kept: [llength $clock_gates]"
 set_dont_touch $clock_gates
 
+# Synthesize, with the stages kept for eqcheck
 set_thread_count 8
 synthesize -effort medium -stages $out_dir/stages
 
+# Write the reports and the netlist
 report_results > $out_dir/results.txt
 report_cell_usage > $out_dir/cells.txt
 report_design_area > $out_dir/area.txt

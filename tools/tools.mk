@@ -1,7 +1,4 @@
 # Tool invocations for the Makefile
-#
-# gatesyn synthesizes, laypnr runs the ORFS flow and the router scripts, and
-# eqcheck proves the placed netlist against the RTL.
 
 empty :=
 space := $(empty) $(empty)
