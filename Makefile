@@ -203,6 +203,15 @@ define corner_reports
 	echo "$(1): PASS at both corners"
 endef
 
+# The Gray report as the committed deliverable, naming its run and commit
+GRAY_RUN ?=
+gray-report-file: gray-report
+	@test -n "$(GRAY_RUN)" || { echo "gray-report-file: name the run with GRAY_RUN"; exit 1; }
+	@{ echo "Gray report of Mantova-BRC, written by make gray-report-file (scripts/gray_report.tcl) on the routed layout of commit $$(git describe --always --dirty), run $(GRAY_RUN)."; \
+	    echo; cat $(SCRIPTS_OUT)/gray_report.txt; } > runs/gray_report.txt
+	@echo "gray-report-file: wrote runs/gray_report.txt"
+.PHONY: gray-report-file
+
 # Worst setup and hold paths by class, in each mode at both corners, with
 # the sign-off run's parasitics where one has run on this layout
 PATH_SPEF_DIR ?= $(wildcard build/signoff/mbrc/parasitics)
