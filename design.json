@@ -89,7 +89,6 @@
     "top": "mbrc_tb",
     "files": [
       "model/mbrc_model.sv",
-      "tb/mbrc_tb_buffer_pkg.sv",
       "tb/mbrc_tb.sv"
     ],
     "inc": [

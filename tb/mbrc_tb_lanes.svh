@@ -208,7 +208,7 @@
     axi_reset_fell_time = core_reset_fell_time;
     wait_cycles(12);
     started = 1;
-    arm_buffer_monitors();
+    arm_buffer_log();
     rx_rst_n = 4'hF;
     axi_tick();
     axi_rst_n = 1;

@@ -136,7 +136,7 @@
       end
       wait_aligned();
       wait_pairs(60);
-      if (buffers_bound && read_latency_cycles < 0)
+      if (read_latency_cycles < 0)
         fail($sformatf("round %0d: no latency from a release read", round));
       else if (read_latency_cycles > worst)
         worst = read_latency_cycles;
@@ -147,8 +147,7 @@
     end
     check_latency = 0;
     $display("FIGURE port_latency_cycles %0.2f", port_worst);
-    if (buffers_bound)
-      $display("FIGURE latency_cycles %0d", worst);
+    $display("FIGURE latency_cycles %0d", worst);
     expect_events(0, "after the latency rounds");
   endtask
 

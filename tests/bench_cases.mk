@@ -3,24 +3,23 @@
 BENCH_WORK := build/bench-work
 BENCH_FILES := $(shell python3 -c 'import json; print(" ".join(json.load(open("design.json"))["bench"]["files"]))')
 BENCH_PLUSARGS ?= $(shell python3 -c 'import json; print(" ".join(json.load(open("design.json"))["bench"]["plusargs"]))')
-BENCH_MONITOR := tb/mbrc_tb_buffer_monitor.sv
 BENCH_DESIGN ?= $(RTL_FILES)
-BENCH_CASE ?= buffers
+BENCH_CASE ?= rtl
 BENCH_OUT = $(BENCH_WORK)/$(BENCH_CASE)
 
-.PHONY: bench-buffers case-latency-late case-buffer-reads
+.PHONY: bench-case case-latency-late case-buffer-reads
 CHECK_CASES += case-latency-late case-buffer-reads
 
-# The bench with the buffer monitors bound, on BENCH_DESIGN in Verilator as
-# sign-off builds it, through each run of BENCH_PLUSARGS. A run passes only
-# when its last line before Verilator's closing report is BENCH PASS.
-bench-buffers:
+# The bench on BENCH_DESIGN in Verilator, with the models and files that
+# sign-off builds it from, through each run of BENCH_PLUSARGS. A run passes
+# only when its last line before Verilator's closing report is BENCH PASS.
+bench-case:
 	@mkdir -p $(BENCH_OUT)
 	@echo "bench $(BENCH_CASE): building"
 	@verilator --binary --timing --timescale 1ns/1ps -Wno-fatal -Wno-lint -Wno-style -Wno-UNOPTFLAT \
 	    -Wno-MODDUP -Wno-TIMESCALEMOD -Wno-ZERODLY --x-initial unique --x-assign unique -j 8 \
 	    --top-module mbrc_tb -Itb -Imodel --Mdir $(BENCH_OUT)/obj -o bench \
-	    $(shell cat sim/files.f) $(BENCH_DESIGN) $(BENCH_FILES) $(BENCH_MONITOR) > $(BENCH_OUT)/build.log 2>&1 \
+	    $(shell cat sim/files.f) $(BENCH_DESIGN) $(BENCH_FILES) > $(BENCH_OUT)/build.log 2>&1 \
 	    || { tail -n 30 $(BENCH_OUT)/build.log; echo "bench $(BENCH_CASE): FAIL, no build"; exit 1; }
 	@failed=0; \
 	for run in $(BENCH_PLUSARGS); do \
@@ -37,11 +36,11 @@ bench-buffers:
 # The latency run on a design whose output register is one cycle late
 case-latency-late: SCRIPTS_OUT := $(BENCH_WORK)
 case-latency-late:
-	$(call expect_failure,case-latency-late,$(MAKE) --no-print-directory bench-buffers BENCH_CASE=latency_late BENCH_PLUSARGS=+test=latency \
+	$(call expect_failure,case-latency-late,$(MAKE) --no-print-directory bench-case BENCH_CASE=latency_late BENCH_PLUSARGS=+test=latency \
 	    BENCH_DESIGN="$(patsubst rtl/mbrc_output.sv,tests/cases/latency_late/mbrc_output.sv,$(RTL_FILES))",^ERROR: .*latency 21 > 20 core cycles from the release read)
 
 # A run on a deskew that holds the marker search on while streaming
 case-buffer-reads: SCRIPTS_OUT := $(BENCH_WORK)
 case-buffer-reads:
-	$(call expect_failure,case-buffer-reads,$(MAKE) --no-print-directory bench-buffers BENCH_CASE=buffer_reads BENCH_PLUSARGS=+test=workload \
+	$(call expect_failure,case-buffer-reads,$(MAKE) --no-print-directory bench-case BENCH_CASE=buffer_reads BENCH_PLUSARGS=+test=workload \
 	    BENCH_DESIGN="$(patsubst rtl/mbrc_deskew.sv,tests/cases/buffer_reads/mbrc_deskew.sv,$(RTL_FILES))",^ERROR: .*buffer entry [0-9]+ read a third time)
