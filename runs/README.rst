@@ -16,6 +16,9 @@ Runs
    r08_own_checks
    r09_signoff_pass
    r10_make_signoff
+   r11_placement_repair
+   r12_path_classes
+   r13_signoff_r11_layout
    scheduled_skew
    rtl_freeze
 

@@ -10,3 +10,6 @@ r08_own_checks,b07c4d9,own checks on the routed layout,,,,,,,,Gray clock SLVT sc
 r09_signoff_pass,82fe8e6,whole sign-off,29.0,0,13.1,0,0,37101,20031.2,SIGNOFF PASS with 28 checks; figures recorded in signoff.csv
 r06_global_route,67efeea,global+detailed placement,-54.0,-54.0,-1.6,,,,20031.2,one endpoint after the routing fixes of r06; next worst +18.6 ps; routed design meets
 r10_make_signoff,f4e0c73,make signoff from a clean checkout,29.0,0,13.1,0,0,37101,20031.2,SIGNOFF PASS with 29 checks; own checks pass; figures equal r09
+r11_placement_repair,f1508eb,global+detailed placement with setup repair,21.5,0,-1.6,,,,20031.2,placed design with ideal clocks; routed sign-off subset setup +24.2 hold +13.5
+r12_path_classes,f1508eb,worst paths by class on the routed layout,23.9,0,13.5,,,,20031.2,multiplier class worst at setup; scan data pins worst at hold; no class under 15 ps
+r13_signoff_r11_layout,f1508eb,whole sign-off,24.2,0,13.5,0,0,37300,20031.2,SIGNOFF FAIL on goals and record: the bench printed no latency_cycles figure
