@@ -158,6 +158,12 @@ image-place: place
 	QT_QPA_PLATFORM=offscreen IMAGE_DEF=$(PLACED_DEF) IMAGE_FILE=build/layout_placed.png \
 	    openroad -no_init -exit scripts/layout_image.tcl > build/layout_image.log 2>&1
 
+# Layout picture of the routed design, the README's picture
+image-route: final
+	QT_QPA_PLATFORM=offscreen IMAGE_DEF=$(FINAL_DIR)/mbrc.def IMAGE_FILE=doc/images/layout.png \
+	    openroad -no_init -exit scripts/layout_image.tcl > build/layout_image_route.log 2>&1
+.PHONY: image-route
+
 # Continuous integration: every step runs, and the summary counts them
 CI_STEPS = signoff-ci test-checks place check-placed timing-place check-floorplan early equivalence
 ci:
