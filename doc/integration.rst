@@ -9,15 +9,17 @@ copy is a hard macro of 173.34 x 115.56 um (run r02, derived in
 :doc:`plan`), built flat with ten SRAM macros inside, on one supply.
 
 These notes tell you what you get with the block and what your chip must
-provide.  The behaviour at the ports is specified in :doc:`interface`.
+provide.  The behaviour at the ports is specified in :doc:`interface`.  The
+clock, power, IR, scan and Gray figures come from run r13, the sign-off of
+the layout built at commit f1508eb.
 
 Views
 -----
 
-``make views`` writes the timing, abstract and netlist views of the routed
-block into ``build/views/``, each from the final routed database.  The GDS
-and the DEF come from ``make final``, which the views target runs first, and
-stand in ``build/flow/final/``.
+``make final`` builds the routed block and writes its GDS and DEF into
+``build/flow/final/``.  ``make views`` runs it first and then writes the
+abstract, timing, constraint, netlist and parasitic views into
+``build/views/``, each from the final routed database.
 
 .. list-table::
    :header-rows: 1
@@ -56,15 +58,22 @@ stand in ``build/flow/final/``.
      - ``build/views/mbrc.spef``
      - parasitics extracted from the routed block
 
-Each Liberty view is written in a session of its own with the functional
-constraints and the extracted parasitics, because a session with both
-corners loaded mixes them in the model.  The port driving cells are left out
-while the models are written, because a driver would be counted into every
-arc and your own drivers take its place.
+Every text view (LEF, Liberty, SDC, netlist and SPEF) begins with a comment
+line that names the commit it was built from, such as ``# built from commit
+92230eb by make views``.  A commit that ends in ``-dirty`` means that the
+checkout held uncommitted changes, and such a view cannot be traced to a
+commit.
 
-The timing views of the SRAM macros are typical only, so the block's Liberty
-views rest on estimates for every path through a macro.  The block is timed
-with a 10% derate on the macros and 5% on cells and nets.
+The Liberty models are written without the port driving cells, because a
+driver would be counted into every arc and your own drivers take its place.
+
+``make views-check`` tests the views against the block they describe.  It
+places the LEF and each Liberty model in a small test top, times it at its
+corner and compares the result with the flat routed block, read from the
+netlist and the SPEF.  It also checks that the LEF leaves the three M7 bands
+open and puts every pin on its planned edge and layer.  The check fails if
+any part fails or cannot run.  Its result is recorded in
+``runs/views_check.rst``.
 
 Pins and environment
 --------------------
@@ -96,9 +105,9 @@ with positions measured from the block's lower-left corner.
        ``scan_en``, ``scan_in`` and ``scan_out`` around it
 
 The constraints time every input, clocks included, as driven by a
-``BUFx4_ASAP7_75t_R``, and every output as driving 5 fF.  If your drivers are weaker or your loads
-larger, time the block again with them.  The budgets that your side must meet
-are these.
+``BUFx4_ASAP7_75t_R``, and every output as driving 5 fF.  If your drivers
+are weaker or your loads larger, time the block again with them.  The
+budgets that your side must meet are these.
 
 .. list-table::
    :header-rows: 1
@@ -123,13 +132,12 @@ are these.
      - the chain's clock at the block's registers
 
 The ports other than the lanes count from the mean clock arrival at the
-block's registers.  The Liberty views carry the block's clock insertion delay,
-so your timing sees it directly.  The lanes are source-synchronous, and their
-window counts from the lane clock at the pin, so route each lane's data with
-its clock.  In shift mode the lanes count from the mean arrival like the
-other ports.  The reset ports are asynchronous and need no timing from your
-side.  Inside the block each is bounded to 800 ps from the pin to its catch
-flops.
+block's registers, which is given for each clock in `Insertion delay`_.  The
+lanes are source-synchronous, and their window counts from the lane clock at
+the pin, so route each lane's data with its clock.  In shift mode the lanes
+count from the mean arrival like the other ports.  The reset ports are
+asynchronous and need no timing from your side.  Inside the block each is
+bounded to 800 ps from the pin to its catch flops.
 
 Clocks
 ------
@@ -152,18 +160,89 @@ Clocks
      - each lane PHY's recovered clock, asynchronous in phase and
        frequency-locked to the core clock's reference
 
-Inside the block ``axi_clk`` and ``core_clk`` are timed together, without
-synchronizers, and ``axi_clk`` is delayed at its root until its mean arrival
-at SS lies less than 12.5 ps ahead of that of ``core_clk``.  The block's timing therefore takes the two edges as aligned at
-the pins.  If your clock network leaves an offset between them there, the
-block must be timed again with that offset, because the Liberty views do not
-show the paths between the two clocks.  Deliver ``axi_clk`` from the
-generator's divider on a clock net of its own.
-
 The lane clocks must keep the average word rate of each lane at a quarter of
 ``core_clk``.  A lane that runs faster on average overflows its buffer, which
 stops the stream and shows in the status.  A lane clock may stop, and its lane
 then stays not ready.
+
+Insertion delay
+~~~~~~~~~~~~~~~
+
+The table gives each clock's delay from its pin, from the project's clock
+report (``make clock-report``) on the routed layout of run r13.  The
+insertion delay is the latest late arrival at a register or macro clock pin,
+and the mean is the mean arrival over the flops.
+
+.. list-table::
+   :header-rows: 1
+
+   * - Clock
+     - Insertion, SS (ps)
+     - Mean, SS (ps)
+     - Insertion, FF (ps)
+     - Mean, FF (ps)
+   * - ``core_clk``
+     - 256.6
+     - 209.9
+     - 154.1
+     - 128.7
+   * - ``axi_clk``
+     - 241.6
+     - 220.3
+     - 140.7
+     - 129.7
+   * - ``rx_clk0``
+     - 68.2
+     - 62.1
+     - 39.3
+     - 35.8
+   * - ``rx_clk1``
+     - 67.1
+     - 61.2
+     - 38.5
+     - 35.2
+   * - ``rx_clk2``
+     - 52.5
+     - 47.7
+     - 29.1
+     - 26.6
+   * - ``rx_clk3``
+     - 59.6
+     - 54.4
+     - 32.6
+     - 29.7
+
+Every tree must stay within 350 ps of insertion delay and 80 ps of skew at
+SS.  The setup skew of ``core_clk``, with derates and common-path credit, is
+56.6 ps at SS and 30.6 ps at FF.  Sign-off measures the mean ``core_clk`` arrival as
+210.3 ps at SS and 129.3 ps at FF (run r13), within 0.6 ps of the clock
+report.
+
+The Liberty views carry these latencies in their arcs, and your timing sees
+them without further settings.  To balance your tree, treat the block's
+``core_clk`` and ``axi_clk`` pins as sinks whose own insertion delay is the
+mean arrival of the table, because the port budgets count from that mean.
+The lane clocks need no balancing against your tree, since the lane budgets
+count from ``rx_clk<k>`` at the pin.
+
+Aligning axi_clk with core_clk
+~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~
+
+Inside the block ``axi_clk`` and ``core_clk`` are timed together, without
+synchronizers.  The block's timing therefore takes their rising edges as
+aligned at the pins.  The rising edges of ``axi_clk`` at its pin must be
+aligned with those of ``core_clk`` at the ``core_clk`` pin.  Deliver ``axi_clk`` from the generator's
+divider on a clock net of its own.
+
+The clock tree delays ``axi_clk`` at its root until its mean arrival at SS
+lies less than 12.5 ps before that of ``core_clk``, and the clock report
+holds the two means within 25 ps of each other.  In run r13 the mean of
+``axi_clk`` lies 10.4 ps after that of ``core_clk`` at SS and 1.0 ps after it
+at FF.
+
+If your clock network leaves an offset between the two at the pins, the block
+must be timed again with that offset, because the Liberty views do not show
+the paths between the two clocks.
 
 M7 reservation
 --------------
@@ -187,6 +266,118 @@ width (19.26 um, about 300 tracks), and the LEF leaves them open.
 The block routes no signal in the bands, and nothing above M7.  Its M7
 supply straps stand on both sides of every band, so keep your bus wires
 within the band edges.  No band lies over a macro.
+
+Power
+-----
+
+Supply pins
+~~~~~~~~~~~
+
+The block has one supply pair, ``VDD`` and ``VSS``, at 0.7 V nominal and
+0.63 V at the slow corner.  Its supply pins are 15 pairs of M7 straps, each
+0.544 um wide and over the full height of the block.  They stand in the four
+stretches between and beside the reserved bands.
+
+.. list-table::
+   :header-rows: 1
+
+   * - Stretch
+     - x (um)
+     - Strap pairs
+   * - West of band 1
+     - 0 to 24.090
+     - 3
+   * - Band 1 to band 2
+     - 43.350 to 121.503
+     - 8
+   * - Band 2 to band 3
+     - 140.763 to 147.421
+     - 2
+   * - East of band 3
+     - 166.681 to 173.340
+     - 2
+
+Connect all 15 pairs to your grid, and feed each region between the bands
+from the straps on both of its sides.
+
+IR drop
+~~~~~~~
+
+The sign-off's static IR analysis feeds each net at the block's M7 pins.  It
+takes the cells' currents from the sustained workload and the macros at the
+powers that the specification assumes for them, which are 30 mW in all.
+
+.. list-table::
+   :header-rows: 1
+
+   * - Macro
+     - Count
+     - Assumed power each
+   * - ``fakeram7_128x64``
+     - 4
+     - 3 mW
+   * - ``fakeram7_64x256``
+     - 2
+     - 6 mW
+   * - ``fakeregfile_32x46``
+     - 4
+     - 1.5 mW
+
+.. list-table::
+   :header-rows: 1
+
+   * - Rail
+     - Worst static drop (run r13)
+     - Share of 0.7 V
+     - Worst point
+   * - ``VDD``
+     - 12.2 mV
+     - 1.74%
+     - lane 3's register file, near the south-west corner
+   * - ``VSS``
+     - 11.1 mV
+     - 1.59%
+     - lane 3's register file, near the south-west corner
+
+The specification allows a static drop of 2.5% per rail (17.5 mV at 0.7 V).
+The drop of your grid up to the block's M7 pins adds to the block's own, so
+the two levels share that limit.  The block takes 1.74% of it, which leaves
+0.76% (5.3 mV) for your grid from the supply to the straps.  Because the
+figures rest on the assumed macro powers, they are estimates.
+
+Power on the sustained workload
+~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~
+
+The sign-off's power check ran on the final netlist with the activity of the
+sustained workload, in the functional mode at the typical corner (run r13).
+
+.. list-table::
+   :header-rows: 1
+
+   * - Part
+     - Power (mW)
+     - Basis
+   * - Macros
+     - 61.1
+     - estimate
+   * - Clock tree
+     - 2.1
+     - workload activity
+   * - Registers
+     - 5.3
+     - workload activity
+   * - Logic
+     - 3.1
+     - workload activity
+   * - Total
+     - 71.6
+     - estimate, because it includes the macros
+
+The four parts add up to the total.  Leakage is 1.3 mW and is contained in
+them.  The macro figure is what the macros' typical-only Liberty views and
+the assumed macro powers give, which makes it an estimate.  Glitch power is
+not included, because the activity comes from a simulation without cell
+delays.
 
 Resets
 ------
@@ -228,39 +419,136 @@ The full effect of each reset is specified in :doc:`interface`.
 Scan
 ----
 
-The block has 13 scan chains, each within one clock domain.
+The block has 13 scan chains, each within one clock domain.  Chain *i*
+shifts in on ``scan_in[i]`` and out on ``scan_out[i]``.  The lengths are
+those of the chains stitched in the layout of run r13.
 
 .. list-table::
    :header-rows: 1
 
    * - Chains
      - Clock port
+     - Ports
+     - Flops per chain
    * - 0 to 7
      - ``core_clk``
+     - ``scan_in[7:0]``, ``scan_out[7:0]``
+     - 762, 763, 762, 763, 763, 762, 763, 763
    * - 8
      - ``axi_clk``
+     - ``scan_in[8]``, ``scan_out[8]``
+     - 563
    * - 9 to 12
      - ``rx_clk0`` to ``rx_clk3``
+     - ``scan_in[12:9]``, ``scan_out[12:9]``
+     - 23 each
 
 In shift mode ``scan_en`` is 1 and every clock port carries the 100 MHz
-scan clock, so your test logic must switch all six clock ports to it.  In
-functional operation ``scan_en`` must be 0.  ``scan_en`` is static in each
-mode and is not timed as a signal.  The block is timed in the functional mode
-and in shift, and in no other test mode.
+scan clock, so your test logic must switch all six clock ports to it.  The
+longest chain holds 763 flops, and a full load takes 763 shift cycles, or
+7.63 us.  In functional operation ``scan_en`` must be 0.  ``scan_en`` is
+static in each mode and is not timed as a signal.  The block is timed in the
+functional mode and in shift, and in no other test mode.
 
-Power
------
+The chains are inserted in the layout, and in the RTL ``scan_out`` is tied
+low.  Simulate scan with the netlist view.  The asynchronously cleared
+catch flops of the reset synchronizers have no scan twin and are on no
+chain.
 
-The block has one supply pair, ``VDD`` and ``VSS``, at 0.7 V nominal and
-0.63 V at the slow corner.  Its supply pins are its 15 pairs of M7 straps,
-which stand in the four stretches between and beside the reserved bands.  The macros are
-assumed to draw 30 mW per copy (the split per macro is in :doc:`plan`), and
-the cells' power comes from the sustained workload run on the final netlist.
+Gray pointer crossings
+----------------------
 
-The block's own static IR drop must stay within 2.5% of the supply (17.5 mV
-at 0.7 V), measured from its M7 supply pins.  The drop of your grid up to those
-pins adds to that, so your budget must leave room for both, and feed each
-region between the reserved bands from the straps on both of its sides.
+Each lane crosses between its lane clock and ``core_clk`` on two Gray pointer
+buses of 6 bits.  The write pointer goes from ``rx_clk<k>`` to ``core_clk``
+and the read pointer back.  Every bus must reach its first synchronizer flop
+within 800 ps of its launch, with a spread of at most 200 ps between its
+earliest and latest bit.  The project's Gray report (``make gray-report``) on
+the routed layout of run r13 gives the following worst delay and spread of
+each bus, in picoseconds.
+
+.. list-table::
+   :header-rows: 1
+
+   * - Bus
+     - Delay, SS
+     - Spread, SS
+     - Delay, FF
+     - Spread, FF
+     - Result
+   * - Lane 0 write
+     - 228.0
+     - 59.9
+     - 112.4
+     - 24.3
+     - PASS
+   * - Lane 0 read
+     - 373.1
+     - 68.9
+     - 208.3
+     - 34.5
+     - PASS
+   * - Lane 1 write
+     - 227.0
+     - 57.5
+     - 111.4
+     - 24.2
+     - PASS
+   * - Lane 1 read
+     - 375.4
+     - 103.0
+     - 208.8
+     - 48.3
+     - PASS
+   * - Lane 2 write
+     - 211.9
+     - 52.1
+     - 102.6
+     - 21.5
+     - PASS
+   * - Lane 2 read
+     - 403.7
+     - 86.2
+     - 222.4
+     - 39.7
+     - PASS
+   * - Lane 3 write
+     - 224.1
+     - 60.9
+     - 107.9
+     - 25.2
+     - PASS
+   * - Lane 3 read
+     - 408.7
+     - 114.9
+     - 225.4
+     - 50.5
+     - PASS
+
+The per-bit report, with the launching register and the synchronizer of
+each bus, is committed as ``runs/gray_report.txt``.
+
+Estimates from the macro views
+------------------------------
+
+The kit gives the SRAM macros a typical timing view only, with no slow or
+fast corner.  The block is timed with a 10% derate on the macros and 5% on
+cells and nets to cover this.  The figures below rest on those views and are
+estimates.
+
+.. list-table::
+   :header-rows: 1
+
+   * - Figure
+     - What rests on the typical view
+   * - Timing through a macro
+     - every path that starts or ends at a macro pin, and every arc of the
+       block's Liberty views that passes through a macro
+   * - Hold at the macro pins
+     - the 50 ps hold of the typical view, 55 ps with the derate, which delay
+       cells at the data pins meet
+   * - Macro power
+     - the 61.1 mW of the workload's power and the macro currents behind the
+       IR drop
 
 Two copies
 ----------
