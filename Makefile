@@ -361,7 +361,7 @@ case-reset-x:
 # Whole sign-off: rebuild to GDS and the hand-off views, run the sign-off
 # command, then the project's own scripts for what it doesn't measure. Every
 # step runs; the summary counts them and the target fails on any miss.
-SIGNOFF_STEPS = signoff-run check-floorplan gray-report clock-report vt-share scan-sim reset-x
+SIGNOFF_STEPS = signoff-run check-floorplan gray-report clock-report vt-share scan-sim reset-x views-check
 signoff-run: final views
 	signoff run $(SIGNOFF_CONFIG) --out build/signoff/mbrc | tee build/signoff-run.log
 	@tail -n 1 build/signoff-run.log | grep -q '^SIGNOFF PASS' \

@@ -66,6 +66,14 @@ commit.
 
 The Liberty models are written without the port driving cells, because a
 driver would be counted into every arc and your own drivers take its place.
+Their setup and hold arcs already hold the block's 5% derates, but their
+clock-to-output arcs do not, so time the block at the top with the same 5%
+late and early derates on cells and nets that the block uses.  Without
+them ``out_valid`` leaves 419 ps after ``core_clk`` at SS in the model,
+against 440 ps in the flat block (``runs/views_check.rst``).  The reset
+inputs appear in the models as setup and hold arcs against their clocks;
+the 800 ps bound from each reset pin to its catch flops is in the block's
+SDC only.
 
 ``make views-check`` tests the views against the block they describe.  It
 places the LEF and each Liberty model in a small test top, times it at its
