@@ -187,3 +187,45 @@ the same layout (run r08).
      - Bench run port_resets, with ``axi_rst_n`` alone in mid-traffic, a
        write and a read presented in the first cycle after it, and the
        restart by software.
+   * - DR-17
+     - The latency check counted from the last lane write of the word after
+       the marker, with a bound of 24 cycles.  A design whose read-to-output
+       latency is 21 passes it whenever the read comes early, so the
+       specification's 20 cycles from the read were not checked.
+     - serious
+     - The specification counts from the edge of the release's common read.
+       The register file's model logs every read, and the bench counts from
+       the logged release read to the load of the marker word's last sample,
+       worst over both bands, both pipes and every round, and fails above
+       20.  The port-level bound stays as a second check.
+     - Bench run latency (20 cycles in every round, figure
+       ``bench_latency_cycles`` bounded at 20 by the sign-off limits), and
+       the case ``make case-latency-late``, whose output stage one cycle
+       late reads 21 and fails.
+   * - DR-18
+     - When the buffers may be read was not specified, so a deskew unit that
+       read every lane each cycle outside the search (the surviving control
+       mutant at the deskew's search enable) could not be told apart.
+     - minor
+     - The specification allows a word to be read at most twice between its
+       write and its removal (once by the search, once by the common read),
+       and only common reads while streaming.
+     - The bench's read rule on the register file model's log, in every run,
+       and the case ``make case-buffer-reads``, a deskew copy with the
+       search held on, which it fails.
+   * - DR-19
+     - The placed design met timing only after the repair that follows the
+       clock tree: with ideal clocks one endpoint of pipe 1's filter output
+       register read -54.0 ps, because placement put the register 55 um from
+       its sum logic and ran no setup repair.
+     - minor
+     - A setup repair with ideal clocks follows detailed placement.
+     - ``make timing-place`` (+21.5 ps) and run r11.
+   * - DR-20
+     - The routed margins were known only as one worst slack, so a class of
+       paths close to its limit could hide behind it.
+     - minor
+     - ``make path-classes`` lists the worst setup and hold endpoints of each
+       mode and corner by class, and the worst path of each class.
+     - Run r12: no class has less than 15 ps of setup margin (multipliers
+       +23.9 ps, coefficient fan-out +33.1 ps).
