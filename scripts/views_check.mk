@@ -71,6 +71,9 @@ views-check-compare:
 VIEWS_CASE_OUT = build/views-check/$(1)
 case-views-band-obs case-views-pin-side case-views-missing-arc case-views-optimistic: SCRIPTS_OUT := build/views-check
 
+# The cases copy the built views, so they need them
+case-views-band-obs case-views-pin-side case-views-missing-arc: views
+
 case-views-band-obs:
 	@mkdir -p $(call VIEWS_CASE_OUT,$@)
 	@sed -f tests/cases/views_band_obs.sed $(VIEWS_LEF) > $(call VIEWS_CASE_OUT,$@)/mbrc.lef
