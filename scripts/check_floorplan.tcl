@@ -312,13 +312,15 @@ if {[wanted chains] && $::env(CHECK_STAGE) eq "placed"} {
         }
         return ""
     }
-    # Returns the nets that a net reaches through buffers, itself included
+    # Returns the nets that a net reaches through buffers and inverters,
+    # itself included. Setup repair after placement drives some scan inputs
+    # through inverter pairs.
     proc buffered {net} {
         set found [list $net]
         for {set index 0} {$index < [llength $found] && $index < 4096} {incr index} {
             foreach iterm [[lindex $found $index] getITerms] {
                 if {[$iterm isOutputSignal]} continue
-                if {[regexp {^(BUF|HB)} [[[$iterm getInst] getMaster] getName]]} {
+                if {[regexp {^(BUF|HB|INV)} [[[$iterm getInst] getMaster] getName]]} {
                     set onward [[[$iterm getInst] findITerm Y] getNet]
                     if {$onward ne "NULL"} { lappend found $onward }
                 }
@@ -326,7 +328,7 @@ if {[wanted chains] && $::env(CHECK_STAGE) eq "placed"} {
         }
         return $found
     }
-    # Returns the flop whose scan input a net reaches, through buffers
+    # Returns the flop whose scan input a net reaches, through buffers and inverters
     proc next_flop {net} {
         if {$net eq "NULL"} { return "" }
         foreach reached [buffered $net] {
