@@ -19,6 +19,7 @@ Runs
    r11_placement_repair
    r12_path_classes
    r13_signoff_r11_layout
+   r14_make_signoff
    views_check
    scheduled_skew
    rtl_freeze

@@ -13,3 +13,4 @@ r10_make_signoff,f4e0c73,make signoff from a clean checkout,29.0,0,13.1,0,0,3710
 r11_placement_repair,f1508eb,global+detailed placement with setup repair,21.5,0,-1.6,,,,20031.2,placed design with ideal clocks; routed sign-off subset setup +24.2 hold +13.5
 r12_path_classes,f1508eb,worst paths by class on the routed layout,23.9,0,13.5,,,,20031.2,multiplier class worst at setup; scan data pins worst at hold; no class under 15 ps
 r13_signoff_r11_layout,f1508eb,whole sign-off,24.2,0,13.5,0,0,37300,20031.2,SIGNOFF FAIL on goals and record: the bench printed no latency_cycles figure
+r14_make_signoff,941f1b9,make signoff from a clean checkout,24.2,0,13.5,0,0,37300,20031.2,SIGNOFF PASS with 29 checks; floorplan and scan check failed on the chain trace through inverters
