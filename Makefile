@@ -213,7 +213,8 @@ endef
 GRAY_RUN ?=
 gray-report-file: gray-report
 	@test -n "$(GRAY_RUN)" || { echo "gray-report-file: name the run with GRAY_RUN"; exit 1; }
-	@{ echo "Gray report of Mantova-BRC, written by make gray-report-file (scripts/gray_report.tcl) on the routed layout of commit $$(git describe --always --dirty), run $(GRAY_RUN)."; \
+	@commit=$$(git describe --always --dirty); \
+	{ echo "Gray report of Mantova-BRC, written by make gray-report-file (scripts/gray_report.tcl) on the routed layout of commit $$commit, run $(GRAY_RUN)."; \
 	    echo; cat $(SCRIPTS_OUT)/gray_report.txt; } > runs/gray_report.txt
 	@echo "gray-report-file: wrote runs/gray_report.txt"
 .PHONY: gray-report-file
