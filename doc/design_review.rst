@@ -11,9 +11,9 @@ their findings are added here.
 
 The last column names the bench run or the check that covers each finding.
 A bench run is named by its ``+test=`` name.  The eleven bench runs, the
-sign-off IR check and the routed timing passed in the whole sign-off of run
-r09 (commit 82fe8e6), and the clock report and the floorplan check passed on
-the same layout (run r08).
+sign-off IR check, the routed timing, the clock report and the floorplan
+check passed in ``make signoff`` from a clean checkout of release 1.0
+(run r15, commit 174d91f).
 
 .. list-table::
    :header-rows: 1

@@ -20,9 +20,11 @@ Runs
    r12_path_classes
    r13_signoff_r11_layout
    r14_make_signoff
+   r15_make_signoff
+   release_1.0
    views_check
    scheduled_skew
    rtl_freeze
 
-``gray_report.txt`` is the per-bit Gray report of run r10, written by
-``make gray-report``.
+``gray_report.txt`` is the per-bit Gray report of release 1.0 (run r15),
+written by ``make gray-report-file``.

@@ -14,3 +14,4 @@ r11_placement_repair,f1508eb,global+detailed placement with setup repair,21.5,0,
 r12_path_classes,f1508eb,worst paths by class on the routed layout,23.9,0,13.5,,,,20031.2,multiplier class worst at setup; scan data pins worst at hold; no class under 15 ps
 r13_signoff_r11_layout,f1508eb,whole sign-off,24.2,0,13.5,0,0,37300,20031.2,SIGNOFF FAIL on goals and record: the bench printed no latency_cycles figure
 r14_make_signoff,941f1b9,make signoff from a clean checkout,24.2,0,13.5,0,0,37300,20031.2,SIGNOFF PASS with 29 checks; floorplan and scan check failed on the chain trace through inverters
+r15_make_signoff,174d91f,make signoff from a clean checkout and signoff --release (release 1.0),24.2,0,13.5,0,0,37300,20031.2,SIGNOFF PASS with 29 checks twice; all own checks pass

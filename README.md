@@ -11,34 +11,37 @@ AXI4-Lite register port. The chip carries two copies.
 
 ![Routed layout](doc/images/layout.png)
 
-The picture shows the released layout (run r13, commit f1508eb, built again
-unchanged for the release): the four register files at the west edge, the
+The picture shows the released layout (release 1.0, whose DEF equals that of
+run r13 at commit f1508eb): the four register files at the west edge, the
 delay RAMs in the next column and the two coefficient RAMs at the middle.
 The three reserved M7 bands are the wide gaps between the vertical M7 supply
 straps, one east of the register files and two in the east third.
 
-Release 1.0 is being signed off; this section names the release commit and
-its runs once they are recorded in `runs/release_1.0.rst`.
+Release 1.0 is commit 174d91f (tag `1.0`), and the block is signed off:
+from a clean checkout of that commit, `make signoff` gave SIGNOFF PASS with
+29 checks and every own check passed (run r15), and `signoff run
+signoff/mbrc.toml --release` on the same build passed too
+(`runs/release_1.0.rst`).
 
 ## Targets and results
 
 | Target (specification) | Limit | Result | Run, commit |
 |---|---|---|---|
-| Setup, func and shift, SS | met | +24.2 ps func, +354.1 ps shift | r13, f1508eb |
-| Hold, func and shift, SS and FF | met | +13.5 ps (FF), +35.2 ps (SS) | r13, f1508eb |
-| core_clk insertion and skew, SS | <= 350 ps, <= 80 ps | 256.6 ps, 56.6 ps | r13, f1508eb |
-| rx_clk insertion and skew, SS | <= 350 ps, <= 80 ps | 68.2 ps or less, 6.0 ps or less | r13, f1508eb |
-| axi_clk mean against core_clk | within 25 ps | 10.4 ps (SS), 1.0 ps (FF) | r13, f1508eb |
-| Gray buses, delay and spread, SS and FF | <= 800 ps, <= 200 ps | 408.7 ps, 114.9 ps (worst, SS) | r13, f1508eb |
-| SLVT share | <= 35% of cells | 7.7% | r13, f1508eb |
-| Static IR drop per rail | <= 2.5% | 1.74% (12.2 mV) | r13, f1508eb |
-| Throughput | 2 samples per cycle | 2.000 | r13 (bench run workload) |
-| Marker-word latency from the buffer read | <= 20 core cycles | 20 | bench run latency, recorded with the r13 layout |
+| Setup, func and shift, SS | met | +24.2 ps func, +354.1 ps shift | r15, 174d91f |
+| Hold, func and shift, SS and FF | met | +13.5 ps (FF), +35.2 ps (SS) | r15, 174d91f |
+| core_clk insertion and skew, SS | <= 350 ps, <= 80 ps | 256.6 ps, 56.6 ps | r15, 174d91f |
+| rx_clk insertion and skew, SS | <= 350 ps, <= 80 ps | 68.2 ps or less, 6.0 ps or less | r15, 174d91f |
+| axi_clk mean against core_clk | within 25 ps | 10.4 ps (SS), 1.0 ps (FF) | r15, 174d91f |
+| Gray buses, delay and spread, SS and FF | <= 800 ps, <= 200 ps | 408.7 ps, 114.9 ps (worst, SS) | r15, 174d91f |
+| SLVT share | <= 35% of cells | 7.7% | r15, 174d91f |
+| Static IR drop per rail | <= 2.5% | 1.74% (12.2 mV) | r15, 174d91f |
+| Throughput | 2 samples per cycle | 2.000 | r15 (bench run workload) |
+| Marker-word latency from the buffer read | <= 20 core cycles | 20 | r15 (bench run latency) |
 | Outline | 3:2 at 50% utilization, frozen | 173.34 x 115.56 um (20,031.2 um2) | r02, 2e7cbf5 |
-| Size | about 48,000 instances | 37,300 placed cells (FD_TAPS 6, the largest accepted) | r13, f1508eb |
-| Coverage | >= 90% lines and branches | 99.7% lines, 99.0% branches | r13 |
-| Mutants | 26 of 30, 14 of 20 control | 30 of 30, 20 of 20 | bench with the buffer log (r14) |
-| Routing and DRC | clean | 0 router violations, 0 DRC violations | r13, f1508eb |
+| Size | about 48,000 instances | 37,300 placed cells (FD_TAPS 6, the largest accepted) | r15, 174d91f |
+| Coverage | >= 90% lines and branches | 99.7% lines, 99.0% branches | r15 |
+| Mutants | 26 of 30, 14 of 20 control | 30 of 30, 20 of 20 | r15 |
+| Routing and DRC | clean | 0 router violations, 0 DRC violations | r15, 174d91f |
 
 Each figure comes from the record of its run in `runs/`. Figures that rest
 on the macros' timing views and power are estimates, because the kit ships
@@ -64,6 +67,8 @@ Closed:
 - floorplan, power grid, scan, setup repair after placement, clock trees,
   routing, the timing ECO, the GDS and the hand-off views (`make views`),
   checked as an integrator uses them (`make views-check`)
+- the whole sign-off from a clean checkout and the release run (r15,
+  `runs/release_1.0.rst`), SIGNOFF PASS
 - the project's own checks (Gray report, clock report, SLVT share, scan
   shift simulation, four-state reset simulation, the floorplan check, the
   placed-design gate, the views check and the bench cases), each seen to
@@ -76,9 +81,9 @@ Open, and known weaknesses:
 - the design is smaller than the planned 48,000 instances, because FD_TAPS
   is already 6; no logic was added to reach the size
 - the rtl check proves 20,632 of 21,894 compare points and runs the rest,
-  inside the multipliers, for 20,000 random cycles (r13)
+  inside the multipliers, for 20,000 random cycles (r15)
 - the macros' timing and power are estimates, and the kit has no LVS deck
-  beyond tracing metal to the cells' pins (r13)
+  beyond tracing metal to the cells' pins (r15)
 - the Liberty models' clock-to-output arcs carry no derate, so the chip must
   time the block with the block's 5% derates (`runs/views_check.rst`)
 
