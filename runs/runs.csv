@@ -15,3 +15,4 @@ r12_path_classes,f1508eb,worst paths by class on the routed layout,23.9,0,13.5,,
 r13_signoff_r11_layout,f1508eb,whole sign-off,24.2,0,13.5,0,0,37300,20031.2,SIGNOFF FAIL on goals and record: the bench printed no latency_cycles figure
 r14_make_signoff,941f1b9,make signoff from a clean checkout,24.2,0,13.5,0,0,37300,20031.2,SIGNOFF PASS with 29 checks; floorplan and scan check failed on the chain trace through inverters
 r15_make_signoff,174d91f,make signoff from a clean checkout and signoff --release (release 1.0),24.2,0,13.5,0,0,37300,20031.2,SIGNOFF PASS with 29 checks twice; all own checks pass
+views_check,92230eb,views check against the routed block,,,,,,,20031.2,PASS: model at most 17.1 ps pessimistic and 0.7 ps optimistic at SS; bands open and pins on their edges
