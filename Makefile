@@ -153,6 +153,15 @@ SIGNOFF_CI_CHECKS ?= lock,design,bench,coverage,mutants
 signoff-ci:
 	signoff run $(SIGNOFF_CONFIG) --only $(SIGNOFF_CI_CHECKS) --out build/signoff-ci
 
+# Floorplan and scan check on the placed DEF with chain 3's scan input cut
+case-floorplan-chain: place
+	@mkdir -p $(SCRIPTS_OUT)
+	@sed -E -f tests/cases/floorplan_chain_cut.sed $(PLACED_DEF) > $(SCRIPTS_OUT)/chain_cut.def
+	$(call expect_failure,case-floorplan-chain,$(call check_floorplan,CHECK_DEF=$(SCRIPTS_OUT)/chain_cut.def \
+	    CHECK_STAGE=placed CHECK_CONFIG=flow/config.mk CHECK_ONLY=chains),^FAIL chains: chain 3: 0 flops)
+CHECK_CASES += case-floorplan-chain
+.PHONY: case-floorplan-chain
+
 # Layout picture of the placed design
 image-place: place
 	QT_QPA_PLATFORM=offscreen IMAGE_DEF=$(PLACED_DEF) IMAGE_FILE=build/layout_placed.png \
