@@ -109,8 +109,8 @@ checks that need only the sources (lock, design, bench, coverage, mutants),
 the own checks on their failing cases, the flow through placement, the
 placed-design gate, the placed timing report, the floorplan and scan check,
 the early sign-off and the equivalence check, and ends with a count of
-passed and failed steps. On a clean clone of commit e689bc7 with an empty
-HOME it took 14.8 minutes, with 8 steps passed and none failed.
+passed and failed steps. On a clean clone of commit e9ab6ff with an empty
+HOME it took 12.7 minutes, with 8 steps passed and none failed.
 
 | Command | What it does |
 |---|---|
