@@ -357,6 +357,39 @@ is held to the alignment pair.  A trigger is discarded if the block is not
 streaming (not aligned, stopped or in reset) when it is sampled, and a pending
 trigger is discarded by an event, a stop or a core reset.
 
+Band mute
+~~~~~~~~~
+
+Setting ``MUTE[k]`` zeroes band *k* in the output stream without changing
+its timing, so that the synthesis filter can be calibrated with the other
+bands alone.  A sample of a muted band leaves with I, Q and the saturation
+bit at 0.  Its band, marker and trigger bits, its cycle in the stream and
+``out_valid`` are exactly as they would be without the mute, and the other
+bands are not changed.  The mute is applied where a sample enters the output
+register, so it adds no cycle and needs no stop or new alignment.
+
+A write takes effect at a fixed edge.  Take the ``axi_clk`` rising edge at
+which ``s_axi_bvalid`` rises for the ``MUTE`` write as ``core_clk`` edge 0
+(the rising edges of the two clocks are aligned).  Every sample loaded into
+the output register at edge 0 or earlier is sent with the old ``MUTE``
+value, and every sample loaded at edge 1 or later with the new one.  A
+sample loaded at edge *n* is on ``out_data`` from edge *n* until edge
+*n* + 1.  When band *k* is muted, its last sample sent unchanged is
+therefore loaded at edge 0 or earlier, and its first zeroed sample is the
+first band-*k* sample loaded at edge 1 or later; unmuting swaps the two.
+While the stream runs without pauses each band has a sample every second
+cycle, so the first sample with the new value is loaded at edge 1 or 2.
+
+``MUTE`` is a configuration register of the ``axi_clk`` domain.  A write
+while ``ENABLE`` is 0 is stored at once and applies to the first sample that
+the next start sends.  A core reset leaves ``MUTE`` as it is, and a write
+during a core reset completes normally and applies once the block streams
+again.  ``axi_rst_n`` clears it with the rest of the configuration.
+
+Release 1.0 has no ``MUTE`` register.  There, a write or a read of offset
+0x14 answers ``DECERR`` and a read returns 0, as for any address without a
+register.
+
 Latency
 ~~~~~~~
 
@@ -416,6 +449,11 @@ Registers are at word addresses; address bits ``[1:0]`` are ignored.
      - RW
      - 0xA
      - ``[3:0]`` band is mirrored (odd bands at reset)
+   * - 0x14
+     - ``MUTE``
+     - RW
+     - 0
+     - ``[3:0]`` band *k* is muted (from release 1.1)
    * - 0x20 + 4k
      - ``DELAY_k``
      - RW
@@ -465,6 +503,9 @@ Where requests meet
   same write as nothing else is the only way to start, and commands are
   carried out in the order written.
 * A trigger pending when an event, a stop or a core reset comes: discarded.
+* A write and a read of ``MUTE`` accepted in the same cycle: the read
+  returns the value from before the write, and the write takes effect at
+  the edge given in `Band mute`_.
 * A ``DELAY_k``, ``OFFSET_k``, ``INC_k`` or ``MIRROR`` write while running:
   used from the next sample that reads it, within two words.  ``OFFSET_k``
   is only read at a release or a trigger.
