@@ -411,3 +411,4 @@ CHECK_CASES += case-placed-unmatched case-placed-unclocked
 
 include tests/bench_cases.mk
 include scripts/views_check.mk
+include eco/eco.mk
