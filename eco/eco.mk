@@ -74,3 +74,23 @@ signoff-run-eco1: eco-synth eco-final eco-views
 	signoff run $(ECO_CONFIG) --out build/signoff/mbrc_eco1 | tee build/signoff-run-eco1.log
 	@tail -n 1 build/signoff-run-eco1.log | grep -q '^SIGNOFF PASS' \
 	    || { echo "signoff-run-eco1: not signed off"; exit 1; }
+
+# Layout picture of the ECO database with the new cells marked
+eco-image: eco-final
+	$(PYTHON_EXE) eco/eco_image.py $(ECO_FINAL)/mbrc.gds $(ECO_FINAL)/mbrc.def doc/images/eco1_layout.png \
+	    '^eco_mute' '^u_regs\.mute_q'
+.PHONY: eco-image
+
+# Worst setup and hold paths through the ECO cells, with the parasitics of
+# the ECO's sign-off run
+ECO_SPEF_DIR ?= build/signoff/mbrc_eco1/parasitics
+eco-paths: eco-final
+	@mkdir -p $(ECO_DIR)/paths
+	@for corner in slow fast; do \
+	    $(PNR_SCRIPT)$(CURDIR)/eco/eco_paths.tcl FLOW_VARIANT=eco1 RUN_LOG_NAME_STEM=eco1_paths_$$corner \
+	        REPORT_CORNER=$$corner REPORT_SDC=$(CURDIR)/$(SDC_FUNC) REPORT_SPEF_DIR=$(CURDIR)/$(ECO_SPEF_DIR) \
+	        REPORT_FILE=$(CURDIR)/$(ECO_DIR)/paths/$$corner.txt > $(ECO_DIR)/paths/$$corner.log 2>&1 \
+	        || { tail -n 20 $(ECO_DIR)/paths/$$corner.log; echo "eco-paths: FAIL at the $$corner corner"; exit 1; }; \
+	done
+	@cat $(ECO_DIR)/paths/slow.txt $(ECO_DIR)/paths/fast.txt
+.PHONY: eco-paths

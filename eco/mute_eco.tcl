@@ -64,8 +64,8 @@ proc attach {iterm net} {
     dict set touched [$net getName] 1
 }
 
-# Adds a cell whose output drives a new net of the same name; pins is a
-# list of pin and net pairs
+# Adds a cell whose output drives a new net named after it; pins is a list
+# of pin and net pairs
 proc add_cell {master_name name output pins} {
     global block db added
     set master [$db findMaster $master_name]
@@ -80,9 +80,15 @@ proc add_cell {master_name name output pins} {
     if {$output eq ""} {
         return $inst
     }
-    set net [odb::dbNet_create $block $name]
+    set net [odb::dbNet_create $block ${name}_y]
     attach [$inst findITerm $output] $net
     return $net
+}
+
+# Returns the centre of a placed instance
+proc centre {inst} {
+    set box [$inst getBBox]
+    return [list [expr {([$box xMin] + [$box xMax]) / 2}] [expr {([$box yMin] + [$box yMax]) / 2}]]
 }
 
 # Name of a register of the patched RTL, as synthesis writes it
@@ -175,9 +181,18 @@ foreach {register strobe_n} [list r_resp_q $read_any_n b_resp_q $write_any_n] {
 # Output gates ahead of the output register: the band bit of each half
 # selects its band's mute, and a muted sample keeps only band, marker and
 # trigger
+# The band bit's driver is a small inverter beside the output register, so
+# the new loads take the band from a buffer placed next to it
+set fixed_spots [dict create]
 foreach pipe {0 1} {
     set base [expr {32 * $pipe}]
-    set band [[[find_inst [register_name u_output.out_data [expr {$base + 28}] _DFF_P_]] findITerm D] getNet]
+    set band_bit [[[find_inst [register_name u_output.out_data [expr {$base + 28}] _DFF_P_]] findITerm D] getNet]
+    set band [add_cell BUFx2_ASAP7_75t_R eco_mute_band$pipe Y [list A $band_bit]]
+    foreach iterm [$band_bit getITerms] {
+        if {[$iterm isOutputSignal]} {
+            dict set fixed_spots eco_mute_band$pipe [centre [$iterm getInst]]
+        }
+    }
     set band_n [add_cell INVx1_ASAP7_75t_R eco_mute_band_n$pipe Y [list A $band]]
     set keep [add_cell AO22x1_ASAP7_75t_R eco_mute_keep$pipe Y [list A1 $band A2 [lindex $mute_n [expr {2 * $pipe + 1}]] \
         B1 $band_n B2 [lindex $mute_n [expr {2 * $pipe}]]]]
@@ -193,12 +208,6 @@ foreach pipe {0 1} {
 }
 puts "ECO: [llength $added] cells added"
 
-# Returns the centre of a placed instance
-proc centre {inst} {
-    set box [$inst getBBox]
-    return [list [expr {([$box xMin] + [$box xMax]) / 2}] [expr {([$box yMin] + [$box yMax]) / 2}]]
-}
-
 # Place each new cell at the mean of the pins it connects to, repeated so
 # that chains of new cells settle between their 1.0 ends. Clock, scan and
 # reset nets, with many pins, take no part.
@@ -210,9 +219,16 @@ set spot [dict create]
 foreach inst $added {
     dict set spot [$inst getName] [list 0 0 0]
 }
+dict for {name place} $fixed_spots {
+    dict set spot $name [concat $place 1]
+}
 for {set round 0} {$round < 40} {incr round} {
     set next [dict create]
     foreach inst $added {
+        if {[dict exists $fixed_spots [$inst getName]]} {
+            dict set next [$inst getName] [dict get $spot [$inst getName]]
+            continue
+        }
         set sum_x 0.0
         set sum_y 0.0
         set count 0
