@@ -886,6 +886,36 @@ The asynchronously cleared catch flops of the reset synchronizers have no scan
 twin and stay off the chains.  The clock gates take ``scan_en`` on their test
 enable, so every gated register shifts.
 
+Band mute (release 1.1)
+-----------------------
+
+Release 1.1 adds the ``MUTE`` register (:doc:`interface`) as a functional
+ECO on the routed database of release 1.0.  The 1.0 sources stay as they
+are, and the RTL, model and bench changes are a patch (``eco/mute.patch``)
+that the build applies to a copy.  The ECO script (``eco/mute_eco.tcl``)
+adds the cells that the patched RTL needs, found by name in the 1.0
+netlist, places them in free sites near their loads without moving a 1.0
+cell, and routes only the nets that it touched.  The patched RTL is
+synthesized only as the reference of the equivalence checks.
+
+The four register flops sit in the ``axi_clk`` domain beside the other
+configuration registers, and join the ``axi_clk`` scan chain ahead of the
+chain flop nearest to them, on that flop's clock leaf.  The mute gates sit
+on the D inputs of the output register.  Those inputs are register to
+register paths with 710.7 ps of setup margin at SS in release 1.0 (the
+"register logic" class of the path classes), far from the multiplier and
+coefficient paths that set the block's margin.  The gates are combinational
+ahead of a register that exists already, so they add no cycle to the 20
+cycle latency and no delay to the output ports.  The band bit of each half
+picks its band's mute bit, so the gate needs no state of its own.
+
+The ``MUTE`` bits cross from ``axi_clk`` to ``core_clk`` without a
+synchronizer, as the other configuration registers do, because the two
+clocks are timed together (``axi_clk`` is ``core_clk`` divided by two with
+aligned rising edges).  The transfer is a 1 ns path from an ``axi_clk`` edge
+to the next ``core_clk`` edge.  A write therefore takes effect at a fixed
+edge, which the specification states.
+
 Known risks
 -----------
 

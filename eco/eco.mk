@@ -81,16 +81,18 @@ eco-image: eco-final
 	    '^eco_mute' '^u_regs\.mute_q'
 .PHONY: eco-image
 
-# Worst setup and hold paths through the ECO cells, with the parasitics of
-# the ECO's sign-off run
+# Worst setup and hold paths into the output register and through the ECO
+# cells, with the parasitics of a sign-off run on the same layout; the
+# variant base gives release 1.0
 ECO_SPEF_DIR ?= build/signoff/mbrc_eco1/parasitics
-eco-paths: eco-final
+PATHS_VARIANT ?= eco1
+eco-paths:
 	@mkdir -p $(ECO_DIR)/paths
 	@for corner in slow fast; do \
-	    $(PNR_SCRIPT)$(CURDIR)/eco/eco_paths.tcl FLOW_VARIANT=eco1 RUN_LOG_NAME_STEM=eco1_paths_$$corner \
+	    $(PNR_SCRIPT)$(CURDIR)/eco/eco_paths.tcl FLOW_VARIANT=$(PATHS_VARIANT) RUN_LOG_NAME_STEM=paths_$$corner \
 	        REPORT_CORNER=$$corner REPORT_SDC=$(CURDIR)/$(SDC_FUNC) REPORT_SPEF_DIR=$(CURDIR)/$(ECO_SPEF_DIR) \
-	        REPORT_FILE=$(CURDIR)/$(ECO_DIR)/paths/$$corner.txt > $(ECO_DIR)/paths/$$corner.log 2>&1 \
-	        || { tail -n 20 $(ECO_DIR)/paths/$$corner.log; echo "eco-paths: FAIL at the $$corner corner"; exit 1; }; \
+	        REPORT_FILE=$(CURDIR)/$(ECO_DIR)/paths/$(PATHS_VARIANT)_$$corner.txt > $(ECO_DIR)/paths/$(PATHS_VARIANT)_$$corner.log 2>&1 \
+	        || { tail -n 20 $(ECO_DIR)/paths/$(PATHS_VARIANT)_$$corner.log; echo "eco-paths: FAIL at the $$corner corner"; exit 1; }; \
 	done
-	@cat $(ECO_DIR)/paths/slow.txt $(ECO_DIR)/paths/fast.txt
+	@cat $(ECO_DIR)/paths/$(PATHS_VARIANT)_slow.txt $(ECO_DIR)/paths/$(PATHS_VARIANT)_fast.txt
 .PHONY: eco-paths
