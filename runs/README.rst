@@ -22,6 +22,8 @@ Runs
    r14_make_signoff
    r15_make_signoff
    release_1.0
+   r16_eco1_first_layout
+   r17_eco1_layout
    views_check
    scheduled_skew
    rtl_freeze
