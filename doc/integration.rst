@@ -10,8 +10,8 @@ copy is a hard macro of 173.34 x 115.56 um (run r02, derived in
 
 These notes tell you what you get with the block and what your chip must
 provide.  The behaviour at the ports is specified in :doc:`interface`.  The
-clock, power, IR, scan and Gray figures come from run r13, the sign-off of
-the layout built at commit f1508eb.
+clock, power, IR, scan and Gray figures come from run r15, the release run
+of release 1.0 (commit 174d91f).
 
 Views
 -----
@@ -177,7 +177,7 @@ Insertion delay
 ~~~~~~~~~~~~~~~
 
 The table gives each clock's delay from its pin, from the project's clock
-report (``make clock-report``) on the routed layout of run r13.  The
+report (``make clock-report``) on the routed layout of run r15.  The
 insertion delay is the latest late arrival at a register or macro clock pin,
 and the mean is the mean arrival over the flops.
 
@@ -223,7 +223,7 @@ and the mean is the mean arrival over the flops.
 Every tree must stay within 350 ps of insertion delay and 80 ps of skew at
 SS.  The setup skew of ``core_clk``, with derates and common-path credit, is
 56.6 ps at SS and 30.6 ps at FF.  Sign-off measures the mean ``core_clk`` arrival as
-210.3 ps at SS and 129.3 ps at FF (run r13), within 0.6 ps of the clock
+210.3 ps at SS and 129.3 ps at FF (run r15), within 0.6 ps of the clock
 report.
 
 The Liberty views carry these latencies in their arcs, and your timing sees
@@ -244,7 +244,7 @@ divider on a clock net of its own.
 
 The clock tree delays ``axi_clk`` at its root until its mean arrival at SS
 lies less than 12.5 ps before that of ``core_clk``, and the clock report
-holds the two means within 25 ps of each other.  In run r13 the mean of
+holds the two means within 25 ps of each other.  In run r15 the mean of
 ``axi_clk`` lies 10.4 ps after that of ``core_clk`` at SS and 1.0 ps after it
 at FF.
 
@@ -335,7 +335,7 @@ powers that the specification assumes for them, which are 30 mW in all.
    :header-rows: 1
 
    * - Rail
-     - Worst static drop (run r13)
+     - Worst static drop (run r15)
      - Share of 0.7 V
      - Worst point
    * - ``VDD``
@@ -357,7 +357,7 @@ Power on the sustained workload
 ~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~
 
 The sign-off's power check ran on the final netlist with the activity of the
-sustained workload, in the functional mode at the typical corner (run r13).
+sustained workload, in the functional mode at the typical corner (run r15).
 
 .. list-table::
    :header-rows: 1
@@ -429,7 +429,7 @@ Scan
 
 The block has 13 scan chains, each within one clock domain.  Chain *i*
 shifts in on ``scan_in[i]`` and out on ``scan_out[i]``.  The lengths are
-those of the chains stitched in the layout of run r13.
+those of the chains stitched in the layout of run r15.
 
 .. list-table::
    :header-rows: 1
@@ -471,7 +471,7 @@ buses of 6 bits.  The write pointer goes from ``rx_clk<k>`` to ``core_clk``
 and the read pointer back.  Every bus must reach its first synchronizer flop
 within 800 ps of its launch, with a spread of at most 200 ps between its
 earliest and latest bit.  The project's Gray report (``make gray-report``) on
-the routed layout of run r13 gives the following worst delay and spread of
+the routed layout of run r15 gives the following worst delay and spread of
 each bus, in picoseconds.
 
 .. list-table::
