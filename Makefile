@@ -9,7 +9,8 @@ SDC_FILES := constraints/mbrc_common.sdc constraints/mbrc_func.sdc constraints/m
 SYNTH_DIR := build/synth
 NETLIST := $(SYNTH_DIR)/mbrc.v
 FLOW_DIR := build/flow
-RESULTS = $(FLOW_DIR)/results/asap7/mbrc/base
+FLOW_VARIANT ?= base
+RESULTS = $(FLOW_DIR)/results/asap7/mbrc/$(FLOW_VARIANT)
 STAMPS := build/stamps
 STAMPED := scripts/run_if_changed.sh
 FLOORPLAN_DEF = $(FLOW_DIR)/mbrc_floorplan.def
@@ -39,8 +40,16 @@ synth:
 	@$(STAMPED) $(STAMPS)/synth '$(SYNTHESIZE)' $(RTL_FILES) $(SDC_FILES) tools/synth.tcl
 	@grep -h "FLOW-040" $(SYNTH_DIR)/synth.log
 
+# The 1.0 stages build the base variant only. A run on another variant, such
+# as eco1 for the scripts on the ECO layout, stops here before any stage
+# would write over that variant's results.
+flow-variant-base:
+	@test "$(FLOW_VARIANT)" = base \
+	    || { echo "FAIL flow-variant: the 1.0 flow stages run on the base variant, not $(FLOW_VARIANT)"; exit 1; }
+.PHONY: flow-variant-base
+
 # Floorplan: die size, pins, scan swap, macros, taps and power grid
-floorplan: synth
+floorplan: flow-variant-base synth
 	@$(STAMPED) $(STAMPS)/floorplan '$(PNR_SCRIPT)flow/die_size.tcl DIE_AREA_FILE=$(CURDIR)/$(FLOW_DIR)/die_area.mk \
 	    && $(ORFS) do-yosys do-1_synth do-floorplan \
 	    && $(PNR_SCRIPT)flow/write_stage_def.tcl DEF_STAGE=2_floorplan DEF_FILE=$(CURDIR)/$(FLOORPLAN_DEF)' \
@@ -162,6 +171,16 @@ case-floorplan-chain: place
 CHECK_CASES += case-floorplan-chain
 .PHONY: case-floorplan-chain
 
+# Floorplan check on a final DEF with a signal on M7 across band 2 and one on M8
+case-floorplan-band-wire:
+	$(call expect_failure,case-floorplan-band-wire,$(call check_floorplan,CHECK_DEF=tests/cases/floorplan_wires.def \
+	    CHECK_STAGE=final CHECK_CONFIG=flow/config.mk CHECK_ONLY=bands),^FAIL bands: band 121.50 to 140.76 um carries no signal .*band_crossing)
+case-floorplan-high-wire:
+	$(call expect_failure,case-floorplan-high-wire,$(call check_floorplan,CHECK_DEF=tests/cases/floorplan_wires.def \
+	    CHECK_STAGE=final CHECK_CONFIG=flow/config.mk CHECK_ONLY=layers),^FAIL layers: no signal wire above M7 .*above_m7)
+CHECK_CASES += case-floorplan-band-wire case-floorplan-high-wire
+.PHONY: case-floorplan-band-wire case-floorplan-high-wire
+
 # Layout picture of the placed design
 image-place: place
 	QT_QPA_PLATFORM=offscreen IMAGE_DEF=$(PLACED_DEF) IMAGE_FILE=build/layout_placed.png \
@@ -174,7 +193,7 @@ image-route: final
 .PHONY: image-route
 
 # Continuous integration: every step runs, and the summary counts them
-CI_STEPS = signoff-ci test-checks place check-placed timing-place check-floorplan early equivalence
+CI_STEPS = signoff-ci eco-bench test-checks place check-placed timing-place check-floorplan early equivalence
 ci:
 	@passed=0; failed=0; failures=""; \
 	for step in $(CI_STEPS); do \
@@ -368,21 +387,30 @@ case-reset-x:
 	$(call expect_failure,case-reset-x,$(MAKE) --no-print-directory reset-bench RESET_OUT=$(SCRIPTS_OUT)/case-reset-x \
 	    RESET_RUN=rtl RESET_SIMULATE=SIMULATE RESET_FILES=tests/cases/reset_x_unreset_bvalid.sv,reset_x: s_axi_bvalid is x)
 
-# Whole sign-off: rebuild to GDS and the hand-off views, run the sign-off
-# command, then the project's own scripts for what it doesn't measure. Every
-# step runs; the summary counts them and the target fails on any miss.
+# Whole sign-off: rebuild 1.0 to GDS and the hand-off views, run the
+# sign-off command and the own scripts for what it doesn't measure, then
+# apply ECO 1 and do the same on its layout. Every step runs; the summary
+# counts the steps of each configuration and the target fails on any miss.
 SIGNOFF_STEPS = signoff-run check-floorplan gray-report clock-report vt-share scan-sim reset-x views-check
+SIGNOFF_ECO_STEPS = eco-synth eco-final eco-views signoff-run-eco1 $(ECO_CHECKS)
 signoff-run: final views
 	signoff run $(SIGNOFF_CONFIG) --out build/signoff/mbrc | tee build/signoff-run.log
 	@tail -n 1 build/signoff-run.log | grep -q '^SIGNOFF PASS' \
 	    || { echo "signoff-run: not signed off"; exit 1; }
 signoff: final views
-	@passed=0; failed=0; failures=""; \
-	for step in $(SIGNOFF_STEPS); do \
-	    echo "=== signoff step $$step"; \
-	    if $(MAKE) --no-print-directory $$step; then passed=$$((passed + 1)); \
-	    else failed=$$((failed + 1)); failures="$$failures $$step"; fi; \
+	@passed=0; failed=0; failures=""; summary=""; \
+	for configuration in 1.0 eco1; do \
+	    if [ $$configuration = 1.0 ]; then steps="$(SIGNOFF_STEPS)"; else steps="$(SIGNOFF_ECO_STEPS)"; fi; \
+	    step_passed=0; step_failed=0; \
+	    for step in $$steps; do \
+	        echo "=== signoff $$configuration step $$step"; \
+	        if $(MAKE) --no-print-directory $$step; then step_passed=$$((step_passed + 1)); \
+	        else step_failed=$$((step_failed + 1)); failures="$$failures $$step"; fi; \
+	    done; \
+	    summary="$$summary=== signoff $$configuration: $$step_passed passed, $$step_failed failed\n"; \
+	    passed=$$((passed + step_passed)); failed=$$((failed + step_failed)); \
 	done; \
+	printf "$$summary"; \
 	echo "=== signoff failures:$${failures:- none}"; \
 	echo "$$passed passed, $$failed failed"; \
 	test $$failed -eq 0
@@ -411,4 +439,5 @@ CHECK_CASES += case-placed-unmatched case-placed-unclocked
 
 include tests/bench_cases.mk
 include scripts/views_check.mk
+include eco/eco_checks.mk
 include eco/eco.mk

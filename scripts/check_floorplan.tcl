@@ -39,8 +39,8 @@ proc setting {name} {
     return $value
 }
 
-# Read the kit's abstracts and CHECK_DEF, a floorplan or a placed design as
-# CHECK_STAGE says
+# Read the kit's abstracts and CHECK_DEF, a floorplan, a placed or a final
+# design as CHECK_STAGE says
 set platform $::env(FLOW_HOME)/platforms/asap7
 read_lef $platform/lef/asap7_tech_1x_201209.lef
 foreach threshold {L R SL} {
@@ -95,7 +95,8 @@ if {[wanted utilization]} {
         expect utilization {$utilization >= 45.0 && $utilization <= 55.0} \
             [format "%.1f%% at the floorplan, within 45 to 55" $utilization]
     } else {
-        expect utilization {$utilization <= 70.0} [format "%.1f%% after placement, at most 70" $utilization]
+        expect utilization {$utilization <= 70.0} [format "%.1f%% %s, at most 70" $utilization \
+            [expr {$::env(CHECK_STAGE) eq "final" ? "in the final design" : "after placement"}]]
     }
 }
 
@@ -209,34 +210,58 @@ if {[wanted macros]} {
     }
 }
 
+# Collect the routed signal segments on M7 and above: net, routing level and box in um
+set wire_shapes [odb::dbWireShapeItr]
+set wire_shape [odb::dbShape]
+set high_segments {}
+if {[wanted layers] || [wanted bands]} {
+    foreach net [$block getNets] {
+        if {[$net getSigType] in {POWER GROUND}} continue
+        set wire [$net getWire]
+        if {$wire eq "NULL"} continue
+        $wire_shapes begin $wire
+        while {[$wire_shapes next $wire_shape]} {
+            if {[$wire_shape isVia]} continue
+            set level [[$wire_shape getTechLayer] getRoutingLevel]
+            if {$level >= 7} { lappend high_segments [list [$net getName] $level [box_um $wire_shape]] }
+        }
+    }
+}
+
 # Routing layers: signals on M1 to M7
 if {[wanted layers]} {
     set low [setting MIN_ROUTING_LAYER]
     set high [setting MAX_ROUTING_LAYER]
     expect layers {$high eq "M7"} "signals route up to $high"
     expect layers {[regexp {^M[1-7]$} $low]} "signals route from $low"
-    set above {}
-    foreach net [$block getNets] {
-        if {[$net getSigType] in {POWER GROUND}} continue
-        set wire [$net getWire]
-        if {$wire eq "NULL"} continue
-        foreach shape [$wire getShapes] {
-            if {[$shape isVia]} continue
-            if {[[$shape getTechLayer] getRoutingLevel] > 7} { lappend above [$net getName] }
-        }
-    }
-    expect layers {[llength $above] == 0} "no signal wire above M7"
+    set above [lsort -unique [lmap segment $high_segments {
+        if {[lindex $segment 1] <= 7} continue
+        lindex $segment 0
+    }]]
+    expect layers {[llength $above] == 0} \
+        "no signal wire above M7 ([llength $above] found[expr {[llength $above] ? ", such as [lindex $above 0]" : ""}])"
 }
 
-# Bands: three full-height M7 blockages, a ninth of the width each, over no macro
+# Bands: three full-height M7 blockages, a ninth of the width each, over no
+# macro. The flow's final report deletes the routing obstructions, so a final
+# DEF is held to the plan's bands instead.
 set bands {}
-foreach obstruction [$block getObstructions] {
-    set box [$obstruction getBBox]
-    if {[[$box getTechLayer] getName] eq "M7"} { lappend bands [box_um $box] }
+if {$::env(CHECK_STAGE) eq "final"} {
+    foreach band [plan_bands] {
+        lassign $band left right
+        lappend bands [list $left 0.0 $right $height]
+    }
+    set band_source "from the plan, as a final DEF keeps no obstructions"
+} else {
+    foreach obstruction [$block getObstructions] {
+        set box [$obstruction getBBox]
+        if {[[$box getTechLayer] getName] eq "M7"} { lappend bands [box_um $box] }
+    }
+    set band_source "found"
 }
 set bands [lsort -real -index 0 $bands]
 if {[wanted bands]} {
-    expect bands {[llength $bands] == 3} "three reserved M7 bands ([llength $bands] found)"
+    expect bands {[llength $bands] == 3} "three reserved M7 bands ([llength $bands] $band_source)"
     foreach band $bands {
         lassign $band x0 y0 x1 y1
         set label [format "band %.2f to %.2f um" $x0 $x1]
@@ -248,16 +273,13 @@ if {[wanted bands]} {
         }
         expect bands {[llength $over] == 0} "$label lies over no macro"
         set crossing {}
-        foreach net [$block getNets] {
-            set wire [$net getWire]
-            if {$wire eq "NULL" || [$net getSigType] in {POWER GROUND}} continue
-            foreach shape [$wire getShapes] {
-                if {![$shape isVia] && [[$shape getTechLayer] getName] eq "M7" && [overlaps $band [box_um $shape]]} {
-                    lappend crossing [$net getName]
-                }
-            }
+        foreach segment $high_segments {
+            lassign $segment net level box
+            if {$level == 7 && [overlaps $band $box]} { lappend crossing $net }
         }
-        expect bands {[llength $crossing] == 0} "$label carries no signal of the block"
+        set crossing [lsort -unique $crossing]
+        expect bands {[llength $crossing] == 0} \
+            "$label carries no signal of the block ([llength $crossing] found[expr {[llength $crossing] ? ", such as [lindex $crossing 0]" : ""}])"
     }
 }
 
@@ -295,7 +317,7 @@ if {[wanted straps]} {
 
 # Scan chains: each within one clock domain, core chains balanced, none
 # ending on a synchronizer's first stage, every scan flop on a chain
-if {[wanted chains] && $::env(CHECK_STAGE) eq "placed"} {
+if {[wanted chains] && $::env(CHECK_STAGE) in {placed final}} {
     # Returns the clock port behind a clock pin
     proc clock_source {iterm} {
         set net [$iterm getNet]
