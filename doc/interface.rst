@@ -366,7 +366,11 @@ bands alone.  A sample of a muted band leaves with I, Q and the saturation
 bit at 0.  Its band, marker and trigger bits, its cycle in the stream and
 ``out_valid`` are exactly as they would be without the mute, and the other
 bands are not changed.  The mute is applied where a sample enters the output
-register, so it adds no cycle and needs no stop or new alignment.
+register, so it adds no cycle and needs no stop or new alignment.  Nothing
+ahead of the output register sees it: the image of a band is still
+cancelled with its partner's samples as they were computed, muted or not,
+and ``RANGE_ERR`` and the other status bits of a muted band are set as
+without the mute.
 
 A write takes effect at a fixed edge.  Take the ``axi_clk`` rising edge at
 which ``s_axi_bvalid`` rises for the ``MUTE`` write as ``core_clk`` edge 0

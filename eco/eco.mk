@@ -96,3 +96,21 @@ eco-paths:
 	done
 	@cat $(ECO_DIR)/paths/$(PATHS_VARIANT)_slow.txt $(ECO_DIR)/paths/$(PATHS_VARIANT)_fast.txt
 .PHONY: eco-paths
+
+# The patched bench's mute run on two faulty output registers: the mute one
+# cycle late, and pipe 1's two mute bits swapped
+ECO_BENCH_FILES = $(shell python3 -c 'import json; print(" ".join(json.load(open("$(ECO_DIR)/design.json"))["bench"]["files"]))')
+eco_bench_case = $(MAKE) --no-print-directory bench-case BENCH_CASE=$(1) BENCH_PLUSARGS=+test=mute \
+    BENCH_INCLUDE="-I$(ECO_SRC)/tb -I$(ECO_SRC)/model" BENCH_FILES="$(ECO_BENCH_FILES)" \
+    BENCH_DESIGN="$(patsubst $(ECO_SRC)/rtl/mbrc_output.sv,tests/cases/$(1)/mbrc_output.sv,$(ECO_RTL_FILES))"
+
+.PHONY: case-mute-late case-mute-swapped
+CHECK_CASES += case-mute-late case-mute-swapped
+
+case-mute-late: SCRIPTS_OUT := $(BENCH_WORK)
+case-mute-late: eco-source
+	$(call expect_failure,case-mute-late,$(call eco_bench_case,mute_late),^ERROR: .*the first sample of its band tag after MUTE [01]{4} to [01]{4})
+
+case-mute-swapped: SCRIPTS_OUT := $(BENCH_WORK)
+case-mute-swapped: eco-source
+	$(call expect_failure,case-mute-swapped,$(call eco_bench_case,mute_swapped),^ERROR: .*with MUTE 0110 fits one half)

@@ -1,3 +1,99 @@
+diff --git a/design.json b/design.json
+index 6846533..1a8c0e3 100644
+--- a/design.json
++++ b/design.json
+@@ -107,7 +107,8 @@
+       "+test=delay",
+       "+test=deskew",
+       "+test=saturation",
+-      "+test=registers"
++      "+test=registers",
++      "+test=mute"
+     ]
+   },
+   "spec": "doc/interface.rst",
+diff --git a/model/mbrc_model.sv b/model/mbrc_model.sv
+index 86809ab..c1a299b 100644
+--- a/model/mbrc_model.sv
++++ b/model/mbrc_model.sv
+@@ -135,6 +135,7 @@ package mbrc_model_pkg;
+   class mbrc_settings;
+     int delay [BANDS];
+     bit mirror [BANDS];
++    bit mute [BANDS];
+     int offset [BANDS];
+     int increment [BANDS];
+     bit [255:0] coefficient [2][PHASES];
+@@ -150,6 +151,7 @@ package mbrc_model_pkg;
+       for (int k = 0; k < BANDS; k++) begin
+         delay[k] = 0;
+         mirror[k] = k % 2 == 1;
++        mute[k] = 0;
+         offset[k] = 0;
+         increment[k] = 0;
+       end
+@@ -170,6 +172,7 @@ package mbrc_model_pkg;
+       for (int k = 0; k < BANDS; k++) begin
+         copy.delay[k] = delay[k];
+         copy.mirror[k] = mirror[k];
++        copy.mute[k] = mute[k];
+         copy.offset[k] = offset[k];
+         copy.increment[k] = increment[k];
+       end
+@@ -192,6 +195,8 @@ package mbrc_model_pkg;
+     int delay_change_value [BANDS][$];
+     int mirror_change_index [BANDS][$];
+     int mirror_change_value [BANDS][$];
++    int mute_change_index [BANDS][$];
++    int mute_change_value [BANDS][$];
+     int offset_change_index [BANDS][$];
+     int offset_change_value [BANDS][$];
+     int increment_change_index [BANDS][$];
+@@ -256,6 +261,20 @@ package mbrc_model_pkg;
+       return value;
+     endfunction
+ 
++    function void add_mute_change(int band, int index, bit value);
++      mute_change_index[band].push_back(index);
++      mute_change_value[band].push_back(value);
++    endfunction
++
++    function bit mute_at(int band, int index);
++      bit value;
++      value = settings.mute[band];
++      for (int c = 0; c < mute_change_index[band].size(); c++)
++        if (index >= mute_change_index[band][c])
++          value = mute_change_value[band][c];
++      return value;
++    endfunction
++
+     function void add_offset_change(int band, int index, int value);
+       offset_change_index[band].push_back(index);
+       offset_change_value[band].push_back(value & 'hffff);
+@@ -411,9 +430,22 @@ package mbrc_model_pkg;
+         step();
+     endfunction
+ 
++    // The mute acts where a sample enters the output register, so it is applied here and
++    // not in step(): a change may then be placed at a sample that step() has computed.
++    function result_t sent(int band, int index);
++      result_t result;
++      result = out[band][index];
++      if (mute_at(band, index)) begin
++        result.i = 0;
++        result.q = 0;
++        result.saturated = 0;
++      end
++      return result;
++    endfunction
++
+     // output word of one pipe half, and of both halves in one cycle
+     function bit [31:0] half_word(int band, int index);
+-      return pack_result(out[band][index]);
++      return pack_result(sent(band, index));
+     endfunction
+ 
+     function bit [63:0] out_word(int index, int band_b);
 diff --git a/rtl/mbrc.sv b/rtl/mbrc.sv
 index b7cf2b6..9f20b93 100644
 --- a/rtl/mbrc.sv
@@ -139,3 +235,575 @@ index 6a9ef0f..f880253 100644
    end
  
  endmodule
+diff --git a/tb/mbrc_model_selftest.sv b/tb/mbrc_model_selftest.sv
+index 9b989c7..f85bab9 100644
+--- a/tb/mbrc_model_selftest.sv
++++ b/tb/mbrc_model_selftest.sv
+@@ -254,6 +254,46 @@ module mbrc_model_selftest;
+       end
+     end
+ 
++    // check the mute: I, Q and saturation zero from the sample given, tags kept
++    $display("selftest: band mute");
++    begin
++      static int wide_taps [TAPS] = '{2047, 2047, 2047, 2047, 2047, 2047};
++      settings = new();
++      fill_all(settings, identity, no_image);
++      settings.mute[2] = 1;
++      model = new(settings);
++      random_input(model, 80, 19);
++      model.add_trigger(25, 'h0);
++      model.add_mute_change(0, 20, 1);
++      model.add_mute_change(2, 30, 0);
++      model.run(80);
++      for (int m = 2; m < 80; m++)
++        for (int k = 0; k < BANDS; k++) begin
++          result_t sent;
++          bit muted;
++          muted = k == 0 ? m >= 20 : k == 2 ? m < 30 : 0;
++          sent = model.sent(k, m);
++          expect_equal($sformatf("mute I band %0d m %0d", k, m), sent.i, muted ? 0 : model.out[k][m].i);
++          expect_equal($sformatf("mute Q band %0d m %0d", k, m), sent.q, muted ? 0 : model.out[k][m].q);
++          expect_equal($sformatf("mute marker band %0d m %0d", k, m), sent.marker,
++                       m == 2 || m == 66);
++          expect_equal($sformatf("mute trigger band %0d m %0d", k, m), sent.trigger, m == 25);
++          expect_equal($sformatf("mute band bit %0d m %0d", k, m), sent.band, k % 2);
++        end
++      expect_equal("muted half word", model.half_word(0, 66), 32'h2000_0000);
++
++      // a saturated sample leaves without its flag
++      fill_all(settings, wide_taps, no_image);
++      settings.mute[2] = 0;
++      model = new(settings);
++      constant_input(model, 10, 511, -512);
++      model.add_mute_change(1, 8, 1);
++      model.run(10);
++      expect_equal("saturation before the mute", model.out[1][8].saturated, 1);
++      expect_equal("saturation flag muted", model.sent(1, 8).saturated, 0);
++      expect_equal("saturation flag of band 0 kept", model.sent(0, 8).saturated, 1);
++    end
++
+     if (errors == 0)
+       $display("selftest: %0d checks passed", checks);
+     else
+diff --git a/tb/mbrc_tb.sv b/tb/mbrc_tb.sv
+index e295477..6dd133b 100644
+--- a/tb/mbrc_tb.sv
++++ b/tb/mbrc_tb.sv
+@@ -135,6 +135,7 @@ module mbrc_tb;
+   `include "mbrc_tb_buffers.svh"
+   `include "mbrc_tb_tests.svh"
+   `include "mbrc_tb_tests_resets.svh"
++  `include "mbrc_tb_tests_mute.svh"
+ 
+   // verdict
+   task automatic finish_run();
+@@ -206,6 +207,7 @@ module mbrc_tb;
+       "deskew":      test_deskew();
+       "saturation":  test_saturation();
+       "registers":   test_registers();
++      "mute":        test_mute();
+       default:       fail($sformatf("unknown test %s", test_name));
+     endcase
+     finish_run();
+diff --git a/tb/mbrc_tb_axi.svh b/tb/mbrc_tb_axi.svh
+index 9f9de70..0520014 100644
+--- a/tb/mbrc_tb_axi.svh
++++ b/tb/mbrc_tb_axi.svh
+@@ -6,6 +6,7 @@
+   localparam logic [15:0] STATUS_ADDRESS = 16'h08;
+   localparam logic [15:0] EVENTS_ADDRESS = 16'h0C;
+   localparam logic [15:0] MIRROR_ADDRESS = 16'h10;
++  localparam logic [15:0] MUTE_ADDRESS = 16'h14;
+   localparam logic [15:0] DELAY_ADDRESS = 16'h20;
+   localparam logic [15:0] OFFSET_ADDRESS = 16'h30;
+   localparam logic [15:0] INC_ADDRESS = 16'h40;
+@@ -69,6 +70,9 @@
+     else if (word == MIRROR_ADDRESS)
+       for (int k = 0; k < BANDS; k++)
+         shadow.mirror[k] = data[k];
++    else if (word == MUTE_ADDRESS)
++      for (int k = 0; k < BANDS; k++)
++        shadow.mute[k] = data[k];
+     else if (word >= DELAY_ADDRESS && word < DELAY_ADDRESS + 16)
+       shadow.set_delay((word - DELAY_ADDRESS) / 4, int'(data[8:0]));
+     else if (word >= OFFSET_ADDRESS && word < OFFSET_ADDRESS + 16)
+diff --git a/tb/mbrc_tb_check.svh b/tb/mbrc_tb_check.svh
+index b6e035a..d639c4e 100644
+--- a/tb/mbrc_tb_check.svh
++++ b/tb/mbrc_tb_check.svh
+@@ -23,6 +23,7 @@
+   bit ignore_until_gap = 0;
+   bit end_at_gap = 0;
+   int mismatches = 0;
++  string start_miss = "";
+ 
+   // triggers as sampled by the block, oldest first
+   longint trigger_edge [$];
+@@ -30,6 +31,19 @@
+   int trigger_flags_seen = 0;
+   int replaced_triggers = 0;
+ 
++  // MUTE writes followed to their edge. Edge 0 is the core edge at which s_axi_bvalid rises
++  // for the write, and a band takes the new value from its first sample loaded after it.
++  bit mute_write_due = 0;
++  bit [3:0] mute_write_value;
++  longint mute_edge = -1;
++  bit [3:0] mute_from;
++  bit [3:0] mute_to;
++  bit [1:0] mute_tags_due = '0;
++  int mute_first_edge [2];
++  int mute_edges_seen [2] = '{0, 0};
++  int mute_boundary_index [2] = '{-1, -1};
++  int quiet_cycles = 0;
++
+   // statistics
+   bit counting = 0;
+   longint counted_cycles = 0;
+@@ -85,6 +99,55 @@
+     return 0;
+   endfunction
+ 
++  // write MUTE and let the monitor place the change in the running segment
++  task automatic write_mute(logic [3:0] value, bit at_once = 0);
++    logic [1:0] response;
++    mute_write_value = value;
++    mute_write_due = 1;
++    axi_write(MUTE_ADDRESS, value, response, 4'hF, at_once, 1);
++  endtask
++
++  // Look for the response of a MUTE write. After 24 quiet cycles the stream has ended, and
++  // the next segment takes the value from the settings that it starts with.
++  function automatic void follow_mute_write();
++    quiet_cycles = out_valid === 1 ? 0 : quiet_cycles + 1;
++    if (quiet_cycles >= 24)
++      mute_tags_due = '0;
++    if (mute_write_due && s_axi_bvalid === 1) begin
++      mute_write_due = 0;
++      mute_edge = cycle;
++      for (int k = 0; k < BANDS; k++)
++        mute_from[k] = shadow.mute[k];
++      mute_to = mute_write_value;
++      mute_tags_due = quiet_cycles >= 24 ? 2'b00 : 2'b11;
++      mute_first_edge = '{-1, -1};
++    end
++  endfunction
++
++  // Place a pending MUTE change at the first sample of its band tag loaded after edge 0. The
++  // model must not run here, because the trigger of this sample is added after.
++  function automatic void place_mute_change(bit band, int index, longint load_edge);
++    if (!mute_tags_due[band] || load_edge <= mute_edge)
++      return;
++    mute_tags_due[band] = 0;
++    mute_first_edge[band] = int'(load_edge - mute_edge);
++    mute_boundary_index[band] = index;
++    for (int c = 0; c < candidates.size(); c++) begin
++      candidates[c].add_mute_change(band, index, mute_to[band]);
++      candidates[c].add_mute_change(band + 2, index, mute_to[band + 2]);
++    end
++    if (mute_tags_due == 0) begin
++      for (int b = 0; b < 2; b++)
++        if (mute_first_edge[b] == 1)
++          mute_edges_seen[b]++;
++      note($sformatf("MUTE %04b to %04b, response at edge %0d: first new samples at edge %0d (band tag 0) and %0d (band tag 1)",
++                     mute_from, mute_to, mute_edge, mute_first_edge[0], mute_first_edge[1]));
++      if (mute_first_edge[0] + mute_first_edge[1] != 3)
++        fail($sformatf("MUTE %04b to %04b: first new samples at edges %0d and %0d, expected 1 and 2 in a running stream",
++                       mute_from, mute_to, mute_first_edge[0], mute_first_edge[1]));
++    end
++  endfunction
++
+   // fill a model with the aligned input it needs up to sample index
+   function automatic void feed(mbrc_model model, int marker_word, int index);
+     for (int k = 0; k < BANDS; k++)
+@@ -262,18 +325,28 @@
+     mbrc_model kept [$];
+     int kept_word [$];
+     int low;
++    int best_halves;
+     low = cause_word - 2 * MARKER_PERIOD;
+     if (low < 0)
+       low = 0;
+     low = (low + MARKER_PERIOD - 1) / MARKER_PERIOD * MARKER_PERIOD;
++    start_miss = "";
++    best_halves = 0;
+     for (int marker_word = low; marker_word <= source_now(); marker_word += MARKER_PERIOD) begin
+       mbrc_model model;
++      bit [63:0] expected;
+       model = new(shadow.clone());
+       if (phase >= 0 && sampled_edge >= load_edge - 24)
+         model.add_trigger(2, phase);
+-      if (expected_word(model, marker_word, 0, 2) === word) begin
++      expected = expected_word(model, marker_word, 0, 2);
++      if (expected === word) begin
+         kept.push_back(model);
+         kept_word.push_back(marker_word);
++      end else if ((expected[31:0] === word[31:0]) + (expected[63:32] === word[63:32]) > best_halves) begin
++        best_halves = (expected[31:0] === word[31:0]) + (expected[63:32] === word[63:32]);
++        start_miss = $sformatf(", the alignment on marker word %0d with MUTE %0b%0b%0b%0b fits one half and expects %s",
++                               marker_word, shadow.mute[3], shadow.mute[2], shadow.mute[1],
++                               shadow.mute[0], describe_word(expected));
+       end
+     end
+     if (kept.size() == 0)
+@@ -287,6 +360,8 @@
+     expect_band = 1;
+     segment_start_edge = load_edge;
+     segment_start_time = $realtime - period_ns / 2.0;
++    mute_tags_due = '0;
++    mute_boundary_index = '{-1, -1};
+     mask_low.delete();
+     mask_high.delete();
+     segments++;
+@@ -301,14 +376,28 @@
+     return 1;
+   endfunction
+ 
+-  function automatic void report_mismatch(bit [63:0] word, bit band, int index);
++  function automatic void report_mismatch(bit [63:0] word, bit band, int index,
++                                         longint load_edge);
++    string boundary;
+     mismatches++;
++
++    // name a sample next to a MUTE change, with its edge counted from the write response
++    boundary = "";
++    if (mute_tags_due[band] && load_edge <= mute_edge && load_edge >= mute_edge - 1)
++      boundary = $sformatf(", the last sample of its band tag before MUTE %04b to %04b, loaded at edge %0d",
++                           mute_from, mute_to, load_edge - mute_edge);
++    else if (!mute_tags_due[band] && index == mute_boundary_index[band])
++      boundary = $sformatf(", the first sample of its band tag after MUTE %04b to %04b, loaded at edge %0d",
++                           mute_from, mute_to, mute_first_edge[band]);
+     if (segment_active && candidates.size() > 0)
+-      fail($sformatf("output band tag %0b sample %0d of the alignment on marker word %0d: got %s, expected %s",
++      fail($sformatf("output band tag %0b sample %0d of the alignment on marker word %0d: got %s, expected %s%0s",
+                      band, index, candidate_word[0], describe_word(word),
+-                     describe_word(expected_word(candidates[0], candidate_word[0], band, index))));
++                     describe_word(expected_word(candidates[0], candidate_word[0], band, index)),
++                     boundary));
+     else
+-      fail($sformatf("valid output that no alignment explains: got %s", describe_word(word)));
++      fail($sformatf("valid output that no alignment explains: got %s%0s", describe_word(word),
++                     start_miss));
++    start_miss = "";
+   endfunction
+ 
+   function automatic void take_output(bit [63:0] word, longint load_edge);
+@@ -326,6 +415,8 @@
+     index = band == 0 ? segment_index + 1 : segment_index;
+ 
+     // the running segment
++    if (segment_active && band == expect_band)
++      place_mute_change(band, index, load_edge);
+     if (segment_active && band == expect_band && match_segment(word, band, index, phase)) begin
+       if (band == 1 && !previous_valid)
+         fail($sformatf("out_valid dropped inside the pair of sample %0d", index));
+@@ -346,7 +437,7 @@
+     end
+ 
+     // neither: report, then follow the first candidate to list later samples too
+-    report_mismatch(word, band, index);
++    report_mismatch(word, band, index, load_edge);
+     if (segment_active && band == expect_band) begin
+       candidates = '{candidates[0]};
+       candidate_word = '{candidate_word[0]};
+@@ -361,6 +452,7 @@
+   // sample the outputs between edges
+   always @(negedge core_clk)
+     if (started) begin
++      follow_mute_write();
+       if (counting) begin
+         counted_cycles++;
+         if (out_valid === 1)
+diff --git a/tb/mbrc_tb_lanes.svh b/tb/mbrc_tb_lanes.svh
+index ac28b21..c1ef3e3 100644
+--- a/tb/mbrc_tb_lanes.svh
++++ b/tb/mbrc_tb_lanes.svh
+@@ -14,6 +14,7 @@
+   int lane_word [4] = '{-1, -1, -1, -1};
+   bit [3:0] rx_running = 4'hF;
+   real lane_period [4] = '{4.0, 4.0, 4.0, 4.0};
++  real lane_stretch [4] = '{0.0, 0.0, 0.0, 0.0};
+ 
+   // when each lane took the words of each marker and the word after it
+   realtime marker_write_time [4][int];
+@@ -97,6 +98,7 @@
+   endtask
+ 
+   task automatic run_lane(int k);
++    real stretch;
+     #(lane_phase[k] * period_ns);
+     forever begin
+       lane_slot[k]++;
+@@ -105,10 +107,12 @@
+         if (lane_valid[k] && lane_word[k] >= 0 && lane_word[k] % MARKER_PERIOD <= 1)
+           marker_write_time[k][lane_word[k]] = $realtime;
+       end
+-      #(lane_period[k] / 2.0 * period_ns);
++      stretch = lane_stretch[k];
++      lane_stretch[k] = 0.0;
++      #((lane_period[k] + stretch) / 2.0 * period_ns);
+       rx_clk[k] = 0;
+       drive_lane(k);
+-      #(lane_period[k] / 2.0 * period_ns);
++      #((lane_period[k] + stretch) / 2.0 * period_ns);
+     end
+   endtask
+ 
+@@ -183,6 +187,13 @@
+     note($sformatf("lane %0d ran %0d words ahead", k, lane_slot[k] - lane_slot[0]));
+   endtask
+ 
++  // Stretch the next clock period of every lane by a number of core periods. No word is lost,
++  // and the read pattern can move against axi_clk.
++  task automatic lanes_stretch(real cycles);
++    for (int k = 0; k < 4; k++)
++      lane_stretch[k] = cycles;
++  endtask
++
+   // all lanes pause together, so the stream pauses without losing alignment
+   task automatic source_pause(int words);
+     for (int k = 0; k < 4; k++)
+diff --git a/tb/mbrc_tb_tests_mute.svh b/tb/mbrc_tb_tests_mute.svh
+new file mode 100644
+index 0000000..f4068c5
+--- /dev/null
++++ b/tb/mbrc_tb_tests_mute.svh
+@@ -0,0 +1,184 @@
++// Mantova-BRC testbench: band mute run
++
++  // muted samples seen, and those of them that carried a marker, a trigger or saturation
++  int muted_samples [BANDS] = '{0, 0, 0, 0};
++  int muted_markers = 0;
++  int muted_triggers = 0;
++  int muted_saturations = 0;
++
++  // count the muted samples of the running segment before it ends
++  function automatic void count_muted();
++    mbrc_model model;
++    if (candidates.size() == 0) begin
++      fail("no segment to count muted samples in");
++      return;
++    end
++    model = candidates[0];
++    for (int k = 0; k < BANDS; k++)
++      for (int m = 2; m < model.count; m++)
++        if (model.mute_at(k, m)) begin
++          muted_samples[k]++;
++          muted_markers += model.out[k][m].marker;
++          muted_triggers += model.out[k][m].trigger;
++          muted_saturations += model.out[k][m].saturated;
++        end
++  endfunction
++
++  // write MUTE while streaming, read it back and let the stream run
++  task automatic mute_step(logic [3:0] value, int pairs);
++    write_mute(value);
++    reg_expect(MUTE_ADDRESS, value, $sformatf("MUTE after a write of %04b", value));
++    wait_pairs(pairs);
++  endtask
++
++  task automatic test_mute();
++    logic [31:0] data;
++    logic [31:0] old_value;
++    logic [1:0] response;
++    real samples_per_cycle;
++    int same_cycle;
++
++    // MUTE written while stopped applies from the first sample
++    reset_all();
++    make_coefficients(COEFFICIENTS_SATURATING);
++    note("loading the coefficient memories");
++    load_coefficients();
++    write_band_settings('{0, 1, 0, 2}, '{0, 'h2000, 'h4000, 'h6000}, '{'h400, 'h3F0, 'h410, 'h3E0},
++                        4'h6);
++    write_mute(4'h6);
++    reg_expect(MUTE_ADDRESS, 'h6, "MUTE written while stopped");
++    enable_stream("first enable with bands 1 and 2 muted");
++    wait_aligned();
++    wait_pairs(40);
++
++    // single bands while streaming
++    mute_step(4'h0, 40);
++    mute_step(4'h4, 70);
++    mute_step(4'h0, 30);
++
++    // Stretch one lane clock period by five core periods. The buffers run dry, and the reads
++    // resume at the other phase of axi_clk, so band tag 0 now comes first after edge 0.
++    lanes_stretch(5.0);
++    wait_pairs(30);
++
++    // conjugate pairs, with a trigger on muted samples
++    write_mute(4'h3);
++    reg_expect(MUTE_ADDRESS, 'h3, "MUTE after a write of 0011");
++    wait_pairs(20);
++    fire_trigger('h3000);
++    wait_pairs(50);
++    write_mute(4'hC);
++    reg_expect(MUTE_ADDRESS, 'hC, "MUTE after a write of 1100");
++    wait_pairs(20);
++    fire_trigger('h9000);
++    wait_pairs(50);
++
++    // every band muted: out_valid and the tags go on as before
++    write_mute(4'hF);
++    measure_throughput(200, samples_per_cycle);
++    if (samples_per_cycle < 1.99)
++      fail($sformatf("%0.3f samples per cycle with every band muted, expected 2", samples_per_cycle));
++    reg_expect(MUTE_ADDRESS, 'hF, "MUTE after a write of 1111");
++    mute_step(4'h0, 30);
++
++    // a write and a read accepted in the same cycle: the read returns the old value
++    same_cycle = 0;
++    for (int i = 0; i < 3; i++) begin
++      logic [3:0] value;
++      value = i == 0 ? 4'h9 : i == 1 ? 4'h6 : 4'h2;
++      reg_read(MUTE_ADDRESS, old_value);
++      fork
++        write_mute(value);
++        reg_read(MUTE_ADDRESS, data);
++      join
++      if (read_accept_edge == write_accept_edge)
++        same_cycle++;
++      if (read_accept_edge <= write_accept_edge ? data !== old_value : data !== value)
++        fail($sformatf("read of MUTE accepted at edge %0d with the write of %04b at edge %0d returned 0x%08h",
++                       read_accept_edge, value, write_accept_edge, data));
++      else
++        note($sformatf("write and read of MUTE accepted at edges %0d and %0d, read 0x%08h",
++                       write_accept_edge, read_accept_edge, data));
++      reg_expect(MUTE_ADDRESS, value, "MUTE after the write and read");
++      wait_pairs(30);
++    end
++    if (same_cycle == 0)
++      fail("no write and read of MUTE were accepted in the same cycle");
++    count_muted();
++
++    // a write during a core reset completes and applies after the new alignment
++    fork
++      pulse_core_reset(30.0 * period_ns);
++      begin
++        wait_cycles(8);
++        write_mute(4'hA);
++        if (core_rst_n)
++          fail("the MUTE write meant for the core reset completed after it");
++        reg_expect(MUTE_ADDRESS, 'hA, "MUTE written during a core reset");
++      end
++    join
++    wait_aligned();
++    wait_pairs(60);
++    mute_step(4'h5, 40);
++    count_muted();
++
++    // a core reset alone keeps MUTE
++    pulse_core_reset(10.0 * period_ns);
++    reg_expect(MUTE_ADDRESS, 'h5, "MUTE after a core reset");
++    wait_aligned();
++    wait_pairs(60);
++    mute_step(4'hA, 40);
++    count_muted();
++
++    // a write presented in the first cycle after axi_rst_n waits for ready
++    axi_tick();
++    assert_axi_reset();
++    shadow.reset_registers();
++    enabled = 0;
++    expect_quiet(cycle + 40);
++    repeat (4)
++      axi_tick();
++    axi_rst_n = 1;
++    write_mute(4'h5, 1);
++    if (ready_wait_ticks > 6)
++      fail($sformatf("MUTE write at the release of axi_rst_n accepted after %0d axi cycles",
++                     ready_wait_ticks));
++    else
++      note($sformatf("MUTE write presented at the release of axi_rst_n accepted after %0d axi cycles",
++                     ready_wait_ticks));
++    reg_expect(MUTE_ADDRESS, 'h5, "MUTE written at the release of axi_rst_n");
++
++    // a second pulse clears it, seen by a read presented at the release
++    axi_tick();
++    assert_axi_reset();
++    shadow.reset_registers();
++    repeat (3)
++      axi_tick();
++    axi_rst_n = 1;
++    axi_read(MUTE_ADDRESS, data, response, 1);
++    if (response !== OKAY || data !== 0 || ready_wait_ticks > 6)
++      fail($sformatf("MUTE read at the release of axi_rst_n: response %02b, data 0x%08h after %0d axi cycles",
++                     response, data, ready_wait_ticks));
++    else
++      note($sformatf("MUTE read at the release of axi_rst_n: 0x%08h after %0d axi cycles", data,
++                     ready_wait_ticks));
++
++    // the stream starts again with no band muted
++    enable_stream("enable after axi_rst_n");
++    wait_aligned();
++    wait_pairs(60);
++    expect_events(0, "after the mute run");
++
++    // confirm that the run reached the cases it was written for
++    note($sformatf("muted samples per band %0d %0d %0d %0d, with a marker %0d, a trigger %0d, saturation %0d",
++                   muted_samples[0], muted_samples[1], muted_samples[2], muted_samples[3],
++                   muted_markers, muted_triggers, muted_saturations));
++    if (muted_samples[0] == 0 || muted_samples[1] == 0 || muted_samples[2] == 0 ||
++        muted_samples[3] == 0)
++      fail("some band was never muted");
++    if (muted_markers == 0 || muted_triggers == 0 || muted_saturations == 0)
++      fail("no muted sample carried a marker, a trigger or saturation");
++    if (mute_edges_seen[0] == 0 || mute_edges_seen[1] == 0)
++      fail($sformatf("band tag 0 took the new MUTE value at edge 1 in %0d writes and band tag 1 in %0d, expected both",
++                     mute_edges_seen[0], mute_edges_seen[1]));
++  endtask
+diff --git a/tb/mbrc_tb_tests_resets.svh b/tb/mbrc_tb_tests_resets.svh
+index 05a5468..faee39c 100644
+--- a/tb/mbrc_tb_tests_resets.svh
++++ b/tb/mbrc_tb_tests_resets.svh
+@@ -308,6 +308,7 @@
+     reg_expect(STATUS_ADDRESS, 0, "STATUS reset value", 32'hFFFF_FFF0);
+     reg_expect(EVENTS_ADDRESS, 0, "EVENTS reset value");
+     reg_expect(MIRROR_ADDRESS, 'hA, "MIRROR reset value");
++    reg_expect(MUTE_ADDRESS, 0, "MUTE reset value");
+     for (int k = 0; k < BANDS; k++) begin
+       reg_expect(DELAY_ADDRESS + 4 * k, 0, "DELAY reset value");
+       reg_expect(OFFSET_ADDRESS + 4 * k, 0, "OFFSET reset value");
+@@ -322,6 +323,21 @@
+     reg_expect(CTRL_ADDRESS, 0, "CTRL with ENABLE clear");
+     reg_write(MIRROR_ADDRESS, 'hFFFF_FFF3);
+     reg_expect(MIRROR_ADDRESS, 'h3, "MIRROR field");
++    reg_write(MUTE_ADDRESS, 'hFFFF_FFFF);
++    reg_expect(MUTE_ADDRESS, 'hF, "MUTE field");
++    axi_write(MUTE_ADDRESS, 'h0000_0000, response, 4'b1110);
++    if (response !== OKAY)
++      fail($sformatf("write of MUTE without byte 0 answered %02b, expected OKAY", response));
++    reg_expect(MUTE_ADDRESS, 'hF, "MUTE after a write without byte 0");
++    axi_write(MUTE_ADDRESS + 2, 'hFFFF_FF05, response, 4'b0001);
++    if (response !== OKAY)
++      fail($sformatf("write of MUTE at its byte address 2 answered %02b, expected OKAY", response));
++    reg_expect(MUTE_ADDRESS, 'h5, "MUTE after a write of byte 0 at its byte address 2");
++    reg_write(MUTE_ADDRESS, 'hA);
++    axi_read(MUTE_ADDRESS + 1, data, response);
++    if (response !== OKAY || data !== 'hA)
++      fail($sformatf("read of MUTE at its byte address 1 answered %02b with 0x%08h, expected OKAY and 0xA",
++                     response, data));
+     reg_write(DELAY_ADDRESS, 'hFFFF_FFFF);
+     reg_expect(DELAY_ADDRESS, 256, "DELAY_0 after a write of all ones");
+     reg_write(DELAY_ADDRESS + 4, 257);
+@@ -353,6 +369,7 @@
+       reg_write(INC_ADDRESS + 4 * k, 0);
+     end
+     reg_write(MIRROR_ADDRESS, 'hA);
++    reg_write(MUTE_ADDRESS, 0);
+ 
+     // a write and a read of one register in the same cycle, on a setting and on staging
+     for (int i = 0; i < 6; i++) begin
+@@ -376,9 +393,9 @@
+     reg_write(COEF_DATA_ADDRESS + 20, 0);
+ 
+     // unmapped addresses
+-    axi_read('h14, data, response);
++    axi_read('h18, data, response);
+     if (response !== DECERR || data !== 0)
+-      fail($sformatf("read of 0x14 answered %02b with 0x%08h, expected DECERR and 0", response,
++      fail($sformatf("read of 0x18 answered %02b with 0x%08h, expected DECERR and 0", response,
+                      data));
+     axi_read('h80, data, response);
+     if (response !== DECERR || data !== 0)

@@ -417,7 +417,9 @@ close $chain_report
 # Write the database for the final report and the GDS
 orfs_write_db $::env(RESULTS_DIR)/6_1_fill.odb
 
-# Timing of the new and changed paths on the extracted wires
+# Timing of the new and changed paths on the extracted wires. Both corners
+# are loaded here, so these reports guide the script only; sign-off and
+# eco-paths time each corner alone.
 extract_parasitics -ext_model_file $::env(RCX_RULES)
 set endpoints {}
 foreach flop $mute_flops {
@@ -433,5 +435,3 @@ lappend endpoints [get_pins -of_objects [get_cells [$neighbour getName]] -filter
 report_checks -path_delay max -to [concat {*}$endpoints] -group_path_count 5 -format end -digits 1
 report_checks -path_delay min -to [concat {*}$endpoints] -group_path_count 5 -format end -digits 1
 report_checks -path_delay max -through [get_nets eco_mute_q_n*] -digits 1
-report_worst_slack -max -digits 1
-report_worst_slack -min -digits 1

@@ -5,6 +5,7 @@ BENCH_FILES := $(shell python3 -c 'import json; print(" ".join(json.load(open("d
 BENCH_PLUSARGS ?= $(shell python3 -c 'import json; print(" ".join(json.load(open("design.json"))["bench"]["plusargs"]))')
 BENCH_DESIGN ?= $(RTL_FILES)
 BENCH_CASE ?= rtl
+BENCH_INCLUDE ?= -Itb -Imodel
 BENCH_OUT = $(BENCH_WORK)/$(BENCH_CASE)
 
 .PHONY: bench-case case-latency-late case-buffer-reads
@@ -18,7 +19,7 @@ bench-case:
 	@echo "bench $(BENCH_CASE): building"
 	@verilator --binary --timing --timescale 1ns/1ps -Wno-fatal -Wno-lint -Wno-style -Wno-UNOPTFLAT \
 	    -Wno-MODDUP -Wno-TIMESCALEMOD -Wno-ZERODLY --x-initial unique --x-assign unique -j 8 \
-	    --top-module mbrc_tb -Itb -Imodel --Mdir $(BENCH_OUT)/obj -o bench \
+	    --top-module mbrc_tb $(BENCH_INCLUDE) --Mdir $(BENCH_OUT)/obj -o bench \
 	    $(shell cat sim/files.f) $(BENCH_DESIGN) $(BENCH_FILES) > $(BENCH_OUT)/build.log 2>&1 \
 	    || { tail -n 30 $(BENCH_OUT)/build.log; echo "bench $(BENCH_CASE): FAIL, no build"; exit 1; }
 	@failed=0; \
