@@ -7,7 +7,8 @@ timing, clock and power budgets were recomputed, and only faults that could be
 shown with a failing case were kept.  The plan was then fixed, and it carries
 every fix below.  A second reading of the fixed plan found four more cases
 (DR-13 to DR-16).  Later changes to the architecture get the same review, and
-their findings are added here.
+their findings are added here.  DR-21 to DR-24 are the hazards of the band
+mute ECO of release 1.1 (:doc:`plan`, band mute).
 
 The last column names the bench run or the check that covers each finding.
 A bench run is named by its ``+test=`` name.  The eleven bench runs, the
@@ -229,3 +230,51 @@ check passed in ``make signoff`` from a clean checkout of release 1.0
        mode and corner by class, and the worst path of each class.
      - Run r12: no class has less than 15 ps of setup margin (multipliers
        +23.9 ps, coefficient fan-out +33.1 ps).
+   * - DR-21
+     - The ``MUTE`` bits cross from ``axi_clk`` to ``core_clk``.  Behind a
+       synchronizer the first muted sample would move by one or two cycles
+       from write to write, so no exact edge could be specified; left
+       untimed, the 1 ns path from the register slave to the east edge
+       could miss.
+     - major
+     - No synchronizer: the clocks are timed together, so the bits reach the
+       gates on the next ``core_clk`` edge, a 1 ns path that sign-off times,
+       and the specification gives the exact edge.
+     - Bench run ``mute`` (every change takes effect at edges 1 and 2), the
+       case ``make case-mute-late`` (mute one cycle late, which it fails),
+       and sign-off's slack check on the ECO: worst path through the new
+       cells +381.3 ps at SS (run r17).
+   * - DR-22
+     - A mute gate placed as a register stage, or behind the output
+       register, would add a cycle (latency 21 against 20) or eat into the
+       450 ps output budget.
+     - major
+     - The gates sit on the output register's D inputs, register to register
+       paths with +710.7 ps of setup at SS in release 1.0, so no cycle and no
+       output delay is added.
+     - ``bench_latency_cycles`` = 20 on the ECO configuration (goal, sign-off
+       bench), the case ``make case-latency-late``, and ``make eco-paths``.
+   * - DR-23
+     - New flops left off the scan chains, or put on a chain of another
+       clock, lose test coverage or break the rule that a chain stays in
+       one domain; a link without margin could miss hold in shift.
+     - minor
+     - The ECO joins the four flops to the ``axi_clk`` chain ahead of the
+       chain flop nearest to them, on that flop's clock leaf and scan
+       enable, and writes the new chain lengths (chain 8: 567).
+     - The scan shift simulation through every chain of the ECO layout, the
+       floorplan and scan check on its final DEF (every scan flop on a chain
+       of its own domain; its case ``make case-floorplan-chain``), and
+       sign-off's hold check in shift.
+   * - DR-24
+     - A ``MUTE`` write at a reset edge: in the first cycle after
+       ``axi_rst_n`` ends, or while ``core_rst_n`` holds the core.  A
+       register in the core domain, or one that a core reset clears, would
+       lose the write or apply it late.
+     - minor
+     - ``MUTE`` is in the ``axi_clk`` domain and only ``axi_rst_n`` clears
+       it.  The AXI ready outputs stay low until the slave leaves reset, so
+       a request in the first cycle waits and then completes.
+     - Bench run ``mute`` (a write and a read in the first cycle after
+       ``axi_rst_n``, a write during a core reset applied once the block
+       streams again) and run ``registers``.
