@@ -24,6 +24,7 @@ Runs
    release_1.0
    r16_eco1_first_layout
    r17_eco1_layout
+   r18_eco1_signoff
    views_check
    scheduled_skew
    rtl_freeze

@@ -88,6 +88,10 @@ r12 put the block's most margin, the output register's inputs, so the ECO
 leaves the multiplier and coefficient classes as they were.
 
 The layout picture with the 109 cells marked is ``doc/images/eco1_layout.png``
-(``make eco-image``).  The bench, coverage, mutants, gatesim, power and
+(``make eco-image``):
+
+.. image:: ../doc/images/eco1_layout.png
+
+The bench, coverage, mutants, gatesim, power and
 record checks did not run here, since the patched bench was not written
 yet; the whole sign-off of the ECO follows in a later run.

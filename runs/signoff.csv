@@ -15,3 +15,19 @@ mbrc,setup_slack_ns,0.024217
 mbrc,synth_cells,31853
 mbrc,timed_endpoints,29354
 mbrc,wire_length_um,275241
+mbrc_eco1,bench_latency_cycles,20
+mbrc_eco1,bench_port_latency_cycles,22.88
+mbrc_eco1,bench_samples_per_cycle,2
+mbrc_eco1,cell_area_um2,5653.16
+mbrc_eco1,core_area_um2,20031.2
+mbrc_eco1,die_area_um2,20031.2
+mbrc_eco1,excepted_endpoints,320
+mbrc_eco1,exceptions,8
+mbrc_eco1,hold_slack_ns,0.013502
+mbrc_eco1,max_delays_ns,0.8
+mbrc_eco1,period_ns,1
+mbrc_eco1,power_mw,71.6513
+mbrc_eco1,setup_slack_ns,0.024217
+mbrc_eco1,synth_cells,31861
+mbrc_eco1,timed_endpoints,29370
+mbrc_eco1,wire_length_um,277566
