@@ -14,7 +14,9 @@ The last column names the bench run or the check that covers each finding.
 A bench run is named by its ``+test=`` name.  The eleven bench runs, the
 sign-off IR check, the routed timing, the clock report and the floorplan
 check passed in ``make signoff`` from a clean checkout of release 1.0
-(run r15, commit 174d91f).
+(run r15, commit 174d91f), and the twelve runs of the patched bench and
+the checks of the ECO rows in that of release 1.1 (run r19, commit
+0cf4df8).
 
 .. list-table::
    :header-rows: 1

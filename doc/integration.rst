@@ -11,7 +11,58 @@ copy is a hard macro of 173.34 x 115.56 um (run r02, derived in
 These notes tell you what you get with the block and what your chip must
 provide.  The behaviour at the ports is specified in :doc:`interface`.  The
 clock, power, IR, scan and Gray figures come from run r15, the release run
-of release 1.0 (commit 174d91f).
+of release 1.0 (commit 174d91f).  Release 1.1 (commit 0cf4df8, run r19)
+differs from it only as `Release 1.1`_ lists.
+
+Release 1.1
+-----------
+
+Release 1.1 adds the ``MUTE`` register at offset 0x14, which zeroes the
+samples of any set of bands at the output while their tags, order and
+``out_valid`` run on (:doc:`interface`, band mute).  It was made as a
+functional ECO on the routed database of release 1.0: 109 cells were added
+in free sites, no 1.0 cell was moved, removed or resized, and 271 nets were
+routed again.  The pins, their order and the outline are those of 1.0
+(sign-off's frozen check), the M7 bands stay open (the floorplan check),
+and the ECO script leaves the supply wires alone, so a chip floorplanned
+with 1.0 takes 1.1 in its place.
+
+``make eco-final`` writes the GDS and DEF of release 1.1 into
+``build/eco1/final/``, and ``make eco-views`` writes its views into
+``build/eco1/views/``, with the same file names as those of release 1.0
+below.  Their first line names the commit that built them.
+
+The figures of release 1.1 (run r19) equal those of this document but for
+the following.
+
+.. list-table::
+   :header-rows: 1
+
+   * - Figure
+     - Release 1.0 (r15)
+     - Release 1.1 (r19)
+   * - Placed cells
+     - 37,300
+     - 37,409
+   * - Scan chain 8 (``axi_clk``)
+     - 563 flops
+     - 567 flops
+   * - ``axi_clk`` sinks, insertion at FF
+     - 566, 140.7 ps
+     - 570, 141.7 ps
+   * - ``axi_clk`` mean after ``core_clk``, SS and FF
+     - 10.4 ps, 1.0 ps
+     - 10.5 ps, 1.1 ps
+   * - ``core_clk`` setup skew at SS
+     - 56.6 ps
+     - 56.7 ps
+   * - Power on the sustained workload
+     - 71.64 mW
+     - 71.65 mW
+
+Setup and hold slack in both modes, the ``core_clk`` and lane clock
+insertion delays, the Gray pointer figures, the SLVT share and the static
+drop are the same to 0.1 ps and 0.01%.
 
 Views
 -----
@@ -445,7 +496,7 @@ those of the chains stitched in the layout of run r15.
    * - 8
      - ``axi_clk``
      - ``scan_in[8]``, ``scan_out[8]``
-     - 563
+     - 563 (567 in release 1.1)
    * - 9 to 12
      - ``rx_clk0`` to ``rx_clk3``
      - ``scan_in[12:9]``, ``scan_out[12:9]``

@@ -25,9 +25,12 @@ Runs
    r16_eco1_first_layout
    r17_eco1_layout
    r18_eco1_signoff
+   r19_make_signoff
+   release_1.1
    views_check
    scheduled_skew
    rtl_freeze
 
-``gray_report.txt`` is the per-bit Gray report of release 1.0 (run r15),
-written by ``make gray-report-file``.
+``gray_report.txt`` is the per-bit Gray report of release 1.1 (run r19),
+written by ``make gray-report-file``; the figures of release 1.0 (run r15)
+agree with it within 0.1 ps.

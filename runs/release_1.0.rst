@@ -1,7 +1,7 @@
 Release 1.0
 ===========
 
-Release 1.0 of Mantova-BRC is commit 174d91f (tag ``1.0``).  From a clean
+Release 1.0 of Mantova-BRC is commit 174d91f.  From a clean
 checkout of that commit, with an empty build folder:
 
 1. ``make signoff`` rebuilt the block to GDS and the hand-off views and

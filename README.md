@@ -11,106 +11,155 @@ AXI4-Lite register port. The chip carries two copies.
 
 ![Routed layout](doc/images/layout.png)
 
-The picture shows the released layout (release 1.0, whose DEF equals that of
-run r13 at commit f1508eb): the four register files at the west edge, the
-delay RAMs in the next column and the two coefficient RAMs at the middle.
-The three reserved M7 bands are the wide gaps between the vertical M7 supply
-straps, one east of the register files and two in the east third.
+The picture shows the routed layout of release 1.0 (run r15): the four
+register files at the west edge, the delay RAMs in the next column and the
+two coefficient RAMs at the middle. The three reserved M7 bands are the wide
+gaps between the vertical M7 supply straps, one east of the register files
+and two in the east third. Release 1.1 adds 109 cells to this layout and
+moves none; `doc/images/eco1_layout.png` marks them.
 
-Release 1.0 is commit 174d91f (tag `1.0`), and the block is signed off:
-from a clean checkout of that commit, `make signoff` gave SIGNOFF PASS with
-29 checks and every own check passed (run r15), and `signoff run
-signoff/mbrc.toml --release` on the same build passed too
-(`runs/release_1.0.rst`).
+## Releases
+
+Releases are named by the commit that they were built and signed off from.
+
+| Release | Commit | Contents | Sign-off |
+|---|---|---|---|
+| 1.0 | 174d91f | the block as specified | SIGNOFF PASS and every own check, run r15 (`runs/release_1.0.rst`) |
+| 1.1 | 0cf4df8 | 1.0 with the `MUTE` register, as a functional ECO on the routed 1.0 database | SIGNOFF PASS on both configurations and every own check on each layout, run r19; the release run of the ECO configuration passed (`runs/release_1.1.rst`) |
+
+Release 1.1 adds the `MUTE` register at offset 0x14 (RW, reset 0, bit *k*
+mutes band *k*), which the synthesis filter's calibration uses to measure
+each band alone. A muted band's samples leave with I, Q and the saturation
+bit at 0, while their tags, sample order and `out_valid` are as without the
+mute. A write takes effect at the `core_clk` edge that follows the
+`axi_clk` edge at which `s_axi_bvalid` rises for it (`doc/interface.rst`,
+band mute). Throughput stays at 2.000 samples per cycle and the latency at
+20 cycles.
+
+The change was made as a chip team changes a block after hand-off. The 1.0
+sources (`rtl/`, `tb/`, `model/`, `constraints/`, `flow/`) are unchanged,
+so `make final` still rebuilds the 1.0 database. The RTL, model and bench
+changes are the patch `eco/mute.patch`, which the build applies to a copy
+in `build/eco1/src`. The ECO script `eco/mute_eco.tcl` adds the cells that
+the patched RTL needs to the routed 1.0 database, found by name: the four
+register flops as scan flops on the `axi_clk` chain, the register slave's
+decode, and gates on the output register's inputs, where the path classes
+leave the most margin (+710.7 ps at SS). It places them in free sites
+without moving a 1.0 cell, reroutes only the nets it touched, refills the
+rows and writes the DEF, GDS and views. The patched RTL is synthesized only
+as the reference of the equivalence checks. Its configuration is
+`signoff/mbrc_eco1.toml`, with the same limits, a `[frozen]` table from the
+1.0 final DEF and the ECO's own goals.
 
 ## Targets and results
 
-| Target (specification) | Limit | Result | Run, commit |
+| Target (specification) | Limit | 1.0 (r15, 174d91f) | 1.1 (r19, 0cf4df8) |
 |---|---|---|---|
-| Setup, func and shift, SS | met | +24.2 ps func, +354.1 ps shift | r15, 174d91f |
-| Hold, func and shift, SS and FF | met | +13.5 ps (FF), +35.2 ps (SS) | r15, 174d91f |
-| core_clk insertion and skew, SS | <= 350 ps, <= 80 ps | 256.6 ps, 56.6 ps | r15, 174d91f |
-| rx_clk insertion and skew, SS | <= 350 ps, <= 80 ps | 68.2 ps or less, 6.0 ps or less | r15, 174d91f |
-| axi_clk mean against core_clk | within 25 ps | 10.4 ps (SS), 1.0 ps (FF) | r15, 174d91f |
-| Gray buses, delay and spread, SS and FF | <= 800 ps, <= 200 ps | 408.7 ps, 114.9 ps (worst, SS) | r15, 174d91f |
-| SLVT share | <= 35% of cells | 7.7% | r15, 174d91f |
-| Static IR drop per rail | <= 2.5% | 1.74% (12.2 mV) | r15, 174d91f |
-| Throughput | 2 samples per cycle | 2.000 | r15 (bench run workload) |
-| Marker-word latency from the buffer read | <= 20 core cycles | 20 | r15 (bench run latency) |
-| Outline | 3:2 at 50% utilization, frozen | 173.34 x 115.56 um (20,031.2 um2) | r02, 2e7cbf5 |
-| Size | about 48,000 instances | 37,300 placed cells (FD_TAPS 6, the largest accepted) | r15, 174d91f |
-| Coverage | >= 90% lines and branches | 99.7% lines, 99.0% branches | r15 |
-| Mutants | 26 of 30, 14 of 20 control | 30 of 30, 20 of 20 | r15 |
-| Routing and DRC | clean | 0 router violations, 0 DRC violations | r15, 174d91f |
+| Setup, func and shift, SS | met | +24.2 ps func, +354.1 ps shift | +24.2 ps func, +354.0 ps shift |
+| Hold, func and shift, SS and FF | met | +13.5 ps (FF), +35.2 ps (SS) | +13.5 ps (FF), +35.2 ps (SS) |
+| core_clk insertion and skew, SS | <= 350 ps, <= 80 ps | 256.6 ps, 56.6 ps | 256.6 ps, 56.7 ps |
+| rx_clk insertion and skew, SS | <= 350 ps, <= 80 ps | 68.2 ps or less, 6.0 ps or less | 68.2 ps or less, 6.0 ps or less |
+| axi_clk mean against core_clk | within 25 ps | 10.4 ps (SS), 1.0 ps (FF) | 10.5 ps (SS), 1.1 ps (FF) |
+| Gray buses, delay and spread, SS and FF | <= 800 ps, <= 200 ps | 408.7 ps, 114.9 ps (worst, SS) | 408.7 ps, 114.9 ps (worst, SS) |
+| SLVT share | <= 35% of cells | 7.7% | 7.7% |
+| Static IR drop per rail | <= 2.5% | 1.74% (12.2 mV) | 1.74% (12.2 mV) |
+| Throughput | 2 samples per cycle | 2.000 | 2.000 |
+| Marker-word latency from the buffer read | <= 20 core cycles | 20 | 20 |
+| Outline | 3:2 at 50% utilization, frozen | 173.34 x 115.56 um (20,031.2 um2, r02, 2e7cbf5) | unchanged |
+| Size | about 48,000 instances | 37,300 placed cells (FD_TAPS 6, the largest accepted) | 37,409 placed cells |
+| Coverage | >= 90% lines and branches | 99.7% lines, 99.0% branches | 99.7% lines, 99.1% branches |
+| Mutants | 26 of 30, 14 of 20 control | 30 of 30, 20 of 20 | 30 of 30, 20 of 20 |
+| Routing and DRC | clean | 0 router violations, 0 DRC violations | 0 router violations, 0 DRC violations |
+| ECO: cells added, removed, moved | <= 250, 0, 0 (twice the estimate) | - | 109, 0, 0 (none resized) |
+| ECO: nets rerouted | <= 460 (twice the estimate) | - | 271 |
 
-Each figure comes from the record of its run in `runs/`. Figures that rest
+Each figure comes from the record of its run in `runs/`. The 1.1 column
+is that of the ECO configuration in run r19. Figures that rest
 on the macros' timing views and power are estimates, because the kit ships
-only typical views for them. The per-bit Gray report is
+only typical views for them. The per-bit Gray report of release 1.1 is
 `runs/gray_report.txt`.
 
 ## Status
 
-The RTL is frozen at commit 82fe8e6 (its last RTL change is d8b5a60), with
-the outline of 173.340 x 115.560 um (20,031.2 um2) that 50% utilization gave.
+The RTL of release 1.0 is frozen at commit 82fe8e6, with the outline of
+173.340 x 115.560 um (20,031.2 um2) that 50% utilization gave. Release 1.1
+changes it only through `eco/mute.patch`.
 
 Closed:
 
-- the specification (`doc/interface.rst`), the plan (`doc/plan.rst`), the
-  integration notes (`doc/integration.rst`) and the review table
-  (`doc/design_review.rst`, DR-1 to DR-20)
-- the bit-accurate reference model and the self-checking testbench, eleven
-  runs that pass in the simulator and in Verilator, with the latency counted
-  from the release's buffer read and the buffer read rule checked on the
-  register file model's access log in every run
+- the specification (`doc/interface.rst`, with `MUTE`), the plan
+  (`doc/plan.rst`, with the ECO), the integration notes
+  (`doc/integration.rst`) and the review table (`doc/design_review.rst`,
+  DR-1 to DR-24)
+- the bit-accurate reference model and the self-checking testbench, twelve
+  runs in release 1.1 (eleven in 1.0) that pass in the simulator and in
+  Verilator
 - the full RTL at FD_TAPS = 6, with constraints for the modes `func` and
   `shift`
 - floorplan, power grid, scan, setup repair after placement, clock trees,
-  routing, the timing ECO, the GDS and the hand-off views (`make views`),
-  checked as an integrator uses them (`make views-check`)
-- the whole sign-off from a clean checkout and the release run (r15,
-  `runs/release_1.0.rst`), SIGNOFF PASS
+  routing, the timing ECO, the GDS and the hand-off views of release 1.0
+- the band mute ECO on the routed 1.0 database, its views and its sign-off
+  configuration (runs r16 to r18)
+- `make signoff` from a clean checkout for both releases, and the release
+  runs (r15 for 1.0, r19 and `runs/release_1.1.rst` for 1.1)
 - the project's own checks (Gray report, clock report, SLVT share, scan
   shift simulation, four-state reset simulation, the floorplan check, the
   placed-design gate, the views check and the bench cases), each seen to
-  fail on its bad input (`make test-checks`)
-- the worst paths by class (`make path-classes`, run r12): no class holds
-  less than 15 ps of setup margin
+  fail on its bad input (`make test-checks`), on both layouts
 
 Open, and known weaknesses:
 
 - the design is smaller than the planned 48,000 instances, because FD_TAPS
   is already 6; no logic was added to reach the size
-- the rtl check proves 20,632 of 21,894 compare points and runs the rest,
-  inside the multipliers, for 20,000 random cycles (r15)
+- the rtl check proves all but 1,266 of 21,906 compare points of release
+  1.1 (1,262 of 21,894 in 1.0), and runs those, inside the multipliers, for
+  20,000 random cycles
 - the macros' timing and power are estimates, and the kit has no LVS deck
-  beyond tracing metal to the cells' pins (r15)
+  beyond tracing metal to the cells' pins
 - the Liberty models' clock-to-output arcs carry no derate, so the chip must
   time the block with the block's 5% derates (`runs/views_check.rst`)
+- the sign-off draw of mutants is caught in full, but another draw
+  (`--seed 3`) leaves 7 of 30 survivors, all in 1.0 logic (run r18)
+- the four-state reset simulation checks the control outputs only, so it
+  does not reach `MUTE`'s reset, which the bench's `registers` and `mute`
+  runs check
+- the views of release 1.1 say in their first line that `make views` built
+  them, because that line comes from the 1.0 view script, which stays as it
+  is; `make eco-views` writes them
 
 ## Hand-off
 
+Release 1.1:
+
 | View | File | Make target |
 |---|---|---|
-| GDS | `build/flow/final/mbrc.gds` | `make final` |
-| LEF abstract | `build/views/mbrc.lef` | `make views` |
-| Liberty, SS and FF | `build/views/mbrc_slow.lib`, `build/views/mbrc_fast.lib` | `make views` |
-| Netlist | `build/views/mbrc.v` | `make views` |
-| SPEF | `build/views/mbrc.spef` | `make views` |
-| Constraints, func and shift | `build/views/mbrc_func.sdc`, `build/views/mbrc_shift.sdc`, sources in `constraints/` | `make views` |
-| Gray report | `runs/gray_report.txt` | `make gray-report-file GRAY_RUN=...` |
+| GDS, DEF | `build/eco1/final/mbrc.gds`, `build/eco1/final/mbrc.def` | `make eco-final` |
+| LEF abstract | `build/eco1/views/mbrc.lef` | `make eco-views` |
+| Liberty, SS and FF | `build/eco1/views/mbrc_slow.lib`, `build/eco1/views/mbrc_fast.lib` | `make eco-views` |
+| Netlist | `build/eco1/views/mbrc.v` | `make eco-views` |
+| SPEF | `build/eco1/views/mbrc.spef` | `make eco-views` |
+| Constraints, func and shift | `build/eco1/views/mbrc_func.sdc`, `build/eco1/views/mbrc_shift.sdc` | `make eco-views` |
+| Patched RTL, model and bench | `build/eco1/src/` (from `eco/mute.patch`) | `make eco-source` |
+| Scan chain lengths | `build/eco1/scan_chains.txt` | `make eco-layout` |
 
-The integration notes (`doc/integration.rst`) give the pins, bands, clocks,
-resets, scan chains, power and what rests on estimates.
+The per-bit Gray report is `runs/gray_report.txt` (`make gray-report-file
+FLOW_VARIANT=eco1 SCRIPTS_OUT=build/eco1/scripts GRAY_RUN=...`). Release 1.0
+stays buildable: `make final` and `make views` write its GDS, DEF and views
+into `build/flow/final/` and `build/views/`. The integration notes
+(`doc/integration.rst`) give the pins, bands, clocks, resets, scan chains,
+power and what rests on estimates.
 
 ## Build and test
 
 The test command is `make ci`, which `.ci/run` calls. It runs the sign-off
 checks that need only the sources (lock, design, bench, coverage, mutants),
+the patched copy's bench on the ECO configuration (lock, design, bench),
 the own checks on their failing cases, the flow through placement, the
 placed-design gate, the placed timing report, the floorplan and scan check,
 the early sign-off and the equivalence check, and ends with a count of
-passed and failed steps. On a clean clone of commit e9ab6ff with an empty
-HOME it took 12.7 minutes, with 8 steps passed and none failed.
+passed and failed steps. On a clean clone of commit 698dcc0 with an empty
+HOME it took 23.8 minutes while a whole sign-off ran beside it, with 9
+steps passed and none failed.
 
 | Command | What it does |
 |---|---|
@@ -125,8 +174,14 @@ HOME it took 12.7 minutes, with 8 steps passed and none failed.
 | `make cts route eco final` | clock trees, routing, the timing ECO, GDS and final DEF |
 | `make views views-check` | hand-off views in `build/views/`, and their check against the flat block |
 | `make path-classes` | worst setup and hold paths by class, each mode and corner |
-| `make signoff` | rebuilds to GDS and the views, runs the sign-off command and the own checks |
-| `make gray-report clock-report vt-share scan-sim reset-x` | the own checks on the latest layout |
+| `make signoff` | rebuilds 1.0 to GDS and the views and signs it off with the own checks, then applies the ECO and does the same for 1.1 |
+| `make gray-report clock-report vt-share scan-sim reset-x` | the own checks on the 1.0 layout |
+| `make eco-source eco-synth` | the patched copy of the sources and its synthesis (equivalence reference) |
+| `make eco-layout eco-final eco-views` | the ECO on the routed 1.0 database, its GDS and DEF, and its views |
+| `make signoff-run-eco1` | the sign-off command on the ECO configuration |
+| `make eco-bench` | the patched copy's bench on the ECO configuration (lock, design, bench) |
+| `make check-floorplan-eco1 gray-report-eco1 clock-report-eco1 vt-share-eco1 scan-sim-eco1 reset-x-eco1 views-check-eco1` | the own checks on the ECO layout |
+| `make eco-paths eco-image` | worst paths through the ECO cells, and the layout picture with them marked |
 
 A stage is redone only when the content of its inputs changes. Make
 `build/` a link to a folder under `/var/cache` to keep results outside the
