@@ -307,7 +307,7 @@ index e295477..6dd133b 100644
      endcase
      finish_run();
 diff --git a/tb/mbrc_tb_axi.svh b/tb/mbrc_tb_axi.svh
-index 9f9de70..0520014 100644
+index 9f9de70..1fe2a2d 100644
 --- a/tb/mbrc_tb_axi.svh
 +++ b/tb/mbrc_tb_axi.svh
 @@ -6,6 +6,7 @@
@@ -328,8 +328,109 @@ index 9f9de70..0520014 100644
      else if (word >= DELAY_ADDRESS && word < DELAY_ADDRESS + 16)
        shadow.set_delay((word - DELAY_ADDRESS) / 4, int'(data[8:0]));
      else if (word >= OFFSET_ADDRESS && word < OFFSET_ADDRESS + 16)
+@@ -384,3 +388,100 @@
+     reg_write(CTRL_ADDRESS, 0);
+     expect_quiet(cycle + 40);
+   endtask
++
++  // Present the next write while the last one still waits for its response, and the next
++  // read while the last one waits for its data. The responses are held for some cycles, and
++  // the slave must take nothing new until they complete.
++  task automatic overlapped_writes(logic [15:0] first_address, logic [31:0] first_value,
++                                   logic [15:0] second_address, logic [31:0] second_value);
++    int addresses;
++    int data;
++    int responses;
++    addresses = 0;
++    data = 0;
++    responses = 0;
++    axi_tick();
++    s_axi_awaddr = first_address;
++    s_axi_awvalid = 1;
++    s_axi_wdata = first_value;
++    s_axi_wstrb = 4'hF;
++    s_axi_wvalid = 1;
++    s_axi_bready = 0;
++    for (int tick = 0; tick < 60 && responses < 2; tick++) begin
++      bit address_taken;
++      bit data_taken;
++      axi_settle();
++      address_taken = s_axi_awvalid && s_axi_awready === 1;
++      data_taken = s_axi_wvalid && s_axi_wready === 1;
++      if (s_axi_bvalid === 1 && s_axi_bready) begin
++        responses++;
++        if (s_axi_bresp !== OKAY)
++          fail($sformatf("overlapped write %0d answered %02b, expected OKAY", responses,
++                         s_axi_bresp));
++      end
++      axi_tick();
++      if (address_taken) begin
++        addresses++;
++        s_axi_awaddr = second_address;
++        s_axi_awvalid = addresses < 2;
++      end
++      if (data_taken) begin
++        data++;
++        s_axi_wdata = second_value;
++        s_axi_wvalid = data < 2;
++      end
++      s_axi_bready = tick >= 6;
++    end
++    s_axi_awvalid = 0;
++    s_axi_wvalid = 0;
++    s_axi_bready = 0;
++    if (responses < 2)
++      fail($sformatf("overlapped writes to 0x%02h and 0x%02h: %0d of 2 responses", first_address,
++                     second_address, responses));
++    reg_expect(first_address, first_value, "first of two overlapped writes");
++    reg_expect(second_address, second_value, "second of two overlapped writes");
++  endtask
++
++  task automatic overlapped_reads(logic [15:0] first_address, logic [31:0] first_value,
++                                  logic [15:0] second_address, logic [31:0] second_value);
++    int addresses;
++    int answers;
++    logic [31:0] data [2];
++    addresses = 0;
++    answers = 0;
++    axi_tick();
++    s_axi_araddr = first_address;
++    s_axi_arvalid = 1;
++    s_axi_rready = 0;
++    for (int tick = 0; tick < 60 && answers < 2; tick++) begin
++      bit address_taken;
++      axi_settle();
++      address_taken = s_axi_arvalid && s_axi_arready === 1;
++      if (s_axi_rvalid === 1 && s_axi_rready) begin
++        data[answers] = s_axi_rdata;
++        if (s_axi_rresp !== OKAY)
++          fail($sformatf("overlapped read %0d answered %02b, expected OKAY", answers + 1,
++                         s_axi_rresp));
++        answers++;
++      end
++      axi_tick();
++      if (address_taken) begin
++        addresses++;
++        s_axi_araddr = second_address;
++        s_axi_arvalid = addresses < 2;
++      end
++      s_axi_rready = tick >= 6;
++    end
++    s_axi_arvalid = 0;
++    s_axi_rready = 0;
++    if (answers < 2)
++      fail($sformatf("overlapped reads of 0x%02h and 0x%02h: %0d of 2 answers", first_address,
++                     second_address, answers));
++    else if (data[0] !== first_value || data[1] !== second_value)
++      fail($sformatf("overlapped reads of 0x%02h and 0x%02h returned 0x%08h and 0x%08h, expected 0x%08h and 0x%08h",
++                     first_address, second_address, data[0], data[1], first_value,
++                     second_value));
++    else
++      note($sformatf("overlapped reads of 0x%02h and 0x%02h answered in order", first_address,
++                     second_address));
++  endtask
 diff --git a/tb/mbrc_tb_check.svh b/tb/mbrc_tb_check.svh
-index b6e035a..d639c4e 100644
+index b6e035a..cb678f4 100644
 --- a/tb/mbrc_tb_check.svh
 +++ b/tb/mbrc_tb_check.svh
 @@ -23,6 +23,7 @@
@@ -514,11 +615,85 @@ index b6e035a..d639c4e 100644
        if (counting) begin
          counted_cycles++;
          if (out_valid === 1)
+@@ -396,6 +488,68 @@
+                      axi_edges_since(axi_reset_fell), s_axi_awready, s_axi_wready,
+                      s_axi_arready, s_axi_bvalid, s_axi_rvalid));
+ 
++  // The slave takes one write and one read at a time, and answers only what it took. Follow
++  // the handshakes that each axi_clk edge will see, just before the edge, because some
++  // requests are presented after the driving point.
++  bit write_address_open = 0;
++  bit write_data_open = 0;
++  bit read_open = 0;
++  bit [4:0] handshake_faults = '0;
++
++  function automatic void handshake_fault(int rule, string message);
++    if (!handshake_faults[rule])
++      fail(message);
++    handshake_faults[rule] = 1;
++  endfunction
++
++  function automatic void follow_handshakes();
++    if (!started || axi_rst_n !== 1) begin
++      write_address_open = 0;
++      write_data_open = 0;
++      read_open = 0;
++      return;
++    end
++
++    // responses only for what was taken
++    if (s_axi_bvalid === 1 && !(write_address_open && write_data_open))
++      handshake_fault(0, $sformatf("s_axi_bvalid high with no write taken (address %0b, data %0b)",
++                                   write_address_open, write_data_open));
++    if (s_axi_rvalid === 1 && !read_open)
++      handshake_fault(1, "s_axi_rvalid high with no read taken");
++    if (s_axi_bvalid === 1 && s_axi_bready) begin
++      write_address_open = 0;
++      write_data_open = 0;
++    end
++    if (s_axi_rvalid === 1 && s_axi_rready)
++      read_open = 0;
++
++    // no second address or data before the response
++    if (s_axi_awvalid && s_axi_awready === 1) begin
++      if (write_address_open)
++        handshake_fault(2, $sformatf("write address 0x%04h taken while the last write awaits its response",
++                                     s_axi_awaddr));
++      write_address_open = 1;
++    end
++    if (s_axi_wvalid && s_axi_wready === 1) begin
++      if (write_data_open)
++        handshake_fault(3, $sformatf("write data 0x%08h taken while the last write awaits its response",
++                                     s_axi_wdata));
++      write_data_open = 1;
++    end
++    if (s_axi_arvalid && s_axi_arready === 1) begin
++      if (read_open)
++        handshake_fault(4, $sformatf("read address 0x%04h taken while the last read awaits its data",
++                                     s_axi_araddr));
++      read_open = 1;
++    end
++  endfunction
++
++  initial forever begin
++    axi_tick();
++    #(period_ns * 7.0 / 16.0);
++    follow_handshakes();
++  end
++
+   // waits on the stream
+   task automatic wait_aligned(int timeout_cycles = 3000);
+     for (int i = 0; i < timeout_cycles; i++) begin
 diff --git a/tb/mbrc_tb_lanes.svh b/tb/mbrc_tb_lanes.svh
-index ac28b21..c1ef3e3 100644
+index ac28b21..63b0f00 100644
 --- a/tb/mbrc_tb_lanes.svh
 +++ b/tb/mbrc_tb_lanes.svh
-@@ -14,6 +14,7 @@
+@@ -11,9 +11,12 @@
+   int lane_skew [4] = '{0, 0, 0, 0};
+   int lane_last_word [4] = '{-1, -1, -1, -1};
+   int lane_mute_until [4] = '{-1, -1, -1, -1};
++  int lane_false_from [4] = '{-1, -1, -1, -1};
++  int lane_false_to [4] = '{-1, -1, -1, -1};
    int lane_word [4] = '{-1, -1, -1, -1};
    bit [3:0] rx_running = 4'hF;
    real lane_period [4] = '{4.0, 4.0, 4.0, 4.0};
@@ -526,7 +701,29 @@ index ac28b21..c1ef3e3 100644
  
    // when each lane took the words of each marker and the word after it
    realtime marker_write_time [4][int];
-@@ -97,6 +98,7 @@
+@@ -76,14 +79,19 @@
+ 
+   // Drive the word for the lane's next rising edge. A lane whose skew grew pauses, one whose
+   // skew shrank or that is muted loses words. Words are also sent during rx reset, which the
+-  // block must ignore, and idle cycles carry noise and stray markers.
++  // block must ignore, and idle cycles carry noise and stray markers. A long rx reset sends
++  // false marker words instead.
+   task automatic drive_lane(int k);
+     int slot;
+     int word;
+     slot = lane_slot[k] + 1;
+     word = slot - lane_skew[k];
+     lane_word[k] = -1;
+-    if (slot < lane_mute_until[k] || word <= lane_last_word[k] || word < 0) begin
++    if (slot >= lane_false_from[k] && slot <= lane_false_to[k]) begin
++      lane_valid[k] = 1;
++      lane_data[k] = {tb_random(), tb_random()};
++      lane_marker[k] = 1;
++    end else if (slot < lane_mute_until[k] || word <= lane_last_word[k] || word < 0) begin
+       lane_valid[k] = 0;
+       lane_data[k] = {tb_random(), tb_random()};
+       lane_marker[k] = tb_random() % 4 == 0;
+@@ -97,6 +105,7 @@
    endtask
  
    task automatic run_lane(int k);
@@ -534,7 +731,7 @@ index ac28b21..c1ef3e3 100644
      #(lane_phase[k] * period_ns);
      forever begin
        lane_slot[k]++;
-@@ -105,10 +107,12 @@
+@@ -105,10 +114,12 @@
          if (lane_valid[k] && lane_word[k] >= 0 && lane_word[k] % MARKER_PERIOD <= 1)
            marker_write_time[k][lane_word[k]] = $realtime;
        end
@@ -549,7 +746,7 @@ index ac28b21..c1ef3e3 100644
      end
    endtask
  
-@@ -183,6 +187,13 @@
+@@ -183,6 +194,13 @@
      note($sformatf("lane %0d ran %0d words ahead", k, lane_slot[k] - lane_slot[0]));
    endtask
  
@@ -563,6 +760,35 @@ index ac28b21..c1ef3e3 100644
    // all lanes pause together, so the stream pauses without losing alignment
    task automatic source_pause(int words);
      for (int k = 0; k < 4; k++)
+@@ -282,9 +300,13 @@
+     rx_rst_n[k] = 1;
+   endtask
+ 
++  // Once the reset has acted, the lane sends false marker words until it ends. The block
++  // must write none of them, so they only cost the real words of those slots.
+   task automatic pulse_rx_reset(int k, int slots);
+     @(negedge rx_clk[k]);
+     rx_rst_n[k] = 0;
++    lane_false_from[k] = lane_slot[k] + 4;
++    lane_false_to[k] = lane_slot[k] + slots;
+     repeat (slots)
+       @(negedge rx_clk[k]);
+     rx_rst_n[k] = 1;
+diff --git a/tb/mbrc_tb_tests.svh b/tb/mbrc_tb_tests.svh
+index 9473ebf..af2616c 100644
+--- a/tb/mbrc_tb_tests.svh
++++ b/tb/mbrc_tb_tests.svh
+@@ -383,8 +383,8 @@
+     reg_write(DELAY_ADDRESS, 256);
+     reg_write(DELAY_ADDRESS + 4, 100);
+     reg_write(DELAY_ADDRESS + 8, 2);
+-    reg_write(DELAY_ADDRESS + 12, 37);
+-    enable_stream("delays 256, 100, 2 and 37");
++    reg_write(DELAY_ADDRESS + 12, 165);
++    enable_stream("delays 256, 100, 2 and 165");
+     wait_aligned();
+     wait_pairs(500);
+     expect_streaming_status("after the delay run");
 diff --git a/tb/mbrc_tb_tests_mute.svh b/tb/mbrc_tb_tests_mute.svh
 new file mode 100644
 index 0000000..f4068c5
@@ -754,10 +980,64 @@ index 0000000..f4068c5
 +                     mute_edges_seen[0], mute_edges_seen[1]));
 +  endtask
 diff --git a/tb/mbrc_tb_tests_resets.svh b/tb/mbrc_tb_tests_resets.svh
-index 05a5468..faee39c 100644
+index 05a5468..4e16ad5 100644
 --- a/tb/mbrc_tb_tests_resets.svh
 +++ b/tb/mbrc_tb_tests_resets.svh
-@@ -308,6 +308,7 @@
+@@ -105,13 +105,13 @@
+                 4'h5);
+     wait_pairs(80);
+ 
+-    // Reset one lane alone for less than one rx_clk cycle, then for 3, 10 and 20 cycles,
++    // Reset one lane alone for less than one rx_clk cycle, then for 3, 10, 20 and 16 cycles,
+     // each starting just after a marker so that the lane is back before the next one.
+-    for (int i = 0; i < 4; i++) begin
++    for (int i = 0; i < 5; i++) begin
+       int slots;
+       int lane;
+-      slots = i == 0 ? 0 : i == 1 ? 3 : i == 2 ? 10 : 20;
+-      lane = i == 0 ? 0 : i == 1 ? 1 : 3;
++      slots = i == 0 ? 0 : i == 1 ? 3 : i == 2 ? 10 : i == 3 ? 20 : 16;
++      lane = i == 0 ? 0 : i == 1 || i == 4 ? 1 : 3;
+       wait_after_marker(2);
+       expect_alignment($sformatf("lane %0d reset of %0d cycles", lane, slots));
+       fork
+@@ -186,7 +186,7 @@
+                      data));
+     else
+       note($sformatf("STATUS 0x%08h after axi_rst_n", data));
+-    expect_events(4, "after axi_rst_n");
++    expect_events(5, "after axi_rst_n");
+     for (int i = 0; i < 3; i++) begin
+       bit [255:0] word;
+       int pipe;
+@@ -206,7 +206,7 @@
+     expect_streaming_status("after the restart");
+   endtask
+ 
+-  // DR-6: lane pause, lane stops of 40 and 200 ns, and a one-word slip
++  // DR-6: lane pause, lane stops of 40 and 200 ns, a one-word slip and lane overflows
+   task automatic test_lane_stops();
+     int events;
+     logic [31:0] status;
+@@ -267,6 +267,17 @@
+     read_events(events);
+     note($sformatf("EVENTS %0d after the overflow", events));
+     expect_streaming_status("after the overflow");
++
++    // the same on lanes 1 and 2, each with OVERFLOW cleared first
++    for (int k = 1; k <= 2; k++) begin
++      clear_status();
++      expect_alignment($sformatf("lane %0d overflow", k));
++      lane_burst(k, 3.0, 40);
++      wait_aligned();
++      wait_pairs(100);
++      expect_status_bits(1 << OVERFLOW_BIT, $sformatf("after the lane %0d overflow", k));
++      expect_streaming_status($sformatf("after the lane %0d overflow", k));
++    end
+   endtask
+ 
+   // Read COEF_CMD back to back while a command runs. The bit of the other command was
+@@ -308,6 +319,7 @@
      reg_expect(STATUS_ADDRESS, 0, "STATUS reset value", 32'hFFFF_FFF0);
      reg_expect(EVENTS_ADDRESS, 0, "EVENTS reset value");
      reg_expect(MIRROR_ADDRESS, 'hA, "MIRROR reset value");
@@ -765,7 +1045,7 @@ index 05a5468..faee39c 100644
      for (int k = 0; k < BANDS; k++) begin
        reg_expect(DELAY_ADDRESS + 4 * k, 0, "DELAY reset value");
        reg_expect(OFFSET_ADDRESS + 4 * k, 0, "OFFSET reset value");
-@@ -322,6 +323,21 @@
+@@ -322,6 +334,21 @@
      reg_expect(CTRL_ADDRESS, 0, "CTRL with ENABLE clear");
      reg_write(MIRROR_ADDRESS, 'hFFFF_FFF3);
      reg_expect(MIRROR_ADDRESS, 'h3, "MIRROR field");
@@ -787,7 +1067,19 @@ index 05a5468..faee39c 100644
      reg_write(DELAY_ADDRESS, 'hFFFF_FFFF);
      reg_expect(DELAY_ADDRESS, 256, "DELAY_0 after a write of all ones");
      reg_write(DELAY_ADDRESS + 4, 257);
-@@ -353,6 +369,7 @@
+@@ -346,6 +373,11 @@
+     reg_expect(OFFSET_ADDRESS + 12, 'hA5A5, "OFFSET_3 after a write with the address 4 cycles late");
+     axi_write(OFFSET_ADDRESS + 14, 'h0000_1357, response);
+     reg_expect(OFFSET_ADDRESS + 12, 'h1357, "OFFSET_3 after a write to its byte address 2");
++
++    // a second write or read presented before the first one's response
++    overlapped_writes(OFFSET_ADDRESS + 8, 'h2468, OFFSET_ADDRESS + 12, 'h7531);
++    overlapped_reads(OFFSET_ADDRESS + 12, 'h7531, ID_ADDRESS, ID_VALUE);
++    overlapped_reads(OFFSET_ADDRESS + 8, 'h2468, OFFSET_ADDRESS + 12, 'h7531);
+     shadow.reset_registers();
+     for (int k = 0; k < BANDS; k++) begin
+       reg_write(DELAY_ADDRESS + 4 * k, 0);
+@@ -353,6 +385,7 @@
        reg_write(INC_ADDRESS + 4 * k, 0);
      end
      reg_write(MIRROR_ADDRESS, 'hA);
@@ -795,7 +1087,7 @@ index 05a5468..faee39c 100644
  
      // a write and a read of one register in the same cycle, on a setting and on staging
      for (int i = 0; i < 6; i++) begin
-@@ -376,9 +393,9 @@
+@@ -376,9 +409,9 @@
      reg_write(COEF_DATA_ADDRESS + 20, 0);
  
      // unmapped addresses

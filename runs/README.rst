@@ -27,6 +27,7 @@ Runs
    r18_eco1_signoff
    r19_make_signoff
    release_1.1
+   r20_bench_seed3
    views_check
    scheduled_skew
    rtl_freeze

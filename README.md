@@ -118,8 +118,11 @@ Open, and known weaknesses:
   beyond tracing metal to the cells' pins
 - the Liberty models' clock-to-output arcs carry no derate, so the chip must
   time the block with the block's 5% derates (`runs/views_check.rst`)
-- the sign-off draw of mutants is caught in full, but another draw
-  (`--seed 3`) leaves 7 of 30 survivors, all in 1.0 logic (run r18)
+- a second draw of mutants (`--seed 3`) left 10 survivors in logic that
+  1.0 already had; the patched bench now catches 6 of them (28 of 30 and
+  18 of 20), and the other 4 change nothing that the specification
+  constrains at the ports (run r20). The 1.0 bench in `tb/` stays as it
+  is, so it still misses them
 - the four-state reset simulation checks the control outputs only, so it
   does not reach `MUTE`'s reset, which the bench's `registers` and `mute`
   runs check
