@@ -14,12 +14,14 @@ CHECK_CASES += case-latency-late case-buffer-reads
 # The bench on BENCH_DESIGN in Verilator, with the models and files that
 # sign-off builds it from, through each run of BENCH_PLUSARGS. A run passes
 # only when its last line before Verilator's closing report is BENCH PASS.
+# The model is compiled without C++ optimization, because a case runs one
+# short test and the compile took three times as long as with it.
 bench-case:
 	@mkdir -p $(BENCH_OUT)
 	@echo "bench $(BENCH_CASE): building"
 	@verilator --binary --timing --timescale 1ns/1ps -Wno-fatal -Wno-lint -Wno-style -Wno-UNOPTFLAT \
 	    -Wno-MODDUP -Wno-TIMESCALEMOD -Wno-ZERODLY --x-initial unique --x-assign unique -j 8 \
-	    --top-module mbrc_tb $(BENCH_INCLUDE) --Mdir $(BENCH_OUT)/obj -o bench \
+	    --top-module mbrc_tb $(BENCH_INCLUDE) -MAKEFLAGS "OPT_FAST=-O0 OPT_GLOBAL=-O0" --Mdir $(BENCH_OUT)/obj -o bench \
 	    $(shell cat sim/files.f) $(BENCH_DESIGN) $(BENCH_FILES) > $(BENCH_OUT)/build.log 2>&1 \
 	    || { tail -n 30 $(BENCH_OUT)/build.log; echo "bench $(BENCH_CASE): FAIL, no build"; exit 1; }
 	@failed=0; \
