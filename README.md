@@ -160,9 +160,8 @@ the patched copy's bench on the ECO configuration (lock, design, bench),
 the own checks on their failing cases, the flow through placement, the
 placed-design gate, the placed timing report, the floorplan and scan check,
 the early sign-off and the equivalence check, and ends with a count of
-passed and failed steps. On a clean clone of commit 698dcc0 with an empty
-HOME it took 23.8 minutes while a whole sign-off ran beside it, with 9
-steps passed and none failed.
+passed and failed steps. On a clean clone of commit 26e5655 with an empty
+HOME it took 16.8 minutes, with 9 steps passed and none failed.
 
 | Command | What it does |
 |---|---|
