@@ -12,8 +12,10 @@ ir_drop_pct = 2.5
 [routing]
 top_layer = "M7"
 
-# Macro power assumed for static IR drop
+# Power and static IR drop at the slow corner, where the specification's
+# targets hold, with the macro power that it assumes
 [power]
+corner = "SS"
 macro_mw = { fakeram7_128x64 = 3.0, fakeram7_64x256 = 6.0, fakeregfile_32x46 = 1.5 }
 
 # Gray pointers: 800 ps from launch to the first synchronizer flop
