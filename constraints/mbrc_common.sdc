@@ -9,9 +9,14 @@ if {$sdc_mode eq "shift"} {
     set axi_period 10000
     set rx_period 10000
 } else {
+    # The 1.1 GHz grade sets MBRC_CORE_PERIOD to 909. axi_clk stays core_clk
+    # divided by two and the lane clocks a quarter of core_clk.
     set core_period 1000
-    set axi_period 2000
-    set rx_period 4000
+    if {[info exists ::env(MBRC_CORE_PERIOD)]} {
+        set core_period $::env(MBRC_CORE_PERIOD)
+    }
+    set axi_period [expr {2 * $core_period}]
+    set rx_period [expr {4 * $core_period}]
 }
 set lanes {0 1 2 3}
 

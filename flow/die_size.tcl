@@ -49,6 +49,12 @@ while {1} {
     if {$core >= $needed} break
     incr rows 2
 }
+
+# Keep the outline of release 1.0 where CORE_ROWS gives its row count, so
+# that another implementation of the block fits the same slot
+if {[info exists ::env(CORE_ROWS)]} {
+    set rows $::env(CORE_ROWS)
+}
 set sites [expr {$rows * 15 / 2}]
 set width [format %.3f [expr {$sites * $::plan_site}]]
 set height [format %.3f [expr {$rows * $::plan_row}]]
