@@ -239,12 +239,14 @@ endef
 
 # The Gray report as the committed deliverable, naming its run and commit
 GRAY_RUN ?=
+GRAY_REPORT_FILE ?= runs/gray_report.txt
+GRAY_LAYOUT ?= the routed layout
 gray-report-file: gray-report
 	@test -n "$(GRAY_RUN)" || { echo "gray-report-file: name the run with GRAY_RUN"; exit 1; }
 	@commit=$$(git describe --always --dirty); \
-	{ echo "Gray report of Mantova-BRC, written by make gray-report-file (scripts/gray_report.tcl) on the routed layout of commit $$commit, run $(GRAY_RUN)."; \
-	    echo; cat $(SCRIPTS_OUT)/gray_report.txt; } > runs/gray_report.txt
-	@echo "gray-report-file: wrote runs/gray_report.txt"
+	{ echo "Gray report of Mantova-BRC, written by make gray-report-file (scripts/gray_report.tcl) on $(GRAY_LAYOUT) of commit $$commit, run $(GRAY_RUN)."; \
+	    echo; cat $(SCRIPTS_OUT)/gray_report.txt; } > $(GRAY_REPORT_FILE)
+	@echo "gray-report-file: wrote $(GRAY_REPORT_FILE)"
 .PHONY: gray-report-file
 
 # Worst setup and hold paths by class, in each mode at both corners, with
@@ -441,3 +443,5 @@ include tests/bench_cases.mk
 include scripts/views_check.mk
 include eco/eco_checks.mk
 include eco/eco.mk
+include grade/grade_checks.mk
+include grade/grade.mk
