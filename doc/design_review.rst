@@ -8,7 +8,11 @@ shown with a failing case were kept.  The plan was then fixed, and it carries
 every fix below.  A second reading of the fixed plan found four more cases
 (DR-13 to DR-16).  Later changes to the architecture get the same review, and
 their findings are added here.  DR-21 to DR-24 are the hazards of the band
-mute ECO of release 1.1 (:doc:`plan`, band mute).
+mute ECO of release 1.1 (:doc:`plan`, band mute).  DR-25 to DR-32 come from
+the review of the 1.1 GHz grade's budgets (:doc:`plan`, the 1.1 GHz grade),
+made against the requirements, the grade's limits, :doc:`interface` and the
+plan only, after the grade's first trial layout (run r22) and before its
+sign-off.
 
 The last column names the bench run or the check that covers each finding.
 A bench run is named by its ``+test=`` name.  The eleven bench runs, the
@@ -280,3 +284,72 @@ the checks of the ECO rows in that of release 1.1 (run r19, commit
      - Bench run ``mute`` (a write and a read in the first cycle after
        ``axi_rst_n``, a write during a core reset applied once the block
        streams again) and run ``registers``.
+   * - DR-25
+     - Grade: the accumulator update and coefficient RAM address path has
+       -40.7 ps at 0.909 ns by derivation, and the same RAM pins need 55 ps
+       of hold at FF plus 10 ps.  Each sum bit also has a short path through
+       its last XOR and the select, so the pin with the least setup margin
+       needs hold delay too, and a delay cell at that pin lengthens its long
+       path.  SLVT on the adder makes the short path shorter still.
+     - serious
+     - Hold delay goes on the short branches ahead of the last XOR and the
+       select, SLVT on the carry path only, and the macro input class is
+       checked at SS and FF after each repair.
+     - Sign-off slack at SS and FF on the grade and the grade's path
+       classes (macro input class, setup at SS and hold at FF), run r24.
+   * - DR-26
+     - Grade: the plan took 91 ps off every class.  Paths inside
+       ``axi_clk`` lose 182 ps and those inside a lane clock 364 ps (the
+       AXI budget falls from 940 to 758 ps), so an AXI port path at
+       +161.3 ps would end at -20.7 ps, not +70.3 ps.
+     - minor
+     - The plan subtracts 91 ps from ``core_clk`` paths only and takes every
+       class at 0.909 ns from the grade's own path classes.
+     - The grade's path classes and sign-off slack per clock, run r24.
+   * - DR-27
+     - Grade: the output margin left out the derate on the register's own
+       clock: 429 - 30 - 17.5 = 381.5 ps, not "at least 399 ps".  The
+       trigger's 379 ps loses the same.
+     - minor
+     - Restated in the plan.
+     - Sign-off slack on ``out_*`` and ``trig_*`` and its check of port
+       registers near the mean arrival, run r24.
+   * - DR-28
+     - Grade: the plan said shorter insertion does not help setup.  The 5%
+       derates on the branches below the shared taps cost every
+       ``core_clk`` path, so a shorter tree there returns a few ps.
+     - minor
+     - Listed as a lever.
+     - The grade's clock report, run r24.
+   * - DR-29
+     - Grade: "a pointer changes at most once in 3.636 ns" is false for a
+       read pointer, which can step on consecutive core cycles while words
+       are discarded.
+     - minor
+     - The spread is derived for a pointer that changes at every edge of its
+       clock, which 200 ps still meets.
+     - The grade's Gray report at SS and FF
+       (``runs/gray_report_1100mhz.txt``), run r24.
+   * - DR-30
+     - Grade: the IR fallback (doubled M6 over the worst column) cannot be
+       used.  M6 is doubled over the RAM columns already, and doubled M6
+       over the register files put M7 into band 1.
+     - minor
+     - The fallback is pairs of M5 straps over the worst column.
+     - Sign-off IR on the grade's layout, which needed no change, run r24.
+   * - DR-31
+     - Grade: the IR baseline was quoted with 61.1 mW of macros against the
+       specification's 30 mW (33 mW in the grade).
+     - minor
+     - The plan gives the breakdown: sign-off adds the kit views' own macro
+       power (31.1 mW) to the specification's, so the figure is more
+       pessimistic than the specification's case.
+     - Sign-off power on the 1.0 and 1.1 layouts at SS, run r21.
+   * - DR-32
+     - Grade: :doc:`interface` gave only the 1.0 GHz clocks and 2 GS/s, the
+       plan called the ``MUTE`` transfer a 1 ns path and the one-cycle
+       accumulator a 1 ns budget, and the grade's cell area named no run.
+     - minor
+     - :doc:`interface` names both grades, and the plan's figures give both
+       periods and their run.
+     - The bench at the grade's clocks (``make grade-bench``, in CI).

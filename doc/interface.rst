@@ -8,6 +8,13 @@ corrected bands to the synthesis filter.  This document gives what is seen at
 the ports and registers, fully enough to verify the block from.  The floorplan,
 clocks and budgets are in the plan (:doc:`plan`).
 
+The block comes in two speed grades with the same ports, registers and
+behaviour.  The figures below are those of the 1.0 GHz grade (releases 1.0
+and 1.1).  The 1.1 GHz grade (release 1.2) runs ``core_clk`` at 1.1 GHz,
+``axi_clk`` at 550 MHz and each ``rx_clk<k>`` at 275 MHz, so its stream
+carries 2.2 GS/s.  Every figure given in clock cycles, such as the latency
+and the edge at which a register write takes effect, holds in both grades.
+
 Ports
 -----
 
@@ -176,7 +183,7 @@ Each half of ``out_data`` carries one sample of one band of its pipe.
 The two pipes run in lockstep: both halves carry the same band tag and sample
 index in every valid cycle.  While running without pauses the order is
 A(n), B(n), A(n+1), B(n+1) in consecutive cycles, which is one complex sample
-per pipe per cycle, 2 GS/s in all.  A lane pause inserts cycles with
+per pipe per cycle, 2 GS/s in all (2.2 GS/s in the 1.1 GHz grade).  A lane pause inserts cycles with
 ``out_valid`` low between pairs.  When ``out_valid`` is 0 the value of
 ``out_data`` is not defined.
 

@@ -633,10 +633,9 @@ pieces inside band 1, so their extra straps stay on M5.  The floorplan check
 (``make check-floorplan``, item straps) holds every band free of supply
 straps.
 
-The static drop must stay within 2.5% per rail, which is 17.5 mV at the
-nominal 0.7 V that the sign-off uses (15.75 mV if taken at 0.63 V).  The
-macros are assumed to draw the power below, and the currents are derived from
-it at both voltages.
+The static drop must stay within 2.5% per rail at SS, which is 15.75 mV of
+0.63 V (17.5 mV if taken at the nominal 0.7 V).  The macros are assumed to
+draw the power below, and the currents are derived from it at both voltages.
 
 .. list-table::
    :header-rows: 1
@@ -672,12 +671,12 @@ it at both voltages.
      - 10
      - 47.6 mA
 
-A coefficient RAM alone at 9.52 mA may thus see no more than about 1.8 ohm of
-effective grid resistance on each rail (derivation, 17.5 mV / 9.52 mA), and a
-register file at 2.38 mA about 7.4 ohm.  The cells' power comes from the
-workload run on the final netlist and adds to these currents.  The sign-off
-IR check on the routed layout decides the margin, and no IR figure has been
-recorded yet.
+A coefficient RAM alone at 9.52 mA may thus see no more than about 1.65 ohm
+of effective grid resistance on each rail (derivation, 15.75 mV / 9.52 mA),
+and a register file at 2.38 mA about 6.6 ohm.  The cells' power comes from
+the workload run on the final netlist and adds to these currents.  The
+sign-off IR check on the routed layout decides the margin.  At SS it gave
+13.5 mV (2.15%) at 69.8 mW on the 1.0 layout (run r21).
 
 The sign-off feeds each supply net at the block's M7 straps, so the 2.5% is
 the block's own share, measured from the straps.  The chip's drop from its
@@ -912,9 +911,234 @@ picks its band's mute bit, so the gate needs no state of its own.
 The ``MUTE`` bits cross from ``axi_clk`` to ``core_clk`` without a
 synchronizer, as the other configuration registers do, because the two
 clocks are timed together (``axi_clk`` is ``core_clk`` divided by two with
-aligned rising edges).  The transfer is a 1 ns path from an ``axi_clk`` edge
-to the next ``core_clk`` edge.  A write therefore takes effect at a fixed
+aligned rising edges).  The transfer is a path of one ``core_clk`` period
+(1 ns, 0.909 ns in the 1.1 GHz grade) from an ``axi_clk`` edge to the next
+``core_clk`` edge.  A write therefore takes effect at a fixed
 edge, which the specification states.
+
+The 1.1 GHz grade (release 1.2)
+-------------------------------
+
+The faster digitizers deliver 2.2 GS/s, so each lane's recovered clock runs
+at 275 MHz.  The grade ``mbrc_1100mhz`` keeps up with them.  It is a new
+layout of release 1.1's RTL (the patched copy, ``MUTE`` included) with every
+clock 10% faster, and it keeps 1.1's outline, pin shapes, pin order and M7
+bands, so that the chip can place either grade in the same slot.  Its limits
+stand in ``signoff/mbrc_1100mhz.limits.toml``.
+
+.. list-table::
+   :header-rows: 1
+
+   * - Clock
+     - 1.0 and 1.1
+     - Grade
+   * - ``core_clk``
+     - 1.0 ns
+     - 0.909 ns (1.1 GHz)
+   * - ``axi_clk``
+     - 2.0 ns
+     - 1.818 ns, still ``core_clk`` divided by two and edge-aligned
+   * - ``rx_clk0`` to ``rx_clk3``
+     - 4.0 ns
+     - 3.636 ns
+
+The uncertainties, hold at FF, the port budgets in nanoseconds, scan shift at
+100 MHz, the latency of 20 core cycles and the Gray, clock tree, SLVT and IR
+targets stay those of the specification.  The macro power assumed for IR drop
+is scaled by 1.1 with the clock.
+
+The grade is built by the same scripts as release 1.0, with three
+parameters whose defaults leave 1.0 and 1.1 as they are: ``MBRC_CORE_PERIOD``
+sets the period of ``core_clk`` in ps in the constraints, from which
+``axi_clk`` and the lane clocks follow, ``CORE_ROWS`` fixes the outline at
+1.0's 428 rows instead of sizing it from the synthesized area, and
+``MBRC_GRADE`` selects the grade's flow settings in ``flow/config.mk``.
+``make grade-final`` runs the whole flow in ``build/g1100`` on the patched
+RTL.  Macros and cells are placed anew.
+
+Budgets at 0.909 ns
+~~~~~~~~~~~~~~~~~~~
+
+Every register path inside ``core_clk`` loses 91 ps.  The path classes of
+the 1.0 layout (run r12, SS, ``func``) give what that leaves.
+
+.. list-table::
+   :header-rows: 1
+
+   * - Class
+     - Setup at 1.0 ns
+     - At 0.909 ns (derivation)
+   * - Multiplier
+     - +23.9 ps
+     - -67.1 ps
+   * - Coefficient fan-out
+     - +33.1 ps
+     - -57.9 ps
+   * - Register logic
+     - +38.5 ps
+     - -52.5 ps
+   * - Macro input
+     - +50.3 ps
+     - -40.7 ps
+   * - Port
+     - +161.3 ps
+     - +70.3 ps
+   * - Macro read
+     - +483.0 ps
+     - +392.0 ps
+   * - Crossing (800 ps bound)
+     - +579.6 ps
+     - +579.6 ps, the bound does not follow the clock
+   * - Scan (shift at 100 MHz)
+     - +492.2 ps
+     - +492.2 ps
+
+Four classes miss by 41 to 67 ps if nothing else changes.  Synthesis maps
+for the clock it is given, so the grade's netlist starts from 0.909 ns and
+not from 1.0's netlist.  The 91 ps hold for ``core_clk`` paths only.  Paths
+inside ``axi_clk`` lose 182 ps and paths inside a lane clock 364 ps, and the
+port budgets change as in the next table.  Run r12 sorts by endpoint and not
+by clock, so the class figures above are those of the worst ``core_clk``
+endpoints, and the grade's own path classes (run r22) give every class at
+0.909 ns.
+
+The port budgets leave the following inside the block for the setup path
+(period minus the outside delay and the setup uncertainty, counted from the
+mean clock arrival, the lanes from ``rx_clk<k>`` at the pin).
+
+.. list-table::
+   :header-rows: 1
+
+   * - Ports
+     - Period
+     - Outside delay max / min
+     - Left inside at 1.0
+     - Left inside in the grade
+   * - ``lane<k>_*`` inputs
+     - 3.636 ns
+     - 1.6 / 0.4 ns
+     - 2.28 ns plus insertion
+     - 1.916 ns plus insertion
+   * - ``trig_*`` inputs
+     - 0.909 ns
+     - 0.5 / 0 ns
+     - 470 ps
+     - 379 ps
+   * - ``s_axi_*`` inputs and outputs
+     - 1.818 ns
+     - 1.0 / 0 ns
+     - 940 ps
+     - 758 ps
+   * - ``out_*`` outputs
+     - 0.909 ns
+     - 0.45 / 0 ns
+     - 520 ps
+     - 429 ps, clock to output included
+
+The output delay counts from the mean ``core_clk`` arrival, so an output
+register clocked later than the mean loses what it lies late.  The output
+registers get no scheduled skew and must stay within the sign-off's 30 ps of
+the mean.  With the 5% late derate on up to 350 ps of the register's own
+clock (17.5 ps), that leaves at least 381 ps for the register's clock to
+output and the wire to the east edge (derivation, 429 - 30 - 17.5).  The
+trigger port register has 379 ps from the north pin, less the same derate on
+its clock.  Both registers stand at their pins already (port class
++161.3 ps at 1.0, +70.3 ps in the grade by derivation).  The lanes' hold
+window does not change, because the 0.4 ns minimum input delay and the
+insertion of the lane trees stay as they are.
+
+The accumulator update and the coefficient RAM address share one cycle
+(specification).  The add of the increment, the wrap, the select and the
+route to the RAM pins must fit 0.909 ns minus the RAM's 55 ps of setup with
+its typical-view derate and the 30 ps uncertainty, about 824 ps.  That path
+is the macro input class, -40.7 ps by derivation.  The accumulators stay at
+the RAM's pin edge, and the carry path of the adder is the first place for
+SLVT cells.  The same pins need 50 ps of hold at FF (55 ps with the derate)
+plus the 10 ps uncertainty.  Every sum bit also has a short path through its
+last XOR and the select, so the pin with the least setup margin needs hold
+delay as well.  A delay cell at the pin would lengthen its long path too, so
+the hold delay must sit on the short branches ahead of the last XOR and the
+select, off the carry path.  The path classes at SS and at FF check the
+macro input class after each repair.
+
+Hold at FF does not depend on the period.  SLVT cells are faster at FF as
+well, so every SLVT cell on a short path takes hold margin away, and hold
+repair at both corners follows each setup repair, with the flow's 15 ps hold
+margin kept.
+
+The Gray buses keep their 800 ps and 200 ps bounds.  800 ps is still less
+than one ``core_clk`` period of 909 ps, so a new write pointer reaches the
+first synchronizer flop within one core cycle and the four-cycle derivation
+of the latency rule holds.  Even a pointer that changed at every edge of
+its clock (0.909 ns apart for a read pointer) would leave a 200 ps spread
+within one step.
+
+IR drop scales with the current.  On the 1.0 layout at SS the drop was
+13.5 mV (2.15%) at 69.8 mW (run r21).  Of that, 61.1 mW are the macros':
+the 30 mW that the specification assumes and the 31.1 mW that the kit's
+typical macro views give for the workload, which sign-off adds to it.  The
+figure is therefore more pessimistic than the specification's case.
+With the macro power and the switching power 1.1 times higher and about
+1 mW more leakage from more SLVT cells, the grade draws about 78 mW
+(estimate), which gives about 2.4% on the same grid (derivation, 2.15% x
+78 / 69.8).  The margin to 2.5% is about 0.6 mV, so the IR check on the
+first routed layout decides whether the grid needs more straps.  M6 is
+doubled over the RAM columns already, and doubled M6 over the register
+files put M7 pieces into band 1 (see `Power grid and IR drop`_).  Where the
+grid needs more, pairs of M5 straps are added over the column that drops
+most, which needs no change to the M7 bands.
+
+SLVT may take up to 35% of the cells, against 7.7% in release 1.1.  Leakage
+at SS is small beside the macro power (1.56 mW of 69.8 mW in release 1.1,
+run r21), so the share is limited by hold and by the target rather than by
+power.
+
+The outline and the macros' columns stay those of 1.0, at 50.1% utilization
+after synthesis at 0.909 ns (4,845 um2 of cells, 4,965 um2 of macros and
+about 220 um2 of taps in 20,031 um2, run r22).  Timing repair adds 10 to 20% of cell
+area, and the placement density stays at 0.60.
+
+Levers for each class
+~~~~~~~~~~~~~~~~~~~~~
+
+The RTL stays as it is, so every class is closed by the layout.
+
+.. list-table::
+   :header-rows: 1
+
+   * - Class
+     - Levers, in order
+   * - Multiplier
+     - Synthesis at 0.909 ns, then setup repair with SLVT cells after
+       detailed placement and again after the clock tree and on the global
+       routes.  Scheduled skew of at most 10 ps on a product register whose
+       next stage has slack, listed in the ledger.
+   * - Coefficient fan-out
+     - Placement of each multiplier group against its coefficient register
+       and capture register, so that the 240 bits fan out over short wires.
+       Repair buffers the long fan-out nets.
+   * - Register logic
+     - SLVT repair.  The output register stays at the east edge.
+   * - Macro input
+     - Accumulators at the RAM's pin edge, SLVT on the adder, delay cells for
+       the RAM's hold only where setup has margin.
+   * - Port
+     - Port registers at their pins and within 30 ps of the mean clock
+       arrival.  No scheduled skew.
+   * - Hold
+     - Hold repair at both corners after each setup repair, with the 15 ps
+       margin.
+   * - IR drop
+     - Pairs of M5 straps over the column that drops most, if the first
+       routed layout needs them.
+
+The clock trees keep their structure and targets (350 ps of insertion and
+80 ps of skew at SS, ``axi_clk`` within 25 ps of ``core_clk``'s mean).
+Launch and capture share the tree down to the taps, so only the branches
+below them differ, and the 5% derates on those branches come off every
+``core_clk`` path (about 25 ps of the skew budget).  A shorter tree below the
+taps therefore returns a few ps on every path.  Scheduled skew stays within
+the 10 ps of the skew budget.
 
 Known risks
 -----------
@@ -925,8 +1149,8 @@ Known risks
   coefficient routes compete with the M7 reservation.
 * The accumulator update and the coefficient RAM address share one cycle,
   which the specification fixes.  A 17-bit add and select, the route to the
-  RAM pins and the RAM's 55 ps setup must fit in 1 ns, so the accumulators
-  sit at the RAM's pin edge.
+  RAM pins and the RAM's 55 ps setup must fit in 1 ns (0.909 ns in the
+  1.1 GHz grade), so the accumulators sit at the RAM's pin edge.
 * The deskew unit gathers all four lanes from the west column and releases
   the four buffers on the same cycle.  It cannot be pipelined inside the
   latency budget, so it relies on its central position and on M3 and M5.
