@@ -56,9 +56,9 @@ the following.
    * - ``core_clk`` setup skew at SS
      - 56.6 ps
      - 56.7 ps
-   * - Power on the sustained workload
-     - 71.64 mW
-     - 71.65 mW
+   * - Power on the sustained workload, SS (run r21)
+     - 69.76 mW
+     - 69.78 mW
 
 Setup and hold slack in both modes, the ``core_clk`` and lane clock
 insertion delays, the Gray pointer figures, the SLVT share and the static
@@ -386,29 +386,31 @@ powers that the specification assumes for them, which are 30 mW in all.
    :header-rows: 1
 
    * - Rail
-     - Worst static drop (run r15)
-     - Share of 0.7 V
+     - Worst static drop at SS (run r21)
+     - Share of 0.63 V
      - Worst point
    * - ``VDD``
-     - 12.2 mV
-     - 1.74%
+     - 13.5 mV
+     - 2.15%
      - lane 3's register file, near the south-west corner
    * - ``VSS``
-     - 11.1 mV
-     - 1.59%
+     - 12.3 mV
+     - 1.96%
      - lane 3's register file, near the south-west corner
 
-The specification allows a static drop of 2.5% per rail (17.5 mV at 0.7 V).
-The drop of your grid up to the block's M7 pins adds to the block's own, so
-the two levels share that limit.  The block takes 1.74% of it, which leaves
-0.76% (5.3 mV) for your grid from the supply to the straps.  Because the
-figures rest on the assumed macro powers, they are estimates.
+The specification allows a static drop of 2.5% per rail at SS (15.75 mV at
+0.63 V).  The drop of your grid up to the block's M7 pins adds to the
+block's own, so the two levels share that limit.  The block takes 2.15% of
+it, which leaves 0.35% (2.2 mV) for your grid from the supply to the straps.
+Because the figures rest on the assumed macro powers, they are estimates.
+Release 1.1 has the same figures (run r21).  Runs r15 and r19 had taken the
+drop at the typical corner (1.74% of 0.7 V).
 
 Power on the sustained workload
 ~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~
 
 The sign-off's power check ran on the final netlist with the activity of the
-sustained workload, in the functional mode at the typical corner (run r15).
+sustained workload, in the functional mode at SS (run r21).
 
 .. list-table::
    :header-rows: 1
@@ -417,23 +419,24 @@ sustained workload, in the functional mode at the typical corner (run r15).
      - Power (mW)
      - Basis
    * - Macros
-     - 61.1
+     - 61.08
      - estimate
    * - Clock tree
-     - 2.1
+     - 1.68
      - workload activity
    * - Registers
-     - 5.3
+     - 4.28
      - workload activity
    * - Logic
-     - 3.1
+     - 2.72
      - workload activity
    * - Total
-     - 71.6
+     - 69.76
      - estimate, because it includes the macros
 
-The four parts add up to the total.  Leakage is 1.3 mW and is contained in
-them.  The macro figure is what the macros' typical-only Liberty views and
+The four parts add up to the total.  Leakage is 1.56 mW and is contained in
+them.  Release 1.1 draws 69.78 mW.  At the typical corner (run r15) the
+total was 71.6 mW with 1.3 mW of leakage.  The macro figure is what the macros' typical-only Liberty views and
 the assumed macro powers give, which makes it an estimate.  Glitch power is
 not included, because the activity comes from a simulation without cell
 delays.

@@ -100,6 +100,11 @@ What the release leaves as estimates or open
 * The macros have typical-only timing views, so every path through a macro,
   the macro power (61.1 of 71.65 mW) and the IR drop that rests on it are
   estimates.
+* Power and IR drop above were taken at the typical corner, sign-off's
+  default.  The limits now judge them at SS, where the specification's
+  targets hold, and run r21 took them again on this unchanged layout:
+  69.8 mW with 1.56 mW of leakage, and a worst static drop of 13.5 mV
+  (2.15% of 0.63 V) against 2.5%.
 * The rtl check proves 20,640 of 21,906 compare points; the other 1,266,
   inside the multipliers, rest on 20,000 random cycles.
 * ASAP7 has no device-level LVS deck: the GDS's metal and vias were traced to

@@ -10,7 +10,7 @@ mbrc,exceptions,8
 mbrc,hold_slack_ns,0.013502
 mbrc,max_delays_ns,0.8
 mbrc,period_ns,1
-mbrc,power_mw,71.6367
+mbrc,power_mw,69.7635
 mbrc,setup_slack_ns,0.024217
 mbrc,synth_cells,31853
 mbrc,timed_endpoints,29354
@@ -26,7 +26,7 @@ mbrc_eco1,exceptions,8
 mbrc_eco1,hold_slack_ns,0.013502
 mbrc_eco1,max_delays_ns,0.8
 mbrc_eco1,period_ns,1
-mbrc_eco1,power_mw,71.6513
+mbrc_eco1,power_mw,69.7752
 mbrc_eco1,setup_slack_ns,0.024217
 mbrc_eco1,synth_cells,31861
 mbrc_eco1,timed_endpoints,29370

@@ -62,7 +62,8 @@ as the reference of the equivalence checks. Its configuration is
 | axi_clk mean against core_clk | within 25 ps | 10.4 ps (SS), 1.0 ps (FF) | 10.5 ps (SS), 1.1 ps (FF) |
 | Gray buses, delay and spread, SS and FF | <= 800 ps, <= 200 ps | 408.7 ps, 114.9 ps (worst, SS) | 408.7 ps, 114.9 ps (worst, SS) |
 | SLVT share | <= 35% of cells | 7.7% | 7.7% |
-| Static IR drop per rail | <= 2.5% | 1.74% (12.2 mV) | 1.74% (12.2 mV) |
+| Static IR drop per rail, SS | <= 2.5% | 2.15% (13.5 mV, r21) | 2.15% (13.5 mV, r21) |
+| Power on the workload, SS (leakage) | - | 69.76 mW (1.56 mW), r21 | 69.78 mW (1.56 mW), r21 |
 | Throughput | 2 samples per cycle | 2.000 | 2.000 |
 | Marker-word latency from the buffer read | <= 20 core cycles | 20 | 20 |
 | Outline | 3:2 at 50% utilization, frozen | 173.34 x 115.56 um (20,031.2 um2, r02, 2e7cbf5) | unchanged |
@@ -74,7 +75,10 @@ as the reference of the equivalence checks. Its configuration is
 | ECO: nets rerouted | <= 460 (twice the estimate) | - | 271 |
 
 Each figure comes from the record of its run in `runs/`. The 1.1 column
-is that of the ECO configuration in run r19. Figures that rest
+is that of the ECO configuration in run r19. Power and IR drop were taken
+at the typical corner in r15 and r19 (71.6 mW, 1.74%); the limits now set
+SS, where the specification's targets hold, and run r21 took both again at
+SS on the unchanged layouts. Figures that rest
 on the macros' timing views and power are estimates, because the kit ships
 only typical views for them. The per-bit Gray report of release 1.1 is
 `runs/gray_report.txt`.
