@@ -193,7 +193,8 @@ image-route: final
 .PHONY: image-route
 
 # Continuous integration: every step runs, and the summary counts them
-CI_STEPS = signoff-ci eco-bench test-checks place check-placed timing-place check-floorplan early equivalence
+CI_STEPS = signoff-ci eco-bench grade-bench test-checks place check-placed timing-place check-floorplan early equivalence \
+    grade-check-placed grade-early
 ci:
 	@passed=0; failed=0; failures=""; \
 	for step in $(CI_STEPS); do \
@@ -391,18 +392,24 @@ case-reset-x:
 
 # Whole sign-off: rebuild 1.0 to GDS and the hand-off views, run the
 # sign-off command and the own scripts for what it doesn't measure, then
-# apply ECO 1 and do the same on its layout. Every step runs; the summary
-# counts the steps of each configuration and the target fails on any miss.
+# apply ECO 1 and do the same on its layout, then build the 1.1 GHz grade
+# and do the same on it. Every step runs; the summary counts the steps of
+# each configuration and the target fails on any miss.
 SIGNOFF_STEPS = signoff-run check-floorplan gray-report clock-report vt-share scan-sim reset-x views-check
 SIGNOFF_ECO_STEPS = eco-synth eco-final eco-views signoff-run-eco1 $(ECO_CHECKS)
+SIGNOFF_GRADE_STEPS = grade-synth grade-final grade-views signoff-run-grade $(GRADE_CHECKS)
 signoff-run: final views
 	signoff run $(SIGNOFF_CONFIG) --out build/signoff/mbrc | tee build/signoff-run.log
 	@tail -n 1 build/signoff-run.log | grep -q '^SIGNOFF PASS' \
 	    || { echo "signoff-run: not signed off"; exit 1; }
 signoff: final views
 	@passed=0; failed=0; failures=""; summary=""; \
-	for configuration in 1.0 eco1; do \
-	    if [ $$configuration = 1.0 ]; then steps="$(SIGNOFF_STEPS)"; else steps="$(SIGNOFF_ECO_STEPS)"; fi; \
+	for configuration in 1.0 eco1 1100mhz; do \
+	    case $$configuration in \
+	        1.0) steps="$(SIGNOFF_STEPS)";; \
+	        eco1) steps="$(SIGNOFF_ECO_STEPS)";; \
+	        1100mhz) steps="$(SIGNOFF_GRADE_STEPS)";; \
+	    esac; \
 	    step_passed=0; step_failed=0; \
 	    for step in $$steps; do \
 	        echo "=== signoff $$configuration step $$step"; \

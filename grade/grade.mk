@@ -16,11 +16,11 @@ GRADE_ROWS := 428
 
 # Runs the 1.0 target $(1) with the settings $(2) on the grade: its own
 # synthesis, flow, stamps, views and script folders, the patched RTL, the
-# faster clocks, the fixed outline and the grade's flow settings
+# faster clocks and the fixed outline
 grade_make = $(MAKE) --no-print-directory $(1) FLOW_DIR=$(GRADE_FLOW) SYNTH_DIR=$(GRADE_DIR)/synth \
     STAMPS=$(GRADE_DIR)/stamps VIEWS_DIR=$(GRADE_VIEWS) SCRIPTS_OUT=$(GRADE_SCRIPTS_OUT) \
     EQ_DIR=$(EQ_DIR)_g1100 SIGNOFF_CONFIG=$(GRADE_CONFIG) RTL_FILES="$(ECO_RTL_FILES)" \
-    MBRC_CORE_PERIOD=$(GRADE_PERIOD) CORE_ROWS=$(GRADE_ROWS) MBRC_GRADE=1100mhz $(2)
+    MBRC_CORE_PERIOD=$(GRADE_PERIOD) CORE_ROWS=$(GRADE_ROWS) $(2)
 
 .PHONY: grade-design grade-synth grade-place grade-final grade-views grade-bench grade-early \
     grade-timing-place grade-check-placed signoff-run-grade
