@@ -947,12 +947,12 @@ The uncertainties, hold at FF, the port budgets in nanoseconds, scan shift at
 targets stay those of the specification.  The macro power assumed for IR drop
 is scaled by 1.1 with the clock.
 
-The grade is built by the same scripts as release 1.0, with three
-parameters whose defaults leave 1.0 and 1.1 as they are: ``MBRC_CORE_PERIOD``
-sets the period of ``core_clk`` in ps in the constraints, from which
-``axi_clk`` and the lane clocks follow, ``CORE_ROWS`` fixes the outline at
-1.0's 428 rows instead of sizing it from the synthesized area, and
-``MBRC_GRADE`` selects the grade's flow settings in ``flow/config.mk``.
+The grade is built by the same scripts and settings as release 1.0, with
+two parameters whose defaults leave 1.0 and 1.1 as they are.
+``MBRC_CORE_PERIOD`` sets the period of ``core_clk`` in ps in the
+constraints, from which ``axi_clk`` and the lane clocks follow, and
+``CORE_ROWS`` fixes the outline at 1.0's 428 rows instead of sizing it from
+the synthesized area.
 ``make grade-final`` runs the whole flow in ``build/g1100`` on the patched
 RTL.  Macros and cells are placed anew.
 
