@@ -28,4 +28,4 @@ the ECO again on the rebuilt 1.0 database.
 The 1.0 flow took 5.3 minutes from synthesis to GDS and the ECO
 44 seconds.  Both DEFs and the 1.0 database are byte for byte those of
 before, so the parameters leave releases 1.0 and 1.1 as they were.  The
-GDS files were not compared, since they carry the time of writing.
+GDS files were not compared.
