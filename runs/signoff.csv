@@ -15,6 +15,22 @@ mbrc,setup_slack_ns,0.024217
 mbrc,synth_cells,31853
 mbrc,timed_endpoints,29354
 mbrc,wire_length_um,275241
+mbrc_1100mhz,bench_latency_cycles,20
+mbrc_1100mhz,bench_port_latency_cycles,22.93
+mbrc_1100mhz,bench_samples_per_cycle,2
+mbrc_1100mhz,cell_area_um2,5692.21
+mbrc_1100mhz,core_area_um2,20031.2
+mbrc_1100mhz,die_area_um2,20031.2
+mbrc_1100mhz,excepted_endpoints,320
+mbrc_1100mhz,exceptions,8
+mbrc_1100mhz,hold_slack_ns,0.005655
+mbrc_1100mhz,max_delays_ns,0.8
+mbrc_1100mhz,period_ns,0.909
+mbrc_1100mhz,power_mw,76.5977
+mbrc_1100mhz,setup_slack_ns,0.018345
+mbrc_1100mhz,synth_cells,32365
+mbrc_1100mhz,timed_endpoints,29372
+mbrc_1100mhz,wire_length_um,258857
 mbrc_eco1,bench_latency_cycles,20
 mbrc_eco1,bench_port_latency_cycles,22.88
 mbrc_eco1,bench_samples_per_cycle,2
