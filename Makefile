@@ -192,14 +192,35 @@ image-route: final
 	    openroad -no_init -exit scripts/layout_image.tcl > build/layout_image_route.log 2>&1
 .PHONY: image-route
 
-# Continuous integration: every step runs, and the summary counts them
-CI_STEPS = signoff-ci eco-bench grade-bench test-checks place check-placed timing-place check-floorplan early equivalence \
+# Continuous integration: every step runs, and the summary counts them.
+# The sign-off runs that need only the sources go one after another in the
+# background, each into its own log, while the flow steps run; the patched
+# copy and the grade's design description are made first, so that no two
+# steps write them at once.
+CI_SOURCE_STEPS = signoff-ci eco-bench grade-bench
+CI_STEPS = test-checks place check-placed timing-place check-floorplan early equivalence \
     grade-check-placed grade-early
+CI_LOGS := build/ci
 ci:
-	@passed=0; failed=0; failures=""; \
+	@mkdir -p $(CI_LOGS)
+	@rm -f $(CI_LOGS)/*.log $(CI_LOGS)/source_steps.txt
+	@$(MAKE) --no-print-directory eco-source grade-design
+	@( for step in $(CI_SOURCE_STEPS); do \
+	      if $(MAKE) --no-print-directory $$step > $(CI_LOGS)/$$step.log 2>&1; then echo "$$step pass"; \
+	      else echo "$$step fail"; fi; \
+	  done > $(CI_LOGS)/source_steps.txt ) & \
+	source_job=$$!; \
+	passed=0; failed=0; failures=""; \
 	for step in $(CI_STEPS); do \
 	    echo "=== ci step $$step"; \
 	    if $(MAKE) --no-print-directory $$step; then passed=$$((passed + 1)); \
+	    else failed=$$((failed + 1)); failures="$$failures $$step"; fi; \
+	done; \
+	wait $$source_job; \
+	for step in $(CI_SOURCE_STEPS); do \
+	    echo "=== ci step $$step"; \
+	    cat $(CI_LOGS)/$$step.log 2> /dev/null || echo "ci: no log of $$step"; \
+	    if grep -qx "$$step pass" $(CI_LOGS)/source_steps.txt 2> /dev/null; then passed=$$((passed + 1)); \
 	    else failed=$$((failed + 1)); failures="$$failures $$step"; fi; \
 	done; \
 	echo "=== ci failures:$${failures:- none}"; \
