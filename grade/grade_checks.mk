@@ -13,6 +13,7 @@ endef
 # Floorplan and scan targets on the grade's floorplan, placed and final DEFs
 check-floorplan-grade:
 	$(call grade_input,$(GRADE_FINAL)/mbrc.def,check-floorplan-grade,grade-final)
+	@mkdir -p $(GRADE_SCRIPTS_OUT)
 	@$(call grade_make,check-floorplan)
 	@$(call check_floorplan,CHECK_DEF=$(GRADE_FINAL)/mbrc.def CHECK_STAGE=final CHECK_CONFIG=flow/config.mk) \
 	    2>&1 | tee $(GRADE_SCRIPTS_OUT)/check_floorplan_final.log
