@@ -12,7 +12,8 @@ These notes tell you what you get with the block and what your chip must
 provide.  The behaviour at the ports is specified in :doc:`interface`.  The
 clock, power, IR, scan and Gray figures come from run r15, the release run
 of release 1.0 (commit 174d91f).  Release 1.1 (commit 0cf4df8, run r19)
-differs from it only as `Release 1.1`_ lists.
+differs from it only as `Release 1.1`_ lists, and the 1.1 GHz grade of
+release 1.2 as `1.1 GHz grade (release 1.2)`_ lists.
 
 Release 1.1
 -----------
@@ -63,6 +64,71 @@ the following.
 Setup and hold slack in both modes, the ``core_clk`` and lane clock
 insertion delays, the Gray pointer figures, the SLVT share and the static
 drop are the same to 0.1 ps and 0.01%.
+
+1.1 GHz grade (release 1.2)
+---------------------------
+
+The 1.1 GHz grade is release 1.1's function laid out anew for lanes of
+2.2 GS/s: ``core_clk`` at 0.909 ns, ``axi_clk`` at 1.818 ns (still
+``core_clk`` divided by two with aligned rising edges) and ``rx_clk0`` to
+``rx_clk3`` at 3.636 ns.  Its ports, registers, latency in cycles and
+behaviour are those of release 1.1.  Its pin shapes and places, pin order
+and outline equal release 1.1's (sign-off's frozen check against 1.1's
+final DEF), and the M7 bands stay open (the floorplan check), so your chip
+can place either grade in the same slot.  Its cells, macros, clock trees
+and supply wires were placed anew, so its timing views, parasitics and
+netlist differ from 1.1's, and a chip that changes grades must time the
+block with the grade's views.  The port budgets in nanoseconds and the
+port environment are those of this document.
+
+``make grade-final`` writes the grade's GDS and DEF into
+``build/g1100/flow/final/``, and ``make grade-views`` writes its views into
+``build/g1100/views/``, with the same file names as those of release 1.0
+below.  Its constraints are the same files read with ``MBRC_CORE_PERIOD``
+set to 909, and its constraint views carry the grade's periods.
+
+.. list-table::
+   :header-rows: 1
+
+   * - Figure
+     - Release 1.1 (r19, r21)
+     - 1.1 GHz grade (r24)
+   * - Placed cells
+     - 37,409
+     - 37,843
+   * - SLVT share
+     - 7.7%
+     - 8.7%
+   * - Scan chains 0 to 7, 8, 9 to 12
+     - 762 or 763, 567, 23
+     - 762 or 763, 567, 23
+   * - ``core_clk`` insertion and skew at SS
+     - 256.6 ps, 56.7 ps
+     - 266.0 ps, 68.0 ps
+   * - ``core_clk`` insertion at FF
+     - -
+     - 158.6 ps
+   * - ``axi_clk`` mean after ``core_clk``, SS and FF
+     - 10.5 ps, 1.1 ps
+     - 2.6 ps, -2.6 ps
+   * - Lane clocks' insertion at SS, at most
+     - 68.2 ps
+     - 67.0 ps
+   * - Gray buses, worst delay and spread at SS
+     - 408.7 ps, 114.9 ps
+     - 413.9 ps, 92.4 ps
+   * - Power on the sustained workload at SS, of which leakage
+     - 69.78 mW, 1.56 mW
+     - 76.60 mW, 1.62 mW
+   * - Worst static drop at SS, VDD
+     - 13.5 mV (2.15%)
+     - 14.8 mV (2.35%), at lane 1's register file
+
+The macro power assumed for the grade's IR drop is the specification's
+scaled by 1.1 (3.3 mW per 128x64, 6.6 mW per 64x256 and 1.65 mW per
+32x46).  The block takes 2.35% of the 2.5% that the specification allows,
+which leaves 0.15% (0.9 mV at 0.63 V) for your grid from the supply to the
+straps.  A full scan load takes 7.63 us at 100 MHz, as in release 1.1.
 
 Views
 -----
