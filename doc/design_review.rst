@@ -20,7 +20,9 @@ sign-off IR check, the routed timing, the clock report and the floorplan
 check passed in ``make signoff`` from a clean checkout of release 1.0
 (run r15, commit 174d91f), and the twelve runs of the patched bench and
 the checks of the ECO rows in that of release 1.1 (run r19, commit
-0cf4df8).
+0cf4df8).  The checks of the grade's rows passed in run r24 and in
+``make signoff`` from a clean checkout of release 1.2 (run r26, commit
+6bb44cd).
 
 .. list-table::
    :header-rows: 1

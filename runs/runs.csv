@@ -26,3 +26,4 @@ r22_grade_first_layout,ed4c9cb,1.1 GHz grade: flow to GDS at 0.909 ns and whole 
 r23_rebuild_released,21eb298,make final and make eco-final with the period and row parameters unset,24.2,0,13.5,0,0,,20031.2,1.0 DEF and database and 1.1 DEF byte for byte equal to run r19's build
 r24_grade_signoff,9b36f96,1.1 GHz grade: whole sign-off with --record and every own script on the r22 layout,18.3,0,5.7,0,0,37843,20031.2,SIGNOFF PASS mbrc_1100mhz (29); power 76.60 mW (leakage 1.62); IR 2.35%; coverage 99.7/99.1; mutants 30/30 and 20/20
 r25_make_signoff,ec5d33d,make signoff from a clean checkout for 1.0 and 1.1 and the 1.1 GHz grade,18.3,0,5.7,0,0,37843,20031.2,SIGNOFF PASS on all three; 30 of 31 steps; check-floorplan-grade failed on a missing log folder (its checks passed)
+r26_make_signoff,6bb44cd,make signoff from a clean checkout for 1.0 and 1.1 and the 1.1 GHz grade (release 1.2),18.3,0,5.7,0,0,37843,20031.2,SIGNOFF PASS on all three configurations; 31 of 31 steps; grade --release SIGNOFF PASS (30)

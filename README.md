@@ -7,7 +7,8 @@ band by a coarse and a fractional amount, removes each band's image from its
 conjugate partner in two pair pipes with 40 multipliers, and streams two
 corrected complex samples per 1.0 GHz cycle to the synthesis filter. It is
 built flat as the level `mbrc` in ASAP7, with ten SRAM macros and an
-AXI4-Lite register port. The chip carries two copies.
+AXI4-Lite register port. The chip carries two copies. A 1.1 GHz grade of
+the same function, for lanes of 275 MHz, fits the same slot.
 
 ![Routed layout](doc/images/layout.png)
 
@@ -16,7 +17,8 @@ register files at the west edge, the delay RAMs in the next column and the
 two coefficient RAMs at the middle. The three reserved M7 bands are the wide
 gaps between the vertical M7 supply straps, one east of the register files
 and two in the east third. Release 1.1 adds 109 cells to this layout and
-moves none; `doc/images/eco1_layout.png` marks them.
+moves none; `doc/images/eco1_layout.png` marks them. The 1.1 GHz grade's
+layout is `doc/images/layout_1100mhz.png`.
 
 ## Releases
 
@@ -26,6 +28,7 @@ Releases are named by the commit that they were built and signed off from.
 |---|---|---|---|
 | 1.0 | 174d91f | the block as specified | SIGNOFF PASS and every own check, run r15 (`runs/release_1.0.rst`) |
 | 1.1 | 0cf4df8 | 1.0 with the `MUTE` register, as a functional ECO on the routed 1.0 database | SIGNOFF PASS on both configurations and every own check on each layout, run r19; the release run of the ECO configuration passed (`runs/release_1.1.rst`) |
+| 1.2 | 6bb44cd | 1.0 and 1.1 unchanged, and the 1.1 GHz grade `mbrc_1100mhz`: 1.1's RTL laid out anew at 0.909 ns | SIGNOFF PASS on all three configurations and every own check on each layout, run r26; the release run of the grade passed (`runs/release_1.2.rst`) |
 
 Release 1.1 adds the `MUTE` register at offset 0x14 (RW, reset 0, bit *k*
 mutes band *k*), which the synthesis filter's calibration uses to measure
@@ -36,9 +39,9 @@ mute. A write takes effect at the `core_clk` edge that follows the
 band mute). Throughput stays at 2.000 samples per cycle and the latency at
 20 cycles.
 
-The change was made as a chip team changes a block after hand-off. The 1.0
-sources (`rtl/`, `tb/`, `model/`, `constraints/`, `flow/`) are unchanged,
-so `make final` still rebuilds the 1.0 database. The RTL, model and bench
+The change was made as a chip team changes a block after hand-off. The ECO
+left the 1.0 sources (`rtl/`, `tb/`, `model/`, `constraints/`, `flow/`)
+unchanged, so `make final` still rebuilds the 1.0 database. The RTL, model and bench
 changes are the patch `eco/mute.patch`, which the build applies to a copy
 in `build/eco1/src`. The ECO script `eco/mute_eco.tcl` adds the cells that
 the patched RTL needs to the routed 1.0 database, found by name: the four
@@ -51,50 +54,70 @@ as the reference of the equivalence checks. Its configuration is
 `signoff/mbrc_eco1.toml`, with the same limits, a `[frozen]` table from the
 1.0 final DEF and the ECO's own goals.
 
+Release 1.2 adds the 1.1 GHz grade for the digitizers' faster part, which
+delivers 2.2 GS/s. It has release 1.1's RTL, testbench and model, unchanged,
+with `core_clk` at 0.909 ns, `axi_clk` at 1.818 ns (still divided by two and
+edge-aligned) and the lane clocks at 3.636 ns, the same latency of 20 core
+cycles, and the same outline, pin shapes, pin order and M7 bands, so either
+grade fits the same slot (sign-off's `[frozen]` check against 1.1's DEF).
+It is built by the 1.0 flow scripts and settings with two parameters whose
+defaults leave 1.0 and 1.1 as they were (run r23): the core period in the
+constraints (`MBRC_CORE_PERIOD`) and the row count of the outline
+(`CORE_ROWS`). Synthesis at the faster clock and the setup repair after
+placement closed every path class that a 10% faster clock would have
+missed on the 1.0 layout (runs r22 and r24). Its configuration is
+`signoff/mbrc_1100mhz.toml`, with the locked limits of the grade.
+
 ## Targets and results
 
-| Target (specification) | Limit | 1.0 (r15, 174d91f) | 1.1 (r19, 0cf4df8) |
-|---|---|---|---|
-| Setup, func and shift, SS | met | +24.2 ps func, +354.1 ps shift | +24.2 ps func, +354.0 ps shift |
-| Hold, func and shift, SS and FF | met | +13.5 ps (FF), +35.2 ps (SS) | +13.5 ps (FF), +35.2 ps (SS) |
-| core_clk insertion and skew, SS | <= 350 ps, <= 80 ps | 256.6 ps, 56.6 ps | 256.6 ps, 56.7 ps |
-| rx_clk insertion and skew, SS | <= 350 ps, <= 80 ps | 68.2 ps or less, 6.0 ps or less | 68.2 ps or less, 6.0 ps or less |
-| axi_clk mean against core_clk | within 25 ps | 10.4 ps (SS), 1.0 ps (FF) | 10.5 ps (SS), 1.1 ps (FF) |
-| Gray buses, delay and spread, SS and FF | <= 800 ps, <= 200 ps | 408.7 ps, 114.9 ps (worst, SS) | 408.7 ps, 114.9 ps (worst, SS) |
-| SLVT share | <= 35% of cells | 7.7% | 7.7% |
-| Static IR drop per rail, SS | <= 2.5% | 2.15% (13.5 mV, r21) | 2.15% (13.5 mV, r21) |
-| Power on the workload, SS (leakage) | - | 69.76 mW (1.56 mW), r21 | 69.78 mW (1.56 mW), r21 |
-| Throughput | 2 samples per cycle | 2.000 | 2.000 |
-| Marker-word latency from the buffer read | <= 20 core cycles | 20 | 20 |
-| Outline | 3:2 at 50% utilization, frozen | 173.34 x 115.56 um (20,031.2 um2, r02, 2e7cbf5) | unchanged |
-| Size | about 48,000 instances | 37,300 placed cells (FD_TAPS 6, the largest accepted) | 37,409 placed cells |
-| Coverage | >= 90% lines and branches | 99.7% lines, 99.0% branches | 99.7% lines, 99.1% branches |
-| Mutants | 26 of 30, 14 of 20 control | 30 of 30, 20 of 20 | 30 of 30, 20 of 20 |
-| Routing and DRC | clean | 0 router violations, 0 DRC violations | 0 router violations, 0 DRC violations |
-| ECO: cells added, removed, moved | <= 250, 0, 0 (twice the estimate) | - | 109, 0, 0 (none resized) |
-| ECO: nets rerouted | <= 460 (twice the estimate) | - | 271 |
+| Target (specification) | Limit | 1.0 (r15, 174d91f) | 1.1 (r19, 0cf4df8) | 1.1 GHz grade (r26, 6bb44cd) |
+|---|---|---|---|---|
+| Clocks: core, axi, lanes | - | 1.0, 2.0, 4.0 ns | 1.0, 2.0, 4.0 ns | 0.909, 1.818, 3.636 ns |
+| Setup, func and shift, SS | met | +24.2 ps func, +354.1 ps shift | +24.2 ps func, +354.0 ps shift | +18.3 ps func, +405.0 ps shift |
+| Hold, func and shift, SS and FF | met | +13.5 ps (FF), +35.2 ps (SS) | +13.5 ps (FF), +35.2 ps (SS) | +5.7 ps (FF), +34.1 ps (SS) |
+| core_clk insertion and skew, SS | <= 350 ps, <= 80 ps | 256.6 ps, 56.6 ps | 256.6 ps, 56.7 ps | 266.0 ps, 68.0 ps |
+| rx_clk insertion and skew, SS | <= 350 ps, <= 80 ps | 68.2 ps or less, 6.0 ps or less | 68.2 ps or less, 6.0 ps or less | 67.0 ps or less, 4.8 ps or less |
+| axi_clk mean against core_clk | within 25 ps | 10.4 ps (SS), 1.0 ps (FF) | 10.5 ps (SS), 1.1 ps (FF) | 2.6 ps (SS), -2.6 ps (FF) |
+| Gray buses, delay and spread, SS and FF | <= 800 ps, <= 200 ps | 408.7 ps, 114.9 ps (worst, SS) | 408.7 ps, 114.9 ps (worst, SS) | 413.9 ps, 92.4 ps (worst, SS) |
+| SLVT share | <= 35% of cells | 7.7% | 7.7% | 8.7% |
+| Static IR drop per rail, SS | <= 2.5% | 2.15% (13.5 mV, r21) | 2.15% (13.5 mV, r21) | 2.35% (14.8 mV) |
+| Power on the workload, SS (leakage) | - | 69.76 mW (1.56 mW), r21 | 69.78 mW (1.56 mW), r21 | 76.60 mW (1.62 mW) |
+| Throughput | 2 samples per cycle | 2.000 | 2.000 | 2.000 |
+| Marker-word latency from the buffer read | <= 20 core cycles | 20 | 20 | 20 |
+| Outline | 3:2 at 50% utilization, frozen | 173.34 x 115.56 um (20,031.2 um2, r02, 2e7cbf5) | unchanged | unchanged (frozen check against 1.1) |
+| Size | about 48,000 instances | 37,300 placed cells (FD_TAPS 6, the largest accepted) | 37,409 placed cells | 37,843 placed cells |
+| Coverage | >= 90% lines and branches | 99.7% lines, 99.0% branches | 99.7% lines, 99.1% branches | 99.7% lines, 99.1% branches |
+| Mutants | 26 of 30, 14 of 20 control | 30 of 30, 20 of 20 | 30 of 30, 20 of 20 | 30 of 30, 20 of 20 |
+| Routing and DRC | clean | 0 router violations, 0 DRC violations | 0 router violations, 0 DRC violations | 0 router violations, 0 DRC violations, no overflow |
+| ECO: cells added, removed, moved | <= 250, 0, 0 (twice the estimate) | - | 109, 0, 0 (none resized) | - |
+| ECO: nets rerouted | <= 460 (twice the estimate) | - | 271 | - |
 
 Each figure comes from the record of its run in `runs/`. The 1.1 column
-is that of the ECO configuration in run r19. Power and IR drop were taken
+is that of the ECO configuration in run r19, and the grade's column that of
+`mbrc_1100mhz` in run r26. The grade's limits are the specification's at the
+faster clocks, with the macro power for IR drop scaled by 1.1. Its bench
+runs at 0.908 ns and not at 0.909 ns, because the bench draws its clocks on
+a 1 ps step (run r22). Power and IR drop were taken
 at the typical corner in r15 and r19 (71.6 mW, 1.74%); the limits now set
 SS, where the specification's targets hold, and run r21 took both again at
 SS on the unchanged layouts. Figures that rest
 on the macros' timing views and power are estimates, because the kit ships
 only typical views for them. The per-bit Gray report of release 1.1 is
-`runs/gray_report.txt`.
+`runs/gray_report.txt`, and that of the grade `runs/gray_report_1100mhz.txt`.
 
 ## Status
 
 The RTL of release 1.0 is frozen at commit 82fe8e6, with the outline of
 173.340 x 115.560 um (20,031.2 um2) that 50% utilization gave. Release 1.1
-changes it only through `eco/mute.patch`.
+changes it only through `eco/mute.patch`, and the 1.1 GHz grade of release
+1.2 lays out that patched RTL anew in the same outline.
 
 Closed:
 
 - the specification (`doc/interface.rst`, with `MUTE`), the plan
   (`doc/plan.rst`, with the ECO), the integration notes
   (`doc/integration.rst`) and the review table (`doc/design_review.rst`,
-  DR-1 to DR-24)
+  DR-1 to DR-32, with DR-25 to DR-32 from the review of the grade's budgets)
 - the bit-accurate reference model and the self-checking testbench, twelve
   runs in release 1.1 (eleven in 1.0) that pass in the simulator and in
   Verilator
@@ -104,12 +127,17 @@ Closed:
   routing, the timing ECO, the GDS and the hand-off views of release 1.0
 - the band mute ECO on the routed 1.0 database, its views and its sign-off
   configuration (runs r16 to r18)
-- `make signoff` from a clean checkout for both releases, and the release
-  runs (r15 for 1.0, r19 and `runs/release_1.1.rst` for 1.1)
+- power and static IR drop at SS on the 1.0 and 1.1 layouts (run r21)
+- the 1.1 GHz grade: its plan and budgets, its layout from the 1.0 scripts
+  with the period and outline parameters, its sign-off configuration and
+  every own check on its layout (runs r22 to r24)
+- `make signoff` from a clean checkout for all three configurations, and
+  the release runs (r15 for 1.0, r19 and `runs/release_1.1.rst` for 1.1,
+  r26 and `runs/release_1.2.rst` for 1.2)
 - the project's own checks (Gray report, clock report, SLVT share, scan
   shift simulation, four-state reset simulation, the floorplan check, the
   placed-design gate, the views check and the bench cases), each seen to
-  fail on its bad input (`make test-checks`), on both layouts
+  fail on its bad input (`make test-checks`), on all three layouts
 
 Open, and known weaknesses:
 
@@ -132,9 +160,36 @@ Open, and known weaknesses:
   runs check
 - the views of release 1.1 say in their first line that `make views` built
   them, because that line comes from the 1.0 view script, which stays as it
-  is; `make eco-views` writes them
+  is; `make eco-views` writes them. The grade's views say the same, and
+  `make grade-views` writes them
+- the grade's bench runs at 0.908 ns with lanes at 3.632 ns, not at
+  0.909 ns: the locked bench draws its clocks on a 1 ps step, and at
+  0.909 ns it ran the core at 0.910 ns beside 3.636 ns lanes, a frequency
+  offset that the specification excludes, which failed the deskew run
+  (run r22). The grade's timing is signed off at 0.909 ns
+- the grade's hold margin is +5.7 ps at FF (a scan input path), against
+  +13.5 ps in 1.1, with the 10 ps hold uncertainty taken off before it
+- the grade's static drop (2.35%) leaves 0.15% of the 2.5% to the chip's
+  grid, against 0.35% for 1.0 and 1.1
+- the grade's review (DR-25 to DR-32) was made after its first trial
+  layout (r22), not before it; that layout was kept, since it met every
+  budget the review questioned
 
 ## Hand-off
+
+Release 1.2, the 1.1 GHz grade:
+
+| View | File | Make target |
+|---|---|---|
+| GDS, DEF | `build/g1100/flow/final/mbrc.gds`, `build/g1100/flow/final/mbrc.def` | `make grade-final` |
+| LEF abstract | `build/g1100/views/mbrc.lef` | `make grade-views` |
+| Liberty, SS and FF | `build/g1100/views/mbrc_slow.lib`, `build/g1100/views/mbrc_fast.lib` | `make grade-views` |
+| Netlist | `build/g1100/views/mbrc.v` | `make grade-views` |
+| SPEF | `build/g1100/views/mbrc.spef` | `make grade-views` |
+| Constraints, func and shift, at 0.909 ns | `build/g1100/views/mbrc_func.sdc`, `build/g1100/views/mbrc_shift.sdc` | `make grade-views` |
+| RTL, model and bench (release 1.1's) | `build/eco1/src/` (from `eco/mute.patch`) | `make eco-source` |
+| Design description at the grade's clocks | `build/g1100/design.json` | `make grade-design` |
+| Gray report | `runs/gray_report_1100mhz.txt` | `make gray-report-file-grade GRAY_RUN=...` |
 
 Release 1.1:
 
@@ -160,12 +215,14 @@ power and what rests on estimates.
 
 The test command is `make ci`, which `.ci/run` calls. It runs the sign-off
 checks that need only the sources (lock, design, bench, coverage, mutants),
-the patched copy's bench on the ECO configuration (lock, design, bench),
-the own checks on their failing cases, the flow through placement, the
-placed-design gate, the placed timing report, the floorplan and scan check,
-the early sign-off and the equivalence check, and ends with a count of
-passed and failed steps. On a clean clone of commit 26e5655 with an empty
-HOME it took 16.8 minutes, with 9 steps passed and none failed.
+the patched copy's bench on the ECO configuration and on the grade's
+configuration at its clocks (lock, design, bench each), the own checks on
+their failing cases, the 1.0 flow through placement, the placed-design
+gate, the placed timing report, the floorplan and scan check, the early
+sign-off and the equivalence check, then the grade's flow through placement
+with its placed-design gate and its early sign-off, and ends with a count of
+passed and failed steps. On a clean clone of commit f756189 with an empty
+HOME it took 15.2 minutes, with 12 steps passed and none failed.
 
 | Command | What it does |
 |---|---|
@@ -180,7 +237,7 @@ HOME it took 16.8 minutes, with 9 steps passed and none failed.
 | `make cts route eco final` | clock trees, routing, the timing ECO, GDS and final DEF |
 | `make views views-check` | hand-off views in `build/views/`, and their check against the flat block |
 | `make path-classes` | worst setup and hold paths by class, each mode and corner |
-| `make signoff` | rebuilds 1.0 to GDS and the views and signs it off with the own checks, then applies the ECO and does the same for 1.1 |
+| `make signoff` | rebuilds 1.0 to GDS and the views and signs it off with the own checks, then applies the ECO and does the same for 1.1, then builds the 1.1 GHz grade and does the same for it |
 | `make gray-report clock-report vt-share scan-sim reset-x` | the own checks on the 1.0 layout |
 | `make eco-source eco-synth` | the patched copy of the sources and its synthesis (equivalence reference) |
 | `make eco-layout eco-final eco-views` | the ECO on the routed 1.0 database, its GDS and DEF, and its views |
@@ -188,6 +245,11 @@ HOME it took 16.8 minutes, with 9 steps passed and none failed.
 | `make eco-bench` | the patched copy's bench on the ECO configuration (lock, design, bench) |
 | `make check-floorplan-eco1 gray-report-eco1 clock-report-eco1 vt-share-eco1 scan-sim-eco1 reset-x-eco1 views-check-eco1` | the own checks on the ECO layout |
 | `make eco-paths eco-image` | worst paths through the ECO cells, and the layout picture with them marked |
+| `make grade-synth grade-place grade-final grade-views` | the 1.1 GHz grade's synthesis, placement, GDS and DEF, and views in `build/g1100/` |
+| `make grade-bench grade-check-placed grade-early grade-timing-place` | the grade's bench at its clocks, placed-design gate, early sign-off and placed timing |
+| `make signoff-run-grade` | the sign-off command on the grade's configuration |
+| `make check-floorplan-grade gray-report-grade clock-report-grade vt-share-grade scan-sim-grade reset-x-grade views-check-grade path-classes-grade` | the own checks on the grade's layout |
+| `make grade-image` | the grade's layout picture |
 
 A stage is redone only when the content of its inputs changes. Make
 `build/` a link to a folder under `/var/cache` to keep results outside the
