@@ -97,12 +97,11 @@ is that of the ECO configuration in run r19, and the grade's column that of
 `mbrc_1100mhz` in run r26. The grade's limits are the specification's at the
 faster clocks, with the macro power for IR drop scaled by 1.1. Its bench
 runs at 0.908 ns and not at 0.909 ns, because the bench draws its clocks on
-a 1 ps step (run r22). Power and IR drop were taken
-at the typical corner in r15 and r19 (71.6 mW, 1.74%); the limits now set
-SS, where the specification's targets hold, and run r21 took both again at
-SS on the unchanged layouts. Figures that rest
-on the macros' timing views and power are estimates, because the kit ships
-only typical views for them. The per-bit Gray report of release 1.1 is
+a 1 ps step (run r22). Power and IR drop were taken at the typical corner
+in r15 and r19 (71.6 mW, 1.74%); the limits now set SS, where the
+specification's targets hold, and run r21 took both again at SS on the
+unchanged layouts. Figures that rest on the macros' timing views and power
+are estimates, because the kit ships only typical views for them. The per-bit Gray report of release 1.1 is
 `runs/gray_report.txt`, and that of the grade `runs/gray_report_1100mhz.txt`.
 
 ## Status
@@ -114,8 +113,8 @@ changes it only through `eco/mute.patch`, and the 1.1 GHz grade of release
 
 Closed:
 
-- the specification (`doc/interface.rst`, with `MUTE`), the plan
-  (`doc/plan.rst`, with the ECO), the integration notes
+- the specification (`doc/interface.rst`, with `MUTE` and both grades),
+  the plan (`doc/plan.rst`, with the ECO and the grade), the integration notes
   (`doc/integration.rst`) and the review table (`doc/design_review.rst`,
   DR-1 to DR-32, with DR-25 to DR-32 from the review of the grade's budgets)
 - the bit-accurate reference model and the self-checking testbench, twelve
