@@ -220,8 +220,9 @@ their failing cases, the 1.0 flow through placement, the placed-design
 gate, the placed timing report, the floorplan and scan check, the early
 sign-off and the equivalence check, then the grade's flow through placement
 with its placed-design gate and its early sign-off, and ends with a count of
-passed and failed steps. On a clean clone of commit f756189 with an empty
-HOME it took 15.2 minutes, with 12 steps passed and none failed.
+passed and failed steps. On a clean clone of commit 0cbbdab with an empty
+HOME it took 16.6 minutes, with 12 steps passed and none failed (15.2
+minutes at f756189).
 
 | Command | What it does |
 |---|---|
