@@ -56,7 +56,9 @@ grade-early: grade-synth
 	@$(call grade_make,place)
 	signoff run $(GRADE_CONFIG) --early $(GRADE_FLOW)/mbrc_placed.def --out build/signoff-early-g1100
 
-# Sign-off checks of the grade that need only the sources: the bench at 0.909 ns
+# Sign-off checks of the grade that need only the sources. The bench runs
+# at 0.908 ns (lanes 3.632 ns), the design description's bench period,
+# because it draws clocks on a 1 ps step; the targets stay at 0.909 ns.
 grade-bench: grade-design
 	signoff run $(GRADE_CONFIG) --only lock,design,bench --out build/signoff-g1100-bench
 
