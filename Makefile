@@ -473,3 +473,4 @@ include eco/eco_checks.mk
 include eco/eco.mk
 include grade/grade_checks.mk
 include grade/grade.mk
+include compact/compact.mk

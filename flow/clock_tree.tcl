@@ -4,13 +4,14 @@ source [file join [file dirname [info script]] plan.tcl]
 
 # The flow sources this file inside a procedure, so the procedures below
 # share these as globals
-global block db clock_buffer centre_x centre_y
+global block db clock_buffer split_x centre_y
 set block [ord::get_db_block]
 set db [ord::get_db]
 set clock_buffer [$db findMaster BUFx16f_ASAP7_75t_L]
 lassign [plan_die] width height
-set centre_x [expr {$width / 2.0}]
-set centre_y [expr {$height / 2.0}]
+set points [plan_clock_points]
+lassign [dict get $points centre] centre_x centre_y
+set split_x [dict get $points split_x]
 
 # Estimate clock wires on M5, where the tree is routed, instead of the
 # platform's far more resistive clock default
@@ -68,15 +69,14 @@ puts "Macro clock pins taken off their clocks: [llength $::macro_clock_pins]"
 
 # Drive core_clk from the middle of the south edge to the centre of the die
 set port_net [port_net core_clk]
-set trunk_net [add_clock_buffer clock_trunk_south $port_net $centre_x 1.5]
+set trunk_net [add_clock_buffer clock_trunk_south $port_net {*}[dict get $points trunk]]
 set centre_net [add_clock_buffer clock_trunk_centre $trunk_net $centre_x $centre_y]
 
 # Split it east and west, then north and south, to the four quadrant taps
-set quarter_x [expr {$width / 4.0}]
 set quarter_y [expr {$height / 4.0}]
 set taps {}
 set bars {}
-foreach side {west east} x [list $quarter_x [expr {$width - $quarter_x}]] {
+foreach side {west east} x [list [dict get $points west_x] [dict get $points east_x]] {
     set bar_net [add_clock_buffer clock_htree_$side $centre_net $x $centre_y]
     foreach half {south north} y [list $quarter_y [expr {$height - $quarter_y}]] {
         dict set taps ${half}_$side [add_clock_buffer clock_tap_${half}_$side $bar_net $x $y]
@@ -86,8 +86,8 @@ foreach side {west east} x [list $quarter_x [expr {$width - $quarter_x}]] {
 
 # Returns the quadrant of a point
 proc quadrant {x y} {
-    global centre_x centre_y
-    return "[expr {$y < $centre_y ? "south" : "north"}]_[expr {$x < $centre_x ? "west" : "east"}]"
+    global split_x centre_y
+    return "[expr {$y < $centre_y ? "south" : "north"}]_[expr {$x < $split_x ? "west" : "east"}]"
 }
 
 # Give each quadrant its own copy of a clock gate that spans several. Each

@@ -29,9 +29,15 @@ foreach band [concat [plan_bands] [list [list $width $width]]] {
     lassign $band band_left band_right
     set first [expr {$free_from + $m7_clearance}]
     set last [expr {$band_left - $m7_clearance - $m7_pair}]
-    set pairs [expr {max(2, int(ceil(($last - $first) / $m7_target_pitch)) + 1)}]
-    set pitch [expr {($last - $first) / ($pairs - 1)}]
-    set pitch [expr {floor($pitch / 0.064) * 0.064}]
+    if {$last - $first < $m7_pair} {
+        # Room for one pair only, as west of a band at the die's edge
+        set pairs 1
+        set pitch [expr {2 * $m7_pair}]
+    } else {
+        set pairs [expr {max(2, int(ceil(($last - $first) / $m7_target_pitch)) + 1)}]
+        set pitch [expr {($last - $first) / ($pairs - 1)}]
+        set pitch [expr {floor($pitch / 0.064) * 0.064}]
+    }
     add_pdn_stripe -grid core -layer M7 -width $m7_width -spacing $m7_spacing \
         -pitch $pitch -offset $first -number_of_straps $pairs
     set free_from $band_right

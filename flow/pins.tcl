@@ -46,14 +46,24 @@ proc place_along {pins layer edge from to} {
     }
 }
 
-# Place the lanes on the west edge, each in its quarter, clock in the middle
+# Place the lanes on the west edge, each in its quarter, clock in the middle.
+# In the compact arrangement a lane's pins stand two M4 tracks apart in the
+# gap above its register file, centred in what is left of the quarter.
 set quarter [expr {$height / 4.0}]
+set compact [expr {[plan_arrangement] eq "compact"}]
 foreach lane {0 1 2 3} {
     set pins [concat [bus_bits lane${lane}_data 39 20] \
         [list lane${lane}_valid rx_clk$lane rx_rst_n$lane lane${lane}_marker] \
         [bus_bits lane${lane}_data 19 0]]
     set top [expr {$height - $lane * $quarter}]
-    place_along $pins M4 west [expr {$top - 0.85 * $quarter}] [expr {$top - 0.15 * $quarter}]
+    if {$compact} {
+        set gap_bottom [expr {[plan_compact_regfile_y $lane] + [lindex [plan_macro_size fakeregfile_32x46] 1]}]
+        set span [expr {([llength $pins] - 1) * 2 * $m4_pitch}]
+        set middle [expr {($gap_bottom + $top) / 2.0}]
+        place_along $pins M4 west [expr {$middle - $span / 2}] [expr {$middle + $span / 2}]
+    } else {
+        place_along $pins M4 west [expr {$top - 0.85 * $quarter}] [expr {$top - 0.15 * $quarter}]
+    }
 }
 
 # Place the trigger and AXI4-Lite on the north edge, west to east, around the middle
@@ -64,8 +74,17 @@ set north [concat [bus_bits trig_phase 15 0] trig_valid \
     axi_clk axi_rst_n \
     [bus_bits s_axi_araddr 15 0] s_axi_arvalid s_axi_arready \
     [bus_bits s_axi_rdata 31 0] [bus_bits s_axi_rresp 1 0] s_axi_rvalid s_axi_rready]
-set north_span [expr {0.432 * ([llength $north] - 1)}]
-place_along $north M5 north [expr {($width - $north_span) / 2}] [expr {($width + $north_span) / 2}]
+if {$compact} {
+    # Six M5 tracks apart, centred between the delay RAMs and the
+    # coefficient RAMs, where the registers and the trigger capture sit
+    set columns [plan_compact]
+    set north_middle [expr {([lindex [dict get $columns delay] 1] + [lindex [dict get $columns coef] 0]) / 2.0}]
+    set north_span [expr {0.288 * ([llength $north] - 1)}]
+} else {
+    set north_middle [expr {$width / 2.0}]
+    set north_span [expr {0.432 * ([llength $north] - 1)}]
+}
+place_along $north M5 north [expr {$north_middle - $north_span / 2}] [expr {$north_middle + $north_span / 2}]
 
 # Place the output stream on the east edge: pipe 0 above the middle, pipe 1 below
 set half [expr {$height / 2.0}]
