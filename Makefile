@@ -22,7 +22,7 @@ include tools/tools.mk
 FLOORPLAN_INPUTS = $(NETLIST) $(SDC_FILES) flow/config.mk flow/plan.tcl flow/die_size.tcl \
     flow/pins.tcl flow/scan_swap.tcl flow/macro_place.tcl flow/pdn.tcl flow/m7_bands.tcl \
     flow/routing_layers.tcl flow/write_stage_def.tcl
-PLACE_INPUTS = $(FLOORPLAN_INPUTS) flow/scan_stitch.tcl flow/place_repair.tcl $(RESULTS)/2_floorplan.odb
+PLACE_INPUTS = $(FLOORPLAN_INPUTS) flow/global_place_post.tcl flow/scan_stitch.tcl flow/spares.tcl flow/place_repair.tcl $(RESULTS)/2_floorplan.odb
 CTS_INPUTS = $(PLACE_INPUTS) constraints/mbrc_flow.sdc flow/clock_tree.tcl flow/clock_tree_post.tcl \
     flow/timing_summary.tcl $(RESULTS)/3_place.odb
 ROUTE_INPUTS = $(CTS_INPUTS) flow/global_route_pre.tcl flow/global_route_post.tcl flow/route_extract.tcl $(RESULTS)/4_cts.odb
@@ -473,4 +473,6 @@ include eco/eco_checks.mk
 include eco/eco.mk
 include grade/grade_checks.mk
 include grade/grade.mk
+include compact/compact_checks.mk
+include compact/spares.mk
 include compact/compact.mk

@@ -21,13 +21,28 @@ if {$unmatched > 0} {
 }
 
 # Check for unconstrained endpoints and unclocked registers
+# A warning whose listed pins all belong to spare cells is left out: the
+# spare flops' clock and data pins are tied low, so that they stay off the
+# clock trees until a metal fix uses them.
 tee -variable setup_output {check_setup -verbose -unconstrained_endpoints -no_clock}
-set unconstrained 0
+set warnings {}
 foreach line [split $setup_output "\n"] {
     if {[regexp -nocase {unconstrained|unclocked|no clock} $line]} {
-        puts "unconstrained: $line"
-        incr unconstrained
+        lappend warnings [list $line {}]
+    } elseif {[llength $warnings] > 0 && [regexp {^\s+(\S+)\s*$} $line -> pin]} {
+        lset warnings end 1 [concat [lindex $warnings end 1] [list $pin]]
     }
+}
+set unconstrained 0
+foreach warning $warnings {
+    lassign $warning line pins
+    set spares [llength [lsearch -all -regexp $pins {^spare_}]]
+    if {[llength $pins] > 0 && $spares == [llength $pins]} {
+        puts "spare cells: $line ($spares pins, all of spare cells)"
+        continue
+    }
+    puts "unconstrained: $line"
+    incr unconstrained
 }
 puts "Unconstrained endpoints and unclocked registers: $unconstrained warnings"
 if {$unconstrained > 0} {

@@ -46,7 +46,7 @@ export FASTROUTE_TCL = $(FLOW_SCRIPTS)/routing_layers.tcl
 
 # Placement and scan stitching
 export PLACE_DENSITY = 0.60
-export POST_GLOBAL_PLACE_TCL = $(FLOW_SCRIPTS)/scan_stitch.tcl
+export POST_GLOBAL_PLACE_TCL = $(FLOW_SCRIPTS)/global_place_post.tcl
 export POST_DETAIL_PLACE_TCL = $(FLOW_SCRIPTS)/place_repair.tcl
 
 # Clock trees: own trunk and H-tree, the builder below the taps, then the

@@ -91,12 +91,19 @@ if {[wanted utilization]} {
         set area [expr {$area + [plan_um [$master getWidth]] * [plan_um [$master getHeight]]}]
     }
     set utilization [expr {100.0 * $area / ($width * $height)}]
-    if {$::env(CHECK_STAGE) eq "floorplan"} {
-        expect utilization {$utilization >= 45.0 && $utilization <= 55.0} \
-            [format "%.1f%% at the floorplan, within 45 to 55" $utilization]
+    # The column arrangement starts at half full; the compact one fills the
+    # four-channel part's slot at about 70%
+    if {[plan_arrangement] eq "compact"} {
+        lassign {65.0 75.0 85.0} low high most
     } else {
-        expect utilization {$utilization <= 70.0} [format "%.1f%% %s, at most 70" $utilization \
-            [expr {$::env(CHECK_STAGE) eq "final" ? "in the final design" : "after placement"}]]
+        lassign {45.0 55.0 70.0} low high most
+    }
+    if {$::env(CHECK_STAGE) eq "floorplan"} {
+        expect utilization {$utilization >= $low && $utilization <= $high} \
+            [format "%.1f%% at the floorplan, within %.0f to %.0f" $utilization $low $high]
+    } else {
+        expect utilization {$utilization <= $most} [format "%.1f%% %s, at most %.0f" $utilization \
+            [expr {$::env(CHECK_STAGE) eq "final" ? "in the final design" : "after placement"}] $most]
     }
 }
 
@@ -165,8 +172,20 @@ if {[wanted pins]} {
     }
 }
 
-# Macros: pins facing east, columns and positions
+# Macros: pins facing their logic, columns and positions. In the column
+# arrangement every macro faces east; in the compact one the delay and
+# coefficient RAMs face west, each column stands where the plan puts it, and
+# the register files stand flush with the west edge.
 if {[wanted macros]} {
+    set compact [expr {[plan_arrangement] eq "compact"}]
+    if {$compact} {
+        set facing [dict create fakeregfile_32x46 east fakeram7_128x64 west fakeram7_64x256 west]
+        set planned [plan_compact]
+        set planned_x [dict create fakeregfile_32x46 [lindex [dict get $planned regfile] 0] \
+            fakeram7_128x64 [lindex [dict get $planned delay] 0] fakeram7_64x256 [lindex [dict get $planned coef] 0]]
+    } else {
+        set facing [dict create fakeregfile_32x46 east fakeram7_128x64 east fakeram7_64x256 east]
+    }
     set count [dict create fakeregfile_32x46 0 fakeram7_128x64 0 fakeram7_64x256 0]
     set column_x [dict create]
     foreach macro $macros {
@@ -181,7 +200,15 @@ if {[wanted macros]} {
             lassign [box_um [$iterm getBBox]] px0 py0 px1 py1
             if {$px1 >= $x1 - 0.5} { incr east } elseif {$px0 <= $x0 + 0.5} { incr west }
         }
-        expect macros {$east > 0 && $west == 0} "$name ([$macro getOrient]) has its pins facing east"
+        if {[dict get $facing $cell] eq "east"} {
+            expect macros {$east > 0 && $west == 0} "$name ([$macro getOrient]) has its pins facing east"
+        } else {
+            expect macros {$west > 0 && $east == 0} "$name ([$macro getOrient]) has its pins facing west"
+        }
+        if {$compact} {
+            expect macros {abs($x0 - [dict get $planned_x $cell]) < 0.001} \
+                [format "%s stands at x = %.3f um, where the plan puts its column" $name $x0]
+        }
         expect macros {$x0 >= 0 && $y0 >= 0 && $x1 <= $width && $y1 <= $height} "$name lies inside the die"
         dict lappend column_x $cell $x0
         set centre [expr {($y0 + $y1) / 2}]
@@ -267,11 +294,21 @@ if {[wanted bands]} {
         set label [format "band %.2f to %.2f um" $x0 $x1]
         expect bands {abs(($x1 - $x0) - $width / 9.0) < 0.01} "$label is a ninth of the die width"
         expect bands {$y0 <= 0.001 && $y1 >= $height - 0.001} "$label runs the full height"
-        set over {}
-        foreach macro $macros {
-            if {[overlaps $band [box_um [$macro getBBox]]]} { lappend over [$macro getName] }
+        if {[plan_arrangement] eq "compact"} {
+            # The compact arrangement puts the bands over the macro columns
+            set planned 0
+            foreach planned_band [plan_bands] {
+                lassign $planned_band left right
+                if {abs($left - $x0) < 0.01 && abs($right - $x1) < 0.01} { set planned 1 }
+            }
+            expect bands {$planned} "$label stands where the plan puts a band"
+        } else {
+            set over {}
+            foreach macro $macros {
+                if {[overlaps $band [box_um [$macro getBBox]]]} { lappend over [$macro getName] }
+            }
+            expect bands {[llength $over] == 0} "$label lies over no macro"
         }
-        expect bands {[llength $over] == 0} "$label lies over no macro"
         set crossing {}
         foreach segment $high_segments {
             lassign $segment net level box

@@ -1,0 +1,75 @@
+# Own checks on the compact derivative's layout
+
+COMPACT_CHECKS = check-floorplan-compact gray-report-compact clock-report-compact vt-share-compact \
+    scan-sim-compact reset-x-compact views-check-compact path-classes-compact spares-report-compact
+
+.PHONY: $(COMPACT_CHECKS) gray-report-file-compact case-floorplan-compact
+
+# Fails the check $(2) when its input $(1) is missing, naming the target $(3) that makes it
+define compact_input
+	@test -f $(1) || { echo "$(2): FAIL, no $(1) (make $(3))"; exit 1; }
+endef
+
+# Floorplan and scan targets on the derivative's floorplan, placed and final DEFs
+check-floorplan-compact:
+	$(call compact_input,$(COMPACT_FINAL)/mbrc.def,check-floorplan-compact,compact-final)
+	@mkdir -p $(COMPACT_SCRIPTS_OUT)
+	@$(call compact_make,check-floorplan)
+	@$(call check_floorplan,MBRC_FLOORPLAN=compact CHECK_DEF=$(COMPACT_FINAL)/mbrc.def CHECK_STAGE=final \
+	    CHECK_CONFIG=flow/config.mk) 2>&1 | tee $(COMPACT_SCRIPTS_OUT)/check_floorplan_final.log
+
+# The compact floorplan check must fail on a delay RAM mirrored to face east
+case-floorplan-compact: compact-floorplan
+	@mkdir -p $(COMPACT_SCRIPTS_OUT)
+	@sed -E -f tests/cases/floorplan_compact_delay_flipped.sed $(COMPACT_FLOW)/mbrc_floorplan.def \
+	    > $(COMPACT_SCRIPTS_OUT)/delay_flipped.def
+	$(call expect_failure,case-floorplan-compact,$(call check_floorplan,MBRC_FLOORPLAN=compact \
+	    CHECK_DEF=$(COMPACT_SCRIPTS_OUT)/delay_flipped.def CHECK_STAGE=floorplan CHECK_CONFIG=flow/config.mk \
+	    CHECK_ONLY=macros),^FAIL macros: u_delay1.u_ram.u_macro \(MY\) has its pins facing west)
+
+# Gray buses, clock trees and SLVT share of the derivative's final stage
+gray-report-compact:
+	$(call compact_input,$(COMPACT_RESULTS)/6_final.odb,gray-report-compact,compact-final)
+	@$(call compact_make,gray-report,GRAY_STAGE=6_final)
+
+clock-report-compact:
+	$(call compact_input,$(COMPACT_RESULTS)/6_final.odb,clock-report-compact,compact-final)
+	@$(call compact_make,clock-report,CLOCK_STAGE=6_final)
+
+vt-share-compact:
+	$(call compact_input,$(COMPACT_RESULTS)/6_final.odb,vt-share-compact,compact-final)
+	@$(call compact_make,vt-share,VT_STAGE=6_final VT_DESIGN=)
+
+# Scan shift through every chain of the derivative's final stage
+scan-sim-compact:
+	$(call compact_input,$(COMPACT_RESULTS)/6_final.odb,scan-sim-compact,compact-final)
+	@$(call compact_make,scan-sim,SCAN_STAGE=6_final)
+
+# Four-state reset runs on the patched RTL and the derivative's synthesized netlist
+reset-x-compact:
+	$(call compact_input,$(COMPACT_DIR)/synth/mbrc.v,reset-x-compact,compact-synth)
+	@$(MAKE) --no-print-directory reset-x SCRIPTS_OUT=$(COMPACT_SCRIPTS_OUT) NETLIST=$(COMPACT_DIR)/synth/mbrc.v \
+	    RTL_FILES="$(if $(wildcard $(ECO_DIR)/design.json),$(ECO_RTL_FILES))"
+
+# Hand-off views of the derivative against the flat block that they came from
+views-check-compact:
+	$(call compact_input,$(COMPACT_VIEWS)/mbrc.lef,views-check-compact,compact-views)
+	@$(call compact_make,views-check,VIEWS_CHECK_OUT=$(COMPACT_SCRIPTS_OUT)/views-check)
+
+# Worst paths by class at 1.0 ns, with the parasitics of the derivative's
+# sign-off run where it has run
+path-classes-compact:
+	$(call compact_input,$(COMPACT_RESULTS)/6_final.odb,path-classes-compact,compact-final)
+	@$(call compact_make,path-classes,GRAY_STAGE=6_final \
+	    PATH_SPEF_DIR=$(wildcard build/signoff/mbrc_compact/parasitics))
+
+# Spare cells of the derivative's final DEF
+spares-report-compact:
+	$(call compact_input,$(COMPACT_FINAL)/mbrc.def,spares-report-compact,compact-final)
+	@$(MAKE) --no-print-directory spares-report SPARES_DEF=$(COMPACT_FINAL)/mbrc.def \
+	    SPARES_REPORT=$(COMPACT_SCRIPTS_OUT)/spares_report.txt
+
+# The derivative's Gray report as a committed deliverable
+gray-report-file-compact:
+	@$(call compact_make,gray-report-file,GRAY_STAGE=6_final GRAY_REPORT_FILE=runs/gray_report_compact.txt \
+	    GRAY_LAYOUT="the routed layout of the compact derivative")
