@@ -40,6 +40,9 @@ EQUIVALENCE_CHECK = rm -rf $(EQ_DIR) && mkdir -p $(EQ_DIR)/in/lib \
 # The floorplan check, a router script; $(1) are its environment settings
 check_floorplan = env FLOW_HOME=$(FLOW_HOME) $(1) $(PNR) -exit -no_splash scripts/check_floorplan.tcl
 
+# The spare cell report, a router script; $(1) are its environment settings
+spares_report = env FLOW_HOME=$(FLOW_HOME) $(1) $(PNR) -exit -no_splash scripts/spares_report.tcl
+
 # The simulator on a file list, in four states: $(1) the list, $(2) the
 # bench's top, $(3) plusargs. Netlists run with the cells' timing left out.
 SIMULATE = poppy sim -f $(1) --top $(2) $(3)
