@@ -20,7 +20,7 @@ SIGNOFF_CONFIG := signoff/mbrc.toml
 include tools/tools.mk
 
 FLOORPLAN_INPUTS = $(NETLIST) $(SDC_FILES) flow/config.mk flow/plan.tcl flow/die_size.tcl \
-    flow/pins.tcl flow/scan_swap.tcl flow/macro_place.tcl flow/pdn.tcl flow/m7_bands.tcl \
+    flow/pins.tcl flow/scan_swap.tcl flow/macro_place.tcl flow/pdn.tcl flow/pdn_post.tcl flow/m7_bands.tcl \
     flow/routing_layers.tcl flow/write_stage_def.tcl
 PLACE_INPUTS = $(FLOORPLAN_INPUTS) flow/global_place_post.tcl flow/scan_stitch.tcl flow/spares.tcl flow/place_repair.tcl $(RESULTS)/2_floorplan.odb
 CTS_INPUTS = $(PLACE_INPUTS) constraints/mbrc_flow.sdc flow/clock_tree.tcl flow/clock_tree_post.tcl \
@@ -199,7 +199,7 @@ image-route: final
 # steps write them at once.
 CI_SOURCE_STEPS = signoff-ci eco-bench grade-bench
 CI_STEPS = test-checks place check-placed timing-place check-floorplan early equivalence \
-    grade-check-placed grade-early
+    grade-check-placed grade-early compact-check-placed compact-early
 CI_LOGS := build/ci
 ci:
 	@mkdir -p $(CI_LOGS)
@@ -414,22 +414,24 @@ case-reset-x:
 # Whole sign-off: rebuild 1.0 to GDS and the hand-off views, run the
 # sign-off command and the own scripts for what it doesn't measure, then
 # apply ECO 1 and do the same on its layout, then build the 1.1 GHz grade
-# and do the same on it. Every step runs; the summary counts the steps of
+# and the compact derivative and do the same on each. Every step runs; the summary counts the steps of
 # each configuration and the target fails on any miss.
 SIGNOFF_STEPS = signoff-run check-floorplan gray-report clock-report vt-share scan-sim reset-x views-check
 SIGNOFF_ECO_STEPS = eco-synth eco-final eco-views signoff-run-eco1 $(ECO_CHECKS)
 SIGNOFF_GRADE_STEPS = grade-synth grade-final grade-views signoff-run-grade $(GRADE_CHECKS)
+SIGNOFF_COMPACT_STEPS = compact-synth compact-final compact-views signoff-run-compact $(COMPACT_CHECKS)
 signoff-run: final views
 	signoff run $(SIGNOFF_CONFIG) --out build/signoff/mbrc | tee build/signoff-run.log
 	@tail -n 1 build/signoff-run.log | grep -q '^SIGNOFF PASS' \
 	    || { echo "signoff-run: not signed off"; exit 1; }
 signoff: final views
 	@passed=0; failed=0; failures=""; summary=""; \
-	for configuration in 1.0 eco1 1100mhz; do \
+	for configuration in 1.0 eco1 1100mhz compact; do \
 	    case $$configuration in \
 	        1.0) steps="$(SIGNOFF_STEPS)";; \
 	        eco1) steps="$(SIGNOFF_ECO_STEPS)";; \
 	        1100mhz) steps="$(SIGNOFF_GRADE_STEPS)";; \
+	        compact) steps="$(SIGNOFF_COMPACT_STEPS)";; \
 	    esac; \
 	    step_passed=0; step_failed=0; \
 	    for step in $$steps; do \

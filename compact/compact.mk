@@ -13,7 +13,7 @@ COMPACT_ROWS := 362
 
 # Target density of the global placer, above the cells' share of the rows
 # that the macros, their keep-outs and the register files' strip leave
-COMPACT_DENSITY := 0.72
+COMPACT_DENSITY := 0.74
 
 # Runs the 1.0 target $(1) with the settings $(2) on the derivative: its own
 # synthesis, flow, stamps, views and script folders, the patched RTL, the

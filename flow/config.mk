@@ -36,7 +36,7 @@ export MACRO_ROWS_HALO_Y = 2
 
 # Power grid and the reserved M7 bands
 export PDN_TCL = $(FLOW_SCRIPTS)/pdn.tcl
-export POST_PDN_TCL = $(FLOW_SCRIPTS)/m7_bands.tcl
+export POST_PDN_TCL = $(FLOW_SCRIPTS)/pdn_post.tcl
 
 # Routing layers: signals up to M7
 export MIN_ROUTING_LAYER = M2

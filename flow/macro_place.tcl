@@ -72,12 +72,14 @@ proc place_compact_macros {regfiles delay_rams coef_rams} {
     place_fixed_macro [dict get $coef_rams 0] [lindex [dict get $columns coef] 0] $north R0
     place_fixed_macro [dict get $coef_rams 1] [lindex [dict get $columns coef] 0] 0.0 R0
 
-    # Keep cells out of the register files' strip. Its rows are cut by the
-    # lane pins' gaps into pieces too short for tap cells.
+    # Keep the global placer out of the register files' strip, so that the
+    # lane pins' wires enter the west channel between the register files
+    # over free rows. The rows in the gaps keep their end caps and taps.
     set block [ord::get_db_block]
     set strip [ord::microns_to_dbu [expr {[lindex [dict get $columns regfile] 1] + $::plan_halo}]]
-    odb::dbBlockage_create $block 0 0 $strip [ord::microns_to_dbu $height]
-    puts [format "Placement blockage over the register files' strip, %.2f um wide" [plan_um $strip]]
+    set blockage [odb::dbBlockage_create $block 0 0 $strip [ord::microns_to_dbu $height]]
+    $blockage setSoft
+    puts [format "Soft blockage over the register files' strip, %.2f um wide" [plan_um $strip]]
 
     # Keep the global placer out of a strip along the pin edge of each
     # coefficient RAM, as in the column arrangement

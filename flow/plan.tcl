@@ -85,7 +85,7 @@ proc plan_arrangement {} {
 # coefficient RAMs stand one per half, flush with the north and south
 # edges, facing west towards the fractional-delay multipliers and the phase
 # accumulators. The image cancellers and the output stage lie east of them.
-set ::plan_compact_channel 16.0
+set ::plan_compact_channel 14.0
 set ::plan_compact_east 24.0
 
 # Returns the compact arrangement's x positions in um: {name {x_left x_right} ..}
