@@ -73,3 +73,4 @@ spares-report-compact:
 gray-report-file-compact:
 	@$(call compact_make,gray-report-file,GRAY_STAGE=6_final GRAY_REPORT_FILE=runs/gray_report_compact.txt \
 	    GRAY_LAYOUT="the routed layout of the compact derivative")
+CHECK_CASES += case-floorplan-compact
