@@ -101,9 +101,12 @@ proc plan_compact {} {
     set coef_x [plan_snap [expr {$width - $::plan_compact_east - $::plan_halo - $coef_width}] $::plan_site]
 
     # Bands: over the register files with room for one strap pair west of
-    # it, and centred over the delay RAMs and over the coefficient RAMs
-    set band1_x [expr {2 * 0.5 + 3 * 0.544}]
-    set band2_x [expr {$delay_x + ($delay_width - $band_width) / 2.0}]
+    # it, over the delay RAMs, and centred over the coefficient RAMs. A RAM's
+    # own grid reaches M7 only over the RAM, so band 2 ends far enough west
+    # that a strap pair stands over the delay RAMs' east edge, 0.3 um inside.
+    set pair [expr {3 * 0.544}]
+    set band1_x [expr {2 * 0.5 + $pair}]
+    set band2_x [expr {$delay_x + $delay_width - 0.3 - $pair - 0.5 - $band_width}]
     set band3_x [expr {$coef_x + ($coef_width - $band_width) / 2.0}]
 
     return [list \
