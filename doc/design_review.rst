@@ -12,7 +12,10 @@ mute ECO of release 1.1 (:doc:`plan`, band mute).  DR-25 to DR-32 come from
 the review of the 1.1 GHz grade's budgets (:doc:`plan`, the 1.1 GHz grade),
 made against the requirements, the grade's limits, :doc:`interface` and the
 plan only, after the grade's first trial layout (run r22) and before its
-sign-off.
+sign-off.  DR-33 to DR-39 come from the review of the compact derivative's
+plan (:doc:`plan`, the compact derivative), made against the requirements,
+:doc:`interface` and the plan only, after its first floorplan (run r27) and
+before its first placement.
 
 The last column names the bench run or the check that covers each finding.
 A bench run is named by its ``+test=`` name.  The eleven bench runs, the
@@ -355,3 +358,81 @@ the checks of the ECO rows in that of release 1.1 (run r19, commit
      - :doc:`interface` names both grades, and the plan's figures give both
        periods and their run.
      - The bench at the grade's clocks (``make grade-bench``, in CI).
+   * - DR-33
+     - Compact: the IR estimate missed the RAMs under the bands.  The four
+       delay RAMs lie wholly under band 2 and the coefficient RAMs' middle
+       under band 3, 17.29 um of M6 between the nearest M7 pairs, and their
+       middle is 8.65 and 9.73 um from the two rails' pairs, not 8.2 um.  The
+       fallback (more M7 pairs beside band 3) cannot shorten that span.
+     - serious
+     - The plan works the M6 run through: at 1.3 mohm per um of 0.288 um M6
+       and 0.6 mA per strap, the span does not set the drop, and the wrong
+       fallback is gone.  The finding was right about the delay RAMs in a
+       worse way: a RAM's grid reaches M7 only over the RAM, so with band 2
+       over all of them their grids joined no M7, and the first sign-off
+       read 111% there (run r30).  Band 2 now ends 2.43 um short of the
+       delay RAMs' east edge, where a strap pair stands over them.
+     - Sign-off IR on the derivative's layout, runs r30 (fail) and r31.
+   * - DR-34
+     - Compact: the floorplan check held only the column plan's rules (every
+       macro ``MY`` at 1.0's columns, no band over a macro), so it would fail
+       on every compact macro and band or, skipped, check nothing.
+     - serious
+     - The check reads the arrangement: columns at their planned x and
+       orientations, quarters and halves, bands where the plan puts them with
+       a strap pair on each side and no supply shape inside, and utilization
+       of 65% to 75% at the floorplan and at most 85% later.  Its own failing
+       case mirrors a delay RAM.
+     - ``make check-floorplan-compact`` on the floorplan, placed and final
+       DEFs, and ``make case-floorplan-compact``, runs r30 and r31.
+   * - DR-35
+     - Compact: the doubled M6 over the RAMs now lies under bands 2 and 3,
+       where a grid once put M7 pieces into a band, and the RAM grids'
+       regions overlap by up to 1.8 um, so ``VDD`` and ``VSS`` straps of two
+       grids could land on one track.
+     - serious
+     - Checked on the first floorplan: no supply shape inside a band and no
+       ``VDD`` shape over a ``VSS`` shape on M5, M6 or M7.  The first route
+       found 216 V6 cut-spacing faults on the supply, which came from a
+       second grid via inside a full one where a core M6 strap is cut back
+       beside a RAM's grid; the grid script now removes such vias (runs r28 to r30).
+     - Floorplan check (straps) and the router's and sign-off's DRC, runs
+       r27 to r31.
+   * - DR-36
+     - Compact: the density table used release 1.0's placed area (5,440
+       um\ :sup:`2`) where the plan expects 5,900 um\ :sup:`2` after the
+       repairs, which puts the west pipe region at 83%, and a target density
+       of 0.72 could not hold it.
+     - minor
+     - The table gives placed and final densities, the west channel went to
+       its 14 um minimum so that the pipe region gains 2 um, and the target
+       density follows the pipe region (0.74).
+     - Placement and global route of the derivative, runs r28 to r31.
+   * - DR-37
+     - Compact: the routing-demand scaling took the whole area for M2 to M4,
+       which the macros block, and said the logic keeps all its M7, which
+       band 1 denies to most of the west channel.
+     - minor
+     - M2 to M4 scale with the area outside the macros (demand x1.37, M3 and
+       M4 about 34%), and the channel's vertical runs stay on M3 and M5.
+     - Global route of the derivative, runs r28 to r31 (M3 at 34.6% to
+       35.3%).
+   * - DR-38
+     - Compact: the cells' share of the drop was scaled by 1.4 where the row
+       area shrinks by 1.69, and the plan gave the whole 2.5% to the block,
+       where the requirements share it between levels.
+     - minor
+     - The plan uses 1.69 and states that what the block uses of the 2.5% is
+       no longer free for the chip's grid, which the integration notes give.
+     - Sign-off IR on the derivative's layout, run r31.
+   * - DR-39
+     - Compact: the spare grid had no pitch, count basis or distance measure
+       (1% of 38,000 cells needs about 40 groups, a 30 um reach only 7), and
+       a ``dont_touch`` on the spare flops would stop the tree builder.
+     - minor
+     - The pitch is the smaller of 30 um x sqrt(2) and the pitch of the 1%
+       budget, reach is the straight-line distance, design cells are placed
+       logic, flops and buffers, and only the gates and tie cells are
+       ``dont_touch``.
+     - ``make spares-report-compact`` on the derivative's final DEF, runs r30
+       and r31.

@@ -1140,6 +1140,390 @@ below them differ, and the 5% derates on those branches come off every
 taps therefore returns a few ps on every path.  Scheduled skew stays within
 the 10 ps of the skew budget.
 
+The compact derivative (release 1.3)
+------------------------------------
+
+The four-channel acquisition ASIC carries four copies of the block and gives
+each a slot of 146.61 x 97.74 um (2,715 sites by 362 rows, 3:2, 14,329.7
+um\ :sup:`2`), 28.5% less than release 1.1's outline.  The derivative
+``mbrc_compact`` is a new layout of release 1.1's RTL (the patched copy,
+``MUTE`` included) at the 1.0 GHz clocks, with every target of the
+specification.  Its limits stand in ``signoff/mbrc_compact.limits.toml``.
+The lanes stay on the west, the output stream on the east, and trigger and
+AXI on the north, each edge in release 1.1's pin order, so that the chip's
+buses keep their order.  The chip's timebase and trigger buses still cross
+the block, so a third of the slot's M7 tracks stay reserved.
+
+The derivative is built by the release 1.0 scripts with three parameters
+whose defaults leave 1.0, 1.1 and the grade as they are: ``CORE_ROWS`` (362),
+``MBRC_FLOORPLAN`` (``compact``), which selects the arrangement below in the
+macro, pin, band, grid and clock-tree scripts and in the floorplan check, and
+``MBRC_SPARES``, which adds the spare cells.  ``make compact-final`` runs the
+flow in ``build/compact``.
+
+Slot and utilization
+~~~~~~~~~~~~~~~~~~~~
+
+The die-size measure of the outline section gives 69.3% on the slot: 4,779.4
+um\ :sup:`2` of cells after synthesis, 4,965.4 um\ :sup:`2` of macros and an
+estimated 192.4 um\ :sup:`2` of taps over 14,329.7 um\ :sup:`2` (run r27).  At
+release 1.0 the placed design held 5,443 um\ :sup:`2` of standard cells (scan,
+buffers, repair and taps included), so about 5,500 um\ :sup:`2` are expected
+after placement and about 5,900 um\ :sup:`2` after the clock trees and the
+timing repair (estimate, from the growth seen in runs r02 to r15).  The
+floorplan check holds the derivative to 65% to 75% at the floorplan and to
+at most 85% after placement and in the final design, where the column plan
+asks for 45% to 55% and at most 70%.
+
+The column plan of release 1.0 does not fit.  Its coefficient column would
+hold both 64x256 RAMs one above the other (93.6 of 97.74 um), and with the
+15 um west strip and the 20 um gap between the RAM columns the east bands
+would have 0.7 um beside them instead of the 4 um that their straps need (the
+column script stops with that message on this die).
+
+Macros
+~~~~~~
+
+The arrangement follows the data flow from west to east.  The positions are
+the lower-left corners that the macro script computes from the die and the
+macro sizes (run r27).
+
+.. list-table::
+   :header-rows: 1
+
+   * - Macros
+     - x (um)
+     - y (um)
+     - Orientation, pins facing
+   * - ``u_elastic0`` to ``u_elastic3`` (register files)
+     - 0.000
+     - 73.440, 49.680, 25.920, 0.000
+     - ``MY``, east
+   * - ``u_delay0`` to ``u_delay3`` (delay RAMs)
+     - 24.084
+     - 75.600, 49.680, 25.920, 2.160
+     - ``R0``, west
+   * - ``u_pipe0`` and ``u_pipe1`` (coefficient RAMs)
+     - 87.372
+     - 49.680, 0.000
+     - ``R0``, west
+
+* The register files stand flush with the west edge, one at the foot of each
+  lane's quarter, lane 0 at the top.  Each lane's 44 pins enter through the
+  gap above its register file, so the 15 um strip of release 1.0 is not
+  needed.  The strip over the register files and their keep-out (0 to 8.08
+  um) is a soft placement blockage, so that the lane pins' wires enter over
+  free rows.  The rows in the gaps run on to the delay RAMs' keep-out, 22
+  um, and keep their end caps and taps.
+* The west channel (8.08 to 22.08 um, 14 um wide, the shortest row that
+  gets tap cells) holds the lane receivers, the elastic buffers' logic and
+  synchronizers, the deskew unit and the delay lines.  The register files
+  face it from the west and the delay RAMs from the east, so the write and
+  read ports of every buffer and RAM lie on one channel.
+* The delay RAMs are centred on their quarters at 24.084 to 40.804 um.
+* The west pipe region (42.804 to 85.372 um, 42.6 um wide) holds each pipe's
+  fractional-delay filter, its phase accumulators and coefficient capture
+  register, the trigger capture and the register file, pipe 0 in the north
+  half.  The coefficient RAMs face it, so the accumulator update and RAM
+  address stay in their cycle at the pin edge, and the fractional-delay
+  multipliers, which take most of the coefficient bits, read them there.
+* The coefficient RAMs stand flush with the north and south edges at 87.372
+  to 120.622 um.  The 2.88 um between them (46.80 to 49.68 um) lies inside
+  both keep-outs and holds no cells, only wires.  They share one x range
+  because each is 46.8 um tall in a 48.87 um half, so any other x would
+  take a second 33 um of width from the pipes.
+* The east region (122.622 to 146.610 um, 24 um wide) holds the image
+  cancellers and the output stage.  The image taps come over the RAMs from
+  the capture registers, and the filtered samples come across on M6, each
+  through a register at its multiplier group.
+
+Every macro keeps a keep-out of 2 um, and every lower edge lies on the 2.16
+um grid (row and M4 pitch).  The soft blockage of release 1.0, 4 um wide
+beside the pin edge of each coefficient RAM and 4 um past its corners, is
+kept, now on the west side (81.372 to 85.372 um).  The floorplan check holds
+the compact arrangement's own rules: each column at its planned x with its
+orientation (``MY``, ``R0``, ``R0``), each register file and delay RAM in
+its lane's quarter, each coefficient RAM in its pipe's half, the three bands
+at their planned places with a pair of straps beside each edge and no
+supply shape inside, the lane pins in their quarters, and the utilization
+above.
+
+Standard-cell density and routing demand
+~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~
+
+The cell area per region below is an estimate from release 1.0's placed
+netlist (5,440 um\ :sup:`2`): registers by their names, and the multiplier
+logic, which synthesis flattens, split 3:2 between the fractional-delay
+filters and the image cancellers by their multiplier count (12 and 8 per
+pipe).  The last column scales each region to the 5,900 um\ :sup:`2`
+expected after the tree and the repairs, with 45 um\ :sup:`2` of spare
+cells.
+
+.. list-table::
+   :header-rows: 1
+
+   * - Region
+     - Row area
+     - Cells placed (estimate)
+     - Density placed
+     - Density final (estimate)
+   * - West channel
+     - 1,368 um\ :sup:`2`
+     - 820 um\ :sup:`2`
+     - 60%
+     - 65%
+   * - West pipe region
+     - 4,161 um\ :sup:`2`
+     - 3,020 um\ :sup:`2`
+     - 73%
+     - 79%
+   * - East region
+     - 2,345 um\ :sup:`2`
+     - 1,600 um\ :sup:`2`
+     - 68%
+     - 75%
+   * - All rows
+     - 7,874 um\ :sup:`2`
+     - 5,440 um\ :sup:`2`
+     - 69%
+     - 75.5%
+
+The west pipe region is the densest, so the global placer's target density
+is set from it (0.74) rather than from the average.  The growth after
+placement is mostly hold buffers at the RAM inputs and the repairs of the
+multiplier paths, both in the pipe regions.  The placement is judged at
+global route by the congestion map by layer.
+
+Release 1.0 routed 353,596 um of wire over 20,031 um\ :sup:`2` with the
+global router's demand at 15% (M2), 25% (M3, M4), 16% (M5), 23% (M6) and 12%
+(M7) of its derated capacity (run r15's build).  The macros block M1 to M4,
+so the capacity of M2 to M4 scales with the area outside the macros (9,364
+against 15,066 um\ :sup:`2`, 0.62), and that of M5 to M7 with the whole area
+(0.715).  With wires about 15% shorter the share grows by 1.37 on M2 to M4
+and 1.19 above: 21% (M2), 34% (M3, M4), 19% (M5), 28% (M6) and 15% (M7)
+(estimate).  M3 and M4 therefore carry the most, and the local peaks decide.
+M7 loses a third of its tracks to the bands, which lie over the macros and
+the register files' strip.  The pipe regions keep all their M7, but band 1
+also covers 10.8 of the west channel's 14 um, so the channel's vertical runs
+(the deskew gather and release) stay on M3 and M5, as in the column plan.
+
+Reserved M7 bands and supply straps
+~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~
+
+The three bands are each a ninth of the width (16.29 um, about 254 tracks at
+the 0.064 um pitch) over the full height, a third of the M7 tracks in all.
+In this arrangement they lie over the macro columns, which need no M7
+signal of their own, because every macro pin is on M4 and the macros'
+abstracts block only M1 to M4.  This departs from the column plan, whose
+bands lie over no macro.  The chip's buses then pass 3 layers above the
+macros' top blocked layer.  A RAM's own grid reaches M7 only over the RAM,
+so every macro keeps a pair of M7 straps over part of it: band 1 leaves one
+over the register files' west edge, band 2 ends 2.43 um short of the delay
+RAMs' east edge so that a pair stands over it, and band 3, centred on the
+coefficient RAMs, leaves a pair over each of their edges.
+
+.. list-table::
+   :header-rows: 1
+
+   * - Band
+     - x (um)
+     - Lies over
+   * - 1
+     - 2.632 to 18.922
+     - the register files and their strip, and the west 10.8 um of the west
+       channel
+   * - 2
+     - 22.082 to 38.372
+     - the delay RAMs' west keep-out and all but their east 2.43 um
+   * - 3
+     - 95.852 to 112.142
+     - the coefficient RAMs, centred
+
+The M7 straps follow the rule of the column plan: pairs of 0.544 um straps
+0.544 um apart, at no more than about 10.8 um, 0.5 um clear of each band.
+A stretch with room for one pair only gets one.
+
+.. list-table::
+   :header-rows: 1
+
+   * - Stretch
+     - x (um)
+     - Pairs
+     - Over
+   * - West of band 1
+     - 0 to 2.632
+     - 1
+     - the register files
+   * - Band 1 to band 2
+     - 18.922 to 22.082
+     - 1
+     - the west channel's east edge
+   * - Band 2 to band 3
+     - 38.372 to 95.852
+     - 6
+     - the delay RAMs' east edge, the west pipe region and the coefficient
+       RAMs' west edge
+   * - East of band 3
+     - 112.142 to 146.610
+     - 4
+     - the coefficient RAMs' east edge and the east region
+
+Every band has a pair on each side, and no strap lies inside a band.  The
+logic regions are fed from both sides by M7.  The RAMs under the bands are
+fed by their own M6 straps (2.7 um pitch) from the pairs beside the band:
+the delay RAMs from the pair over their east edge, up to 15 um away, and
+the coefficient RAMs from the pairs over both edges, their middle 8.65 um
+from one rail's pair and 9.73 um from the other's.  Neighbouring RAM grids,
+whose regions now overlap by up to 1.8 um, must not put ``VDD`` and ``VSS``
+on one track.  The floorplan
+check holds the bands and straps, and a check of the first floorplan found
+no ``VDD`` shape over a ``VSS`` shape on M5, M6 or M7 (run r27).
+
+Pins
+~~~~
+
+.. list-table::
+   :header-rows: 1
+
+   * - Edge
+     - Pins
+     - Layer
+     - Spacing
+     - Place
+   * - West
+     - 176
+     - M4
+     - 0.096 um (two tracks)
+     - each lane's 44 pins over 4.13 um in the gap above its register
+       file, inside its quarter (lane 0 from 91.93 to 96.06 um)
+   * - North
+     - 133
+     - M5
+     - 0.288 um (six tracks)
+     - 46.09 to 84.11 um, centred on the west pipe region, ``axi_clk`` at
+       68.27 um
+   * - East
+     - 65
+     - M4
+     - 1.26 um
+     - as release 1.1, each half of ``out_data`` over 80% of its half
+   * - South
+     - 29
+     - M5
+     - 0.864 um
+     - ``core_clk`` at the middle (73.31 um), from 60.35 to 84.54 um
+
+The gaps above the register files are 6.15 to 9.12 um high, so a lane's
+pins fit with room to spare, and their M4 wires run straight east between
+two register files into the west channel.  The order on every edge is
+release 1.1's, which sign-off's ``[frozen]`` check holds.
+
+Power grid and IR drop
+~~~~~~~~~~~~~~~~~~~~~~
+
+The grid is the column plan's (M1 and M2 rails, M5 and M6 straps at 5.4 um,
+M6 at 2.7 um over the RAMs, extra M5 straps over the register files, M7
+pairs between the bands), built by the same script from the new bands.  At
+1.0 the workload drew 69.8 mW at SS, 61.1 mW of it in the macros (the
+specification's 30 mW and the kit views' own), and the worst drop was 13.5
+mV (2.15%) at lane 3's register file (run r21).  The macros' currents do not
+change with the slot.  The cells' current, about 9 mW, now flows in the
+rows of the slot (7,874 against about 13,290 um\ :sup:`2`), 1.69 times as
+dense, so the drop that the rails add grows by up to that much.
+
+The longer M6 runs under the bands cost little.  A delay RAM draws 4.76 mA
+at 0.63 V, about 0.6 mA on each of its eight ``VDD`` straps, and a 0.288 um
+M6 strap has about 1.3 mohm per um (the kit's M6 at 11.9 mohm per um for
+0.032 um), so even 15 um of it drops about 0.006 mV under that load.  What
+matters is that each RAM's grid reaches an M7 pair at all: with band 2
+centred on the delay RAMs, none stood over them, their grids joined no M7,
+and the sign-off IR check read a drop of 111% (run r30).  The drop
+therefore stays where it was, in the rails, the vias and the macros' M4
+supply pins.  The estimate is 2.2% to 2.4% at the register files and below
+that at the RAMs, with the delay RAMs the first place to look in the
+report.  The sign-off IR check on the routed layout decides.
+
+Because drops at two levels add, the requirements share the 2.5% between
+the block and the chip.  The sign-off check measures the block from its M7
+straps, so whatever the block uses of the 2.5% is no longer free for the
+chip's grid, and the integration notes give the chip the rest.
+
+Clock trees
+~~~~~~~~~~~
+
+The ``core_clk`` structure keeps the trunk from the middle of the south edge
+to the die's centre (73.31, 48.87), which lies in the west pipe region.  The
+two H-tree bars stand in the logic, not at the quarters of the width, which
+fall on the delay RAMs and the coefficient RAMs.
+
+.. list-table::
+   :header-rows: 1
+
+   * - Level
+     - Position (um)
+   * - Trunk and centre
+     - (73.31, 1.5), then (73.31, 48.87)
+   * - West bar and taps
+     - x = 47.80 (5 um east of the delay RAMs' keep-out), taps at y = 24.44
+       and 73.31
+   * - East bar and taps
+     - x = 134.62 (middle of the east region), taps at y = 24.44 and 73.31
+
+The registers west of the coefficient RAMs (x < 87.372) go to the west taps,
+the rest to the east taps.  The east bar's wire crosses the coefficient
+column in the 2.88 um gap or above the RAMs on M5 and M6.  The gated
+branches, the ``axi_clk`` root, the lane trees, the RAM clock pins and the
+balancing after the tree are as in the column plan.  The west taps carry
+about two thirds of the registers over up to 42 um, so the tree builder
+adds more levels there, and the balancing delays the east taps to match.
+The targets stay 350 ps of insertion and 80 ps of skew at SS.
+
+Hold at FF
+~~~~~~~~~~
+
+Shorter wires lower the data arrival on short paths, so hold margins shrink
+by their wire delay.  The flow keeps its hold margin of 15 ps at both
+corners, and the scan inputs, whose path was the worst hold path in release
+1.0 (+13.5 ps at FF), keep their south-edge pins and port budgets.  The
+RAMs' 50 ps hold is met with delay cells at their pins, and the keep-outs
+leave room for them on each pin edge.
+
+Spare cells
+~~~~~~~~~~~
+
+The derivative carries spare gates for metal-only fixes.  Each group has a
+low and a high tie cell, two inverters, a NAND2, a NOR2, an AOI21, an OAI21,
+a buffer and two flip-flops (``DFFHQNx1``, not a scan flop), 11 cells, all
+RVT.  Every input is tied through the group's tie cells (the flops' clock and
+data low), and the outputs stay open.
+
+The groups stand on a regular grid over the core.  A square grid leaves no
+point farther than the pitch divided by the square root of 2 from a node, so
+a reach of 30 um allows a pitch of up to 42.4 um.  The budget of 1% of the
+design cells (placed logic, flops and buffers, without macros, taps, fillers
+and tie cells) allows ceil(0.01 x cells / 11) groups, whose pitch over the
+core is the square root of the core area divided by that count.  The script
+takes the smaller pitch and tightens it in 3% steps until the groups that are
+left reach the budget.  A grid point on a macro, a keep-out or a blockage
+moves to the nearest free row, and is dropped where a kept group lies within
+half a pitch.  On the slot, 33,500 design cells after global placement give
+a budget of 31 groups and a pitch of 19.0 um on an 8 x 5 grid, 35 groups
+after 5 drops, 385 cells (1.15%), with every row point within about 13 um of
+a group (estimate from a trial run; the report gives the figures of the
+layout).
+
+The groups are created after global placement and scan stitching, so they
+are on no chain, and their clock pins are tied, so they are on no clock
+tree.  The gates and tie cells are ``dont_touch``, so the repairs keep them.
+The flops are left free, because the tree builder stops on a flop it may not
+touch; the repairs have no reason to change an unloaded flop.  The placed
+gate leaves out the sign-off timer's warnings that name only spare pins
+(their clocks are tied on purpose).  ``make spares-report-compact`` writes
+each group's place and contents and checks that every group is complete,
+every input tied, no spare on a clock net or a chain, the reach within 30 um
+and the share within 0.7% to 1.5%.  The README counts the spares apart from
+the design's cells.
+
 Known risks
 -----------
 
