@@ -74,3 +74,13 @@ gray-report-file-compact:
 	@$(call compact_make,gray-report-file,GRAY_STAGE=6_final GRAY_REPORT_FILE=runs/gray_report_compact.txt \
 	    GRAY_LAYOUT="the routed layout of the compact derivative")
 CHECK_CASES += case-floorplan-compact
+
+# The floorplan check must fail on a grid whose macros reach no M7
+case-floorplan-island: compact-floorplan
+	@mkdir -p $(COMPACT_SCRIPTS_OUT)
+	@sed -f tests/cases/floorplan_no_m7_vias.sed $(COMPACT_FLOW)/mbrc_floorplan.def > $(COMPACT_SCRIPTS_OUT)/no_m7_vias.def
+	$(call expect_failure,case-floorplan-island,$(call check_floorplan,MBRC_FLOORPLAN=compact \
+	    CHECK_DEF=$(COMPACT_SCRIPTS_OUT)/no_m7_vias.def CHECK_STAGE=floorplan CHECK_CONFIG=flow/config.mk \
+	    CHECK_ONLY=straps),^FAIL straps: u_delay0.u_ram.u_macro has 0 M6 to M7 vias of VDD over it)
+CHECK_CASES += case-floorplan-island
+.PHONY: case-floorplan-island

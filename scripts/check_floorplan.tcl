@@ -352,6 +352,31 @@ if {[wanted straps]} {
     }
 }
 
+# Straps: every macro's grid reaches M7, with an M6 to M7 via of each supply
+# net over the macro or its keep-out. A RAM's own grid rises to M7 only
+# there, so a band over the whole macro would leave it an island.
+if {[wanted straps]} {
+    foreach macro $macros {
+        lassign [box_um [$macro getBBox]] x0 y0 x1 y1
+        set reach [list [expr {$x0 - $halo}] [expr {$y0 - $halo}] [expr {$x1 + $halo}] [expr {$y1 + $halo}]]
+        foreach name {VDD VSS} {
+            set net [$block findNet $name]
+            set count 0
+            if {$net ne "NULL"} {
+                foreach swire [$net getSWires] {
+                    foreach shape [$swire getWires] {
+                        if {![$shape isVia]} continue
+                        set via [$shape getBlockVia]
+                        if {$via eq "NULL" || [[$via getBottomLayer] getName] ne "M6"} continue
+                        if {[overlaps $reach [box_um $shape]]} { incr count }
+                    }
+                }
+            }
+            expect straps {$count > 0} "[$macro getName] has $count M6 to M7 vias of $name over it"
+        }
+    }
+}
+
 # Scan chains: each within one clock domain, core chains balanced, none
 # ending on a synchronizer's first stage, every scan flop on a chain
 if {[wanted chains] && $::env(CHECK_STAGE) in {placed final}} {
