@@ -84,3 +84,13 @@ case-floorplan-island: compact-floorplan
 	    CHECK_ONLY=straps),^FAIL straps: u_delay0.u_ram.u_macro has 0 M6 to M7 vias of VDD over it)
 CHECK_CASES += case-floorplan-island
 .PHONY: case-floorplan-island
+
+# The derivative's spare cell report as a committed deliverable, naming its run and commit
+SPARES_RUN ?=
+spares-report-file-compact: spares-report-compact
+	@test -n "$(SPARES_RUN)" || { echo "spares-report-file-compact: name the run with SPARES_RUN"; exit 1; }
+	@commit=$$(git describe --always --dirty); \
+	{ echo "Spare cell report of Mantova-BRC, written by make spares-report-file-compact (scripts/spares_report.tcl) on the routed layout of the compact derivative of commit $$commit, run $(SPARES_RUN)."; \
+	    echo; cat $(COMPACT_SCRIPTS_OUT)/spares_report.txt; } > runs/spares_compact.txt
+	@echo "spares-report-file-compact: wrote runs/spares_compact.txt"
+.PHONY: spares-report-file-compact

@@ -14,6 +14,9 @@ and 1.1).  The 1.1 GHz grade (release 1.2) runs ``core_clk`` at 1.1 GHz,
 ``axi_clk`` at 550 MHz and each ``rx_clk<k>`` at 275 MHz, so its stream
 carries 2.2 GS/s.  Every figure given in clock cycles, such as the latency
 and the edge at which a register write takes effect, holds in both grades.
+The compact derivative (release 1.3) is the 1.0 GHz grade of release 1.1 in
+a smaller outline for the four-channel part.  Its ports, registers,
+behaviour and pin order along each edge are those of release 1.1.
 
 Ports
 -----

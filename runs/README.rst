@@ -28,6 +28,18 @@ Runs
    r19_make_signoff
    release_1.1
    r20_bench_seed3
+   r21_power_ir_ss
+   r22_grade_first_layout
+   r23_rebuild_released
+   r24_grade_signoff
+   r25_make_signoff
+   r26_make_signoff
+   release_1.2
+   r27_compact_floorplan
+   r28_compact_first_layout
+   r29_compact_second_layout
+   r30_compact_third_layout
+   r31_compact_signoff
    views_check
    scheduled_skew
    rtl_freeze
@@ -35,3 +47,8 @@ Runs
 ``gray_report.txt`` is the per-bit Gray report of release 1.1 (run r19),
 written by ``make gray-report-file``; the figures of release 1.0 (run r15)
 agree with it within 0.1 ps.
+``gray_report_1100mhz.txt`` is that of the 1.1 GHz grade, and
+``gray_report_compact.txt`` that of the compact derivative, each written by
+its own ``make gray-report-file-*`` target.  ``spares_compact.txt`` is the
+derivative's spare cell report, written by ``make
+spares-report-file-compact``.

@@ -27,3 +27,8 @@ r23_rebuild_released,21eb298,make final and make eco-final with the period and r
 r24_grade_signoff,9b36f96,1.1 GHz grade: whole sign-off with --record and every own script on the r22 layout,18.3,0,5.7,0,0,37843,20031.2,SIGNOFF PASS mbrc_1100mhz (29); power 76.60 mW (leakage 1.62); IR 2.35%; coverage 99.7/99.1; mutants 30/30 and 20/20
 r25_make_signoff,ec5d33d,make signoff from a clean checkout for 1.0 and 1.1 and the 1.1 GHz grade,18.3,0,5.7,0,0,37843,20031.2,SIGNOFF PASS on all three; 30 of 31 steps; check-floorplan-grade failed on a missing log folder (its checks passed)
 r26_make_signoff,6bb44cd,make signoff from a clean checkout for 1.0 and 1.1 and the 1.1 GHz grade (release 1.2),18.3,0,5.7,0,0,37843,20031.2,SIGNOFF PASS on all three configurations; 31 of 31 steps; grade --release SIGNOFF PASS (30)
+r27_compact_floorplan,4ea8f70,compact derivative: synthesis and floorplan (west channel 16 um),,,,,,,14329.7,die-size measure 69.3%; floorplan check 74 of 74; column arrangement stops on this die (0.7 um beside the east bands)
+r28_compact_first_layout,a0ddf85+,compact derivative: first layout to GDS (west channel 14 um; working tree of what f3c1adf commits),27.9,0,13.7,0,216,,14329.7,placement first stopped on end caps under the hard strip blockage (DPL-0033); 216 V6 cut-spacing faults in the supply grid; GRT M3 34.6%
+r29_compact_second_layout,a0ddf85+,compact derivative: second layout to GDS,19.6,0,14.0,0,24,,14329.7,narrow vias inside full ones removed (96); 24 V6 faults left where a strap straddles a RAM grid's edge
+r30_compact_third_layout,f3c1adf,compact derivative: third layout and whole sign-off,30.1,0,12.9,0,0,36554,14329.7,SIGNOFF FAIL on ir only: 111% at the delay RAMs (their grid joined no M7 under band 2); every own script passed
+r31_compact_signoff,40f24be,compact derivative: layout with band 2 moved and whole sign-off with --record,21.1,0,12.9,0,0,36554,14329.7,SIGNOFF PASS mbrc_compact (29); IR 1.89%; power 69.57 mW (leakage 1.54); 385 spare cells in 35 groups; every own script passes

@@ -31,6 +31,22 @@ mbrc_1100mhz,setup_slack_ns,0.018345
 mbrc_1100mhz,synth_cells,32365
 mbrc_1100mhz,timed_endpoints,29372
 mbrc_1100mhz,wire_length_um,258857
+mbrc_compact,bench_latency_cycles,20
+mbrc_compact,bench_port_latency_cycles,22.88
+mbrc_compact,bench_samples_per_cycle,2
+mbrc_compact,cell_area_um2,5685.09
+mbrc_compact,core_area_um2,14329.7
+mbrc_compact,die_area_um2,14329.7
+mbrc_compact,excepted_endpoints,320
+mbrc_compact,exceptions,8
+mbrc_compact,hold_slack_ns,0.012933
+mbrc_compact,max_delays_ns,0.8
+mbrc_compact,period_ns,1
+mbrc_compact,power_mw,69.572
+mbrc_compact,setup_slack_ns,0.021095
+mbrc_compact,synth_cells,31861
+mbrc_compact,timed_endpoints,29370
+mbrc_compact,wire_length_um,222227
 mbrc_eco1,bench_latency_cycles,20
 mbrc_eco1,bench_port_latency_cycles,22.88
 mbrc_eco1,bench_samples_per_cycle,2
