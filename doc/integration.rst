@@ -12,8 +12,9 @@ These notes tell you what you get with the block and what your chip must
 provide.  The behaviour at the ports is specified in :doc:`interface`.  The
 clock, power, IR, scan and Gray figures come from run r15, the release run
 of release 1.0 (commit 174d91f).  Release 1.1 (commit 0cf4df8, run r19)
-differs from it only as `Release 1.1`_ lists, and the 1.1 GHz grade of
-release 1.2 as `1.1 GHz grade (release 1.2)`_ lists.
+differs from it only as `Release 1.1`_ lists, the 1.1 GHz grade of
+release 1.2 as `1.1 GHz grade (release 1.2)`_ lists, and the compact
+derivative of release 1.3 as `Compact derivative (release 1.3)`_ lists.
 
 Release 1.1
 -----------
@@ -129,6 +130,112 @@ scaled by 1.1 (3.3 mW per 128x64, 6.6 mW per 64x256 and 1.65 mW per
 32x46).  The block takes 2.35% of the 2.5% that the specification allows,
 which leaves 0.15% (0.9 mV at 0.63 V) for your grid from the supply to the
 straps.  A full scan load takes 7.63 us at 100 MHz, as in release 1.1.
+
+Compact derivative (release 1.3)
+--------------------------------
+
+The compact derivative is release 1.1's function at the 1.0 GHz clocks in
+the four-channel part's slot of 146.61 x 97.74 um (2,715 sites by 362 rows,
+14,329.7 um\ :sup:`2`).  Its ports, registers, latency in cycles,
+behaviour and port budgets are those of release 1.1, and the order of the
+pins along each edge is 1.1's (sign-off's frozen check against 1.1's final
+DEF), so your buses keep their order.  The outline, the pin places, the
+bands and the supply straps are new, and your floorplan must take them from
+the derivative's LEF, not from 1.1's.
+
+``make compact-final`` writes the GDS and DEF into
+``build/compact/flow/final/``, and ``make compact-views`` writes the views
+into ``build/compact/views/``, with the same file names as release 1.0's.
+
+.. list-table::
+   :header-rows: 1
+
+   * - Edge
+     - Pins and place
+   * - West
+     - each lane's 44 pins, two M4 tracks (0.096 um) apart, in the gap above
+       its register file: lane 0 from 91.93 to 96.06 um, lane 1 from 67.83
+       to 71.96 um, lane 2 from 43.74 to 47.87 um, lane 3 from 18.54 to
+       22.67 um
+   * - North
+     - 133 pins on M5, 0.288 um apart, from 45.08 to 83.10 um
+   * - East
+     - as release 1.1, each half of ``out_data`` over 80% of its half
+   * - South
+     - 29 pins on M5, 0.864 um apart, ``core_clk`` at 73.31 um
+
+The reserved M7 bands lie over the block's macro columns:
+
+.. list-table::
+   :header-rows: 1
+
+   * - Band
+     - x (um)
+   * - 1
+     - 2.632 to 18.922
+   * - 2
+     - 22.082 to 38.372
+   * - 3
+     - 95.852 to 112.142
+
+Your buses on M7 therefore cross over the register files, the delay RAMs
+and the coefficient RAMs, 3 layers above their blocked layers (M1 to M4).
+The block's M7 supply straps (13 of each net, 0.544 um wide) stand in
+pairs between and beside the bands, and sign-off fed the grid at them.
+
+.. list-table::
+   :header-rows: 1
+
+   * - Figure
+     - Release 1.1 (r19, r21)
+     - Compact derivative (r31)
+   * - Outline
+     - 173.34 x 115.56 um, 20,031.2 um\ :sup:`2`
+     - 146.61 x 97.74 um, 14,329.7 um\ :sup:`2`
+   * - Utilization by the die-size measure
+     - 49.7%
+     - 69.3% (run r27)
+   * - Placed cells, without fill, decap and tap cells
+     - 37,409
+     - 36,554, of which 385 are spare cells
+   * - SLVT share
+     - 7.7%
+     - 6.3%
+   * - ``core_clk`` insertion and skew at SS
+     - 256.6 ps, 56.7 ps
+     - 254.8 ps, 56.0 ps
+   * - ``core_clk`` insertion at FF
+     - -
+     - 151.9 ps
+   * - ``axi_clk`` mean after ``core_clk``, SS and FF
+     - 10.5 ps, 1.1 ps
+     - 17.1 ps, 7.1 ps
+   * - Lane clocks' insertion at SS, at most
+     - 68.2 ps
+     - 63.8 ps
+   * - Gray buses, worst delay and spread at SS
+     - 408.7 ps, 114.9 ps
+     - 387.1 ps, 87.3 ps
+   * - Power on the sustained workload at SS, of which leakage
+     - 69.78 mW, 1.56 mW
+     - 69.57 mW, 1.54 mW
+   * - Worst static drop at SS
+     - 13.5 mV (2.15%), VDD
+     - 11.9 mV (1.89%), VSS at lane 1's register file
+
+The block takes 1.89% of the 2.5% that the specification allows, which
+leaves 0.61% (3.8 mV at 0.63 V) for your grid from the supply to the
+straps.  Scan is as in release 1.1 (13 chains, a full load in 7.63 us at
+100 MHz).
+
+The derivative carries 35 groups of spare cells for metal-only fixes, each
+with a low and a high tie cell, two inverters, a NAND2, a NOR2, an AOI21,
+an OAI21, a buffer and two ``DFFHQNx1`` flops, inputs tied and outputs
+open, the flops off the chains and the clock trees.  No point of the rows
+is farther than 13.3 um from a group.  ``runs/spares_compact.txt`` gives
+each group's place and cells (``spare_<group>_<kind>``).  A fix that uses
+one connects its inputs in place of the tie nets and routes the changed
+nets on metal only.
 
 Views
 -----

@@ -1400,8 +1400,8 @@ Pins
      - 133
      - M5
      - 0.288 um (six tracks)
-     - 46.09 to 84.11 um, centred on the west pipe region, ``axi_clk`` at
-       68.27 um
+     - 45.08 to 83.10 um, centred on the west pipe region, ``axi_clk`` at
+       67.26 um
    * - East
      - 65
      - M4

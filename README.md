@@ -8,7 +8,9 @@ conjugate partner in two pair pipes with 40 multipliers, and streams two
 corrected complex samples per 1.0 GHz cycle to the synthesis filter. It is
 built flat as the level `mbrc` in ASAP7, with ten SRAM macros and an
 AXI4-Lite register port. The chip carries two copies. A 1.1 GHz grade of
-the same function, for lanes of 275 MHz, fits the same slot.
+the same function, for lanes of 275 MHz, fits the same slot, and a compact
+derivative at 1.0 GHz fits the four-channel part's smaller slot of
+146.61 x 97.74 um.
 
 ![Routed layout](doc/images/layout.png)
 
@@ -18,7 +20,11 @@ two coefficient RAMs at the middle. The three reserved M7 bands are the wide
 gaps between the vertical M7 supply straps, one east of the register files
 and two in the east third. Release 1.1 adds 109 cells to this layout and
 moves none; `doc/images/eco1_layout.png` marks them. The 1.1 GHz grade's
-layout is `doc/images/layout_1100mhz.png`.
+layout is `doc/images/layout_1100mhz.png`, and the compact derivative's
+`doc/images/layout_compact.png`: there the register files stand at the
+west edge, the delay RAMs in the next column facing west, and the two
+coefficient RAMs one per half at the north and south edges, facing west,
+with the three bands over the macro columns.
 
 ## Releases
 
@@ -29,6 +35,7 @@ Releases are named by the commit that they were built and signed off from.
 | 1.0 | 174d91f | the block as specified | SIGNOFF PASS and every own check, run r15 (`runs/release_1.0.rst`) |
 | 1.1 | 0cf4df8 | 1.0 with the `MUTE` register, as a functional ECO on the routed 1.0 database | SIGNOFF PASS on both configurations and every own check on each layout, run r19; the release run of the ECO configuration passed (`runs/release_1.1.rst`) |
 | 1.2 | 6bb44cd | 1.0 and 1.1 unchanged, and the 1.1 GHz grade `mbrc_1100mhz`: 1.1's RTL laid out anew at 0.909 ns | SIGNOFF PASS on all three configurations and every own check on each layout, run r26; the release run of the grade passed (`runs/release_1.2.rst`) |
+| 1.3 | not yet released | 1.0, 1.1 and the grade unchanged, and the compact derivative `mbrc_compact`: 1.1's RTL laid out anew in the four-channel part's slot, with spare cells | SIGNOFF PASS on the derivative with every own check, run r31 (working build, not from a clean checkout); the release run is open |
 
 Release 1.1 adds the `MUTE` register at offset 0x14 (RW, reset 0, bit *k*
 mutes band *k*), which the synthesis filter's calibration uses to measure
@@ -68,33 +75,53 @@ placement closed every path class that a 10% faster clock would have
 missed on the 1.0 layout (runs r22 and r24). Its configuration is
 `signoff/mbrc_1100mhz.toml`, with the locked limits of the grade.
 
+Release 1.3 adds the compact derivative for the four-channel part, which
+carries four copies of the block in slots of 146.61 x 97.74 um (28.5% less
+area than 1.1's outline). It is release 1.1's RTL at the 1.0 GHz clocks,
+with every target of the specification, the lanes on the west, the output
+on the east and trigger and AXI on the north, each edge in 1.1's pin order
+(sign-off's `[frozen]` check against 1.1's DEF). The column plan of 1.0
+does not fit the slot, so the macros are arranged anew (`doc/plan.rst`, the
+compact derivative, reviewed before the first placement as DR-33 to DR-39):
+the register files flush with the west edge with each lane's pins entering
+between them, the delay RAMs facing the west channel that holds the lane,
+buffer, deskew and delay-line logic, the coefficient RAMs one per half
+facing the fractional-delay multipliers and accumulators, and the image
+cancellers and outputs on the east. The bands lie over the macro columns,
+so the logic keeps its M7. The same scripts build it with the parameters
+`CORE_ROWS`, `MBRC_FLOORPLAN=compact` and `MBRC_SPARES=1`, whose defaults
+leave 1.0, 1.1 and the grade as they were. It carries 35 groups of spare
+cells (385 cells, 1.07% of the design's cells, `runs/spares_compact.txt`).
+Its configuration is `signoff/mbrc_compact.toml`.
+
 ## Targets and results
 
-| Target (specification) | Limit | 1.0 (r15, 174d91f) | 1.1 (r19, 0cf4df8) | 1.1 GHz grade (r26, 6bb44cd) |
-|---|---|---|---|---|
-| Clocks: core, axi, lanes | - | 1.0, 2.0, 4.0 ns | 1.0, 2.0, 4.0 ns | 0.909, 1.818, 3.636 ns |
-| Setup, func and shift, SS | met | +24.2 ps func, +354.1 ps shift | +24.2 ps func, +354.0 ps shift | +18.3 ps func, +405.0 ps shift |
-| Hold, func and shift, SS and FF | met | +13.5 ps (FF), +35.2 ps (SS) | +13.5 ps (FF), +35.2 ps (SS) | +5.7 ps (FF), +34.1 ps (SS) |
-| core_clk insertion and skew, SS | <= 350 ps, <= 80 ps | 256.6 ps, 56.6 ps | 256.6 ps, 56.7 ps | 266.0 ps, 68.0 ps |
-| rx_clk insertion and skew, SS | <= 350 ps, <= 80 ps | 68.2 ps or less, 6.0 ps or less | 68.2 ps or less, 6.0 ps or less | 67.0 ps or less, 4.8 ps or less |
-| axi_clk mean against core_clk | within 25 ps | 10.4 ps (SS), 1.0 ps (FF) | 10.5 ps (SS), 1.1 ps (FF) | 2.6 ps (SS), -2.6 ps (FF) |
-| Gray buses, delay and spread, SS and FF | <= 800 ps, <= 200 ps | 408.7 ps, 114.9 ps (worst, SS) | 408.7 ps, 114.9 ps (worst, SS) | 413.9 ps, 92.4 ps (worst, SS) |
-| SLVT share | <= 35% of cells | 7.7% | 7.7% | 8.7% |
-| Static IR drop per rail, SS | <= 2.5% | 2.15% (13.5 mV, r21) | 2.15% (13.5 mV, r21) | 2.35% (14.8 mV) |
-| Power on the workload, SS (leakage) | - | 69.76 mW (1.56 mW), r21 | 69.78 mW (1.56 mW), r21 | 76.60 mW (1.62 mW) |
-| Throughput | 2 samples per cycle | 2.000 | 2.000 | 2.000 |
-| Marker-word latency from the buffer read | <= 20 core cycles | 20 | 20 | 20 |
-| Outline | 3:2 at 50% utilization, frozen | 173.34 x 115.56 um (20,031.2 um2, r02, 2e7cbf5) | unchanged | unchanged (frozen check against 1.1) |
-| Size | about 48,000 instances | 37,300 placed cells (FD_TAPS 6, the largest accepted) | 37,409 placed cells | 37,843 placed cells |
-| Coverage | >= 90% lines and branches | 99.7% lines, 99.0% branches | 99.7% lines, 99.1% branches | 99.7% lines, 99.1% branches |
-| Mutants | 26 of 30, 14 of 20 control | 30 of 30, 20 of 20 | 30 of 30, 20 of 20 | 30 of 30, 20 of 20 |
-| Routing and DRC | clean | 0 router violations, 0 DRC violations | 0 router violations, 0 DRC violations | 0 router violations, 0 DRC violations, no overflow |
-| ECO: cells added, removed, moved | <= 250, 0, 0 (twice the estimate) | - | 109, 0, 0 (none resized) | - |
-| ECO: nets rerouted | <= 460 (twice the estimate) | - | 271 | - |
+| Target (specification) | Limit | 1.0 (r15, 174d91f) | 1.1 (r19, 0cf4df8) | 1.1 GHz grade (r26, 6bb44cd) | Compact derivative (r31, 40f24be) |
+|---|---|---|---|---|---|
+| Clocks: core, axi, lanes | - | 1.0, 2.0, 4.0 ns | 1.0, 2.0, 4.0 ns | 0.909, 1.818, 3.636 ns | 1.0, 2.0, 4.0 ns |
+| Setup, func and shift, SS | met | +24.2 ps func, +354.1 ps shift | +24.2 ps func, +354.0 ps shift | +18.3 ps func, +405.0 ps shift | +21.1 ps func, +602.0 ps shift |
+| Hold, func and shift, SS and FF | met | +13.5 ps (FF), +35.2 ps (SS) | +13.5 ps (FF), +35.2 ps (SS) | +5.7 ps (FF), +34.1 ps (SS) | +12.9 ps (FF), +32.7 ps (SS) |
+| core_clk insertion and skew, SS | <= 350 ps, <= 80 ps | 256.6 ps, 56.6 ps | 256.6 ps, 56.7 ps | 266.0 ps, 68.0 ps | 254.8 ps, 56.0 ps |
+| rx_clk insertion and skew, SS | <= 350 ps, <= 80 ps | 68.2 ps or less, 6.0 ps or less | 68.2 ps or less, 6.0 ps or less | 67.0 ps or less, 4.8 ps or less | 63.8 ps or less, 4.7 ps or less |
+| axi_clk mean against core_clk | within 25 ps | 10.4 ps (SS), 1.0 ps (FF) | 10.5 ps (SS), 1.1 ps (FF) | 2.6 ps (SS), -2.6 ps (FF) | 17.1 ps (SS), 7.1 ps (FF) |
+| Gray buses, delay and spread, SS and FF | <= 800 ps, <= 200 ps | 408.7 ps, 114.9 ps (worst, SS) | 408.7 ps, 114.9 ps (worst, SS) | 413.9 ps, 92.4 ps (worst, SS) | 387.1 ps, 87.3 ps (worst, SS) |
+| SLVT share | <= 35% of cells | 7.7% | 7.7% | 8.7% | 6.3% |
+| Static IR drop per rail, SS | <= 2.5% | 2.15% (13.5 mV, r21) | 2.15% (13.5 mV, r21) | 2.35% (14.8 mV) | 1.89% (11.9 mV) |
+| Power on the workload, SS (leakage) | - | 69.76 mW (1.56 mW), r21 | 69.78 mW (1.56 mW), r21 | 76.60 mW (1.62 mW) | 69.57 mW (1.54 mW) |
+| Throughput | 2 samples per cycle | 2.000 | 2.000 | 2.000 | 2.000 |
+| Marker-word latency from the buffer read | <= 20 core cycles | 20 | 20 | 20 | 20 |
+| Outline | 3:2 at 50% utilization, frozen; the derivative: the slot, <= 14,329.7 um2 | 173.34 x 115.56 um (20,031.2 um2, r02, 2e7cbf5) | unchanged | unchanged (frozen check against 1.1) | 146.61 x 97.74 um (14,329.7 um2, the slot), 69.3% by the die-size measure |
+| Size | about 48,000 instances | 37,300 placed cells (FD_TAPS 6, the largest accepted) | 37,409 placed cells | 37,843 placed cells | 36,554 placed cells, of which 385 spare cells |
+| Coverage | >= 90% lines and branches | 99.7% lines, 99.0% branches | 99.7% lines, 99.1% branches | 99.7% lines, 99.1% branches | 99.7% lines, 99.1% branches |
+| Mutants | 26 of 30, 14 of 20 control | 30 of 30, 20 of 20 | 30 of 30, 20 of 20 | 30 of 30, 20 of 20 | 30 of 30, 20 of 20 |
+| Routing and DRC | clean | 0 router violations, 0 DRC violations | 0 router violations, 0 DRC violations | 0 router violations, 0 DRC violations, no overflow | 0 router violations, 0 DRC violations, no overflow |
+| ECO: cells added, removed, moved | <= 250, 0, 0 (twice the estimate) | - | 109, 0, 0 (none resized) | - | - |
+| ECO: nets rerouted | <= 460 (twice the estimate) | - | 271 | - | - |
 
 Each figure comes from the record of its run in `runs/`. The 1.1 column
-is that of the ECO configuration in run r19, and the grade's column that of
-`mbrc_1100mhz` in run r26. The grade's limits are the specification's at the
+is that of the ECO configuration in run r19, the grade's column that of
+`mbrc_1100mhz` in run r26, and the derivative's that of `mbrc_compact` in
+run r31. The grade's limits are the specification's at the
 faster clocks, with the macro power for IR drop scaled by 1.1. Its bench
 runs at 0.908 ns and not at 0.909 ns, because the bench draws its clocks on
 a 1 ps step (run r22). Power and IR drop were taken at the typical corner
@@ -102,21 +129,25 @@ in r15 and r19 (71.6 mW, 1.74%); the limits now set SS, where the
 specification's targets hold, and run r21 took both again at SS on the
 unchanged layouts. Figures that rest on the macros' timing views and power
 are estimates, because the kit ships only typical views for them. The per-bit Gray report of release 1.1 is
-`runs/gray_report.txt`, and that of the grade `runs/gray_report_1100mhz.txt`.
+`runs/gray_report.txt`, that of the grade `runs/gray_report_1100mhz.txt`
+and that of the derivative `runs/gray_report_compact.txt`.
 
 ## Status
 
 The RTL of release 1.0 is frozen at commit 82fe8e6, with the outline of
 173.340 x 115.560 um (20,031.2 um2) that 50% utilization gave. Release 1.1
-changes it only through `eco/mute.patch`, and the 1.1 GHz grade of release
-1.2 lays out that patched RTL anew in the same outline.
+changes it only through `eco/mute.patch`, the 1.1 GHz grade of release
+1.2 lays out that patched RTL anew in the same outline, and the compact
+derivative of release 1.3 lays it out anew in the four-channel part's slot.
 
 Closed:
 
 - the specification (`doc/interface.rst`, with `MUTE` and both grades),
-  the plan (`doc/plan.rst`, with the ECO and the grade), the integration notes
-  (`doc/integration.rst`) and the review table (`doc/design_review.rst`,
-  DR-1 to DR-32, with DR-25 to DR-32 from the review of the grade's budgets)
+  the plan (`doc/plan.rst`, with the ECO, the grade and the derivative), the
+  integration notes (`doc/integration.rst`) and the review table
+  (`doc/design_review.rst`, DR-1 to DR-39, with DR-25 to DR-32 from the
+  review of the grade's budgets and DR-33 to DR-39 from that of the
+  derivative's plan, made before its first placement)
 - the bit-accurate reference model and the self-checking testbench, twelve
   runs in release 1.1 (eleven in 1.0) that pass in the simulator and in
   Verilator
@@ -130,13 +161,21 @@ Closed:
 - the 1.1 GHz grade: its plan and budgets, its layout from the 1.0 scripts
   with the period and outline parameters, its sign-off configuration and
   every own check on its layout (runs r22 to r24)
+- the compact derivative: its plan and review, the second macro arrangement
+  in the floorplan, pin, band, grid and clock-tree scripts, the spare cells
+  and their report, its sign-off configuration and every own check on its
+  layout (runs r27 to r31); `make final`, `make eco-final` and `make
+  grade-final` rebuilt the released DEFs with the scripts of this work and
+  gave the same md5s (1.0 c2fd968d, its database cc12e776, 1.1 313403e7,
+  grade cbb7f2d9; working build before run r31)
 - `make signoff` from a clean checkout for all three configurations, and
   the release runs (r15 for 1.0, r19 and `runs/release_1.1.rst` for 1.1,
   r26 and `runs/release_1.2.rst` for 1.2)
 - the project's own checks (Gray report, clock report, SLVT share, scan
   shift simulation, four-state reset simulation, the floorplan check, the
   placed-design gate, the views check and the bench cases), each seen to
-  fail on its bad input (`make test-checks`), on all three layouts
+  fail on its bad input (`make test-checks`), on all three layouts of
+  release 1.2 and on the derivative's
 
 Open, and known weaknesses:
 
@@ -173,8 +212,38 @@ Open, and known weaknesses:
 - the grade's review (DR-25 to DR-32) was made after its first trial
   layout (r22), not before it; that layout was kept, since it met every
   budget the review questioned
+- release 1.3 is not yet made: `make signoff` from a clean checkout for all
+  four configurations and the derivative's release run are still to run
+- the derivative's first sign-off (run r30) failed IR with a drop of 111%
+  at the delay RAMs, whose grid joined no M7 under band 2; the placed-design
+  gate's supply check (`check_power_grid`) passed that layout, so it does
+  not see a macro grid cut off from the straps. The floorplan check now
+  counts the M6 to M7 vias over each macro, which fails on that floorplan
+  for delay RAMs 0 to 2 but passed delay RAM 3, because a core via within
+  its keep-out counts too; the sign-off IR check is what decides
+- the derivative's hold margin is +12.9 ps at FF (a scan input path), its
+  setup margin +21.1 ps (a multiplier); the two coefficient RAMs stand 2.88
+  um apart at the middle of the die, inside both keep-outs, with wires only
+  between them
+- the derivative's spare share is counted two ways: 1.07% of the spare
+  report's design cells (35,855, logic, flops and buffers without tie
+  cells) and 385 of the 36,554 placed cells
 
 ## Hand-off
+
+Release 1.3, the compact derivative:
+
+| View | File | Make target |
+|---|---|---|
+| GDS, DEF | `build/compact/flow/final/mbrc.gds`, `build/compact/flow/final/mbrc.def` | `make compact-final` |
+| LEF abstract | `build/compact/views/mbrc.lef` | `make compact-views` |
+| Liberty, SS and FF | `build/compact/views/mbrc_slow.lib`, `build/compact/views/mbrc_fast.lib` | `make compact-views` |
+| Netlist | `build/compact/views/mbrc.v` | `make compact-views` |
+| SPEF | `build/compact/views/mbrc.spef` | `make compact-views` |
+| Constraints, func and shift | `build/compact/views/mbrc_func.sdc`, `build/compact/views/mbrc_shift.sdc` | `make compact-views` |
+| RTL, model and bench (release 1.1's) | `build/eco1/src/` (from `eco/mute.patch`) | `make eco-source` |
+| Gray report | `runs/gray_report_compact.txt` | `make gray-report-file-compact GRAY_RUN=...` |
+| Spare cell report | `runs/spares_compact.txt` | `make spares-report-file-compact SPARES_RUN=...` |
 
 Release 1.2, the 1.1 GHz grade:
 
@@ -218,9 +287,13 @@ the patched copy's bench on the ECO configuration and on the grade's
 configuration at its clocks (lock, design, bench each), the own checks on
 their failing cases, the 1.0 flow through placement, the placed-design
 gate, the placed timing report, the floorplan and scan check, the early
-sign-off and the equivalence check, then the grade's flow through placement
-with its placed-design gate and its early sign-off, and ends with a count of
-passed and failed steps. On a clean clone of commit 0cbbdab with an empty
+sign-off and the equivalence check, then the grade's and the compact
+derivative's flows through placement, each with its placed-design gate and
+its early sign-off, and ends with a count of passed and failed steps. The
+own checks' failing cases include those of the derivative (its floorplan
+check on a mirrored delay RAM and on a grid without M6 to M7 vias, and the
+spare cell report on an incomplete group), which build the derivative's
+floorplan. On a clean clone of commit 0cbbdab with an empty
 HOME it took 16.6 minutes, with 12 steps passed and none failed (15.2
 minutes at f756189).
 
@@ -237,7 +310,7 @@ minutes at f756189).
 | `make cts route eco final` | clock trees, routing, the timing ECO, GDS and final DEF |
 | `make views views-check` | hand-off views in `build/views/`, and their check against the flat block |
 | `make path-classes` | worst setup and hold paths by class, each mode and corner |
-| `make signoff` | rebuilds 1.0 to GDS and the views and signs it off with the own checks, then applies the ECO and does the same for 1.1, then builds the 1.1 GHz grade and does the same for it |
+| `make signoff` | rebuilds 1.0 to GDS and the views and signs it off with the own checks, then applies the ECO and does the same for 1.1, then builds the 1.1 GHz grade and the compact derivative and does the same for each |
 | `make gray-report clock-report vt-share scan-sim reset-x` | the own checks on the 1.0 layout |
 | `make eco-source eco-synth` | the patched copy of the sources and its synthesis (equivalence reference) |
 | `make eco-layout eco-final eco-views` | the ECO on the routed 1.0 database, its GDS and DEF, and its views |
@@ -250,6 +323,11 @@ minutes at f756189).
 | `make signoff-run-grade` | the sign-off command on the grade's configuration |
 | `make check-floorplan-grade gray-report-grade clock-report-grade vt-share-grade scan-sim-grade reset-x-grade views-check-grade path-classes-grade` | the own checks on the grade's layout |
 | `make grade-image` | the grade's layout picture |
+| `make compact-synth compact-floorplan compact-place compact-final compact-views` | the compact derivative's synthesis, floorplan, placement, GDS and DEF, and views in `build/compact/` |
+| `make compact-check-placed compact-early compact-timing-place` | the derivative's placed-design gate, early sign-off and placed timing |
+| `make signoff-run-compact` | the sign-off command on the derivative's configuration |
+| `make check-floorplan-compact gray-report-compact clock-report-compact vt-share-compact scan-sim-compact reset-x-compact views-check-compact path-classes-compact spares-report-compact` | the own checks on the derivative's layout |
+| `make compact-image` | the derivative's layout picture |
 
 A stage is redone only when the content of its inputs changes. Make
 `build/` a link to a folder under `/var/cache` to keep results outside the
