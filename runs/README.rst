@@ -40,6 +40,7 @@ Runs
    r29_compact_second_layout
    r30_compact_third_layout
    r31_compact_signoff
+   r32_rebuild_released
    views_check
    scheduled_skew
    rtl_freeze
