@@ -25,7 +25,9 @@ check passed in ``make signoff`` from a clean checkout of release 1.0
 the checks of the ECO rows in that of release 1.1 (run r19, commit
 0cf4df8).  The checks of the grade's rows passed in run r24 and in
 ``make signoff`` from a clean checkout of release 1.2 (run r26, commit
-6bb44cd).
+6bb44cd), and those of the compact derivative's rows in run r31 and in
+``make signoff`` from a clean checkout of release 1.3 (run r33, commit
+e1ef2fb).
 
 .. list-table::
    :header-rows: 1

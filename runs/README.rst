@@ -41,6 +41,8 @@ Runs
    r30_compact_third_layout
    r31_compact_signoff
    r32_rebuild_released
+   r33_make_signoff
+   release_1.3
    views_check
    scheduled_skew
    rtl_freeze

@@ -33,3 +33,4 @@ r29_compact_second_layout,a0ddf85+,compact derivative: second layout to GDS,19.6
 r30_compact_third_layout,f3c1adf,compact derivative: third layout and whole sign-off,30.1,0,12.9,0,0,36554,14329.7,SIGNOFF FAIL on ir only: 111% at the delay RAMs (their grid joined no M7 under band 2); every own script passed
 r31_compact_signoff,40f24be,compact derivative: layout with band 2 moved and whole sign-off with --record,21.1,0,12.9,0,0,36554,14329.7,SIGNOFF PASS mbrc_compact (29); IR 1.89%; power 69.57 mW (leakage 1.54); 385 spare cells in 35 groups; every own script passes
 r32_rebuild_released,40f24be,make final and eco-final and grade-final with the compact parameters unset,24.2,0,13.5,0,0,,20031.2,1.0 DEF and database and 1.1 DEF and the grade's DEF byte for byte equal to the released ones
+r33_make_signoff,e1ef2fb,make signoff from a clean checkout for 1.0 and 1.1 and the grade and the compact derivative (release 1.3),21.1,0,12.9,0,0,36554,14329.7,SIGNOFF PASS on all four configurations; 44 of 44 steps; 107 minutes; every final DEF equal to the working build's

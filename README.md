@@ -35,7 +35,7 @@ Releases are named by the commit that they were built and signed off from.
 | 1.0 | 174d91f | the block as specified | SIGNOFF PASS and every own check, run r15 (`runs/release_1.0.rst`) |
 | 1.1 | 0cf4df8 | 1.0 with the `MUTE` register, as a functional ECO on the routed 1.0 database | SIGNOFF PASS on both configurations and every own check on each layout, run r19; the release run of the ECO configuration passed (`runs/release_1.1.rst`) |
 | 1.2 | 6bb44cd | 1.0 and 1.1 unchanged, and the 1.1 GHz grade `mbrc_1100mhz`: 1.1's RTL laid out anew at 0.909 ns | SIGNOFF PASS on all three configurations and every own check on each layout, run r26; the release run of the grade passed (`runs/release_1.2.rst`) |
-| 1.3 | not yet released | 1.0, 1.1 and the grade unchanged, and the compact derivative `mbrc_compact`: 1.1's RTL laid out anew in the four-channel part's slot, with spare cells | SIGNOFF PASS on the derivative with every own check, run r31 (working build, not from a clean checkout); the release run is open |
+| 1.3 | e1ef2fb | 1.0, 1.1 and the grade unchanged, and the compact derivative `mbrc_compact`: 1.1's RTL laid out anew in the four-channel part's slot, with spare cells | SIGNOFF PASS on all four configurations and every own check on each layout, run r33; the release run of the derivative passed (`runs/release_1.3.rst`) |
 
 Release 1.1 adds the `MUTE` register at offset 0x14 (RW, reset 0, bit *k*
 mutes band *k*), which the synthesis filter's calibration uses to measure
@@ -96,7 +96,7 @@ Its configuration is `signoff/mbrc_compact.toml`.
 
 ## Targets and results
 
-| Target (specification) | Limit | 1.0 (r15, 174d91f) | 1.1 (r19, 0cf4df8) | 1.1 GHz grade (r26, 6bb44cd) | Compact derivative (r31, 40f24be) |
+| Target (specification) | Limit | 1.0 (r15, 174d91f) | 1.1 (r19, 0cf4df8) | 1.1 GHz grade (r26, 6bb44cd) | Compact derivative (r33, e1ef2fb) |
 |---|---|---|---|---|---|
 | Clocks: core, axi, lanes | - | 1.0, 2.0, 4.0 ns | 1.0, 2.0, 4.0 ns | 0.909, 1.818, 3.636 ns | 1.0, 2.0, 4.0 ns |
 | Setup, func and shift, SS | met | +24.2 ps func, +354.1 ps shift | +24.2 ps func, +354.0 ps shift | +18.3 ps func, +405.0 ps shift | +21.1 ps func, +602.0 ps shift |
@@ -121,7 +121,7 @@ Its configuration is `signoff/mbrc_compact.toml`.
 Each figure comes from the record of its run in `runs/`. The 1.1 column
 is that of the ECO configuration in run r19, the grade's column that of
 `mbrc_1100mhz` in run r26, and the derivative's that of `mbrc_compact` in
-run r31. The grade's limits are the specification's at the
+run r33, whose layout and figures equal run r31's. The grade's limits are the specification's at the
 faster clocks, with the macro power for IR drop scaled by 1.1. Its bench
 runs at 0.908 ns and not at 0.909 ns, because the bench draws its clocks on
 a 1 ps step (run r22). Power and IR drop were taken at the typical corner
@@ -167,10 +167,11 @@ Closed:
   layout (runs r27 to r31); `make final`, `make eco-final` and `make
   grade-final` rebuilt the released DEFs with the scripts of this work and
   gave the same md5s (1.0 c2fd968d, its database cc12e776, 1.1 313403e7,
-  grade cbb7f2d9; working build before run r31)
-- `make signoff` from a clean checkout for all three configurations, and
+  grade cbb7f2d9; run r32, and again from the clean checkout in run r33)
+- `make signoff` from a clean checkout for all four configurations, and
   the release runs (r15 for 1.0, r19 and `runs/release_1.1.rst` for 1.1,
-  r26 and `runs/release_1.2.rst` for 1.2)
+  r26 and `runs/release_1.2.rst` for 1.2, r33 and `runs/release_1.3.rst`
+  for 1.3)
 - the project's own checks (Gray report, clock report, SLVT share, scan
   shift simulation, four-state reset simulation, the floorplan check, the
   placed-design gate, the views check and the bench cases), each seen to
@@ -212,8 +213,9 @@ Open, and known weaknesses:
 - the grade's review (DR-25 to DR-32) was made after its first trial
   layout (r22), not before it; that layout was kept, since it met every
   budget the review questioned
-- release 1.3 is not yet made: `make signoff` from a clean checkout for all
-  four configurations and the derivative's release run are still to run
+- CI takes 23.5 minutes on a clean clone, past the 20 minutes aimed at;
+  most of it is the own checks' failing cases, which build the 1.0 layout
+  and views and the derivative's floorplan
 - the derivative's first sign-off (run r30) failed IR with a drop of 111%
   at the delay RAMs, whose grid joined no M7 under band 2; the placed-design
   gate's supply check (`check_power_grid`) passed that layout, so it does
@@ -293,9 +295,10 @@ its early sign-off, and ends with a count of passed and failed steps. The
 own checks' failing cases include those of the derivative (its floorplan
 check on a mirrored delay RAM and on a grid without M6 to M7 vias, and the
 spare cell report on an incomplete group), which build the derivative's
-floorplan. On a clean clone of commit 0cbbdab with an empty
-HOME it took 16.6 minutes, with 12 steps passed and none failed (15.2
-minutes at f756189).
+floorplan. On a clean clone of commit ab8c51a with an empty HOME it took
+23.5 minutes, with 14 steps passed and none failed; the derivative's steps
+took it past the 20 minutes aimed at (16.6 minutes at 0cbbdab, before
+them).
 
 | Command | What it does |
 |---|---|
