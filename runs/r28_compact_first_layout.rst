@@ -35,7 +35,12 @@ blockage.  The flow then ran to GDS (``make compact-final``).
    * - Timing ECO
      - setup +27.9 ps, hold +13.7 ps
 
-The global router's demand by layer came out as the plan's scaled estimate
+The flow ran from placement to GDS in one call, so the layout was routed
+without a stop at global route; its 2 tracks of overflow were left to the
+detailed router, which cleared them.  Placement and global route were
+judged afterwards from the flow's reports, and no picture was taken of
+this layout.  The global router's demand by layer came out as the plan's
+scaled estimate
 (M3 and M4 about a third, the others about a fifth), and the west pipe
 region's tightest area was where the plan put its densest region.
 

@@ -51,8 +51,10 @@ every delay RAM (run r31).
 
 Every own script passed on this layout: the floorplan and scan check (74
 items on the floorplan, 115 placed and final), the Gray report and clock
-report at SS and FF, the SLVT share (6.9%), the scan shift through all 13
+report at SS and FF (``core_clk`` 252.3 ps insertion and 56.5 ps skew at
+SS, lane clocks at most 65.9 ps and 5.3 ps, ``axi_clk`` mean 9.0 ps after
+``core_clk``'s), the SLVT share (6.9%), the scan shift through all 13
 chains, the four-state reset runs, the views check and the spare cell
 report (35 groups, 385 cells, 1.06% of 36,450 design cells, farthest row
-point 13.0 um from a group).  Their figures for the release come from run
-r31.
+point 13.0 um from a group).  The path classes were not run on this layout.  The
+release's figures come from run r31.
