@@ -213,7 +213,7 @@ Open, and known weaknesses:
 - the grade's review (DR-25 to DR-32) was made after its first trial
   layout (r22), not before it; that layout was kept, since it met every
   budget the review questioned
-- CI takes 23.5 minutes on a clean clone, past the 20 minutes aimed at;
+- CI takes 21 to 24 minutes on a clean clone, past the 20 minutes aimed at;
   most of it is the own checks' failing cases, which build the 1.0 layout
   and views and the derivative's floorplan
 - the derivative's first sign-off (run r30) failed IR with a drop of 111%
@@ -295,10 +295,10 @@ its early sign-off, and ends with a count of passed and failed steps. The
 own checks' failing cases include those of the derivative (its floorplan
 check on a mirrored delay RAM and on a grid without M6 to M7 vias, and the
 spare cell report on an incomplete group), which build the derivative's
-floorplan. On a clean clone of commit ab8c51a with an empty HOME it took
-23.5 minutes, with 14 steps passed and none failed; the derivative's steps
-took it past the 20 minutes aimed at (16.6 minutes at 0cbbdab, before
-them).
+floorplan. On a clean clone of commit ab1c90e with an empty HOME it took
+21.2 minutes, with 14 steps passed and none failed (23.5 minutes at
+ab8c51a); the derivative's steps took it past the 20 minutes aimed at
+(16.6 minutes at 0cbbdab, before them).
 
 | Command | What it does |
 |---|---|
