@@ -111,7 +111,7 @@ Its configuration is `signoff/mbrc_compact.toml`.
 | Throughput | 2 samples per cycle | 2.000 | 2.000 | 2.000 | 2.000 |
 | Marker-word latency from the buffer read | <= 20 core cycles | 20 | 20 | 20 | 20 |
 | Outline | 3:2 at 50% utilization, frozen; the derivative: the slot, <= 14,329.7 um2 | 173.34 x 115.56 um (20,031.2 um2, r02, 2e7cbf5), 49.7% by the die-size measure | unchanged | unchanged (frozen check against 1.1) | 146.61 x 97.74 um (14,329.7 um2, the slot), 69.3% by the die-size measure |
-| Size | about 48,000 instances | 37,300 placed cells (FD_TAPS 6, the largest accepted) | 37,409 placed cells | 37,843 placed cells | 36,554 placed cells, of which 385 spare cells |
+| Size | about 48,000 instances | 37,300 placed cells (FD_TAPS 6, the largest accepted) | 37,409 placed cells | 37,843 placed cells | 36,169 placed cells of the design and 385 spare cells (36,554 in all) |
 | Coverage | >= 90% lines and branches | 99.7% lines, 99.0% branches | 99.7% lines, 99.1% branches | 99.7% lines, 99.1% branches | 99.7% lines, 99.1% branches |
 | Mutants | 26 of 30, 14 of 20 control | 30 of 30, 20 of 20 | 30 of 30, 20 of 20 | 30 of 30, 20 of 20 | 30 of 30, 20 of 20 |
 | Routing and DRC | clean | 0 router violations, 0 DRC violations | 0 router violations, 0 DRC violations | 0 router violations, 0 DRC violations, no overflow | 0 router violations, 0 DRC violations, no overflow |
