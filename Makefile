@@ -473,6 +473,7 @@ include tests/bench_cases.mk
 include scripts/views_check.mk
 include eco/eco_checks.mk
 include eco/eco.mk
+include eco/trig_mask.mk
 include grade/grade_checks.mk
 include grade/grade.mk
 include compact/compact_checks.mk

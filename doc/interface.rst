@@ -404,6 +404,33 @@ Release 1.0 has no ``MUTE`` register.  There, a write or a read of offset
 0x14 answers ``DECERR`` and a read returns 0, as for any address without a
 register.
 
+Trigger mask
+~~~~~~~~~~~~
+
+Setting ``CTRL.TRIG_MASK`` keeps the block from taking triggers while its
+stream goes on, so that one copy of the block can be kept out of a trigger
+bus that several copies share (while its bands are calibrated with ``MUTE``,
+for example).  While ``TRIG_MASK`` is 1, a cycle with ``trig_valid`` = 1 is
+not a trigger: it marks no sample, loads no phase and does not replace a
+pending trigger.  A trigger sampled before the mask applies is held and
+applied as usual.  The output stream, ``STATUS``, ``EVENTS``, the throughput
+and the latency are the same as without the mask.
+
+The mask applies at a fixed edge.  Take the ``axi_clk`` rising edge at which
+``s_axi_bvalid`` rises for the ``CTRL`` write as ``core_clk`` edge 0.
+``trig_valid`` sampled at edge 0 or earlier is judged by the old
+``TRIG_MASK`` value, and ``trig_valid`` sampled at edge 1 or later by the new
+one.  Clearing the mask therefore lets the first trigger through at edge 1.
+
+``TRIG_MASK`` is bit 1 of ``CTRL``.  It is written in the same write as
+``ENABLE``, under ``WSTRB[0]``, and reads back in bit 1.  ``axi_rst_n``
+clears it with the rest of the configuration, and a core reset leaves it as
+it is.
+
+Releases 1.0 to 1.3 have no ``TRIG_MASK``.  There, bit 1 of ``CTRL`` reads
+as 0 and writes to it are ignored, so software that writes 0 to it runs on
+every release.
+
 Latency
 ~~~~~~~
 
@@ -445,7 +472,7 @@ Registers are at word addresses; address bits ``[1:0]`` are ignored.
      - ``CTRL``
      - RW
      - 0
-     - ``[0]`` ENABLE
+     - ``[0]`` ENABLE, ``[1]`` TRIG_MASK (from release 1.4)
    * - 0x08
      - ``STATUS``
      - RO, W1C
@@ -520,6 +547,9 @@ Where requests meet
 * A write and a read of ``MUTE`` accepted in the same cycle: the read
   returns the value from before the write, and the write takes effect at
   the edge given in `Band mute`_.
+* A ``CTRL`` write that changes ``TRIG_MASK`` and a trigger in the cycles
+  around its response: the trigger is judged by the edge rule in
+  `Trigger mask`_.
 * A ``DELAY_k``, ``OFFSET_k``, ``INC_k`` or ``MIRROR`` write while running:
   used from the next sample that reads it, within two words.  ``OFFSET_k``
   is only read at a release or a trigger.

@@ -1,0 +1,117 @@
+include = "signoff/mbrc_compact_eco2.limits.toml"
+design = "build/eco2/design.json"
+
+# axi_clk is core_clk divided by two with its edges aligned, timed together
+related_clocks = [["axi_clk", "core_clk"]]
+
+[files]
+synth = "build/eco2/synth/mbrc.v"
+def = "build/eco2/final/mbrc.def"
+gds = "build/eco2/final/mbrc.gds"
+
+[[macro]]
+name = "fakeregfile_32x46"
+model = ["sim/fakeregfile_32x46.sv"]
+
+[[macro]]
+name = "fakeram7_128x64"
+model = ["sim/fakeram7_128x64.sv"]
+
+[[macro]]
+name = "fakeram7_64x256"
+model = ["sim/fakeram7_64x256.sv"]
+
+[[mode]]
+name = "func"
+sdc = ["constraints/mbrc_func.sdc"]
+
+[[mode]]
+name = "shift"
+sdc = ["constraints/mbrc_shift.sdc"]
+
+[[inserted]]
+hold = { scan_en = 0 }
+ports = ["scan_in*", "scan_out*"]
+stage = "layout"
+reason = "scan flops are swapped in after the floorplan and the chains are stitched by location after global placement"
+
+# Port environment of both modes, as the integration notes state
+[[timing.port]]
+name = "*"
+driver = "BUFx4_ASAP7_75t_R"
+load_ff = 5
+
+# Scan ports carry no functional budget; a fifth of the period is left to the tester
+[[timing.port]]
+name = "scan_*"
+modes = ["func"]
+input_ns = [0.0, 0.2]
+output_ns = [0.0, 0.2]
+
+# Shift mode runs every clock at 10 ns, so the functional budgets are kept as a floor
+[[timing.port]]
+name = "*"
+modes = ["shift"]
+input_ns = [0.4, 0.5]
+output_ns = [0.0, 0.45]
+
+
+# Register addresses are word addresses, so the two byte-address bits are not read
+[[allow]]
+what = "unread_input"
+names = ["s_axi_awaddr[0]", "s_axi_awaddr[1]", "s_axi_araddr[0]", "s_axi_araddr[1]"]
+reason = "AXI4-Lite byte address bits 1 and 0 are ignored, as the specification's register interface says"
+
+# Crossings between the lane clocks and core_clk
+[[crossing]]
+scheme = "synchroniser"
+from = ["u_elastic*.rd_gray_q", "u_elastic*.state_q", "u_lane_rx*.held_q", "u_lane_rx*.overflow_q", "u_lane_rx*.wr_gray_q"]
+reason = "Gray write and read pointers, the flush request and hold of the four-phase flush handshake, and the overflow toggle, each through a two-flop synchronizer"
+
+[[crossing]]
+scheme = "reset"
+from = ["rx_rst_n*"]
+to = ["u_elastic*.u_lane_reset_sync.catch_q", "u_lane_rx*.u_reset_sync.catch_q"]
+reason = "a lane reset is caught asynchronously on its own side and on the core side of its elastic buffer"
+
+[[crossing]]
+scheme = "reset"
+from = ["core_rst_n"]
+to = ["u_core_reset.catch_q", "u_lane_rx*.u_reset_sync.catch_q"]
+reason = "the core reset is caught asynchronously in the core domain and on the write side of every elastic buffer"
+
+[[crossing]]
+scheme = "reset"
+from = ["axi_rst_n"]
+to = ["u_axi_reset.catch_q"]
+reason = "the register reset is caught asynchronously in the register domain"
+
+# The fix changes metal and vias below V4 only: the cells, their places,
+# the fill, the pins and every shape from V4 up are those of release 1.3
+[frozen]
+start = "build/compact/flow/final/mbrc.def"
+keep = ["base_layers", "ports", "pins", "outline"]
+layers = ["V4", "M5", "V5", "M6", "V6", "M7"]
+reason = "a metal-only fix: spare cells and tie cells are reconnected on M1 to M4, so the base layers and every mask from V4 up stay as released"
+
+# The fix's own targets: no cell added, removed, moved or resized, and at
+# most twice the nets that the plan expects to be routed again
+[[goal]]
+figure = "cells_added"
+max = 0
+
+[[goal]]
+figure = "cells_removed"
+max = 0
+
+[[goal]]
+figure = "cells_moved"
+max = 0
+
+[[goal]]
+figure = "cells_resized"
+max = 0
+
+[[goal]]
+figure = "nets_rerouted"
+max = 60
