@@ -1524,6 +1524,208 @@ every input tied, no spare on a clock net or a chain, the reach within 30 um
 and the share within 0.7% to 1.5%.  The README counts the spares apart from
 the design's cells.
 
+Trigger mask from spare cells (release 1.4)
+-------------------------------------------
+
+Release 1.4 adds ``CTRL.TRIG_MASK`` (:doc:`interface`) to the compact
+derivative after its hand-off, when only the metal masks may still change.
+The cells, their places and the fill stay as released in 1.3, and the fix
+is made from the spare cells with metal and vias alone.  The RTL, model and
+bench changes are a patch (``eco/trig_mask.patch``) that the build applies
+after ``eco/mute.patch`` to its own copy, and the patched RTL is synthesized
+only as the reference of the equivalence checks.  ``eco/trig_mask_eco.tcl``
+reconnects the spares on release 1.3's routed database, and
+``eco/held_wiring.py`` with ``eco/held_route.tcl`` routes the changed nets
+while every other wire is held as released.
+
+Logic in the spare cells' types
+~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~
+
+Every register of the released netlist is a scan flop with an inverted
+output only, so the nets below are the registers' QN outputs unless said
+otherwise.  The slave loads ``CTRL`` when ``execute`` is high and the write
+address decodes to ``CTRL``, and during the register reset.  That load
+enable already exists as one net (the select of ``ENABLE``'s hold
+multiplexer), and so do the inverted write strobe of byte 0, the inverted
+write data bit 1 and an active-high copy of the register reset.
+
+The spare flop has no reset pin, so the reset goes through its D logic.
+It holds the inverted mask, so that its QN output is ``TRIG_MASK`` itself
+and its D input is 1 whenever the register reset is asserted, whatever the
+flop holds.  With ``L`` the load enable, ``S_n`` the inverted strobe,
+``D_n`` the inverted data bit and ``R`` the reset:
+
+.. code-block:: text
+
+   select   = NOR2(INV(L), S_n)                 load of CTRL with WSTRB[0]
+   keep_n   = AOI21(select, D_n, R)
+   next_n   = OAI21(select, TRIG_MASK, keep_n)  = R | select & ~D | ~select & ~TRIG_MASK
+   TRIG_MASK = QN of DFFHQNx1 (D = next_n, clock axi_clk)
+
+The trigger gate goes on the D input of the trigger capture register
+``u_trigger.port_valid_q``, so a masked ``trig_valid`` never becomes a
+trigger, and its phase is not loaded either, because the phase register
+loads only with a captured trigger:
+
+.. code-block:: text
+
+   capture D = NOR2(INV(trig_valid), TRIG_MASK)
+
+The read-back adds ``TRIG_MASK`` to bit 1 of the read data register
+``u_regs.r_data_q[1]`` when a ``CTRL`` read is answered.  Its old D input
+holds ``r_data_q[1]`` when no read is answered and gives the read value
+(0 for ``CTRL``) when one is.  The inverted answer strobe exists as one net
+(``answer`` is ``ar_held & ~r_valid & ~cmd_busy``).  No net of the netlist
+decodes word address 1 alone, so a functional search over the read
+address's decode found the pair below, whose AND is exactly word address
+1: the inverted address bit 5 and a net that selects word addresses 1, 8
+to 11 and 24 to 31.
+
+.. code-block:: text
+
+   answer_ctrl = NOR2(NAND2(decode_1_8_24, A5_n), answer_n)
+   new D       = INV(AOI21(answer_ctrl, TRIG_MASK, old D))
+
+That is 10 gates and one flop, 11 spare cells in all:
+
+.. list-table::
+   :header-rows: 1
+
+   * - Part
+     - Group (centre, um)
+     - Cells
+   * - Mask register
+     - 17 (64.9, 48.9)
+     - INV, NOR2, AOI21, OAI21, DFFHQNx1
+   * - Trigger gate
+     - 30 (45.8, 88.1)
+     - INV, NOR2
+   * - Read-back
+     - 24 (64.0, 68.4)
+     - NAND2, NOR2, AOI21, INV
+
+Group 17 is the nearest complete group to the slave's write registers
+(``enable_q`` at 56.9, 52.9, the load enable's gate at 56.1, 52.4 and the
+strobe and data registers at 59.8 to 66.0, 52.7 to 54.0).  Group 30 is the
+nearest to the trigger capture register (47.8, 97.2) and the hold buffer
+that feeds it (48.2, 96.1).  Group 24 is the nearest group with a NAND2,
+NOR2, AOI21 and inverter left over to the read data register (71.1, 60.8)
+and the answer strobe's driver (72.1, 61.3).  Each group keeps its tie
+cells, its buffer and the cells that the fix does not use.
+
+Nets cut and joined
+~~~~~~~~~~~~~~~~~~~
+
+The script finds each net from the register names, as a pin of a named
+register or an input of the gate that drives such a pin, and prints what
+it found.  The decode net and the reset copy are named, and the reset copy
+is checked to come from the reset synchronizer's QN through an even number
+of inverters.
+
+.. list-table::
+   :header-rows: 1
+
+   * - Net (release 1.3 name)
+     - Found as
+     - Change
+   * - ``_35284_``
+     - input A2 of the gate driving ``u_regs.enable_q`` D
+     - joins the mask register's inverter
+   * - ``_00547_``
+     - QN of ``u_regs.w_strb_q[0]``
+     - joins the select NOR2
+   * - ``_00552_``
+     - QN of ``u_regs.w_data_q[1]``
+     - joins the keep AOI21
+   * - ``net1283``
+     - reset synchronizer output, two inverters down
+     - joins the keep AOI21
+   * - ``clknet_leaf_10_axi_clk_root_out``
+     - the ``axi_clk`` leaf whose buffer stands nearest to the spare flop
+     - gains the spare flop's clock pin
+   * - ``net3998``
+     - D of ``u_trigger.port_valid_q``
+     - cut from the capture register, feeds the gate's inverter
+   * - ``_09088_``
+     - D of ``u_regs.r_data_q[1]``
+     - cut from the register, feeds the read-back AOI21
+   * - ``_09090_``, ``_00109_``
+     - the word address decode and QN of ``u_regs.ar_addr_q[5]``
+     - join the read-back NAND2
+   * - ``_09007_``
+     - input A1 of the gate driving ``u_regs.r_data_q[0]`` D
+     - joins the read-back NOR2
+
+Every one of these nets is routed on M1 to M4 in release 1.3.  With the
+five tie nets of the three groups, whose loads change, and 11 new nets,
+the fix routes 26 nets again.  The sign-off goal is twice that, 52.
+
+Clock, reset and scan
+~~~~~~~~~~~~~~~~~~~~~
+
+The spare flop is clocked by ``clknet_leaf_10_axi_clk_root_out``, whose
+buffer stands 1.1 um from it.  The leaf's 21 sinks become 22, so the
+``axi_clk`` tree has one new sink and its skew changes by the flop's pin
+capacitance only.  The reset goes through the D logic as above, so
+``TRIG_MASK`` is cleared at the first ``axi_clk`` edge with the register
+reset asserted, as ``ENABLE`` is, and a core reset does not reach it.
+
+The spare flop is on no scan chain.  Its D logic (four gates) and the flop
+are therefore untested by scan, and the trigger gate and read-back gates
+are tested by scan only with ``TRIG_MASK`` at the value that the tester
+leaves in it (0 after an ``axi_rst_n``).  The test program covers them
+with a functional register test: write and read back ``CTRL`` bit 1, and
+send a trigger with the mask set and cleared.
+
+Timing
+~~~~~~
+
+The margins below are release 1.3's at the endpoints that the fix
+changes, from its sign-off parasitics, with the fix's expected cost.
+
+.. list-table::
+   :header-rows: 1
+
+   * - Path
+     - 1.3 margin
+     - Expected after the fix
+   * - ``trig_valid`` to the capture register, setup SS (500 ps budget)
+     - 237.9 ps
+     - about 180 ps (an inverter, a NOR2 and about 20 um of wire)
+   * - ``trig_valid`` to the capture register, hold FF
+     - 36.4 ps
+     - larger, the gate adds delay
+   * - ``TRIG_MASK`` to the capture register, ``axi_clk`` to ``core_clk``, setup SS
+     - new
+     - about 800 ps (1 ns less the 30 ps uncertainty, the flop and about 60 um of
+       M1 to M4 wire)
+   * - ``TRIG_MASK`` to the capture register, hold FF
+     - new
+     - positive, ``axi_clk`` is balanced to ``core_clk`` within 25 ps and
+       the path has a flop, about 60 um of wire and a NOR2
+   * - read data bit 1, setup SS and hold FF
+     - 469.9 and 53.0 ps
+     - about 40 ps less setup margin, more hold margin
+   * - mask register D, setup SS (2 ns) and hold FF
+     - new
+     - over 1 ns of setup; hold from the flop's own output and from
+       ``w_data_q[1]`` on the same tree
+
+The joined nets' other paths keep over 700 ps of setup margin at SS and
+gain only a few fF of load.  Timing is judged after the fix from sign-off's
+parasitics at SS and FF.  A repair, if one were needed, would also use
+spare cells only.
+
+Masks
+~~~~~
+
+The fix changes M1 to M4 and V1 to V3 only.  The changed nets are routed in
+a scratch layout where every other net is special, so that the router sees
+its wires as fixed shapes and moves none, and only M1 to M4 are offered to
+the changed nets.  Their wiring is then put back into the patched DEF.  The
+sign-off configuration freezes the base layers, the ports, the pins, the
+outline and every shape on V4, M5, V5, M6, V6 and M7.
+
 Known risks
 -----------
 
