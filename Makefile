@@ -395,7 +395,7 @@ reset-bench:
 	@mkdir -p $(RESET_OUT)
 	@echo "reset-x: $(RESET_RUN)"
 	@printf '%s\n' $(RESET_FILES) tests/reset_x/reset_x_tb.sv > $(RESET_OUT)/$(RESET_RUN).f
-	@if $(call $(RESET_SIMULATE),$(RESET_OUT)/$(RESET_RUN).f,reset_x_tb,) > $(RESET_OUT)/$(RESET_RUN).log 2>&1; \
+	@if $(call $(RESET_SIMULATE),$(RESET_OUT)/$(RESET_RUN).f,reset_x_tb,$(RESET_PLUSARGS)) > $(RESET_OUT)/$(RESET_RUN).log 2>&1; \
 	then status=0; else status=1; fi; \
 	cat $(RESET_OUT)/$(RESET_RUN).log; \
 	if [ $$status -ne 0 ] || ! grep -q "^reset_x: PASS" $(RESET_OUT)/$(RESET_RUN).log; then \

@@ -79,3 +79,117 @@ eco2-route-stage:
 	$(PNR_SCRIPT)$(CURDIR)/eco/def_to_db.tcl FLOW_VARIANT=eco2 RUN_LOG_NAME_STEM=eco2_db \
 	    DB_DEF=$(CURDIR)/$(ECO2_WORK)/routed.def DB_FILE=$(CURDIR)/$(ECO2_RESULTS)/6_1_fill.odb > $(ECO2_WORK)/db.log 2>&1 \
 	    || { tail -n 20 $(ECO2_WORK)/db.log; exit 1; }
+
+# Final report, DEF and merged GDS of the fixed database
+eco2-final: eco2-route
+	@$(STAMPED) $(ECO2_DIR)/stamps/final '$(call compact_make,eco2-final-stage)' \
+	    $(ECO2_RESULTS)/6_1_fill.odb $(ECO2_RESULTS)/eco_start.sdc
+	@ls -l $(ECO2_FINAL)
+
+eco2-final-stage:
+	cp $(ECO2_RESULTS)/eco_start.sdc $(ECO2_RESULTS)/6_1_fill.sdc
+	cp $(ECO2_RESULTS)/eco_start.sdc $(ECO2_RESULTS)/5_route.sdc
+	$(ORFS) FLOW_VARIANT=eco2 do-6_final.sdc do-6_report do-gds
+	mkdir -p $(ECO2_FINAL)
+	cp $(ECO2_RESULTS)/6_final.def $(ECO2_FINAL)/mbrc.def
+	cp $(ECO2_RESULTS)/6_final.gds $(ECO2_FINAL)/mbrc.gds
+
+# Hand-off views of the fixed database, each in a session of its own
+eco2-views: eco2-final
+	@$(STAMPED) $(ECO2_DIR)/stamps/views '$(call compact_make,eco2-views-stage)' \
+	    $(ECO2_RESULTS)/6_final.odb flow/views.tcl constraints/mbrc_func.sdc constraints/mbrc_shift.sdc \
+	    constraints/mbrc_common.sdc
+	@ls -l $(ECO2_VIEWS)
+
+eco2-views-stage:
+	rm -rf $(ECO2_VIEWS) && mkdir -p $(ECO2_VIEWS)
+	$(PNR_SCRIPT)$(CURDIR)/flow/views.tcl FLOW_VARIANT=eco2 VIEW_TARGET=eco2-views VIEW_JOB=slow CORNERS=slow \
+	    VIEW_DIR=$(CURDIR)/$(ECO2_VIEWS) RUN_LOG_NAME_STEM=views_slow
+	$(PNR_SCRIPT)$(CURDIR)/flow/views.tcl FLOW_VARIANT=eco2 VIEW_TARGET=eco2-views VIEW_JOB=fast CORNERS=fast \
+	    VIEW_DIR=$(CURDIR)/$(ECO2_VIEWS) RUN_LOG_NAME_STEM=views_fast
+	$(PNR_SCRIPT)$(CURDIR)/flow/views.tcl FLOW_VARIANT=eco2 VIEW_TARGET=eco2-views VIEW_JOB=func \
+	    VIEW_DIR=$(CURDIR)/$(ECO2_VIEWS) RUN_LOG_NAME_STEM=views_func
+	$(PNR_SCRIPT)$(CURDIR)/flow/views.tcl FLOW_VARIANT=eco2 VIEW_TARGET=eco2-views VIEW_JOB=shift \
+	    VIEW_DIR=$(CURDIR)/$(ECO2_VIEWS) RUN_LOG_NAME_STEM=views_shift
+
+.PHONY: eco2-patch-stage eco2-route-stage eco2-final-stage eco2-views-stage signoff-run-eco2
+
+# The sign-off command on the fixed layout
+signoff-run-eco2: eco2-synth eco2-final eco2-views
+	signoff run $(ECO2_CONFIG) --out build/signoff/mbrc_compact_eco2 | tee build/signoff-run-eco2.log
+	@tail -n 1 build/signoff-run-eco2.log | grep -q '^SIGNOFF PASS' \
+	    || { echo "signoff-run-eco2: not signed off"; exit 1; }
+
+# Own checks on the fixed layout
+ECO2_SCRIPTS_OUT := $(ECO2_DIR)/scripts
+ECO2_CHECKS = check-floorplan-eco2 gray-report-eco2 clock-report-eco2 vt-share-eco2 scan-sim-eco2 \
+    reset-x-eco2 views-check-eco2 path-classes-eco2 spares-report-eco2
+
+# The spare cells that the fix uses, as the plan lists them
+ECO2_USED = spare_17_inv0 spare_17_nor2 spare_17_aoi21 spare_17_oai21 spare_17_dff0 \
+    spare_30_inv0 spare_30_nor2 spare_24_nand2 spare_24_nor2 spare_24_aoi21 spare_24_inv0
+
+# Spare groups whose paths the path classes name as the fix's
+ECO2_FIX_CELLS = spare_17_* spare_24_* spare_30_*
+
+.PHONY: $(ECO2_CHECKS) reset-x-eco2-stage
+
+# Runs the compact derivative's target $(1) on the fixed variant with the settings $(2)
+eco2_make = $(call compact_make,$(1),FLOW_VARIANT=eco2 SCRIPTS_OUT=$(ECO2_SCRIPTS_OUT) $(2))
+
+# Floorplan and scan targets on the fixed DEF, chains included
+check-floorplan-eco2:
+	$(call compact_input,$(ECO2_FINAL)/mbrc.def,check-floorplan-eco2,eco2-final)
+	@mkdir -p $(ECO2_SCRIPTS_OUT)
+	@$(call check_floorplan,MBRC_FLOORPLAN=compact CHECK_DEF=$(ECO2_FINAL)/mbrc.def CHECK_STAGE=final \
+	    CHECK_CONFIG=flow/config.mk) 2>&1 | tee $(ECO2_SCRIPTS_OUT)/check_floorplan_final.log
+
+# Gray buses, clock trees and SLVT share of the fixed database
+gray-report-eco2:
+	$(call compact_input,$(ECO2_RESULTS)/6_final.odb,gray-report-eco2,eco2-final)
+	@$(call eco2_make,gray-report,GRAY_STAGE=6_final)
+
+clock-report-eco2:
+	$(call compact_input,$(ECO2_RESULTS)/6_final.odb,clock-report-eco2,eco2-final)
+	@$(call eco2_make,clock-report,CLOCK_STAGE=6_final)
+
+vt-share-eco2:
+	$(call compact_input,$(ECO2_RESULTS)/6_final.odb,vt-share-eco2,eco2-final)
+	@$(call eco2_make,vt-share,VT_STAGE=6_final VT_DESIGN=)
+
+# Scan shift through every chain; the fix leaves the chains as released
+scan-sim-eco2:
+	$(call compact_input,$(ECO2_RESULTS)/6_final.odb,scan-sim-eco2,eco2-final)
+	@$(call eco2_make,scan-sim,SCAN_STAGE=6_final SCAN_CHAINS=$(COMPACT_FLOW)/logs/asap7/mbrc/base/3_3_place_gp.log)
+
+# Four-state reset runs on the patched RTL and on the fixed layout's netlist,
+# each ending with a read of CTRL, which shows TRIG_MASK
+reset-x-eco2:
+	$(call compact_input,$(ECO2_DIR)/design.json,reset-x-eco2,eco2-source)
+	$(call compact_input,$(ECO2_RESULTS)/6_final.odb,reset-x-eco2,eco2-final)
+	@$(call eco2_make,reset-x-eco2-stage,RTL_FILES="$(ECO2_RTL_FILES)")
+
+reset-x-eco2-stage:
+	@$(MAKE) --no-print-directory reset-bench RESET_RUN=rtl RESET_SIMULATE=SIMULATE RESET_PLUSARGS=+read_ctrl \
+	    RESET_FILES="$(RTL_FILES) $(shell cat sim/files.f)"
+	$(call stage_netlist,6_final,$(SCRIPTS_OUT)/reset_x/final.v)
+	@$(call rvt_copy,$(SCRIPTS_OUT)/reset_x/final.v,$(SCRIPTS_OUT)/reset_x/final_rvt.v)
+	@$(MAKE) --no-print-directory reset-bench RESET_RUN=netlist RESET_SIMULATE=SIMULATE_NETLIST RESET_PLUSARGS=+read_ctrl \
+	    RESET_FILES="$(KIT_MODELS) $(MACRO_MODELS) $(SCRIPTS_OUT)/reset_x/final_rvt.v"
+
+# Hand-off views of the fix against the flat block that they came from
+views-check-eco2:
+	$(call compact_input,$(ECO2_VIEWS)/mbrc.lef,views-check-eco2,eco2-views)
+	@$(call eco2_make,views-check,VIEWS_DIR=$(ECO2_VIEWS) VIEWS_CHECK_OUT=$(ECO2_SCRIPTS_OUT)/views-check)
+
+# Worst paths by class at 1.0 ns, the fix's paths in a class of their own
+path-classes-eco2:
+	$(call compact_input,$(ECO2_RESULTS)/6_final.odb,path-classes-eco2,eco2-final)
+	@$(call eco2_make,path-classes,GRAY_STAGE=6_final FIX_CELLS="$(ECO2_FIX_CELLS)" \
+	    PATH_SPEF_DIR=$(wildcard build/signoff/mbrc_compact_eco2/parasitics))
+
+# Spare cells of the fixed DEF: the used ones exactly as planned, the rest tied
+spares-report-eco2:
+	$(call compact_input,$(ECO2_FINAL)/mbrc.def,spares-report-eco2,eco2-final)
+	@$(MAKE) --no-print-directory spares-report SPARES_DEF=$(ECO2_FINAL)/mbrc.def \
+	    SPARES_REPORT=$(ECO2_SCRIPTS_OUT)/spares_report.txt SPARES_USED="$(ECO2_USED)"

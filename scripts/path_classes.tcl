@@ -10,6 +10,34 @@ set list_length 20
 set path_limit 50000
 set classes {scan port crossing "macro read" "macro input" "coefficient fan-out" multiplier "register logic"}
 
+# Cells of a metal-only fix, whose paths form a class of their own
+set fix_cells [expr {[info exists ::env(FIX_CELLS)] ? $::env(FIX_CELLS) : ""}]
+if {[llength $fix_cells] > 0} {
+    set classes [linsert $classes 0 "spare fix"]
+    puts "path classes: the fix's cells are [join $fix_cells {, }]"
+}
+
+# Returns 1 if a path starts or ends at a fix cell, or ends at a pin that a
+# fix cell drives
+proc fix_path {start_name end_name} {
+    global fix_cells
+    set names [list [get_name [get_cells -of_objects [get_pins $end_name]]]]
+    if {[llength [get_pins -quiet $start_name]] > 0} {
+        lappend names [get_name [get_cells -of_objects [get_pins $start_name]]]
+    }
+    foreach driver [get_pins -quiet -of_objects [get_nets -quiet -of_objects [get_pins -quiet $end_name]] -filter "direction == output"] {
+        lappend names [get_name [get_cells -of_objects $driver]]
+    }
+    foreach name $names {
+        foreach pattern $fix_cells {
+            if {[string match $pattern $name]} {
+                return 1
+            }
+        }
+    }
+    return 0
+}
+
 # Returns the class of a path, by its start and end and the mode
 proc path_class {path} {
     set start [get_property $path startpoint]
@@ -18,6 +46,10 @@ proc path_class {path} {
     set end_name [get_full_name $end]
     set start_port [expr {[llength [get_ports -quiet $start_name]] > 0}]
     set end_port [expr {[llength [get_ports -quiet $end_name]] > 0}]
+
+    if {[llength $::fix_cells] > 0 && !$end_port && [fix_path $start_name $end_name]} {
+        return "spare fix"
+    }
 
     if {[string match scan_* $start_name] || [string match scan_* $end_name]
         || [string match */SI $end_name] || [string match */SE $end_name]} {

@@ -149,11 +149,54 @@ proc tie_driver {net} {
     return [expr {$type in {CORE_TIELOW CORE_TIEHIGH} ? [lindex $drivers 0] : ""}]
 }
 
-# Check that every spare input hangs on a tie cell
+# Find the spares that a fix has taken into use: a gate or flop with an
+# input off its ties or an output that drives a net
+set used {}
+dict for {group cells} $groups {
+    dict for {kind inst} $cells {
+        if {$kind in {tielo tiehi}} continue
+        foreach iterm [$inst getITerms] {
+            set mterm [$iterm getMTerm]
+            if {[$mterm getSigType] in {POWER GROUND}} continue
+            set net [$iterm getNet]
+            if {([$mterm getIoType] eq "INPUT" && $net ne "NULL" && [tie_driver $net] eq "")
+                || ([$mterm getIoType] eq "OUTPUT" && $net ne "NULL")} {
+                lappend used [$inst getName]
+                break
+            }
+        }
+    }
+}
+set expected [expr {[info exists ::env(SPARES_USED)] ? [lsort $::env(SPARES_USED)] : {}}]
+set used [lsort $used]
+say ""
+say "Spares in use: [llength $used]"
+dict for {group cells} $groups {
+    set taken {}
+    set left {}
+    dict for {kind inst} $cells {
+        if {[$inst getName] in $used} { lappend taken $kind } else { lappend left $kind }
+    }
+    if {[llength $taken] > 0} {
+        say [format "Group %s uses %s, and keeps %s" $group [join $taken ", "] [join $left ", "]]
+    }
+}
+say ""
+set unexpected [lmap name $used { expr {$name in $expected ? [continue] : $name} }]
+set unused [lmap name $expected { expr {$name in $used ? [continue] : $name} }]
+if {[llength $unexpected] == 0 && [llength $unused] == 0} {
+    pass used "the spares in use are exactly the [llength $expected] expected"
+} else {
+    if {[llength $unexpected] > 0} { fail used "in use but not expected: [join $unexpected {, }]" }
+    if {[llength $unused] > 0} { fail used "expected in use but still tied: [join $unused {, }]" }
+}
+
+# Check that every spare input not in use hangs on a tie cell
 set before $failed
 set inputs 0
 dict for {group cells} $groups {
     dict for {kind inst} $cells {
+        if {[$inst getName] in $used} continue
         foreach iterm [$inst getITerms] {
             set mterm [$iterm getMTerm]
             if {[$mterm getSigType] in {POWER GROUND} || [$mterm getIoType] ne "INPUT"} continue
@@ -173,11 +216,18 @@ if {$failed == $before} {
 }
 
 # Check that no spare sits on a clock net, that every spare flop's clock is
-# tied, and that no spare flop is a scan flop
+# tied, and that no spare flop is a scan flop; a flop in use must be clocked
 set before $failed
 set flops 0
 dict for {group cells} $groups {
     dict for {kind inst} $cells {
+        if {[$inst getName] in $used} {
+            set clock_pin [$inst findITerm CLK]
+            if {$clock_pin ne "NULL" && ([$clock_pin getNet] eq "NULL" || [[$clock_pin getNet] getSigType] ne "CLOCK")} {
+                fail clock "[$inst getName]/CLK is in use but on no clock net"
+            }
+            continue
+        }
         foreach iterm [$inst getITerms] {
             set net [$iterm getNet]
             if {$net ne "NULL" && [$net getSigType] eq "CLOCK"} {

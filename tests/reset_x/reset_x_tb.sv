@@ -36,6 +36,8 @@ module reset_x_tb;
   logic [1:0] s_axi_rresp;
   logic s_axi_rvalid;
   logic [12:0] scan_out;
+  logic [15:0] s_axi_araddr = 16'd0;
+  logic s_axi_arvalid = 1'b0;
 
   // Hold every input idle, with the register port ready for responses
   mbrc dut (
@@ -75,8 +77,8 @@ module reset_x_tb;
     .s_axi_bresp   (s_axi_bresp),
     .s_axi_bvalid  (s_axi_bvalid),
     .s_axi_bready  (1'b1),
-    .s_axi_araddr  (16'd0),
-    .s_axi_arvalid (1'b0),
+    .s_axi_araddr  (s_axi_araddr),
+    .s_axi_arvalid (s_axi_arvalid),
     .s_axi_arready (s_axi_arready),
     .s_axi_rdata   (s_axi_rdata),
     .s_axi_rresp   (s_axi_rresp),
@@ -130,6 +132,35 @@ module reset_x_tb;
     #100;
   endtask
 
+  // Reads CTRL and checks that every bit is known and 0
+  task automatic read_ctrl();
+    int cycles;
+    phase = "CTRL read";
+    @(posedge axi_clk);
+    s_axi_araddr <= 16'h0004;
+    s_axi_arvalid <= 1'b1;
+    cycles = 0;
+    do begin
+      @(posedge axi_clk);
+      cycles++;
+    end while (s_axi_arready !== 1'b1 && cycles < 20);
+    s_axi_arvalid <= 1'b0;
+    while (s_axi_rvalid !== 1'b1 && cycles < 40) begin
+      @(posedge axi_clk);
+      cycles++;
+    end
+    checks++;
+    if (s_axi_rvalid !== 1'b1) begin
+      errors++;
+      $error("reset_x: no answer to the CTRL read in %0d cycles", cycles);
+    end else if (s_axi_rdata !== 32'd0) begin
+      errors++;
+      $error("reset_x: CTRL reads %b after the resets, 0 expected", s_axi_rdata);
+    end else begin
+      $display("reset_x: CTRL reads %h at %0.1f ns", s_axi_rdata, $realtime);
+    end
+  endtask
+
   initial begin
     // Assert every reset from the unknown start, then release them apart
     #3;
@@ -161,6 +192,12 @@ module reset_x_tb;
     pulse("rx_rst_n1", rx_rst_n[1], 20);
     pulse("rx_rst_n2", rx_rst_n[2], 20);
     pulse("rx_rst_n3", rx_rst_n[3], 20);
+
+    // Read CTRL once every reset has been seen, where the design keeps
+    // register state that no output shows
+    if ($test$plusargs("read_ctrl")) begin
+      read_ctrl();
+    end
 
     if (errors == 0 && checks > 0) begin
       $display("reset_x: PASS, %0d checks of the eight control outputs, none unknown", checks);
