@@ -413,38 +413,68 @@ case-reset-x:
 
 # Whole sign-off: rebuild 1.0 to GDS and the hand-off views, run the
 # sign-off command and the own scripts for what it doesn't measure, then
-# apply ECO 1 and do the same on its layout, then build the 1.1 GHz grade
-# and the compact derivative and do the same on each. Every step runs; the summary counts the steps of
-# each configuration and the target fails on any miss.
+# apply ECO 1 and do the same on its layout, then build the 1.1 GHz grade,
+# the compact derivative and its trigger-mask fix and do the same on each.
+# The derivative and its fix build in a second stream beside 1.0, 1.1 and
+# the grade, each stream at the flow's pinned 8 threads, after the patched
+# copies are made once, so that no two steps write one stage. The sign-off
+# command runs for one configuration at a time, under a lock. Every step
+# runs; the summary counts the steps of each configuration and the target
+# fails on any miss.
 SIGNOFF_STEPS = signoff-run check-floorplan gray-report clock-report vt-share scan-sim reset-x views-check
 SIGNOFF_ECO_STEPS = eco-synth eco-final eco-views signoff-run-eco1 $(ECO_CHECKS)
 SIGNOFF_GRADE_STEPS = grade-synth grade-final grade-views signoff-run-grade $(GRADE_CHECKS)
 SIGNOFF_COMPACT_STEPS = compact-synth compact-final compact-views signoff-run-compact $(COMPACT_CHECKS)
+SIGNOFF_ECO2_STEPS = eco2-synth eco2-final eco2-views signoff-run-eco2 $(ECO2_CHECKS)
+SIGNOFF_LOGS := build/signoff-logs
 signoff-run: final views
 	signoff run $(SIGNOFF_CONFIG) --out build/signoff/mbrc | tee build/signoff-run.log
 	@tail -n 1 build/signoff-run.log | grep -q '^SIGNOFF PASS' \
 	    || { echo "signoff-run: not signed off"; exit 1; }
-signoff: final views
-	@passed=0; failed=0; failures=""; summary=""; \
-	for configuration in 1.0 eco1 1100mhz compact; do \
+
+# Runs the steps of each configuration named in $(1), one after another, and
+# writes a line per step and per configuration into $(2)
+define signoff_stream
+	for configuration in $(1); do \
 	    case $$configuration in \
 	        1.0) steps="$(SIGNOFF_STEPS)";; \
 	        eco1) steps="$(SIGNOFF_ECO_STEPS)";; \
 	        1100mhz) steps="$(SIGNOFF_GRADE_STEPS)";; \
 	        compact) steps="$(SIGNOFF_COMPACT_STEPS)";; \
+	        eco2) steps="$(SIGNOFF_ECO2_STEPS)";; \
 	    esac; \
-	    step_passed=0; step_failed=0; \
 	    for step in $$steps; do \
 	        echo "=== signoff $$configuration step $$step"; \
-	        if $(MAKE) --no-print-directory $$step; then step_passed=$$((step_passed + 1)); \
-	        else step_failed=$$((step_failed + 1)); failures="$$failures $$step"; fi; \
+	        lock=""; case $$step in signoff-run*) lock="flock $(SIGNOFF_LOGS)/signoff.lock";; esac; \
+	        if $$lock $(MAKE) --no-print-directory $$step; then echo "step $$configuration $$step pass" >> $(2); \
+	        else echo "step $$configuration $$step fail" >> $(2); fi; \
 	    done; \
-	    summary="$$summary=== signoff $$configuration: $$step_passed passed, $$step_failed failed\n"; \
+	done
+endef
+
+signoff:
+	@mkdir -p $(SIGNOFF_LOGS)
+	@rm -f $(SIGNOFF_LOGS)/*
+	@$(MAKE) --no-print-directory eco-source eco2-source grade-design
+	@( $(call signoff_stream,compact eco2,$(SIGNOFF_LOGS)/compact_steps.txt) ) > $(SIGNOFF_LOGS)/compact.log 2>&1 & \
+	compact_job=$$!; \
+	$(call signoff_stream,1.0 eco1 1100mhz,$(SIGNOFF_LOGS)/steps.txt); \
+	wait $$compact_job; \
+	echo "=== signoff: the compact derivative and its fix, from $(SIGNOFF_LOGS)/compact.log"; \
+	cat $(SIGNOFF_LOGS)/compact.log; \
+	cat $(SIGNOFF_LOGS)/compact_steps.txt >> $(SIGNOFF_LOGS)/steps.txt 2> /dev/null; \
+	passed=0; failed=0; failures=""; \
+	for configuration in 1.0 eco1 1100mhz compact eco2; do \
+	    step_passed=$$(grep -c "^step $$configuration .* pass$$" $(SIGNOFF_LOGS)/steps.txt); \
+	    step_failed=$$(grep -c "^step $$configuration .* fail$$" $(SIGNOFF_LOGS)/steps.txt); \
+	    echo "=== signoff $$configuration: $$step_passed passed, $$step_failed failed"; \
 	    passed=$$((passed + step_passed)); failed=$$((failed + step_failed)); \
 	done; \
-	printf "$$summary"; \
-	echo "=== signoff failures:$${failures:- none}"; \
+	failures=$$(sed -n 's/^step \S* \(\S*\) fail$$/\1/p' $(SIGNOFF_LOGS)/steps.txt | tr '\n' ' '); \
+	echo "=== signoff failures: $${failures:-none}"; \
 	echo "$$passed passed, $$failed failed"; \
+	expected=$$(echo $(SIGNOFF_STEPS) $(SIGNOFF_ECO_STEPS) $(SIGNOFF_GRADE_STEPS) $(SIGNOFF_COMPACT_STEPS) $(SIGNOFF_ECO2_STEPS) | wc -w); \
+	if [ $$((passed + failed)) -ne $$expected ]; then echo "signoff: FAIL, $$((passed + failed)) of $$expected steps ran"; exit 1; fi; \
 	test $$failed -eq 0
 .PHONY: signoff signoff-run
 

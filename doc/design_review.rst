@@ -15,7 +15,12 @@ plan only, after the grade's first trial layout (run r22) and before its
 sign-off.  DR-33 to DR-39 come from the review of the compact derivative's
 plan (:doc:`plan`, the compact derivative), made against the requirements,
 :doc:`interface` and the plan only, after its first floorplan (run r27) and
-before its first placement.
+before its first placement.  DR-40 to DR-45 come from the review of the
+trigger-mask fix's plan (:doc:`plan`, trigger mask from spare cells), made
+against the requirements, :doc:`interface` and the plan only.  It came after
+one trial of the fix's connection and held-wiring route stages on the
+planned mapping (run r34), whose layout was not signed off, and before the
+fix's first sign-off run.
 
 The last column names the bench run or the check that covers each finding.
 A bench run is named by its ``+test=`` name.  The eleven bench runs, the
@@ -438,3 +443,71 @@ e1ef2fb).
        ``dont_touch``.
      - ``make spares-report-compact`` on the derivative's final DEF, runs r30
        and r31.
+   * - DR-40
+     - Fix: the ``axi_clk`` leaf net and the other joined nets are routed again
+       whole with only M1 to M4 offered; a joined net with a shape on V4 or
+       above would lose it and change a frozen mask, and rerouting a 22-sink
+       clock leaf moves the arrival at its 21 flops, which the plan said
+       changes by the new pin's load only.
+     - serious
+     - The route stage reads the released DEF and stops if a changed net has
+       a shape above M4 (all ten joined nets are on M1 to M4).  The plan
+       states that the leaf is routed again whole and that its arrivals move
+       by a few ps, measured by the clock report and sign-off.
+     - ``make eco2-route`` (layer check on the released and the fixed DEF),
+       ``make case-held-layers``, ``make clock-report-eco2``, sign-off's
+       frozen V4 to M7 layers.
+   * - DR-41
+     - Fix: the plan said the mask sits at 0 during scan capture after an
+       ``axi_rst_n``; ``axi_clk`` carries the scan clock in shift, so the
+       spare flop loads from the chains' values every shift cycle (reset
+       released, load, ``WSTRB[0]`` and ``WDATA[1]`` at 1 give a mask of 1
+       at capture).
+     - minor
+     - The plan states that the flop is a non-scan flop clocked in shift,
+       which the pattern generator must model or take as unknown, and what
+       then loses coverage.
+     - None by simulation: the scan shift simulation covers the chains,
+       which the fix leaves as released (``make scan-sim-eco2``).
+   * - DR-42
+     - Fix: the functional test in the plan passes with the keep gate's reset
+       input stuck at 0, the select gate's strobe input stuck at 0, or the
+       decode gate's address input stuck at 1.
+     - minor
+     - The test covers ``axi_rst_n`` clearing the mask, a write with
+       ``WSTRB[0]`` at 0 and bit 1 changed, and reads of other registers with
+       bit 1 at 0 while the mask is set.
+     - Bench run ``trig_mask`` on the patched RTL and the fixed layout's
+       netlist (sign-off's bench and gate simulation).
+   * - DR-43
+     - Fix: the spares report checks that every spare input is tied and no
+       spare is on a clock net, so it fails on the fixed layout.
+     - minor
+     - The report takes the list of the spares in use, checks that exactly
+       those are in use and that a used flop is clocked, and checks the rest
+       as before.
+     - ``make spares-report-eco2``, ``make case-spares-unplanned``.
+   * - DR-44
+     - Fix: the hold margin of the mask into the trigger capture register was
+       called positive from the mean balance of the two clocks; at the
+       plan's own limits (leaf 10 early, the capture register late) it
+       could be -15 to -25 ps.
+     - minor
+     - The plan takes the two leaves' FF arrivals from release 1.3's sign-off
+       parasitics (121.6 ps earliest on leaf 10, 139.8 ps latest at the
+       capture register) and puts group 30's spare buffer ahead of the NOR2
+       (one more net, 27 in all, goal 54).
+     - Sign-off hold at FF on the fixed layout, ``make path-classes-eco2``
+       (spare fix class).
+   * - DR-45
+     - Fix: the reset copy was checked only as a synchronizer output through
+       an even number of inverters, which the core reset's synchronizer
+       also passes, and no other joined net's polarity was checked before
+       routing.
+     - minor
+     - The script requires the register reset's synchronizer
+       (``u_axi_reset``), and ``eco/trig_mask_nets.py`` evaluates every joined
+       net of the released netlist over all its input values against the
+       plan's function before the fix is made.
+     - ``make eco2-patch`` (net functions), ``make case-trig-mask-nets``,
+       sign-off's equivalence checks on the fixed layout.

@@ -1569,7 +1569,10 @@ loads only with a captured trigger:
 
 .. code-block:: text
 
-   capture D = NOR2(INV(trig_valid), TRIG_MASK)
+   capture D = NOR2(INV(trig_valid), BUF(TRIG_MASK))
+
+The buffer holds the mask back at FF, where the mask flop's ``axi_clk``
+leaf can run ahead of the capture register's ``core_clk`` leaf (see Timing).
 
 The read-back adds ``TRIG_MASK`` to bit 1 of the read data register
 ``u_regs.r_data_q[1]`` when a ``CTRL`` read is answered.  Its old D input
@@ -1586,7 +1589,7 @@ to 11 and 24 to 31.
    answer_ctrl = NOR2(NAND2(decode_1_8_24, A5_n), answer_n)
    new D       = INV(AOI21(answer_ctrl, TRIG_MASK, old D))
 
-That is 10 gates and one flop, 11 spare cells in all:
+That is 11 gates and one flop, 12 spare cells in all:
 
 .. list-table::
    :header-rows: 1
@@ -1599,7 +1602,7 @@ That is 10 gates and one flop, 11 spare cells in all:
      - INV, NOR2, AOI21, OAI21, DFFHQNx1
    * - Trigger gate
      - 30 (45.8, 88.1)
-     - INV, NOR2
+     - INV, NOR2, BUF
    * - Read-back
      - 24 (64.0, 68.4)
      - NAND2, NOR2, AOI21, INV
@@ -1619,8 +1622,11 @@ Nets cut and joined
 The script finds each net from the register names, as a pin of a named
 register or an input of the gate that drives such a pin, and prints what
 it found.  The decode net and the reset copy are named, and the reset copy
-is checked to come from the reset synchronizer's QN through an even number
-of inverters.
+is checked to come from the register reset synchronizer
+(``u_axi_reset``) through an even number of inverters.  Before the fix is
+made, ``eco/trig_mask_nets.py`` evaluates every named net of the released
+netlist over all values of its inputs, with the cells' Liberty functions,
+and compares it with the function that the plan gives it.
 
 .. list-table::
    :header-rows: 1
@@ -1656,26 +1662,36 @@ of inverters.
      - input A1 of the gate driving ``u_regs.r_data_q[0]`` D
      - joins the read-back NOR2
 
-Every one of these nets is routed on M1 to M4 in release 1.3.  With the
-five tie nets of the three groups, whose loads change, and 11 new nets,
-the fix routes 26 nets again.  The sign-off goal is twice that, 52.
+Every one of these nets is routed on M1 to M4 in release 1.3, and the
+route stage stops if a changed net has a shape above M4 in the released
+DEF.  With the five tie nets of the three groups, whose loads change, and
+12 new nets, the fix routes 27 nets again.  The sign-off goal is twice
+that, 54.
 
 Clock, reset and scan
 ~~~~~~~~~~~~~~~~~~~~~
 
 The spare flop is clocked by ``clknet_leaf_10_axi_clk_root_out``, whose
 buffer stands 1.1 um from it.  The leaf's 21 sinks become 22, so the
-``axi_clk`` tree has one new sink and its skew changes by the flop's pin
-capacitance only.  The reset goes through the D logic as above, so
+``axi_clk`` tree has one new sink.  The router routes the whole leaf net
+again (on M1 to M4, as it was), so the arrival at its 21 flops changes by
+a few ps as well as by the flop's pin load.  The clock report and sign-off
+timing measure both.  The reset goes through the D logic as above, so
 ``TRIG_MASK`` is cleared at the first ``axi_clk`` edge with the register
 reset asserted, as ``ENABLE`` is, and a core reset does not reach it.
 
-The spare flop is on no scan chain.  Its D logic (four gates) and the flop
-are therefore untested by scan, and the trigger gate and read-back gates
-are tested by scan only with ``TRIG_MASK`` at the value that the tester
-leaves in it (0 after an ``axi_rst_n``).  The test program covers them
-with a functional register test: write and read back ``CTRL`` bit 1, and
-send a trigger with the mask set and cleared.
+The spare flop is on no scan chain, but ``axi_clk`` carries the scan clock
+in shift mode, so the flop loads from its D logic at every shift cycle,
+with the values that the chains hold.  Its value at capture therefore
+follows the shifted pattern.  The pattern generator must model it as a
+non-scan flop clocked in shift, or take it as unknown, in which case the
+``trig_valid`` path into the capture register and ``r_data_q[1]`` lose
+their coverage.  Either way the flop and its D logic (four gates) are
+not observed by scan.  The test program covers the fix with a functional
+register test: write ``CTRL`` with ``WSTRB[0]`` set and cleared and read
+bit 1 back, set the mask and pulse ``axi_rst_n`` and read 0, read
+``DELAY_k`` and ``COEF_DATA_i`` values with bit 1 at 0 while the mask is
+set, and send triggers with the mask set and cleared.
 
 Timing
 ~~~~~~
@@ -1701,8 +1717,7 @@ changes, from its sign-off parasitics, with the fix's expected cost.
        M1 to M4 wire)
    * - ``TRIG_MASK`` to the capture register, hold FF
      - new
-     - positive, ``axi_clk`` is balanced to ``core_clk`` within 25 ps and
-       the path has a flop, about 60 um of wire and a NOR2
+     - about 25 ps (see below)
    * - read data bit 1, setup SS and hold FF
      - 469.9 and 53.0 ps
      - about 40 ps less setup margin, more hold margin
@@ -1710,6 +1725,15 @@ changes, from its sign-off parasitics, with the fix's expected cost.
      - new
      - over 1 ns of setup; hold from the flop's own output and from
        ``w_data_q[1]`` on the same tree
+
+The hold margin of the mask into the capture register rests on the two
+clocks' FF arrivals in release 1.3 from its sign-off parasitics: 121.6 ps
+at the earliest on leaf 10's flops and 139.8 ps at the latest on the
+capture register.  The mask must therefore arrive more than about 18 ps
+plus the capture register's hold time (8 ps) and the 10 ps uncertainty
+after its launch, which the flop's clock-to-output and about 60 um of wire
+alone would just meet.  Group 30's spare buffer ahead of the NOR2 adds
+about 15 ps at FF and costs nothing that matters at SS.
 
 The joined nets' other paths keep over 700 ps of setup margin at SS and
 gain only a few fF of load.  Timing is judged after the fix from sign-off's

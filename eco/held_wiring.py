@@ -7,7 +7,8 @@ hold DEF NETS SCRATCH    writes SCRATCH: DEF with every net not listed in NETS
 splice DEF ROUTED NETS OUT
                          writes OUT: DEF with the listed nets' entries taken
                          from the routed scratch DEF
-layers DEF NETS          prints the layers that each listed net uses in DEF
+layers DEF NETS [TOP]    prints the layers that each listed net uses in DEF,
+                         and fails if one uses a layer or via above TOP
 """
 import re
 import sys
@@ -138,20 +139,32 @@ def splice(def_file, routed_file, nets_file, out_file):
     print(f"held_wiring: {len(changed)} routed nets spliced into {out_file}")
 
 
-def layers(def_file, nets_file):
+def layers(def_file, nets_file, top=None):
     text = open(def_file).read()
     wanted = read_list(nets_file)
     entries = dict(statements(section(text, "NETS")[2]))
+    above = []
     for name in wanted:
         if name not in entries:
             print(f"{name}: new")
             continue
-        used = sorted(set(re.findall(r"(?:ROUTED|NEW) (M\d)", entries[name])) | set(re.findall(r"\b(VIA\d\d)\b", entries[name])))
-        print(f"{name}: {' '.join(used) or 'no wiring'}")
+        metals = set(re.findall(r"(?:ROUTED|NEW) (M\d)", entries[name]))
+        vias = set(re.findall(r"\b(VIA\d\d)\b", entries[name]))
+        print(f"{name}: {' '.join(sorted(metals | vias)) or 'no wiring'}")
+        if top:
+            level = int(top[1:])
+            if any(int(metal[1:]) > level for metal in metals) or any(int(via[4]) > level for via in vias):
+                above.append(name)
+    if above:
+        sys.exit(f"held_wiring: FAIL, {len(above)} nets have shapes above {top} in {def_file}: {', '.join(above)}")
+    if top:
+        print(f"held_wiring: every listed net stays on {top} and below in {def_file}")
 
 
 if __name__ == "__main__":
     commands = {"hold": (hold, 3), "splice": (splice, 4), "layers": (layers, 2)}
-    if len(sys.argv) < 2 or sys.argv[1] not in commands or len(sys.argv) != commands[sys.argv[1]][1] + 2:
+    optional = {"layers": 1}
+    if (len(sys.argv) < 2 or sys.argv[1] not in commands
+            or not 0 <= len(sys.argv) - 2 - commands[sys.argv[1]][1] <= optional.get(sys.argv[1], 0)):
         sys.exit(__doc__)
     commands[sys.argv[1]][0](*sys.argv[2:])

@@ -47,11 +47,16 @@ ECO2_TOP_LAYER := M4
 # nets lose their wires
 eco2-patch: compact-final
 	@$(STAMPED) $(ECO2_DIR)/stamps/patch '$(call compact_make,eco2-patch-stage)' \
-	    $(COMPACT_RESULTS)/6_final.odb $(COMPACT_RESULTS)/6_final.sdc eco/trig_mask_eco.tcl eco/trig_mask.mk
+	    $(COMPACT_RESULTS)/6_final.odb $(COMPACT_RESULTS)/6_final.sdc eco/trig_mask_eco.tcl eco/trig_mask_nets.py \
+	    eco/trig_mask.mk
 	@grep -E "^ECO:" $(ECO2_WORK)/patch.log
+
+# The slow corner's Liberty files, for the functions of the cells
+ECO2_LIBERTY = $(wildcard $(FLOW_HOME)/platforms/asap7/lib/NLDM/asap7sc7p5t_*_SS_nldm_2*.lib*)
 
 eco2-patch-stage:
 	mkdir -p $(ECO2_RESULTS) $(ECO2_WORK)
+	python3 eco/trig_mask_nets.py $(COMPACT_FINAL)/mbrc.def $(ECO2_LIBERTY) | tee $(ECO2_WORK)/nets.log
 	cp $(RESULTS)/6_final.odb $(ECO2_RESULTS)/eco_start.odb
 	cp $(RESULTS)/6_final.sdc $(ECO2_RESULTS)/eco_start.sdc
 	$(PNR_SCRIPT)$(CURDIR)/eco/trig_mask_eco.tcl FLOW_VARIANT=eco2 RUN_LOG_NAME_STEM=eco2_patch \
@@ -67,7 +72,7 @@ eco2-route: eco2-patch
 	@grep -E "^held|DRT-0199|Number of violations" $(ECO2_WORK)/route.log | tail -n 8
 
 eco2-route-stage:
-	python3 eco/held_wiring.py layers $(COMPACT_FINAL)/mbrc.def $(ECO2_WORK)/changed_nets.txt > $(ECO2_WORK)/start_layers.txt
+	python3 eco/held_wiring.py layers $(COMPACT_FINAL)/mbrc.def $(ECO2_WORK)/changed_nets.txt $(ECO2_TOP_LAYER) > $(ECO2_WORK)/start_layers.txt
 	python3 eco/held_wiring.py hold $(ECO2_WORK)/patched.def $(ECO2_WORK)/changed_nets.txt $(ECO2_WORK)/scratch.def
 	$(PNR_SCRIPT)$(CURDIR)/eco/held_route.tcl FLOW_VARIANT=eco2 RUN_LOG_NAME_STEM=eco2_route \
 	    HELD_SCRATCH_DEF=$(CURDIR)/$(ECO2_WORK)/scratch.def HELD_ROUTED_DEF=$(CURDIR)/$(ECO2_WORK)/scratch_routed.def \
@@ -75,7 +80,7 @@ eco2-route-stage:
 	    || { tail -n 20 $(ECO2_WORK)/route.log; exit 1; }
 	python3 eco/held_wiring.py splice $(ECO2_WORK)/patched.def $(ECO2_WORK)/scratch_routed.def \
 	    $(ECO2_WORK)/changed_nets.txt $(ECO2_WORK)/routed.def
-	python3 eco/held_wiring.py layers $(ECO2_WORK)/routed.def $(ECO2_WORK)/changed_nets.txt > $(ECO2_WORK)/routed_layers.txt
+	python3 eco/held_wiring.py layers $(ECO2_WORK)/routed.def $(ECO2_WORK)/changed_nets.txt $(ECO2_TOP_LAYER) > $(ECO2_WORK)/routed_layers.txt
 	$(PNR_SCRIPT)$(CURDIR)/eco/def_to_db.tcl FLOW_VARIANT=eco2 RUN_LOG_NAME_STEM=eco2_db \
 	    DB_DEF=$(CURDIR)/$(ECO2_WORK)/routed.def DB_FILE=$(CURDIR)/$(ECO2_RESULTS)/6_1_fill.odb > $(ECO2_WORK)/db.log 2>&1 \
 	    || { tail -n 20 $(ECO2_WORK)/db.log; exit 1; }
@@ -123,11 +128,11 @@ signoff-run-eco2: eco2-synth eco2-final eco2-views
 # Own checks on the fixed layout
 ECO2_SCRIPTS_OUT := $(ECO2_DIR)/scripts
 ECO2_CHECKS = check-floorplan-eco2 gray-report-eco2 clock-report-eco2 vt-share-eco2 scan-sim-eco2 \
-    reset-x-eco2 views-check-eco2 path-classes-eco2 spares-report-eco2
+    reset-x-eco2 views-check-eco2 path-classes-eco2 spares-report-eco2 $(ECO2_CASES)
 
 # The spare cells that the fix uses, as the plan lists them
 ECO2_USED = spare_17_inv0 spare_17_nor2 spare_17_aoi21 spare_17_oai21 spare_17_dff0 \
-    spare_30_inv0 spare_30_nor2 spare_24_nand2 spare_24_nor2 spare_24_aoi21 spare_24_inv0
+    spare_30_inv0 spare_30_nor2 spare_30_buf spare_24_nand2 spare_24_nor2 spare_24_aoi21 spare_24_inv0
 
 # Spare groups whose paths the path classes name as the fix's
 ECO2_FIX_CELLS = spare_17_* spare_24_* spare_30_*
@@ -193,3 +198,20 @@ spares-report-eco2:
 	$(call compact_input,$(ECO2_FINAL)/mbrc.def,spares-report-eco2,eco2-final)
 	@$(MAKE) --no-print-directory spares-report SPARES_DEF=$(ECO2_FINAL)/mbrc.def \
 	    SPARES_REPORT=$(ECO2_SCRIPTS_OUT)/spares_report.txt SPARES_USED="$(ECO2_USED)"
+
+# The net check on a released DEF whose decode gate is an OR, and the layer
+# check with M3 as the highest layer that the changed nets may use
+ECO2_CASES = case-trig-mask-nets case-held-layers
+.PHONY: $(ECO2_CASES)
+
+case-trig-mask-nets:
+	$(call compact_input,$(COMPACT_FINAL)/mbrc.def,case-trig-mask-nets,compact-final)
+	@mkdir -p $(ECO2_SCRIPTS_OUT)
+	@sed -E -f tests/cases/trig_mask_nets_or.sed $(COMPACT_FINAL)/mbrc.def > $(ECO2_SCRIPTS_OUT)/decode_or.def
+	$(call expect_failure,case-trig-mask-nets,python3 eco/trig_mask_nets.py $(ECO2_SCRIPTS_OUT)/decode_or.def \
+	    $(ECO2_LIBERTY),^FAIL decode of words 1, 8 to 11 and 24 to 31: _09090_)
+
+case-held-layers:
+	$(call compact_input,$(ECO2_WORK)/changed_nets.txt,case-held-layers,eco2-patch)
+	$(call expect_failure,case-held-layers,python3 eco/held_wiring.py layers $(COMPACT_FINAL)/mbrc.def \
+	    $(ECO2_WORK)/changed_nets.txt M3,^held_wiring: FAIL, [0-9]+ nets have shapes above M3)

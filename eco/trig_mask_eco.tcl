@@ -201,17 +201,23 @@ attach [$mask_flop findITerm D] $next_n
 attach [$mask_flop findITerm CLK] $axi_leaf
 attach [$mask_flop findITerm QN] $mask
 
-# Trigger gate, group near the trigger capture: D = trig_valid and not mask
+# Trigger gate, group near the trigger capture: D = trig_valid and not mask.
+# The mask comes through the group's buffer, because the axi_clk leaf of the
+# mask flop can run ahead of the capture register's clock at FF.
 set group $::env(ECO2_TRIGGER_GROUP)
 set valid_inv [spare $group inv0 INVx1_ASAP7_75t_R]
 set gate_nor [spare $group nor2 NOR2x1_ASAP7_75t_R]
+set mask_buf [spare $group buf BUFx2_ASAP7_75t_R]
 set valid_n [new_net trig_mask_valid_n]
+set mask_late [new_net trig_mask_late]
 set gated [new_net trig_mask_gated]
 set capture [find_inst "u_trigger.port_valid_q\$_DFF_P_"]
 attach [$valid_inv findITerm A] $trigger_d
 attach [$valid_inv findITerm Y] $valid_n
+attach [$mask_buf findITerm A] $mask
+attach [$mask_buf findITerm Y] $mask_late
 attach [$gate_nor findITerm A] $valid_n
-attach [$gate_nor findITerm B] $mask
+attach [$gate_nor findITerm B] $mask_late
 attach [$gate_nor findITerm Y] $gated
 attach [$capture findITerm D] $gated
 

@@ -114,4 +114,4 @@ max = 0
 
 [[goal]]
 figure = "nets_rerouted"
-max = 52
+max = 54
