@@ -504,6 +504,7 @@ include scripts/views_check.mk
 include eco/eco_checks.mk
 include eco/eco.mk
 include eco/trig_mask.mk
+include eco/trig_mask_checks.mk
 include grade/grade_checks.mk
 include grade/grade.mk
 include compact/compact_checks.mk

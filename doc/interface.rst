@@ -425,9 +425,11 @@ one.  Clearing the mask therefore lets the first trigger through at edge 1.
 ``TRIG_MASK`` is bit 1 of ``CTRL``.  It is written in the same write as
 ``ENABLE``, under ``WSTRB[0]``, and reads back in bit 1.  ``axi_rst_n``
 clears it with the rest of the configuration, and a core reset leaves it as
-it is.
+it is.  The register reset also clears ``ENABLE``, so no sample follows
+while the mask is cleared that way.
 
-Releases 1.0 to 1.3 have no ``TRIG_MASK``.  There, bit 1 of ``CTRL`` reads
+Release 1.4 is the compact derivative of release 1.3 with this register
+added.  Releases 1.0 to 1.3 have no ``TRIG_MASK``.  There, bit 1 of ``CTRL`` reads
 as 0 and writes to it are ignored, so software that writes 0 to it runs on
 every release.
 
@@ -540,9 +542,9 @@ Where requests meet
 * A status condition and a W1C write of its bit in the same cycle: the bit
   stays set.
 * An event and a write to ``EVENTS`` in the same cycle: the count becomes 1.
-* A coefficient command while running: see above.  Setting ``ENABLE`` in the
-  same write as nothing else is the only way to start, and commands are
-  carried out in the order written.
+* A coefficient command while running: see above.  A ``CTRL`` write that
+  sets ``ENABLE`` is the only way to start (``TRIG_MASK`` may change in the
+  same write), and commands are carried out in the order written.
 * A trigger pending when an event, a stop or a core reset comes: discarded.
 * A write and a read of ``MUTE`` accepted in the same cycle: the read
   returns the value from before the write, and the write takes effect at

@@ -25,7 +25,7 @@ eco2-synth: eco2-source
 
 # Sign-off checks of the patched copy that need only the sources
 eco2-bench: eco2-source
-	signoff run $(ECO2_CONFIG) --only lock,design,bench --out build/signoff-eco2-bench
+	signoff run $(ECO2_CONFIG) --only lock,design,bench,coverage,mutants --out build/signoff-eco2-bench
 
 # The routed derivative is the start; the fix is a flow variant beside it
 ECO2_RESULTS = $(COMPACT_FLOW)/results/asap7/mbrc/eco2
@@ -56,7 +56,9 @@ ECO2_LIBERTY = $(wildcard $(FLOW_HOME)/platforms/asap7/lib/NLDM/asap7sc7p5t_*_SS
 
 eco2-patch-stage:
 	mkdir -p $(ECO2_RESULTS) $(ECO2_WORK)
-	python3 eco/trig_mask_nets.py $(COMPACT_FINAL)/mbrc.def $(ECO2_LIBERTY) | tee $(ECO2_WORK)/nets.log
+	python3 eco/trig_mask_nets.py $(COMPACT_FINAL)/mbrc.def $(ECO2_LIBERTY) > $(ECO2_WORK)/nets.log 2>&1 \
+	    || { cat $(ECO2_WORK)/nets.log; exit 1; }
+	grep -E "^(PASS|trig_mask_nets)" $(ECO2_WORK)/nets.log
 	cp $(RESULTS)/6_final.odb $(ECO2_RESULTS)/eco_start.odb
 	cp $(RESULTS)/6_final.sdc $(ECO2_RESULTS)/eco_start.sdc
 	$(PNR_SCRIPT)$(CURDIR)/eco/trig_mask_eco.tcl FLOW_VARIANT=eco2 RUN_LOG_NAME_STEM=eco2_patch \
@@ -215,3 +217,9 @@ case-held-layers:
 	$(call compact_input,$(ECO2_WORK)/changed_nets.txt,case-held-layers,eco2-patch)
 	$(call expect_failure,case-held-layers,python3 eco/held_wiring.py layers $(COMPACT_FINAL)/mbrc.def \
 	    $(ECO2_WORK)/changed_nets.txt M3,^held_wiring: FAIL, [0-9]+ nets have shapes above M3)
+
+# Layout picture of the fixed layout with the fix's cells and wires marked
+eco2-image: eco2-final
+	$(PYTHON_EXE) eco/fix_image.py $(ECO2_FINAL)/mbrc.gds $(ECO2_FINAL)/mbrc.def $(ECO2_WORK)/changed_nets.txt \
+	    doc/images/layout_compact_eco2.png $(foreach cell,$(ECO2_USED),'^$(cell)$$')
+.PHONY: eco2-image
