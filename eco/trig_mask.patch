@@ -438,8 +438,8 @@ diff -ruN eco1src/tb/mbrc_tb_tests_resets.svh eco2src/tb/mbrc_tb_tests_resets.sv
      reg_write(MUTE_ADDRESS, 'hFFFF_FFFF);
 diff -ruN eco1src/tb/mbrc_tb_tests_trig_mask.svh eco2src/tb/mbrc_tb_tests_trig_mask.svh
 --- eco1src/tb/mbrc_tb_tests_trig_mask.svh	1970-01-01 00:00:00.000000000 +0000
-+++ eco2src/tb/mbrc_tb_tests_trig_mask.svh	2026-12-21 18:32:07.157794701 +0000
-@@ -0,0 +1,305 @@
++++ eco2src/tb/mbrc_tb_tests_trig_mask.svh	2026-12-21 18:49:04.203843064 +0000
+@@ -0,0 +1,341 @@
 +// Mantova-BRC testbench: trigger mask run
 +
 +  // edges from the driving point that presents a CTRL write to the rise of its response
@@ -540,6 +540,38 @@ diff -ruN eco1src/tb/mbrc_tb_tests_trig_mask.svh eco2src/tb/mbrc_tb_tests_trig_m
 +      edge_cases_passed++;
 +  endtask
 +
++  // Read DELAY_k and COEF_DATA_i back with TRIG_MASK set, with bit 1 clear in some values
++  // and set in others. Each read must return exactly the value written, because bit 1 of the
++  // read data also carries the mask on CTRL reads.
++  task automatic reads_with_mask_set();
++    int delay_value [BANDS] = '{'h0FD, 'h0B6, 'h100, 'h04B};
++    int saved_delay [BANDS];
++    logic [31:0] coefficient_word [8];
++
++    reg_expect(CTRL_ADDRESS, 2, "CTRL before the reads with TRIG_MASK set");
++
++    // write the delays, read them and restore them
++    for (int k = 0; k < BANDS; k++) begin
++      saved_delay[k] = shadow.delay[k];
++      reg_write(DELAY_ADDRESS + 4 * k, delay_value[k]);
++    end
++    for (int k = 0; k < BANDS; k++)
++      reg_expect(DELAY_ADDRESS + 4 * k, delay_value[k],
++                 $sformatf("DELAY_%0d read with TRIG_MASK set", k));
++    for (int k = 0; k < BANDS; k++)
++      reg_write(DELAY_ADDRESS + 4 * k, saved_delay[k]);
++
++    // fill the staging words, bit 1 set in the odd ones
++    for (int i = 0; i < 8; i++) begin
++      coefficient_word[i] = {8'(8'hC0 + i), 24'h5A96F1} | (i % 2) << 1;
++      reg_write(COEF_DATA_ADDRESS + 4 * i, coefficient_word[i]);
++    end
++    for (int i = 0; i < 8; i++)
++      reg_expect(COEF_DATA_ADDRESS + 4 * i, coefficient_word[i],
++                 $sformatf("COEF_DATA_%0d read with TRIG_MASK set", i));
++    note("DELAY_0 to 3 and COEF_DATA_0 to 7 read back with TRIG_MASK set");
++  endtask
++
 +  task automatic test_trig_mask();
 +    logic [31:0] data;
 +    logic [31:0] old_value;
@@ -568,10 +600,14 @@ diff -ruN eco1src/tb/mbrc_tb_tests_trig_mask.svh eco2src/tb/mbrc_tb_tests_trig_m
 +    if (ctrl_response_delay < 1 || ctrl_response_delay > 12)
 +      fail($sformatf("CTRL write answered %0d edges after it was presented", ctrl_response_delay));
 +    reg_expect(CTRL_ADDRESS, 2, "CTRL after a write of the mask alone while stopped");
-+    write_ctrl(3, 4'b1110);
++    write_ctrl(1, 4'b1110);
 +    expect_no_output(100, "a CTRL write without byte 0 must not start the stream");
 +    write_ctrl(0);
++    write_ctrl(2, 4'b1110);
 +    write_ctrl('hFFFF_FFFE);
++
++    // read other registers with the mask set
++    reads_with_mask_set();
 +
 +    // A start with the mask set: latency, throughput, STATUS and EVENTS as without it, and
 +    // no trigger taken.
