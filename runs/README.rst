@@ -42,6 +42,9 @@ Runs
    r31_compact_signoff
    r32_rebuild_released
    r33_make_signoff
+   r34_eco2_trial
+   r35_eco2_signoff
+   r36_eco2_signoff_record
    release_1.3
    views_check
    scheduled_skew

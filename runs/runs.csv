@@ -34,3 +34,6 @@ r30_compact_third_layout,f3c1adf,compact derivative: third layout and whole sign
 r31_compact_signoff,40f24be,compact derivative: layout with band 2 moved and whole sign-off with --record,21.1,0,12.9,0,0,36554,14329.7,SIGNOFF PASS mbrc_compact (29); IR 1.89%; power 69.57 mW (leakage 1.54); 385 spare cells in 35 groups; every own script passes
 r32_rebuild_released,40f24be,make final and eco-final and grade-final with the compact parameters unset,24.2,0,13.5,0,0,,20031.2,1.0 DEF and database and 1.1 DEF and the grade's DEF byte for byte equal to the released ones
 r33_make_signoff,e1ef2fb,make signoff from a clean checkout for 1.0 and 1.1 and the grade and the compact derivative (release 1.3),21.1,0,12.9,0,0,36554,14329.7,SIGNOFF PASS on all four configurations; 44 of 44 steps; 107 minutes; every final DEF equal to the working build's
+r34_eco2_trial,02bc35f,trigger-mask fix: trial of the connection and held-wiring route before the review,,,,0,,36554,14329.7,26 nets routed on M1 to M4 with 41107 nets held; not signed off; came before the plan's review
+r35_eco2_signoff,36751c7,trigger-mask fix: first layout after the review and whole sign-off,21.1,0,12.9,0,0,36554,14329.7,SIGNOFF FAIL on record only (no row in runs/signoff.csv); 12 spares; 27 nets rerouted; 0 cells added removed moved resized; V4 and M5 to M7 unchanged
+r36_eco2_signoff_record,d5dc732,trigger-mask fix: whole sign-off with --record and every own check,21.1,0,12.9,0,0,36554,14329.7,SIGNOFF PASS mbrc_compact_eco2 (29); IR 1.89%; power 69.57 mW; axi_clk 571 sinks; every own script passes

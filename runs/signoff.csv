@@ -47,6 +47,22 @@ mbrc_compact,setup_slack_ns,0.021095
 mbrc_compact,synth_cells,31861
 mbrc_compact,timed_endpoints,29370
 mbrc_compact,wire_length_um,222227
+mbrc_compact_eco2,bench_latency_cycles,20
+mbrc_compact_eco2,bench_port_latency_cycles,22.88
+mbrc_compact_eco2,bench_samples_per_cycle,2
+mbrc_compact_eco2,cell_area_um2,5685.09
+mbrc_compact_eco2,core_area_um2,14329.7
+mbrc_compact_eco2,die_area_um2,14329.7
+mbrc_compact_eco2,excepted_endpoints,320
+mbrc_compact_eco2,exceptions,8
+mbrc_compact_eco2,hold_slack_ns,0.012933
+mbrc_compact_eco2,max_delays_ns,0.8
+mbrc_compact_eco2,period_ns,1
+mbrc_compact_eco2,power_mw,69.5732
+mbrc_compact_eco2,setup_slack_ns,0.021095
+mbrc_compact_eco2,synth_cells,32025
+mbrc_compact_eco2,timed_endpoints,29372
+mbrc_compact_eco2,wire_length_um,222441
 mbrc_eco1,bench_latency_cycles,20
 mbrc_eco1,bench_port_latency_cycles,22.88
 mbrc_eco1,bench_samples_per_cycle,2
