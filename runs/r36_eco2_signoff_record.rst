@@ -61,5 +61,11 @@ The own checks on the fixed layout (``make`` of each target):
      - pass
    * - ``spares-report-eco2``
      - pass; the 12 planned spares in use, 572 tied inputs left
+   * - ``path-classes-eco2`` (with this run's parasitics)
+     - pass; the spare fix class has 3 endpoints (the trigger capture
+       register, ``r_data_q[1]`` and the mask flop): setup +181.9 ps at SS
+       (``trig_valid`` into the capture register, 237.9 ps in release 1.3
+       before the gate), hold +37.3 ps at FF (the mask flop's own input);
+       every other class as in release 1.3
    * - ``case-held-layers``, ``case-trig-mask-nets``
      - fail as they must (M3 as the top layer; the decode gate as an OR)
