@@ -13,8 +13,10 @@ provide.  The behaviour at the ports is specified in :doc:`interface`.  The
 clock, power, IR, scan and Gray figures come from run r15, the release run
 of release 1.0 (commit 174d91f).  Release 1.1 (commit 0cf4df8, run r19)
 differs from it only as `Release 1.1`_ lists, the 1.1 GHz grade of
-release 1.2 as `1.1 GHz grade (release 1.2)`_ lists, and the compact
-derivative of release 1.3 as `Compact derivative (release 1.3)`_ lists.
+release 1.2 as `1.1 GHz grade (release 1.2)`_ lists, the compact
+derivative of release 1.3 as `Compact derivative (release 1.3)`_ lists,
+and its fix of release 1.4 as `Trigger mask fix of the derivative (release
+1.4)`_ lists.
 
 Release 1.1
 -----------
@@ -236,6 +238,57 @@ is farther than 13.3 um from a group.  ``runs/spares_compact.txt`` gives
 each group's place and cells (``spare_<group>_<kind>``).  A fix that uses
 one connects its inputs in place of the tie nets and routes the changed
 nets on metal only.
+
+Trigger mask fix of the derivative (release 1.4)
+------------------------------------------------
+
+Release 1.4 is the compact derivative with ``CTRL.TRIG_MASK`` (bit 1 of
+offset 0x04), which keeps one copy of the block from taking triggers from
+the shared trigger bus while its stream goes on (:doc:`interface`, trigger
+mask).  Software that writes 0 to that bit runs on every release, since
+releases 1.0 to 1.3 read it as 0 and ignore writes to it.
+
+The fix was made after hand-off, on metal only.  Every cell, its place and
+orientation, the fill, the pins and the outline are release 1.3's, and so
+are every shape on V4, M5, V5, M6, V6 and M7 (sign-off's frozen check
+against 1.3's final DEF).  Only M1 to M4 and V1 to V3 change, so the base
+masks and the upper metal masks of release 1.3 stay in use.  A chip
+floorplanned with 1.3 takes 1.4 in its place: the LEF is 1.3's.
+
+The fix uses 12 spare cells in three groups and routes 27 nets again:
+
+.. list-table::
+   :header-rows: 1
+
+   * - Group
+     - Cells in use
+     - Cells left
+   * - 17 (64.9, 48.9 um)
+     - INV, NOR2, AOI21, OAI21, ``DFFHQNx1`` (the mask register)
+     - tie cells, INV, NAND2, buffer, ``DFFHQNx1``
+   * - 24 (64.0, 68.4 um)
+     - NAND2, NOR2, AOI21, INV (the read-back)
+     - tie cells, INV, OAI21, buffer, two ``DFFHQNx1``
+   * - 30 (45.8, 88.1 um)
+     - INV, NOR2, buffer (the trigger gate)
+     - tie cells, INV, NAND2, AOI21, OAI21, two ``DFFHQNx1``
+
+The other 32 groups are untouched, so 373 spare cells are left for a later
+fix (``make spares-report-eco2`` lists them).  The mask register is a
+non-scan flop on the ``axi_clk`` leaf ``clknet_leaf_10_axi_clk_root_out``,
+which gives the ``axi_clk`` tree 571 sinks instead of 570.  It loads in
+shift mode too, from the values that the chains hold, so your pattern
+generator must model it as a non-scan flop clocked in shift, or take it as
+unknown.  Cover the mask in your test program with a register test (write
+and read back ``CTRL`` with ``WSTRB[0]`` set and cleared, pulse
+``axi_rst_n`` with the mask set, read other registers with the mask set)
+and triggers with the mask set and cleared.
+
+``make eco2-final`` writes the GDS and DEF into ``build/eco2/final/`` and
+``make eco2-views`` the views into ``build/eco2/views/``, with the same file
+names as release 1.0's.  Its figures (run FIXRUN) equal the derivative's
+in the table above to 0.1 ps and 0.01%, but for the ``axi_clk`` mean after
+``core_clk`` at SS, 17.2 ps.
 
 Views
 -----

@@ -10,7 +10,8 @@ built flat as the level `mbrc` in ASAP7, with ten SRAM macros and an
 AXI4-Lite register port. The chip carries two copies. A 1.1 GHz grade of
 the same function, for lanes of 275 MHz, fits the same slot, and a compact
 derivative at 1.0 GHz fits the four-channel part's smaller slot of
-146.61 x 97.74 um.
+146.61 x 97.74 um. Release 1.4 adds a trigger mask to the derivative as a
+metal-only fix from its spare cells.
 
 ![Routed layout](doc/images/layout.png)
 
@@ -24,7 +25,9 @@ layout is `doc/images/layout_1100mhz.png`, and the compact derivative's
 `doc/images/layout_compact.png`: there the register files stand at the
 west edge, the delay RAMs in the next column facing west, and the two
 coefficient RAMs one per half at the north and south edges, facing west,
-with the three bands over the macro columns.
+with the three bands over the macro columns. `doc/images/layout_compact_eco2.png`
+marks the 12 spare cells (red) and the 27 rerouted nets (yellow) of the
+trigger-mask fix on the derivative's layout.
 
 ## Releases
 
@@ -94,29 +97,56 @@ leave 1.0, 1.1 and the grade as they were. It carries 35 groups of spare
 cells (385 cells, 1.07% of the design's cells, `runs/spares_compact.txt`).
 Its configuration is `signoff/mbrc_compact.toml`.
 
+Release 1.4 adds `CTRL.TRIG_MASK` (bit 1 of offset 0x04, RW, reset 0) to
+the compact derivative, so that the four-channel part can keep one copy
+from taking triggers from the shared trigger bus while its stream goes on.
+A masked `trig_valid` marks no sample, loads no phase and replaces no
+pending trigger; `trig_valid` sampled at the `core_clk` edge at which
+`s_axi_bvalid` rises for the write, or earlier, is judged by the old value,
+and later by the new one (`doc/interface.rst`, trigger mask). Releases 1.0
+to 1.3 read the bit as 0 and ignore writes to it. The fix was made as after
+hand-off, with only the metal masks free to change: the RTL, model and
+bench changes are `eco/trig_mask.patch`, applied after `eco/mute.patch` to
+a copy in `build/eco2/src`; `eco/trig_mask_nets.py` checks the function of
+every released net that the fix joins; `eco/trig_mask_eco.tcl` connects 12
+spare cells of groups 17, 24 and 30 on release 1.3's routed database (no
+cell added, removed, moved or resized, no fill touched); and
+`eco/held_wiring.py` with `eco/held_route.tcl` routes the 27 changed nets
+on M1 to M4 in a scratch layout where every other net is held as special
+wiring, then splices them into the DEF. Sign-off's frozen check found V4
+and M5 to M7 unchanged (run r35), so only M1 to M4 and V1 to V3 change.
+The plan (`doc/plan.rst`, trigger mask from spare cells) was reviewed as
+DR-40 to DR-45. Its configuration is `signoff/mbrc_compact_eco2.toml`,
+with the derivative's locked limits, a `[frozen]` table from release 1.3's
+DEF and the fix's own goals (no cell added, removed, moved or resized, at
+most 54 nets rerouted).
+
 ## Targets and results
 
-| Target (specification) | Limit | 1.0 (r15, 174d91f) | 1.1 (r19, 0cf4df8) | 1.1 GHz grade (r26, 6bb44cd) | Compact derivative (r33, e1ef2fb) |
-|---|---|---|---|---|---|
-| Clocks: core, axi, lanes | - | 1.0, 2.0, 4.0 ns | 1.0, 2.0, 4.0 ns | 0.909, 1.818, 3.636 ns | 1.0, 2.0, 4.0 ns |
-| Setup, func and shift, SS | met | +24.2 ps func, +354.1 ps shift | +24.2 ps func, +354.0 ps shift | +18.3 ps func, +405.0 ps shift | +21.1 ps func, +602.0 ps shift |
-| Hold, func and shift, SS and FF | met | +13.5 ps (FF), +35.2 ps (SS) | +13.5 ps (FF), +35.2 ps (SS) | +5.7 ps (FF), +34.1 ps (SS) | +12.9 ps (FF), +32.7 ps (SS) |
-| core_clk insertion and skew, SS | <= 350 ps, <= 80 ps | 256.6 ps, 56.6 ps | 256.6 ps, 56.7 ps | 266.0 ps, 68.0 ps | 254.8 ps, 56.0 ps |
-| rx_clk insertion and skew, SS | <= 350 ps, <= 80 ps | 68.2 ps or less, 6.0 ps or less | 68.2 ps or less, 6.0 ps or less | 67.0 ps or less, 4.8 ps or less | 63.8 ps or less, 4.7 ps or less |
-| axi_clk mean against core_clk | within 25 ps | 10.4 ps (SS), 1.0 ps (FF) | 10.5 ps (SS), 1.1 ps (FF) | 2.6 ps (SS), -2.6 ps (FF) | 17.1 ps (SS), 7.1 ps (FF) |
-| Gray buses, delay and spread, SS and FF | <= 800 ps, <= 200 ps | 408.7 ps, 114.9 ps (worst, SS) | 408.7 ps, 114.9 ps (worst, SS) | 413.9 ps, 92.4 ps (worst, SS) | 387.1 ps, 87.3 ps (worst, SS) |
-| SLVT share | <= 35% of cells | 7.7% | 7.7% | 8.7% | 6.3% |
-| Static IR drop per rail, SS | <= 2.5% | 2.15% (13.5 mV, r21) | 2.15% (13.5 mV, r21) | 2.35% (14.8 mV) | 1.89% (11.9 mV) |
-| Power on the workload, SS (leakage) | - | 69.76 mW (1.56 mW), r21 | 69.78 mW (1.56 mW), r21 | 76.60 mW (1.62 mW) | 69.57 mW (1.54 mW) |
-| Throughput | 2 samples per cycle | 2.000 | 2.000 | 2.000 | 2.000 |
-| Marker-word latency from the buffer read | <= 20 core cycles | 20 | 20 | 20 | 20 |
-| Outline | 3:2 at 50% utilization, frozen; the derivative: the slot, <= 14,329.7 um2 | 173.34 x 115.56 um (20,031.2 um2, r02, 2e7cbf5), 49.7% by the die-size measure | unchanged | unchanged (frozen check against 1.1) | 146.61 x 97.74 um (14,329.7 um2, the slot), 69.3% by the die-size measure |
-| Size | about 48,000 instances | 37,300 placed cells (FD_TAPS 6, the largest accepted) | 37,409 placed cells | 37,843 placed cells | 36,169 placed cells of the design and 385 spare cells (36,554 in all) |
-| Coverage | >= 90% lines and branches | 99.7% lines, 99.0% branches | 99.7% lines, 99.1% branches | 99.7% lines, 99.1% branches | 99.7% lines, 99.1% branches |
-| Mutants | 26 of 30, 14 of 20 control | 30 of 30, 20 of 20 | 30 of 30, 20 of 20 | 30 of 30, 20 of 20 | 30 of 30, 20 of 20 |
-| Routing and DRC | clean | 0 router violations, 0 DRC violations | 0 router violations, 0 DRC violations | 0 router violations, 0 DRC violations, no overflow | 0 router violations, 0 DRC violations, no overflow |
-| ECO: cells added, removed, moved | <= 250, 0, 0 (twice the estimate) | - | 109, 0, 0 (none resized) | - | - |
-| ECO: nets rerouted | <= 460 (twice the estimate) | - | 271 | - | - |
+| Target (specification) | Limit | 1.0 (r15, 174d91f) | 1.1 (r19, 0cf4df8) | 1.1 GHz grade (r26, 6bb44cd) | Compact derivative (r33, e1ef2fb) | Trigger-mask fix (r36, d5dc732) |
+|---|---|---|---|---|---|---|
+| Clocks: core, axi, lanes | - | 1.0, 2.0, 4.0 ns | 1.0, 2.0, 4.0 ns | 0.909, 1.818, 3.636 ns | 1.0, 2.0, 4.0 ns | 1.0, 2.0, 4.0 ns |
+| Setup, func and shift, SS | met | +24.2 ps func, +354.1 ps shift | +24.2 ps func, +354.0 ps shift | +18.3 ps func, +405.0 ps shift | +21.1 ps func, +602.0 ps shift | +21.1 ps func, +602.0 ps shift; the fix's paths +181.9 ps |
+| Hold, func and shift, SS and FF | met | +13.5 ps (FF), +35.2 ps (SS) | +13.5 ps (FF), +35.2 ps (SS) | +5.7 ps (FF), +34.1 ps (SS) | +12.9 ps (FF), +32.7 ps (SS) | +12.9 ps (FF), +32.7 ps (SS); the fix's paths +37.3 ps (FF) |
+| core_clk insertion and skew, SS | <= 350 ps, <= 80 ps | 256.6 ps, 56.6 ps | 256.6 ps, 56.7 ps | 266.0 ps, 68.0 ps | 254.8 ps, 56.0 ps | 254.8 ps, 56.0 ps |
+| rx_clk insertion and skew, SS | <= 350 ps, <= 80 ps | 68.2 ps or less, 6.0 ps or less | 68.2 ps or less, 6.0 ps or less | 67.0 ps or less, 4.8 ps or less | 63.8 ps or less, 4.7 ps or less | 63.8 ps or less, 4.7 ps or less |
+| axi_clk mean against core_clk | within 25 ps | 10.4 ps (SS), 1.0 ps (FF) | 10.5 ps (SS), 1.1 ps (FF) | 2.6 ps (SS), -2.6 ps (FF) | 17.1 ps (SS), 7.1 ps (FF) | 17.2 ps (SS), 7.1 ps (FF), 571 sinks |
+| Gray buses, delay and spread, SS and FF | <= 800 ps, <= 200 ps | 408.7 ps, 114.9 ps (worst, SS) | 408.7 ps, 114.9 ps (worst, SS) | 413.9 ps, 92.4 ps (worst, SS) | 387.1 ps, 87.3 ps (worst, SS) | 387.1 ps, 87.3 ps (worst, SS) |
+| SLVT share | <= 35% of cells | 7.7% | 7.7% | 8.7% | 6.3% | 6.3% |
+| Static IR drop per rail, SS | <= 2.5% | 2.15% (13.5 mV, r21) | 2.15% (13.5 mV, r21) | 2.35% (14.8 mV) | 1.89% (11.9 mV) | 1.89% (11.9 mV) |
+| Power on the workload, SS (leakage) | - | 69.76 mW (1.56 mW), r21 | 69.78 mW (1.56 mW), r21 | 76.60 mW (1.62 mW) | 69.57 mW (1.54 mW) | 69.57 mW (1.54 mW) |
+| Throughput | 2 samples per cycle | 2.000 | 2.000 | 2.000 | 2.000 | 2.000 |
+| Marker-word latency from the buffer read | <= 20 core cycles | 20 | 20 | 20 | 20 | 20 |
+| Outline | 3:2 at 50% utilization, frozen; the derivative: the slot, <= 14,329.7 um2 | 173.34 x 115.56 um (20,031.2 um2, r02, 2e7cbf5), 49.7% by the die-size measure | unchanged | unchanged (frozen check against 1.1) | 146.61 x 97.74 um (14,329.7 um2, the slot), 69.3% by the die-size measure | the derivative's, unchanged (frozen check against 1.3) |
+| Size | about 48,000 instances | 37,300 placed cells (FD_TAPS 6, the largest accepted) | 37,409 placed cells | 37,843 placed cells | 36,169 placed cells of the design and 385 spare cells (36,554 in all) | as the derivative; 12 of its 385 spare cells in use |
+| Coverage | >= 90% lines and branches | 99.7% lines, 99.0% branches | 99.7% lines, 99.1% branches | 99.7% lines, 99.1% branches | 99.7% lines, 99.1% branches | 99.7% lines, 99.1% branches |
+| Mutants | 26 of 30, 14 of 20 control | 30 of 30, 20 of 20 | 30 of 30, 20 of 20 | 30 of 30, 20 of 20 | 30 of 30, 20 of 20 | 30 of 30, 20 of 20 |
+| Routing and DRC | clean | 0 router violations, 0 DRC violations | 0 router violations, 0 DRC violations | 0 router violations, 0 DRC violations, no overflow | 0 router violations, 0 DRC violations, no overflow | 0 router violations, 0 DRC violations |
+| ECO: cells added, removed, moved | <= 250, 0, 0 (twice the estimate) | - | 109, 0, 0 (none resized) | - | - | - |
+| ECO: nets rerouted | <= 460 (twice the estimate) | - | 271 | - | - | - |
+| Metal-only fix: cells added, removed, moved, resized | 0, 0, 0, 0 | - | - | - | - | 0, 0, 0, 0 |
+| Metal-only fix: nets rerouted | <= 54 (twice the estimate of 27) | - | - | - | - | 27 |
+| Metal-only fix: masks changed | none above M4 (V4, M5 to M7 unchanged) | - | - | - | - | M1 to M4 and V1 to V3 only |
 
 Each figure comes from the record of its run in `runs/`. The 1.1 column
 is that of the ECO configuration in run r19, the grade's column that of
