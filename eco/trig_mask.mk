@@ -223,3 +223,12 @@ eco2-image: eco2-final
 	$(PYTHON_EXE) eco/fix_image.py $(ECO2_FINAL)/mbrc.gds $(ECO2_FINAL)/mbrc.def $(ECO2_WORK)/changed_nets.txt \
 	    doc/images/layout_compact_eco2.png $(foreach cell,$(ECO2_USED),'^$(cell)$$')
 .PHONY: eco2-image
+
+# The fixed layout's spare cell report as a committed deliverable
+spares-report-file-eco2: spares-report-eco2
+	@test -n "$(SPARES_RUN)" || { echo "spares-report-file-eco2: name the run with SPARES_RUN"; exit 1; }
+	@commit=$$(git describe --always --dirty); \
+	{ echo "Spare cell report of Mantova-BRC, written by make spares-report-file-eco2 (scripts/spares_report.tcl) on the routed layout of the trigger-mask fix of commit $$commit, run $(SPARES_RUN)."; \
+	    echo; cat $(ECO2_SCRIPTS_OUT)/spares_report.txt; } > runs/spares_compact_eco2.txt
+	@echo "spares-report-file-eco2: wrote runs/spares_compact_eco2.txt"
+.PHONY: spares-report-file-eco2
