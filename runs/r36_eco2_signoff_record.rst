@@ -69,3 +69,9 @@ The own checks on the fixed layout (``make`` of each target):
        every other class as in release 1.3
    * - ``case-held-layers``, ``case-trig-mask-nets``
      - fail as they must (M3 as the top layer; the decode gate as an OR)
+
+A clean clone of commit c90967c with an empty build folder then ran ``make
+eco-source eco2-source`` and ``make eco2-final`` (the derivative from its
+synthesis, then the fix): the derivative's final DEF equals release 1.3's
+(md5 ad80b96b...) and the fix's equals this run's (34942a7c...), so the fix
+rebuilds from committed files.
