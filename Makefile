@@ -89,13 +89,15 @@ final: eco
 	@ls -l $(FINAL_DIR)
 
 # Hand-off views: abstract, Liberty at the slow and fast corners, netlist,
-# parasitics and the constraints of each mode, each in a session of its own
+# parasitics and the constraints of each mode, each in a session of its own.
+# VIEW_TARGET is the make target that each view names in its first line.
+VIEW_TARGET ?= views
 views: final
 	@$(STAMPED) $(STAMPS)/views 'rm -rf $(VIEWS_DIR) && mkdir -p $(VIEWS_DIR) \
-	    && $(PNR_SCRIPT)$(CURDIR)/flow/views.tcl VIEW_JOB=slow CORNERS=slow VIEW_DIR=$(CURDIR)/$(VIEWS_DIR) RUN_LOG_NAME_STEM=views_slow \
-	    && $(PNR_SCRIPT)$(CURDIR)/flow/views.tcl VIEW_JOB=fast CORNERS=fast VIEW_DIR=$(CURDIR)/$(VIEWS_DIR) RUN_LOG_NAME_STEM=views_fast \
-	    && $(PNR_SCRIPT)$(CURDIR)/flow/views.tcl VIEW_JOB=func VIEW_DIR=$(CURDIR)/$(VIEWS_DIR) RUN_LOG_NAME_STEM=views_func \
-	    && $(PNR_SCRIPT)$(CURDIR)/flow/views.tcl VIEW_JOB=shift VIEW_DIR=$(CURDIR)/$(VIEWS_DIR) RUN_LOG_NAME_STEM=views_shift' \
+	    && $(PNR_SCRIPT)$(CURDIR)/flow/views.tcl VIEW_JOB=slow CORNERS=slow VIEW_DIR=$(CURDIR)/$(VIEWS_DIR) VIEW_TARGET=$(VIEW_TARGET) RUN_LOG_NAME_STEM=views_slow \
+	    && $(PNR_SCRIPT)$(CURDIR)/flow/views.tcl VIEW_JOB=fast CORNERS=fast VIEW_DIR=$(CURDIR)/$(VIEWS_DIR) VIEW_TARGET=$(VIEW_TARGET) RUN_LOG_NAME_STEM=views_fast \
+	    && $(PNR_SCRIPT)$(CURDIR)/flow/views.tcl VIEW_JOB=func VIEW_DIR=$(CURDIR)/$(VIEWS_DIR) VIEW_TARGET=$(VIEW_TARGET) RUN_LOG_NAME_STEM=views_func \
+	    && $(PNR_SCRIPT)$(CURDIR)/flow/views.tcl VIEW_JOB=shift VIEW_DIR=$(CURDIR)/$(VIEWS_DIR) VIEW_TARGET=$(VIEW_TARGET) RUN_LOG_NAME_STEM=views_shift' \
 	    $(VIEWS_INPUTS)
 	@ls -l $(VIEWS_DIR)
 
@@ -192,35 +194,70 @@ image-route: final
 	    openroad -no_init -exit scripts/layout_image.tcl > build/layout_image_route.log 2>&1
 .PHONY: image-route
 
-# Continuous integration: every step runs, and the summary counts them.
-# The sign-off runs that need only the sources go one after another in the
-# background, each into its own log, while the flow steps run; the patched
-# copy and the grade's design description are made first, so that no two
-# steps write them at once.
-CI_SOURCE_STEPS = signoff-ci eco-bench grade-bench
+# Continuous integration: every step runs, each into its own log, and the
+# summary counts them. The sign-off runs that need only the sources go one
+# after another in the background, and the flow steps run in two streams
+# beside them, each at the flow's pinned thread count: the 1.0 flow, its
+# checks, its views and test-checks in one, the derivative's and the grade's
+# flows and the early sign-offs in the other.
+#
+# A stamped stage must never run in two makes at once. The patched copies
+# and the grade's design description are made before the streams start, and
+# each stream builds only in its own folders. test-checks, whose cases read
+# the derivative's floorplan, waits until the other stream has built the
+# derivative's placement, and the 1.0 early sign-off waits for the 1.0
+# placement. When the derivative's placement fails, its own steps count as
+# failed without running, because test-checks then builds it again, and the
+# early sign-off does the same when the 1.0 placement fails.
 CI_STEPS = test-checks place check-placed timing-place check-floorplan early equivalence \
     grade-check-placed grade-early compact-check-placed compact-early
+CI_SOURCE_STEPS = signoff-ci eco-bench grade-bench eco2-bench
+CI_FLOW_STEPS = place check-placed timing-place check-floorplan equivalence
+CI_COMPACT_STEPS = compact-check-placed compact-early
+CI_GRADE_STEPS = grade-check-placed grade-early
 CI_LOGS := build/ci
 ci:
 	@mkdir -p $(CI_LOGS)
-	@rm -f $(CI_LOGS)/*.log $(CI_LOGS)/source_steps.txt
-	@$(MAKE) --no-print-directory eco-source grade-design
-	@( for step in $(CI_SOURCE_STEPS); do \
-	      if $(MAKE) --no-print-directory $$step > $(CI_LOGS)/$$step.log 2>&1; then echo "$$step pass"; \
-	      else echo "$$step fail"; fi; \
-	  done > $(CI_LOGS)/source_steps.txt ) & \
-	source_job=$$!; \
+	@rm -f $(CI_LOGS)/*.log $(CI_LOGS)/*.result
+	@$(MAKE) --no-print-directory eco-source grade-design eco2-source
+	@run_steps() { \
+	    for step in "$$@"; do \
+	        start=$$SECONDS; \
+	        if $(MAKE) --no-print-directory $$step > $(CI_LOGS)/$$step.log 2>&1; then result=pass; else result=fail; fi; \
+	        echo $$result > $(CI_LOGS)/$$step.result; \
+	        echo "ci: $$step $$result in $$((SECONDS - start)) s"; \
+	    done; \
+	}; \
+	skip_steps() { \
+	    reason=$$1; shift; \
+	    for step in "$$@"; do \
+	        echo "ci: $$step not run, as $$reason" | tee $(CI_LOGS)/$$step.log; \
+	        echo fail > $(CI_LOGS)/$$step.result; \
+	    done; \
+	}; \
+	await() { \
+	    waited=0; \
+	    while [ ! -e $(CI_LOGS)/$$1.result ] && [ $$waited -lt 3600 ]; do sleep 5; waited=$$((waited + 5)); done; \
+	    test -e $(CI_LOGS)/$$1.result; \
+	}; \
+	passed_step() { test "$$(cat $(CI_LOGS)/$$1.result 2> /dev/null)" = pass; }; \
+	run_steps $(CI_SOURCE_STEPS) & sources=$$!; \
+	( run_steps $(CI_FLOW_STEPS) views; \
+	  if await compact-place; then run_steps test-checks; \
+	  else skip_steps "the derivative's placement never finished" test-checks; fi ) & flow=$$!; \
+	run_steps compact-place; \
+	if passed_step compact-place; then run_steps $(CI_COMPACT_STEPS); \
+	else skip_steps "the derivative's placement failed" $(CI_COMPACT_STEPS); fi; \
+	if await place && passed_step place; then run_steps early; \
+	else skip_steps "the 1.0 placement failed" early; fi; \
+	run_steps $(CI_GRADE_STEPS); \
+	wait $$flow || true; \
+	wait $$sources || true; \
 	passed=0; failed=0; failures=""; \
-	for step in $(CI_STEPS); do \
-	    echo "=== ci step $$step"; \
-	    if $(MAKE) --no-print-directory $$step; then passed=$$((passed + 1)); \
-	    else failed=$$((failed + 1)); failures="$$failures $$step"; fi; \
-	done; \
-	wait $$source_job; \
-	for step in $(CI_SOURCE_STEPS); do \
+	for step in $(CI_STEPS) $(CI_SOURCE_STEPS); do \
 	    echo "=== ci step $$step"; \
 	    cat $(CI_LOGS)/$$step.log 2> /dev/null || echo "ci: no log of $$step"; \
-	    if grep -qx "$$step pass" $(CI_LOGS)/source_steps.txt 2> /dev/null; then passed=$$((passed + 1)); \
+	    if passed_step $$step; then passed=$$((passed + 1)); \
 	    else failed=$$((failed + 1)); failures="$$failures $$step"; fi; \
 	done; \
 	echo "=== ci failures:$${failures:- none}"; \

@@ -47,7 +47,7 @@ compact-final: compact-synth
 	@$(call compact_make,final)
 
 compact-views: compact-synth
-	@$(call compact_make,views)
+	@$(call compact_make,views,VIEW_TARGET=compact-views)
 
 # Placed timing, the placed design gate and the early sign-off of the derivative
 compact-timing-place: compact-synth

@@ -75,15 +75,38 @@ gray-report-file-compact:
 	    GRAY_LAYOUT="the routed layout of the compact derivative")
 CHECK_CASES += case-floorplan-compact
 
+# Fails the case $(1) unless its log shows all four delay RAMs failing the
+# strap check on both supply nets
+define every_delay_ram_fails
+	@test $$(grep -cE '^FAIL straps: u_delay[0-3]\.u_ram\.u_macro: ' $(SCRIPTS_OUT)/$(1).log) -eq 8 \
+	    || { grep -E '^(PASS|FAIL) straps: u_delay' $(SCRIPTS_OUT)/$(1).log; echo "$(1): not every delay RAM failed"; exit 1; }
+	@echo "$(1): all four delay RAMs failed"
+endef
+
 # The floorplan check must fail on a grid whose macros reach no M7
 case-floorplan-island: compact-floorplan
 	@mkdir -p $(COMPACT_SCRIPTS_OUT)
 	@sed -f tests/cases/floorplan_no_m7_vias.sed $(COMPACT_FLOW)/mbrc_floorplan.def > $(COMPACT_SCRIPTS_OUT)/no_m7_vias.def
 	$(call expect_failure,case-floorplan-island,$(call check_floorplan,MBRC_FLOORPLAN=compact \
 	    CHECK_DEF=$(COMPACT_SCRIPTS_OUT)/no_m7_vias.def CHECK_STAGE=floorplan CHECK_CONFIG=flow/config.mk \
-	    CHECK_ONLY=straps),^FAIL straps: u_delay0.u_ram.u_macro has 0 M6 to M7 vias of VDD over it)
+	    CHECK_ONLY=straps),^FAIL straps: u_delay3.u_ram.u_macro: 0 of its 8 M6 straps of VDD join M7)
+	$(call every_delay_ram_fails,case-floorplan-island)
 CHECK_CASES += case-floorplan-island
 .PHONY: case-floorplan-island
+
+# The floorplan check must fail on delay RAMs with no M7 over them. Delay
+# RAM 3's lowest M6 strap still reaches M7 in its keep-out, so the check
+# must fail that RAM on its other seven straps.
+case-floorplan-ram-vias: compact-floorplan
+	@mkdir -p $(COMPACT_SCRIPTS_OUT)
+	@awk -f tests/cases/floorplan_delay_ram_vias.awk $(FLOW_HOME)/platforms/asap7/lef/fakeram7_128x64.lef \
+	    $(COMPACT_FLOW)/mbrc_floorplan.def > $(COMPACT_SCRIPTS_OUT)/delay_ram_vias.def
+	$(call expect_failure,case-floorplan-ram-vias,$(call check_floorplan,MBRC_FLOORPLAN=compact \
+	    CHECK_DEF=$(COMPACT_SCRIPTS_OUT)/delay_ram_vias.def CHECK_STAGE=floorplan CHECK_CONFIG=flow/config.mk \
+	    CHECK_ONLY=straps),^FAIL straps: u_delay3.u_ram.u_macro: 1 of its 8 M6 straps of VDD join M7)
+	$(call every_delay_ram_fails,case-floorplan-ram-vias)
+CHECK_CASES += case-floorplan-ram-vias
+.PHONY: case-floorplan-ram-vias
 
 # The derivative's spare cell report as a committed deliverable, naming its run and commit
 SPARES_RUN ?=

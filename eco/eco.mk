@@ -61,10 +61,10 @@ eco-final: eco-layout
 # Hand-off views of the ECO database, each in a session of its own
 eco-views: eco-final
 	@$(STAMPED) $(ECO_DIR)/stamps/views 'rm -rf $(ECO_VIEWS) && mkdir -p $(ECO_VIEWS) \
-	    && $(PNR_SCRIPT)$(CURDIR)/flow/views.tcl FLOW_VARIANT=eco1 VIEW_JOB=slow CORNERS=slow VIEW_DIR=$(CURDIR)/$(ECO_VIEWS) RUN_LOG_NAME_STEM=views_slow \
-	    && $(PNR_SCRIPT)$(CURDIR)/flow/views.tcl FLOW_VARIANT=eco1 VIEW_JOB=fast CORNERS=fast VIEW_DIR=$(CURDIR)/$(ECO_VIEWS) RUN_LOG_NAME_STEM=views_fast \
-	    && $(PNR_SCRIPT)$(CURDIR)/flow/views.tcl FLOW_VARIANT=eco1 VIEW_JOB=func VIEW_DIR=$(CURDIR)/$(ECO_VIEWS) RUN_LOG_NAME_STEM=views_func \
-	    && $(PNR_SCRIPT)$(CURDIR)/flow/views.tcl FLOW_VARIANT=eco1 VIEW_JOB=shift VIEW_DIR=$(CURDIR)/$(ECO_VIEWS) RUN_LOG_NAME_STEM=views_shift' \
+	    && $(PNR_SCRIPT)$(CURDIR)/flow/views.tcl FLOW_VARIANT=eco1 VIEW_JOB=slow CORNERS=slow VIEW_DIR=$(CURDIR)/$(ECO_VIEWS) VIEW_TARGET=eco-views RUN_LOG_NAME_STEM=views_slow \
+	    && $(PNR_SCRIPT)$(CURDIR)/flow/views.tcl FLOW_VARIANT=eco1 VIEW_JOB=fast CORNERS=fast VIEW_DIR=$(CURDIR)/$(ECO_VIEWS) VIEW_TARGET=eco-views RUN_LOG_NAME_STEM=views_fast \
+	    && $(PNR_SCRIPT)$(CURDIR)/flow/views.tcl FLOW_VARIANT=eco1 VIEW_JOB=func VIEW_DIR=$(CURDIR)/$(ECO_VIEWS) VIEW_TARGET=eco-views RUN_LOG_NAME_STEM=views_func \
+	    && $(PNR_SCRIPT)$(CURDIR)/flow/views.tcl FLOW_VARIANT=eco1 VIEW_JOB=shift VIEW_DIR=$(CURDIR)/$(ECO_VIEWS) VIEW_TARGET=eco-views RUN_LOG_NAME_STEM=views_shift' \
 	    $(ECO_RESULTS)/6_final.odb $(ECO_RESULTS)/6_final.spef flow/views.tcl constraints/mbrc_func.sdc \
 	    constraints/mbrc_shift.sdc constraints/mbrc_common.sdc
 	@ls -l $(ECO_VIEWS)

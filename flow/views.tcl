@@ -9,9 +9,9 @@ set out_dir $::env(VIEW_DIR)
 file mkdir $out_dir
 set ::clock_tree_built 1
 
-# Name the commit in a comment line at the top of each view
+# Name the commit and the make target in a comment line at the top of each view
 set commit [exec git describe --always --dirty]
-set stamp "built from commit $commit by make views"
+set stamp "built from commit $commit by make $::env(VIEW_TARGET)"
 proc stamp_view {file open_comment {close_comment ""}} {
     global stamp
     file rename -force $file $file.unstamped

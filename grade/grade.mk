@@ -43,7 +43,7 @@ grade-final: grade-synth
 	@$(call grade_make,final)
 
 grade-views: grade-synth
-	@$(call grade_make,views)
+	@$(call grade_make,views,VIEW_TARGET=grade-views)
 
 # Placed timing, the placed design gate and the early sign-off of the grade
 grade-timing-place: grade-synth

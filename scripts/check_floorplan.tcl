@@ -352,27 +352,83 @@ if {[wanted straps]} {
     }
 }
 
-# Straps: every macro's grid reaches M7, with an M6 to M7 via of each supply
-# net over the macro or its keep-out. A RAM's own grid rises to M7 only
-# there, so a band over the whole macro would leave it an island.
+# Straps: every M6 strap of each macro's own grid joins M7. The grid is
+# traced up from the macro's supply pins through the V4 vias on them, the M5
+# straps under those, the V5 vias on these over the macro and the M6 straps
+# above. A core via in the keep-out joins another grid, so it does not count.
+# A grid that reaches M7 through one strap feeds the rest of the macro
+# through the thin M5 straps, where sign-off's IR check read a drop of more
+# than the supply.
 if {[wanted straps]} {
+    # Returns the M5 and M6 supply shapes of a net and its V4, V5 and V6
+    # vias (named by their lower metal), each as a box in database units
+    proc supply_shapes {net} {
+        set shapes [dict create M5 {} M6 {} V4 {} V5 {} V6 {}]
+        foreach swire [$net getSWires] {
+            foreach shape [$swire getWires] {
+                set box [list [$shape xMin] [$shape yMin] [$shape xMax] [$shape yMax]]
+                if {[$shape isVia]} {
+                    set via [$shape getBlockVia]
+                    if {$via eq "NULL"} { set via [$shape getTechVia] }
+                    if {$via eq "NULL"} continue
+                    set layer [[$via getBottomLayer] getName]
+                    if {$layer in {M4 M5 M6}} { dict lappend shapes [string map {M V} $layer] $box }
+                } else {
+                    set layer [[$shape getTechLayer] getName]
+                    if {$layer in {M5 M6}} { dict lappend shapes $layer $box }
+                }
+            }
+        }
+        return $shapes
+    }
+
+    # Returns the boxes of a list that overlap any box of another
+    proc touching {boxes others} {
+        set found {}
+        foreach box $boxes {
+            foreach other $others {
+                if {[overlaps $box $other]} {
+                    lappend found $box
+                    break
+                }
+            }
+        }
+        return $found
+    }
+
+    set grid [dict create]
+    foreach name {VDD VSS} {
+        set net [$block findNet $name]
+        if {$net eq "NULL"} {
+            fail straps "no $name net"
+            continue
+        }
+        dict set grid $name [supply_shapes $net]
+    }
     foreach macro $macros {
-        lassign [box_um [$macro getBBox]] x0 y0 x1 y1
-        set reach [list [expr {$x0 - $halo}] [expr {$y0 - $halo}] [expr {$x1 + $halo}] [expr {$y1 + $halo}]]
-        foreach name {VDD VSS} {
-            set net [$block findNet $name]
-            set count 0
-            if {$net ne "NULL"} {
-                foreach swire [$net getSWires] {
-                    foreach shape [$swire getWires] {
-                        if {![$shape isVia]} continue
-                        set via [$shape getBlockVia]
-                        if {$via eq "NULL" || [[$via getBottomLayer] getName] ne "M6"} continue
-                        if {[overlaps $reach [box_um $shape]]} { incr count }
+        set box [$macro getBBox]
+        set over [list [list [$box xMin] [$box yMin] [$box xMax] [$box yMax]]]
+        dict for {name shapes} $grid {
+            set pins {}
+            foreach iterm [$macro getITerms] {
+                set net [$iterm getNet]
+                if {$net eq "NULL" || [$net getName] ne $name} continue
+                foreach geometry [$iterm getGeometries] {
+                    lassign $geometry layer rect
+                    if {[$layer getName] eq "M4"} {
+                        lappend pins [list [$rect xMin] [$rect yMin] [$rect xMax] [$rect yMax]]
                     }
                 }
             }
-            expect straps {$count > 0} "[$macro getName] has $count M6 to M7 vias of $name over it"
+            set v4 [touching [touching [dict get $shapes V4] $over] $pins]
+            set m5 [touching [dict get $shapes M5] $v4]
+            set v5 [touching [touching [dict get $shapes V5] $over] $m5]
+            set m6 [touching [dict get $shapes M6] $v5]
+            set v6 [touching [dict get $shapes V6] $m6]
+            set joined [llength [touching $m6 $v6]]
+            expect straps {[llength $m6] > 0 && $joined == [llength $m6]} \
+                [format "%s: %d of its %d M6 straps of %s join M7 (%d M6 to M7 vias)" \
+                    [$macro getName] $joined [llength $m6] $name [llength $v6]]
         }
     }
 }
