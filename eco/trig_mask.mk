@@ -232,3 +232,10 @@ spares-report-file-eco2: spares-report-eco2
 	    echo; cat $(ECO2_SCRIPTS_OUT)/spares_report.txt; } > runs/spares_compact_eco2.txt
 	@echo "spares-report-file-eco2: wrote runs/spares_compact_eco2.txt"
 .PHONY: spares-report-file-eco2
+
+# The fixed layout's Gray report as a committed deliverable
+gray-report-file-eco2:
+	$(call compact_input,$(ECO2_RESULTS)/6_final.odb,gray-report-file-eco2,eco2-final)
+	@$(call eco2_make,gray-report-file,GRAY_STAGE=6_final GRAY_REPORT_FILE=runs/gray_report_compact_eco2.txt \
+	    GRAY_LAYOUT="the routed layout of the trigger-mask fix")
+.PHONY: gray-report-file-eco2
