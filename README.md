@@ -169,15 +169,18 @@ The RTL of release 1.0 is frozen at commit 82fe8e6, with the outline of
 changes it only through `eco/mute.patch`, the 1.1 GHz grade of release
 1.2 lays out that patched RTL anew in the same outline, and the compact
 derivative of release 1.3 lays it out anew in the four-channel part's slot.
+Release 1.4 changes the derivative through `eco/trig_mask.patch` and a
+metal-only fix on its routed database.
 
 Closed:
 
-- the specification (`doc/interface.rst`, with `MUTE` and both grades),
-  the plan (`doc/plan.rst`, with the ECO, the grade and the derivative), the
-  integration notes (`doc/integration.rst`) and the review table
-  (`doc/design_review.rst`, DR-1 to DR-39, with DR-25 to DR-32 from the
-  review of the grade's budgets and DR-33 to DR-39 from that of the
-  derivative's plan, made before its first placement)
+- the specification (`doc/interface.rst`, with `MUTE`, `TRIG_MASK` and
+  both grades), the plan (`doc/plan.rst`, with the ECO, the grade, the
+  derivative and its fix), the integration notes (`doc/integration.rst`)
+  and the review table (`doc/design_review.rst`, DR-1 to DR-45, with DR-25
+  to DR-32 from the review of the grade's budgets, DR-33 to DR-39 from that
+  of the derivative's plan, made before its first placement, and DR-40 to
+  DR-45 from that of the fix's plan)
 - the bit-accurate reference model and the self-checking testbench, twelve
   runs in release 1.1 (eleven in 1.0) that pass in the simulator and in
   Verilator
@@ -202,11 +205,19 @@ Closed:
   the release runs (r15 for 1.0, r19 and `runs/release_1.1.rst` for 1.1,
   r26 and `runs/release_1.2.rst` for 1.2, r33 and `runs/release_1.3.rst`
   for 1.3)
+- the trigger-mask fix of the derivative: its specification, the patched
+  RTL, model and bench (`eco/trig_mask.patch`), its plan and review
+  (DR-40 to DR-45), the functional check of the joined nets, the spare
+  connection and held-wiring route stages, its sign-off configuration with
+  the mask aim met (V4 and M5 to M7 unchanged) and every own check on its
+  layout (runs r34 to r36)
 - the project's own checks (Gray report, clock report, SLVT share, scan
   shift simulation, four-state reset simulation, the floorplan check, the
-  placed-design gate, the views check and the bench cases), each seen to
-  fail on its bad input (`make test-checks`), on all three layouts of
-  release 1.2 and on the derivative's
+  placed-design gate, the views check, the spare report, the path classes
+  and the bench cases), each seen to fail on its bad input (`make
+  test-checks`, and for the fix's net and layer checks `make
+  case-trig-mask-nets case-held-layers`), on all three layouts of release
+  1.2, on the derivative's and on the fix's
 
 Open, and known weaknesses:
 
@@ -226,11 +237,8 @@ Open, and known weaknesses:
   is, so it still misses them
 - the four-state reset simulation checks the control outputs only, so it
   does not reach `MUTE`'s reset, which the bench's `registers` and `mute`
-  runs check
-- the views of release 1.1 say in their first line that `make views` built
-  them, because that line comes from the 1.0 view script, which stays as it
-  is; `make eco-views` writes them. The grade's views say the same, and
-  `make grade-views` writes them
+  runs check; on the fix it ends with a read of `CTRL`, which shows that
+  `TRIG_MASK` is reset
 - the grade's bench runs at 0.908 ns with lanes at 3.632 ns, not at
   0.909 ns: the locked bench draws its clocks on a 1 ps step, and at
   0.909 ns it ran the core at 0.910 ns beside 3.636 ns lanes, a frequency
@@ -243,16 +251,17 @@ Open, and known weaknesses:
 - the grade's review (DR-25 to DR-32) was made after its first trial
   layout (r22), not before it; that layout was kept, since it met every
   budget the review questioned
-- CI takes 21 to 24 minutes on a clean clone, past the 20 minutes aimed at;
-  most of it is the own checks' failing cases, which build the 1.0 layout
-  and views and the derivative's floorplan
 - the derivative's first sign-off (run r30) failed IR with a drop of 111%
   at the delay RAMs, whose grid joined no M7 under band 2; the placed-design
   gate's supply check (`check_power_grid`) passed that layout, so it does
-  not see a macro grid cut off from the straps. The floorplan check now
-  counts the M6 to M7 vias over each macro, which fails on that floorplan
-  for delay RAMs 0 to 2 but passed delay RAM 3, because a core via within
-  its keep-out counts too; the sign-off IR check is what decides
+  not see a macro grid cut off from the straps. The floorplan check traces
+  each macro's own grid from its M4 pins up to its M6 straps and fails
+  unless every strap joins M7; on a rebuild of that floorplan it fails all
+  four delay RAMs (delay RAM 3 had 1 of its 8 straps joined). The failing
+  cases in CI remove vias from the good floorplan, so they fail the old
+  count too; only the rebuilt r30 floorplan, which CI cannot make, tells
+  the two apart. A macro grid with one strap unjoined now fails the check
+  even where the drop would pass
 - the derivative's hold margin is +12.9 ps at FF (a scan input path), its
   setup margin +21.1 ps (a multiplier); the two coefficient RAMs stand 2.88
   um apart at the middle of the die, inside both keep-outs, with wires only
@@ -260,8 +269,36 @@ Open, and known weaknesses:
 - the derivative's spare share is counted two ways: 1.07% of the spare
   report's design cells (35,855, logic, flops and buffers without tie
   cells) and 385 of the 36,554 placed cells
+- the fix's mask flop is a spare `DFFHQNx1` on no chain, clocked by
+  `axi_clk` in shift too, so scan does not observe it or its four gates,
+  and the pattern generator must model it (DR-41); the bench and a register
+  test in the test program cover it
+- the fix's trial route (run r34) ran once before its plan was reviewed,
+  though the review should come before the first ECO run; its layout was
+  not used, and the review changed the mapping before the first sign-off
+- the bench has one run for `trigger` and `trig_mask` together
+  (`+test=trigger,trig_mask`), because the sign-off command's design check
+  allows at most 12 runs and release 1.1 has 12; both tests run in it
+- the whole leaf net `clknet_leaf_10_axi_clk_root_out` was routed again to
+  add the mask flop, so its 21 flops' clock arrival moved (the `axi_clk`
+  mean by 0.1 ps)
 
 ## Hand-off
+
+Release 1.4, the trigger-mask fix of the compact derivative (the LEF and
+the masks from V4 up are release 1.3's):
+
+| View | File | Make target |
+|---|---|---|
+| GDS, DEF | `build/eco2/final/mbrc.gds`, `build/eco2/final/mbrc.def` | `make eco2-final` |
+| LEF abstract | `build/eco2/views/mbrc.lef` | `make eco2-views` |
+| Liberty, SS and FF | `build/eco2/views/mbrc_slow.lib`, `build/eco2/views/mbrc_fast.lib` | `make eco2-views` |
+| Netlist | `build/eco2/views/mbrc.v` | `make eco2-views` |
+| SPEF | `build/eco2/views/mbrc.spef` | `make eco2-views` |
+| Constraints, func and shift | `build/eco2/views/mbrc_func.sdc`, `build/eco2/views/mbrc_shift.sdc` | `make eco2-views` |
+| RTL, model and bench with `TRIG_MASK` | `build/eco2/src/` (from `eco/mute.patch` and `eco/trig_mask.patch`) | `make eco2-source` |
+| Gray report | `runs/gray_report_compact_eco2.txt` | `make gray-report-file-eco2 GRAY_RUN=...` |
+| Spare cell report | `runs/spares_compact_eco2.txt` | `make spares-report-file-eco2 SPARES_RUN=...` |
 
 Release 1.3, the compact derivative:
 
@@ -343,7 +380,7 @@ ab8c51a); the derivative's steps took it past the 20 minutes aimed at
 | `make cts route eco final` | clock trees, routing, the timing ECO, GDS and final DEF |
 | `make views views-check` | hand-off views in `build/views/`, and their check against the flat block |
 | `make path-classes` | worst setup and hold paths by class, each mode and corner |
-| `make signoff` | rebuilds 1.0 to GDS and the views and signs it off with the own checks, then applies the ECO and does the same for 1.1, then builds the 1.1 GHz grade and the compact derivative and does the same for each |
+| `make signoff` | rebuilds 1.0 to GDS and the views and signs it off with the own checks, then applies the ECO and does the same for 1.1, then builds the 1.1 GHz grade and does the same; beside them, in a second stream, builds the compact derivative and its trigger-mask fix and does the same for each; the sign-off command runs for one configuration at a time |
 | `make gray-report clock-report vt-share scan-sim reset-x` | the own checks on the 1.0 layout |
 | `make eco-source eco-synth` | the patched copy of the sources and its synthesis (equivalence reference) |
 | `make eco-layout eco-final eco-views` | the ECO on the routed 1.0 database, its GDS and DEF, and its views |
@@ -361,6 +398,12 @@ ab8c51a); the derivative's steps took it past the 20 minutes aimed at
 | `make signoff-run-compact` | the sign-off command on the derivative's configuration |
 | `make check-floorplan-compact gray-report-compact clock-report-compact vt-share-compact scan-sim-compact reset-x-compact views-check-compact path-classes-compact spares-report-compact` | the own checks on the derivative's layout |
 | `make compact-image` | the derivative's layout picture |
+| `make eco2-source eco2-synth eco2-bench` | the fix's patched copy of the sources, its synthesis (equivalence reference) and its sign-off on the sources (lock, design, bench, coverage, mutants) |
+| `make eco2-patch eco2-route eco2-final eco2-views` | the fix on the derivative's routed database: the net check and the spare connections, the held-wiring route of the changed nets, the GDS and DEF, and the views in `build/eco2/` |
+| `make signoff-run-eco2` | the sign-off command on the fix's configuration |
+| `make check-floorplan-eco2 gray-report-eco2 clock-report-eco2 vt-share-eco2 scan-sim-eco2 reset-x-eco2 views-check-eco2 path-classes-eco2 spares-report-eco2` | the own checks on the fix's layout |
+| `make case-trig-mask-nets case-held-layers` | the fix's net and layer checks on their failing cases (they need the derivative's final DEF) |
+| `make eco2-image` | the layout picture with the fix's cells and wires marked |
 
 A stage is redone only when the content of its inputs changes. Make
 `build/` a link to a folder under `/var/cache` to keep results outside the
