@@ -352,20 +352,20 @@ power and what rests on estimates.
 
 The test command is `make ci`, which `.ci/run` calls. It runs the sign-off
 checks that need only the sources (lock, design, bench, coverage, mutants),
-the patched copy's bench on the ECO configuration and on the grade's
-configuration at its clocks (lock, design, bench each), the own checks on
+the patched copies' benches on the ECO configuration, on the grade's
+configuration at its clocks (lock, design, bench each) and on the fix's
+configuration (lock, design, bench, coverage, mutants), the own checks on
 their failing cases, the 1.0 flow through placement, the placed-design
 gate, the placed timing report, the floorplan and scan check, the early
-sign-off and the equivalence check, then the grade's and the compact
+sign-off and the equivalence check, and the grade's and the compact
 derivative's flows through placement, each with its placed-design gate and
-its early sign-off, and ends with a count of passed and failed steps. The
-own checks' failing cases include those of the derivative (its floorplan
-check on a mirrored delay RAM and on a grid without M6 to M7 vias, and the
-spare cell report on an incomplete group), which build the derivative's
-floorplan. On a clean clone of commit ab1c90e with an empty HOME it took
-21.2 minutes, with 14 steps passed and none failed (23.5 minutes at
-ab8c51a); the derivative's steps took it past the 20 minutes aimed at
-(16.6 minutes at 0cbbdab, before them).
+its early sign-off. It ends with a count of passed and failed steps. The
+source checks run in the background while the flows run in two streams
+beside them, each at the flow's pinned 8 threads, the 1.0 flow with its
+checks, views and failing cases in one and the derivative's and the grade's
+in the other; no stage is built by two streams. On a clean clone of commit
+8cab2f0 with an empty HOME it took 11.0 minutes, with 15 steps passed and
+none failed (20.4 minutes at f3e6516, with the steps one after another).
 
 | Command | What it does |
 |---|---|
