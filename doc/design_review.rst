@@ -32,7 +32,7 @@ the checks of the ECO rows in that of release 1.1 (run r19, commit
 ``make signoff`` from a clean checkout of release 1.2 (run r26, commit
 6bb44cd), and those of the compact derivative's rows in run r31 and in
 ``make signoff`` from a clean checkout of release 1.3 (run r33, commit
-e1ef2fb).
+e1ef2fb).  The checks of the fix's rows passed in run r36.
 
 .. list-table::
    :header-rows: 1
