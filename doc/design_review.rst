@@ -506,8 +506,9 @@ e1ef2fb).  The checks of the fix's rows passed in run r36.
        routing.
      - minor
      - The script requires the register reset's synchronizer
-       (``u_axi_reset``), and ``eco/trig_mask_nets.py`` evaluates every joined
-       net of the released netlist over all its input values against the
-       plan's function before the fix is made.
+       (``u_axi_reset``), and ``eco/trig_mask_nets.py`` evaluates the joined
+       logic nets and the D inputs of the registers whose QN outputs are
+       joined over all their input values against the plan's functions
+       before the fix is made.
      - ``make eco2-patch`` (net functions), ``make case-trig-mask-nets``,
        sign-off's equivalence checks on the fixed layout.

@@ -1624,9 +1624,13 @@ register or an input of the gate that drives such a pin, and prints what
 it found.  The decode net and the reset copy are named, and the reset copy
 is checked to come from the register reset synchronizer
 (``u_axi_reset``) through an even number of inverters.  Before the fix is
-made, ``eco/trig_mask_nets.py`` evaluates every named net of the released
-netlist over all values of its inputs, with the cells' Liberty functions,
-and compares it with the function that the plan gives it.
+made, ``eco/trig_mask_nets.py`` evaluates the load enable, the reset copy,
+the inverted answer strobe and the decode net, and the D inputs of the
+strobe, data and address registers (so that their QN outputs are those
+registers inverted), over all values of their inputs with the cells'
+Liberty functions, and compares each with the function that the plan
+gives it.  The two D-pin nets and the trigger input are taken by pin and
+need no such check.
 
 .. list-table::
    :header-rows: 1

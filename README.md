@@ -107,8 +107,9 @@ and later by the new one (`doc/interface.rst`, trigger mask). Releases 1.0
 to 1.3 read the bit as 0 and ignore writes to it. The fix was made as after
 hand-off, with only the metal masks free to change: the RTL, model and
 bench changes are `eco/trig_mask.patch`, applied after `eco/mute.patch` to
-a copy in `build/eco2/src`; `eco/trig_mask_nets.py` checks the function of
-every released net that the fix joins; `eco/trig_mask_eco.tcl` connects 12
+a copy in `build/eco2/src`; `eco/trig_mask_nets.py` checks the functions of
+the released nets that the fix joins, and of the registers whose outputs it
+joins; `eco/trig_mask_eco.tcl` connects 12
 spare cells of groups 17, 24 and 30 on release 1.3's routed database (no
 cell added, removed, moved or resized, no fill touched); and
 `eco/held_wiring.py` with `eco/held_route.tcl` routes the 27 changed nets
