@@ -1,7 +1,8 @@
 #!/usr/bin/env python3
 # Functions of the released nets that the trigger-mask fix joins
-"""Evaluate each net that the fix joins over every value of its inputs, with
-the cells' Liberty functions, and compare it with the plan's function.
+"""Evaluate the logic nets that the fix joins, and the D inputs of the
+registers whose QN outputs it joins, over every value of their inputs, with
+the cells' Liberty functions, and compare each with the plan's function.
 
 trig_mask_nets.py DEF LIBERTY...
 
@@ -144,4 +145,4 @@ check("decode of words 1, 8 to 11 and 24 to 31", "_09090_", lambda v: word(v, "a
 
 if failures:
     sys.exit(f"trig_mask_nets: FAIL, {failures} nets differ from the plan")
-print("trig_mask_nets: PASS, every net that the fix joins has the plan's function")
+print("trig_mask_nets: PASS, every net checked has the plan's function")
