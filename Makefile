@@ -455,7 +455,8 @@ case-reset-x:
 # The derivative and its fix build in a second stream beside 1.0, 1.1 and
 # the grade, each stream at the flow's pinned 8 threads, after the patched
 # copies are made once, so that no two steps write one stage. The sign-off
-# command runs for one configuration at a time, under a lock. Every step
+# command runs for one configuration at a time, under a lock, and the
+# derivative's waits for 1.1's final DEF, which its frozen check reads. Every step
 # runs; the summary counts the steps of each configuration and the target
 # fails on any miss.
 SIGNOFF_STEPS = signoff-run check-floorplan gray-report clock-report vt-share scan-sim reset-x views-check
@@ -483,6 +484,10 @@ define signoff_stream
 	    for step in $$steps; do \
 	        echo "=== signoff $$configuration step $$step"; \
 	        lock=""; case $$step in signoff-run*) lock="flock $(SIGNOFF_LOGS)/signoff.lock";; esac; \
+	        case $$step in signoff-run-compact) waited=0; \
+	            while ! grep -q "^step eco1 eco-final " $(SIGNOFF_LOGS)/steps.txt 2> /dev/null && [ $$waited -lt 14400 ]; do \
+	                sleep 10; waited=$$((waited + 10)); done;; \
+	        esac; \
 	        if $$lock $(MAKE) --no-print-directory $$step; then echo "step $$configuration $$step pass" >> $(2); \
 	        else echo "step $$configuration $$step fail" >> $(2); fi; \
 	    done; \
