@@ -45,6 +45,7 @@ Runs
    r34_eco2_trial
    r35_eco2_signoff
    r36_eco2_signoff_record
+   r37_release_attempt
    release_1.3
    views_check
    scheduled_skew

@@ -37,3 +37,4 @@ r33_make_signoff,e1ef2fb,make signoff from a clean checkout for 1.0 and 1.1 and 
 r34_eco2_trial,02bc35f,trigger-mask fix: trial of the connection and held-wiring route before the review,,,,0,,36554,14329.7,26 nets routed on M1 to M4 with 41107 nets held; not signed off; came before the plan's review
 r35_eco2_signoff,36751c7,trigger-mask fix: first layout after the review and whole sign-off,21.1,0,12.9,0,0,36554,14329.7,SIGNOFF FAIL on record only (no row in runs/signoff.csv); 12 spares; 27 nets rerouted; 0 cells added removed moved resized; V4 and M5 to M7 unchanged
 r36_eco2_signoff_record,d5dc732,trigger-mask fix: whole sign-off with --record and every own check,21.1,0,12.9,0,0,36554,14329.7,SIGNOFF PASS mbrc_compact_eco2 (29); IR 1.89%; power 69.57 mW; axi_clk 571 sinks; every own script passes
+r37_release_attempt,27f1c22,make signoff from a clean checkout (first release run of 1.4),,,,,,,,stopped after 50 minutes: the derivative's sign-off failed frozen (release 1.1's DEF not yet built by the other stream); 1.0 8 of 8 steps passed; fixed in e013c20
