@@ -34,7 +34,7 @@ with 1.0 takes 1.1 in its place.
 ``make eco-final`` writes the GDS and DEF of release 1.1 into
 ``build/eco1/final/``, and ``make eco-views`` writes its views into
 ``build/eco1/views/``, with the same file names as those of release 1.0
-below.  Their first line names the commit that built them.
+below.  Their first line names the commit and the make target that built them.
 
 The figures of release 1.1 (run r19) equal those of this document but for
 the following.
