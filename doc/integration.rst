@@ -253,7 +253,8 @@ orientation, the fill, the pins and the outline are release 1.3's, and so
 are every shape on V4, M5, V5, M6, V6 and M7 (sign-off's frozen check
 against 1.3's final DEF).  Only M1 to M4 and V1 to V3 change, so the base
 masks and the upper metal masks of release 1.3 stay in use.  A chip
-floorplanned with 1.3 takes 1.4 in its place: the LEF is 1.3's.
+floorplanned with 1.3 takes 1.4 in its place: the LEF has 1.3's pins,
+shapes and obstructions, with the supply pins' entries first (run r38).
 
 The fix uses 12 spare cells in three groups and routes 27 nets again:
 

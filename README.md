@@ -287,8 +287,9 @@ Open, and known weaknesses:
 
 ## Hand-off
 
-Release 1.4, the trigger-mask fix of the compact derivative (the LEF and
-the masks from V4 up are release 1.3's):
+Release 1.4, the trigger-mask fix of the compact derivative (the masks
+from V4 up are release 1.3's, and the LEF has 1.3's pins, shapes and
+obstructions, with the supply pins listed first):
 
 | View | File | Make target |
 |---|---|---|
