@@ -504,11 +504,17 @@ signoff:
 	wait $$compact_job; \
 	echo "=== signoff: the compact derivative and its fix, from $(SIGNOFF_LOGS)/compact.log"; \
 	cat $(SIGNOFF_LOGS)/compact.log; \
-	cat $(SIGNOFF_LOGS)/compact_steps.txt >> $(SIGNOFF_LOGS)/steps.txt 2> /dev/null; \
-	passed=0; failed=0; failures=""; \
+	cat $(SIGNOFF_LOGS)/compact_steps.txt >> $(SIGNOFF_LOGS)/steps.txt 2> /dev/null || true; \
+	$(MAKE) --no-print-directory signoff-summary
+
+# Counts the steps of each configuration that make signoff wrote, and fails
+# unless every step ran and passed
+signoff-summary:
+	@test -f $(SIGNOFF_LOGS)/steps.txt || { echo "signoff: FAIL, no $(SIGNOFF_LOGS)/steps.txt"; exit 1; }
+	@passed=0; failed=0; \
 	for configuration in 1.0 eco1 1100mhz compact eco2; do \
-	    step_passed=$$(grep -c "^step $$configuration .* pass$$" $(SIGNOFF_LOGS)/steps.txt); \
-	    step_failed=$$(grep -c "^step $$configuration .* fail$$" $(SIGNOFF_LOGS)/steps.txt); \
+	    step_passed=$$(grep -c "^step $$configuration .* pass$$" $(SIGNOFF_LOGS)/steps.txt || true); \
+	    step_failed=$$(grep -c "^step $$configuration .* fail$$" $(SIGNOFF_LOGS)/steps.txt || true); \
 	    echo "=== signoff $$configuration: $$step_passed passed, $$step_failed failed"; \
 	    passed=$$((passed + step_passed)); failed=$$((failed + step_failed)); \
 	done; \
@@ -518,7 +524,7 @@ signoff:
 	expected=$$(echo $(SIGNOFF_STEPS) $(SIGNOFF_ECO_STEPS) $(SIGNOFF_GRADE_STEPS) $(SIGNOFF_COMPACT_STEPS) $(SIGNOFF_ECO2_STEPS) | wc -w); \
 	if [ $$((passed + failed)) -ne $$expected ]; then echo "signoff: FAIL, $$((passed + failed)) of $$expected steps ran"; exit 1; fi; \
 	test $$failed -eq 0
-.PHONY: signoff signoff-run
+.PHONY: signoff signoff-run signoff-summary
 
 # Placed design gate: constraints that match nothing, unconstrained
 # endpoints, illegal placement of cells or macros, unconnected supplies
