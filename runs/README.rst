@@ -46,6 +46,7 @@ Runs
    r35_eco2_signoff
    r36_eco2_signoff_record
    r37_release_attempt
+   r38_release_summary_failure
    release_1.3
    views_check
    scheduled_skew
