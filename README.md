@@ -39,7 +39,7 @@ Releases are named by the commit that they were built and signed off from.
 | 1.1 | 0cf4df8 | 1.0 with the `MUTE` register, as a functional ECO on the routed 1.0 database | SIGNOFF PASS on both configurations and every own check on each layout, run r19; the release run of the ECO configuration passed (`runs/release_1.1.rst`) |
 | 1.2 | 6bb44cd | 1.0 and 1.1 unchanged, and the 1.1 GHz grade `mbrc_1100mhz`: 1.1's RTL laid out anew at 0.909 ns | SIGNOFF PASS on all three configurations and every own check on each layout, run r26; the release run of the grade passed (`runs/release_1.2.rst`) |
 | 1.3 | e1ef2fb | 1.0, 1.1 and the grade unchanged, and the compact derivative `mbrc_compact`: 1.1's RTL laid out anew in the four-channel part's slot, with spare cells | SIGNOFF PASS on all four configurations and every own check on each layout, run r33; the release run of the derivative passed (`runs/release_1.3.rst`) |
-| 1.4 | not yet released | 1.0 to 1.3 unchanged, and the trigger-mask fix `mbrc_compact_eco2` of the derivative, on metal only from its spare cells | SIGNOFF PASS on the fix and every own check on its layout, run r36; the first release run (r37) stopped on a race between the two streams of `make signoff`, fixed in e013c20; the release run from a clean checkout of that commit is not yet recorded |
+| 1.4 | not yet released | 1.0 to 1.3 unchanged, and the trigger-mask fix `mbrc_compact_eco2` of the derivative, on metal only from its spare cells | SIGNOFF PASS on the fix and every own check on its layout, run r36; in the release run from a clean checkout of e013c20 (r38) all 59 steps passed and SIGNOFF PASS came on all five configurations, with every released DEF md5, but `make signoff` failed in its summary (fixed in 1a2d012); the release run of 1a2d012 (r39) is not yet recorded |
 
 Release 1.1 adds the `MUTE` register at offset 0x14 (RW, reset 0, bit *k*
 mutes band *k*), which the synthesis filter's calibration uses to measure
