@@ -32,7 +32,8 @@ the checks of the ECO rows in that of release 1.1 (run r19, commit
 ``make signoff`` from a clean checkout of release 1.2 (run r26, commit
 6bb44cd), and those of the compact derivative's rows in run r31 and in
 ``make signoff`` from a clean checkout of release 1.3 (run r33, commit
-e1ef2fb).  The checks of the fix's rows passed in run r36.
+e1ef2fb).  The checks of the fix's rows passed in run r36 and in ``make
+signoff`` from a clean checkout of release 1.4 (run r39, commit 1a2d012).
 
 .. list-table::
    :header-rows: 1

@@ -287,7 +287,7 @@ and triggers with the mask set and cleared.
 
 ``make eco2-final`` writes the GDS and DEF into ``build/eco2/final/`` and
 ``make eco2-views`` the views into ``build/eco2/views/``, with the same file
-names as release 1.0's.  Its figures (run r36) equal the derivative's
+names as release 1.0's.  Its figures (runs r36 and r39) equal the derivative's
 in the table above to 0.1 ps and 0.01%, but for the ``axi_clk`` mean after
 ``core_clk`` at SS, 17.2 ps.
 

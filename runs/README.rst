@@ -42,12 +42,14 @@ Runs
    r31_compact_signoff
    r32_rebuild_released
    r33_make_signoff
+   release_1.3
    r34_eco2_trial
    r35_eco2_signoff
    r36_eco2_signoff_record
    r37_release_attempt
    r38_release_summary_failure
-   release_1.3
+   r39_make_signoff
+   release_1.4
    views_check
    scheduled_skew
    rtl_freeze
