@@ -39,7 +39,7 @@ Releases are named by the commit that they were built and signed off from.
 | 1.1 | 0cf4df8 | 1.0 with the `MUTE` register, as a functional ECO on the routed 1.0 database | SIGNOFF PASS on both configurations and every own check on each layout, run r19; the release run of the ECO configuration passed (`runs/release_1.1.rst`) |
 | 1.2 | 6bb44cd | 1.0 and 1.1 unchanged, and the 1.1 GHz grade `mbrc_1100mhz`: 1.1's RTL laid out anew at 0.909 ns | SIGNOFF PASS on all three configurations and every own check on each layout, run r26; the release run of the grade passed (`runs/release_1.2.rst`) |
 | 1.3 | e1ef2fb | 1.0, 1.1 and the grade unchanged, and the compact derivative `mbrc_compact`: 1.1's RTL laid out anew in the four-channel part's slot, with spare cells | SIGNOFF PASS on all four configurations and every own check on each layout, run r33; the release run of the derivative passed (`runs/release_1.3.rst`) |
-| 1.4 | not yet released | 1.0 to 1.3 unchanged, and the trigger-mask fix `mbrc_compact_eco2` of the derivative, on metal only from its spare cells | SIGNOFF PASS on the fix and every own check on its layout, run r36; in the release run from a clean checkout of e013c20 (r38) all 59 steps passed and SIGNOFF PASS came on all five configurations, with every released DEF md5, but `make signoff` failed in its summary (fixed in 1a2d012); the release run of 1a2d012 (r39) is not yet recorded |
+| 1.4 | 1a2d012 | 1.0 to 1.3 unchanged, and the trigger-mask fix `mbrc_compact_eco2` of the derivative, on metal only from its spare cells | SIGNOFF PASS on all five configurations and every own check on each layout, run r39; the release run of the fix passed (`runs/release_1.4.rst`) |
 
 Release 1.1 adds the `MUTE` register at offset 0x14 (RW, reset 0, bit *k*
 mutes band *k*), which the synthesis filter's calibration uses to measure
@@ -125,7 +125,7 @@ most 54 nets rerouted).
 
 ## Targets and results
 
-| Target (specification) | Limit | 1.0 (r15, 174d91f) | 1.1 (r19, 0cf4df8) | 1.1 GHz grade (r26, 6bb44cd) | Compact derivative (r33, e1ef2fb) | Trigger-mask fix (r36, d5dc732) |
+| Target (specification) | Limit | 1.0 (r15, 174d91f) | 1.1 (r19, 0cf4df8) | 1.1 GHz grade (r26, 6bb44cd) | Compact derivative (r33, e1ef2fb) | Trigger-mask fix (r39, 1a2d012) |
 |---|---|---|---|---|---|---|
 | Clocks: core, axi, lanes | - | 1.0, 2.0, 4.0 ns | 1.0, 2.0, 4.0 ns | 0.909, 1.818, 3.636 ns | 1.0, 2.0, 4.0 ns | 1.0, 2.0, 4.0 ns |
 | Setup, func and shift, SS | met | +24.2 ps func, +354.1 ps shift | +24.2 ps func, +354.0 ps shift | +18.3 ps func, +405.0 ps shift | +21.1 ps func, +602.0 ps shift | +21.1 ps func, +602.0 ps shift; the fix's paths +181.9 ps |
@@ -152,8 +152,10 @@ most 54 nets rerouted).
 
 Each figure comes from the record of its run in `runs/`. The 1.1 column
 is that of the ECO configuration in run r19, the grade's column that of
-`mbrc_1100mhz` in run r26, and the derivative's that of `mbrc_compact` in
-run r33, whose layout and figures equal run r31's. The grade's limits are the specification's at the
+`mbrc_1100mhz` in run r26, the derivative's that of `mbrc_compact` in
+run r33, whose layout and figures equal run r31's, and the fix's that of
+`mbrc_compact_eco2` in run r39, whose layout and figures equal run r36's;
+the fix's own paths come from the path classes of run r36. The grade's limits are the specification's at the
 faster clocks, with the macro power for IR drop scaled by 1.1. Its bench
 runs at 0.908 ns and not at 0.909 ns, because the bench draws its clocks on
 a 1 ps step (run r22). Power and IR drop were taken at the typical corner
@@ -203,10 +205,11 @@ Closed:
   grade-final` rebuilt the released DEFs with the scripts of this work and
   gave the same md5s (1.0 c2fd968d, its database cc12e776, 1.1 313403e7,
   grade cbb7f2d9; run r32, and again from the clean checkout in run r33)
-- `make signoff` from a clean checkout for all four configurations, and
-  the release runs (r15 for 1.0, r19 and `runs/release_1.1.rst` for 1.1,
-  r26 and `runs/release_1.2.rst` for 1.2, r33 and `runs/release_1.3.rst`
-  for 1.3)
+- `make signoff` from a clean checkout for all five configurations (run
+  r39, 59 of 59 steps, 93 minutes, every final DEF with its released md5),
+  and the release runs (r15 for 1.0, r19 and `runs/release_1.1.rst` for
+  1.1, r26 and `runs/release_1.2.rst` for 1.2, r33 and
+  `runs/release_1.3.rst` for 1.3, r39 and `runs/release_1.4.rst` for 1.4)
 - the trigger-mask fix of the derivative: its specification, the patched
   RTL, model and bench (`eco/trig_mask.patch`), its plan and review
   (DR-40 to DR-45), the functional check of the joined nets, the spare
@@ -226,8 +229,8 @@ Open, and known weaknesses:
 - the design is smaller than the planned 48,000 instances, because FD_TAPS
   is already 6; no logic was added to reach the size
 - the rtl check proves all but 1,266 of 21,906 compare points of release
-  1.1 (1,262 of 21,894 in 1.0), and runs those, inside the multipliers, for
-  20,000 random cycles
+  1.1 (1,262 of 21,894 in 1.0, 1,264 of 21,909 in the fix), and runs those,
+  inside the multipliers, for 20,000 random cycles
 - the macros' timing and power are estimates, and the kit has no LVS deck
   beyond tracing metal to the cells' pins
 - the Liberty models' clock-to-output arcs carry no derate, so the chip must
@@ -275,6 +278,10 @@ Open, and known weaknesses:
   `axi_clk` in shift too, so scan does not observe it or its four gates,
   and the pattern generator must model it (DR-41); the bench and a register
   test in the test program cover it
+- two release runs of 1.4 came before the one that passed: r37 stopped on
+  a race between the two streams of `make signoff` (the derivative's
+  sign-off before 1.1's DEF existed), and in r38 every step passed but the
+  target's count failed; both are fixed and recorded
 - the fix's trial route (run r34) ran once before its plan was reviewed,
   though the review should come before the first ECO run; its layout was
   not used, and the review changed the mapping before the first sign-off
@@ -284,6 +291,17 @@ Open, and known weaknesses:
 - the whole leaf net `clknet_leaf_10_axi_clk_root_out` was routed again to
   add the mask flop, so its 21 flops' clock arrival moved (the `axi_clk`
   mean by 0.1 ps)
+- the sign-off command's mutant draw on the fix's copy put no mutant on the
+  trigger gate and two on the `TRIG_MASK` write, which the `registers` and
+  `mute` runs caught; that the `trig_mask` test catches faults of the mask
+  rests on its two failing cases and on faults tried by hand during its
+  writing (DR-42)
+- the `trig_mask` test sends no trigger around an `axi_rst_n` (the
+  specification gives no edge there, since the register reset also stops
+  the stream) and no `CTRL` write during a core reset
+- the fix's net and layer checks (`make case-trig-mask-nets
+  case-held-layers`) need the derivative's final DEF, so they run in `make
+  signoff` and not in CI
 
 ## Hand-off
 
