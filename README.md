@@ -386,7 +386,8 @@ beside them, each at the flow's pinned 8 threads, the 1.0 flow with its
 checks, views and failing cases in one and the derivative's and the grade's
 in the other; no stage is built by two streams. On a clean clone of commit
 8cab2f0 with an empty HOME it took 11.0 minutes, with 15 steps passed and
-none failed (20.4 minutes at f3e6516, with the steps one after another).
+none failed, and 11.5 minutes at 7b7142f (20.4 minutes at f3e6516, with
+the steps one after another).
 
 | Command | What it does |
 |---|---|
