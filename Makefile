@@ -558,3 +558,4 @@ include grade/grade.mk
 include compact/compact_checks.mk
 include compact/spares.mk
 include compact/compact.mk
+include lp/lp.mk
