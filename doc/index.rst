@@ -15,4 +15,6 @@ macros, and the ASIC carries two copies.
    interface
    plan
    integration
+   releases
+   handoff
    design_review

@@ -150,3 +150,6 @@ What the release leaves as estimates or open
 * The design has 37,843 placed cells in the grade against the planned
   48,000, because FD_TAPS is already at its largest accepted value of 6.
 * The four-state reset simulation checks the eight control outputs only.
+* The grade's review (DR-25 to DR-32) was made after its first trial layout
+  (r22), not before it.  That layout was kept, since it met every budget
+  that the review questioned.

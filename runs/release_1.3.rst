@@ -98,3 +98,21 @@ compact-views`` runs on the derivative's database.
 
 Not run for this release: a chip-level check of the derivative's views in
 the four-channel part, which is the chip's.
+
+What the release leaves as estimates or open
+--------------------------------------------
+
+* The derivative's first sign-off (run r30) failed IR with a drop of 111%
+  at the delay RAMs, whose grid joined no M7 under band 2.  The
+  placed-design gate's supply check passed that layout, so the floorplan
+  check now traces each macro's own grid from its M4 pins up to its M6
+  straps and fails unless every strap joins M7.  The failing cases in CI
+  remove vias from the good floorplan, and only the rebuilt r30 floorplan,
+  which CI cannot make, tells the new count from the old one.
+* The hold margin is +12.9 ps at FF (a scan input path) and the setup
+  margin +21.1 ps (a multiplier).  The two coefficient RAMs stand 2.88 um
+  apart at the middle of the die, inside both keep-outs, with wires only
+  between them.
+* The spare share is counted two ways: 1.07% of the spare report's design
+  cells (35,855, logic, flops and buffers without tie cells) and 385 of the
+  36,554 placed cells.

@@ -102,3 +102,35 @@ derivative's sign-off found no 1.1 DEF yet (a race between the two
 streams), and in run r38 every step passed but the target failed in its
 count.  Not run for this release: a chip-level check of the fix's views in
 the four-channel part, which is the chip's.
+
+What the release leaves as estimates or open
+--------------------------------------------
+
+* The rtl check proves all but 1,264 of 21,909 compare points of the fix.
+  Those, inside the multipliers, rest on 20,000 random cycles.
+* The mask flop is a spare ``DFFHQNx1`` on no chain, clocked by ``axi_clk``
+  in shift too, so scan does not observe it or its four gates, and the
+  pattern generator must model it (DR-41).  The bench and a register test
+  in the test program cover it.
+* The four-state reset simulation checks the control outputs only.  On the
+  fix it ends with a read of ``CTRL``, which shows that ``TRIG_MASK`` is
+  reset.
+* The whole leaf net ``clknet_leaf_10_axi_clk_root_out`` was routed again to
+  add the mask flop, so its 21 flops' clock arrival moved (the ``axi_clk``
+  mean by 0.1 ps).
+* The bench has one run for ``trigger`` and ``trig_mask`` together
+  (``+test=trigger,trig_mask``), because the sign-off command's design
+  check allows at most 12 runs and release 1.1 has 12.
+* The sign-off command's mutant draw put no mutant on the trigger gate and
+  two on the ``TRIG_MASK`` write, which the ``registers`` and ``mute`` runs
+  caught.  That the ``trig_mask`` test catches faults of the mask rests on
+  its two failing cases and on faults tried by hand during its writing
+  (DR-42).
+* The ``trig_mask`` test sends no trigger around an ``axi_rst_n`` and no
+  ``CTRL`` write during a core reset.
+* The trial route (run r34) ran once before the plan was reviewed.  Its
+  layout was not used, and the review changed the mapping before the first
+  sign-off.
+* The net and layer checks (``make case-trig-mask-nets case-held-layers``)
+  need the derivative's final DEF, so they run in ``make signoff`` and not
+  in CI.

@@ -1,0 +1,464 @@
+Mantova-BRC releases
+====================
+
+Mantova-BRC is built flat as the level ``mbrc`` in ASAP7, with ten SRAM
+macros and an AXI4-Lite register port.  Release 1.0 is the block as
+specified.  Each later release keeps the earlier ones as they were and adds
+one configuration: a functional ECO, a faster grade, a compact derivative
+for a smaller slot, and a metal-only fix of that derivative.  Releases are
+named by the commit that they were built and signed off from, and each has
+the record of its release run in ``runs/``.
+
+.. list-table::
+   :header-rows: 1
+
+   * - Release
+     - Commit
+     - Contents
+     - Sign-off
+   * - 1.0
+     - 174d91f
+     - the block as specified (``mbrc``)
+     - SIGNOFF PASS and every own check, run r15 (``runs/release_1.0.rst``)
+   * - 1.1
+     - 0cf4df8
+     - 1.0 with the ``MUTE`` register, as a functional ECO on the routed 1.0
+       database (``mbrc_eco1``)
+     - SIGNOFF PASS on both configurations and every own check on each
+       layout, run r19; the release run of the ECO configuration passed
+       (``runs/release_1.1.rst``)
+   * - 1.2
+     - 6bb44cd
+     - 1.0 and 1.1 unchanged, and the 1.1 GHz grade ``mbrc_1100mhz``: 1.1's
+       RTL laid out anew at 0.909 ns
+     - SIGNOFF PASS on all three configurations and every own check on each
+       layout, run r26; the release run of the grade passed
+       (``runs/release_1.2.rst``)
+   * - 1.3
+     - e1ef2fb
+     - 1.0, 1.1 and the grade unchanged, and the compact derivative
+       ``mbrc_compact``: 1.1's RTL laid out anew in the four-channel part's
+       slot, with spare cells
+     - SIGNOFF PASS on all four configurations and every own check on each
+       layout, run r33; the release run of the derivative passed
+       (``runs/release_1.3.rst``)
+   * - 1.4
+     - 1a2d012
+     - 1.0 to 1.3 unchanged, and the trigger-mask fix ``mbrc_compact_eco2``
+       of the derivative, on metal only from its spare cells
+     - SIGNOFF PASS on all five configurations and every own check on each
+       layout, run r39; the release run of the fix passed
+       (``runs/release_1.4.rst``)
+
+The views of each release, and the make targets that build them, are listed
+in :doc:`handoff`.  The integration notes (:doc:`integration`) give the
+figures that a chip needs for each of them.
+
+Release 1.0
+-----------
+
+Release 1.0 is commit 174d91f, signed off in run r15.  Its RTL is frozen at
+commit 82fe8e6, with the outline of 173.340 x 115.560 um (20,031.2 um2)
+that 50% utilization gave.  Release 1.1 changes it only through
+``eco/mute.patch``, the 1.1 GHz grade of release 1.2 lays out that patched
+RTL anew in the same outline, and the compact derivative of release 1.3
+lays it out anew in the four-channel part's slot.  Release 1.4 changes the
+derivative through ``eco/trig_mask.patch`` and a metal-only fix on its
+routed database.
+
+.. figure:: images/layout.png
+   :alt: Routed layout of release 1.0
+
+   Routed layout of release 1.0 (run r15)
+
+The picture shows the four register files at the west edge, the delay RAMs
+in the next column and the two coefficient RAMs at the middle.  The three
+reserved M7 bands are the wide gaps between the vertical M7 supply straps,
+one east of the register files and two in the east third.
+
+Release 1.1
+-----------
+
+Release 1.1 is commit 0cf4df8, signed off in run r19.  It adds the ``MUTE``
+register at offset 0x14 (RW, reset 0, bit *k* mutes band *k*), which the
+synthesis filter's calibration uses to measure each band alone.  A muted
+band's samples leave with I, Q and the saturation bit at 0, while their
+tags, sample order and ``out_valid`` are as without the mute.  A write
+takes effect at the ``core_clk`` edge that follows the ``axi_clk`` edge at
+which ``s_axi_bvalid`` rises for it (:doc:`interface`, band mute).
+Throughput stays at 2.000 samples per cycle and the latency at 20 cycles.
+
+The change was made as a chip team changes a block after hand-off.  The ECO
+left the 1.0 sources (``rtl/``, ``tb/``, ``model/``, ``constraints/``,
+``flow/``) unchanged, so ``make final`` still rebuilds the 1.0 database.
+The RTL, model and bench changes are the patch ``eco/mute.patch``, which
+the build applies to a copy in ``build/eco1/src``.  The ECO script
+``eco/mute_eco.tcl`` adds the cells that the patched RTL needs to the routed
+1.0 database, found by name: the four register flops as scan flops on the
+``axi_clk`` chain, the register slave's decode, and gates on the output
+register's inputs, where the path classes leave the most margin (+710.7 ps
+at SS).  It places them in free sites without moving a 1.0 cell, reroutes
+only the nets it touched, refills the rows and writes the DEF, GDS and
+views.  The patched RTL is synthesized only as the reference of the
+equivalence checks.  Its configuration is ``signoff/mbrc_eco1.toml``, with
+the same limits, a ``[frozen]`` table from the 1.0 final DEF and the ECO's
+own goals.
+
+.. figure:: images/eco1_layout.png
+   :alt: Routed layout of release 1.1 with the ECO cells marked
+
+   Release 1.1 on the 1.0 layout, with the 109 ECO cells in red (run r17)
+
+Release 1.1 adds 109 cells to the 1.0 layout and moves none.
+
+Release 1.2
+-----------
+
+Release 1.2 is commit 6bb44cd, signed off in run r26.  It adds the 1.1 GHz
+grade for the digitizers' faster part, which delivers 2.2 GS/s.  It has
+release 1.1's RTL, testbench and model, unchanged, with ``core_clk`` at
+0.909 ns, ``axi_clk`` at 1.818 ns (still divided by two and edge-aligned)
+and the lane clocks at 3.636 ns, the same latency of 20 core cycles, and
+the same outline, pin shapes, pin order and M7 bands, so either grade fits
+the same slot (sign-off's ``[frozen]`` check against 1.1's DEF).
+
+The grade is built by the 1.0 flow scripts and settings with two parameters
+whose defaults leave 1.0 and 1.1 as they were (run r23): the core period in
+the constraints (``MBRC_CORE_PERIOD``) and the row count of the outline
+(``CORE_ROWS``).  Synthesis at the faster clock and the setup repair after
+placement closed every path class that a 10% faster clock would have missed
+on the 1.0 layout (runs r22 and r24).  Its configuration is
+``signoff/mbrc_1100mhz.toml``, with the locked limits of the grade.  These
+are the specification's at the faster clocks, with the macro power for IR
+drop scaled by 1.1.
+
+.. figure:: images/layout_1100mhz.png
+   :alt: Routed layout of the 1.1 GHz grade
+
+   Routed layout of the 1.1 GHz grade
+
+Release 1.3
+-----------
+
+Release 1.3 is commit e1ef2fb, signed off in run r33.  It adds the compact
+derivative for the four-channel part, which carries four copies of the
+block in slots of 146.61 x 97.74 um (28.5% less area than 1.1's outline).
+It is release 1.1's RTL at the 1.0 GHz clocks, with every target of the
+specification, the lanes on the west, the output on the east and trigger
+and AXI on the north, each edge in 1.1's pin order (sign-off's ``[frozen]``
+check against 1.1's DEF).
+
+The column plan of 1.0 does not fit the slot, so the macros are arranged
+anew (:doc:`plan`, the compact derivative, reviewed before the first
+placement as DR-33 to DR-39).  The register files stand flush with the west
+edge with each lane's pins entering between them.  The delay RAMs face the
+west channel that holds the lane, buffer, deskew and delay-line logic.  The
+coefficient RAMs stand one per half, facing the fractional-delay
+multipliers and accumulators, and the image cancellers and outputs lie on
+the east.  The bands lie over the macro columns, so the logic keeps its M7.
+
+The same scripts build it with the parameters ``CORE_ROWS``,
+``MBRC_FLOORPLAN=compact`` and ``MBRC_SPARES=1``, whose defaults leave 1.0,
+1.1 and the grade as they were.  It carries 35 groups of spare cells (385
+cells, 1.07% of the design's cells, ``runs/spares_compact.txt``).  Its
+configuration is ``signoff/mbrc_compact.toml``.  Its first sign-off (run
+r30) failed IR, and the floorplan check was made stricter because of it
+(see `Open points and known weaknesses`_).
+
+.. figure:: images/layout_compact.png
+   :alt: Routed layout of the compact derivative
+
+   Routed layout of the compact derivative
+
+In the derivative's layout the register files stand at the west edge, the
+delay RAMs in the next column facing west, and the two coefficient RAMs one
+per half at the north and south edges, facing west, with the three bands
+over the macro columns.
+
+Release 1.4
+-----------
+
+Release 1.4 is commit 1a2d012, signed off in run r39.  It adds
+``CTRL.TRIG_MASK`` (bit 1 of offset 0x04, RW, reset 0) to the compact
+derivative, so that the four-channel part can keep one copy from taking
+triggers from the shared trigger bus while its stream goes on.  A masked
+``trig_valid`` marks no sample, loads no phase and replaces no pending
+trigger.  A ``trig_valid`` sampled at the ``core_clk`` edge at which
+``s_axi_bvalid`` rises for the write, or earlier, is judged by the old
+value, and one sampled later by the new value (:doc:`interface`, trigger
+mask).  Releases 1.0 to 1.3 read the bit as 0 and ignore writes to it.
+
+The fix was made as a fix after hand-off is made, with only the metal
+masks free to change.  It is built in these steps:
+
+* The RTL, model and bench changes are ``eco/trig_mask.patch``, applied
+  after ``eco/mute.patch`` to a copy in ``build/eco2/src``.
+* ``eco/trig_mask_nets.py`` checks the functions of the released nets that
+  the fix joins, and of the registers whose outputs it joins.
+* ``eco/trig_mask_eco.tcl`` connects 12 spare cells of groups 17, 24 and 30
+  on release 1.3's routed database.  No cell is added, removed, moved or
+  resized, and no fill is touched.
+* ``eco/held_wiring.py`` with ``eco/held_route.tcl`` routes the 27 changed
+  nets on M1 to M4 in a scratch layout where every other net is held as
+  special wiring, and then splices them into the DEF.
+
+Sign-off's frozen check found V4 and M5 to M7 unchanged (run r35), so only
+M1 to M4 and V1 to V3 change.  The plan (:doc:`plan`, trigger mask from
+spare cells) was reviewed as DR-40 to DR-45.  Its configuration is
+``signoff/mbrc_compact_eco2.toml``, with the derivative's locked limits, a
+``[frozen]`` table from release 1.3's DEF and the fix's own goals (no cell
+added, removed, moved or resized, at most 54 nets rerouted).  Two release
+runs, r37 and r38, came before the one that passed (see `Open points and
+known weaknesses`_).
+
+.. figure:: images/layout_compact_eco2.png
+   :alt: The derivative's layout with the fix marked
+
+   The derivative's layout with the 12 spare cells of the fix in red and
+   its 27 rerouted nets in yellow
+
+Results of releases 1.0 and 1.3
+-------------------------------
+
+The README gives the targets against the results of the current
+configurations.  The figures of release 1.0 and of the compact derivative
+without its fix are these.
+
+.. list-table::
+   :header-rows: 1
+
+   * - Target (specification)
+     - Limit
+     - 1.0 (r15, 174d91f)
+     - Compact derivative (r33, e1ef2fb)
+   * - Clocks: core, axi, lanes
+     - \-
+     - 1.0, 2.0, 4.0 ns
+     - 1.0, 2.0, 4.0 ns
+   * - Setup, func and shift, SS
+     - met
+     - +24.2 ps func, +354.1 ps shift
+     - +21.1 ps func, +602.0 ps shift
+   * - Hold, func and shift, SS and FF
+     - met
+     - +13.5 ps (FF), +35.2 ps (SS)
+     - +12.9 ps (FF), +32.7 ps (SS)
+   * - ``core_clk`` insertion and skew, SS
+     - <= 350 ps, <= 80 ps
+     - 256.6 ps, 56.6 ps
+     - 254.8 ps, 56.0 ps
+   * - ``rx_clk`` insertion and skew, SS
+     - <= 350 ps, <= 80 ps
+     - 68.2 ps or less, 6.0 ps or less
+     - 63.8 ps or less, 4.7 ps or less
+   * - ``axi_clk`` mean against ``core_clk``
+     - within 25 ps
+     - 10.4 ps (SS), 1.0 ps (FF)
+     - 17.1 ps (SS), 7.1 ps (FF)
+   * - Gray buses, delay and spread, SS and FF
+     - <= 800 ps, <= 200 ps
+     - 408.7 ps, 114.9 ps (worst, SS)
+     - 387.1 ps, 87.3 ps (worst, SS)
+   * - SLVT share
+     - <= 35% of cells
+     - 7.7%
+     - 6.3%
+   * - Static IR drop per rail, SS
+     - <= 2.5%
+     - 2.15% (13.5 mV, r21)
+     - 1.89% (11.9 mV)
+   * - Power on the workload, SS (leakage)
+     - \-
+     - 69.76 mW (1.56 mW), r21
+     - 69.57 mW (1.54 mW)
+   * - Throughput
+     - 2 samples per cycle
+     - 2.000
+     - 2.000
+   * - Marker-word latency from the buffer read
+     - <= 20 core cycles
+     - 20
+     - 20
+   * - Outline
+     - 3:2 at 50% utilization, frozen; the derivative: the slot,
+       <= 14,329.7 um2
+     - 173.34 x 115.56 um (20,031.2 um2, r02, 2e7cbf5), 49.7% by the
+       die-size measure
+     - 146.61 x 97.74 um (14,329.7 um2, the slot), 69.3% by the die-size
+       measure
+   * - Size
+     - about 48,000 instances
+     - 37,300 placed cells (FD_TAPS 6, the largest accepted)
+     - 36,169 placed cells of the design and 385 spare cells (36,554 in
+       all)
+   * - Coverage
+     - >= 90% lines and branches
+     - 99.7% lines, 99.0% branches
+     - 99.7% lines, 99.1% branches
+   * - Mutants
+     - 26 of 30, 14 of 20 control
+     - 30 of 30, 20 of 20
+     - 30 of 30, 20 of 20
+   * - Routing and DRC
+     - clean
+     - 0 router violations, 0 DRC violations
+     - 0 router violations, 0 DRC violations, no overflow
+
+Each figure comes from the record of its run in ``runs/``.  The
+derivative's column is that of ``mbrc_compact`` in run r33, whose layout
+and figures equal run r31's.  Power and IR drop were taken at the typical
+corner in r15 and r19 (71.6 mW, 1.74%).  The limits now set SS, where the
+specification's targets hold, and run r21 took both again at SS on the
+unchanged layouts.  Figures that rest on the macros' timing views and power
+are estimates, because the kit ships only typical views for them.
+
+The per-bit Gray report of release 1.1 is ``runs/gray_report.txt``, that of
+the grade ``runs/gray_report_1100mhz.txt``, that of the derivative
+``runs/gray_report_compact.txt`` and that of the fix
+``runs/gray_report_compact_eco2.txt``.
+
+Closed
+------
+
+* The specification (:doc:`interface`, with ``MUTE``, ``TRIG_MASK`` and
+  both grades), the plan (:doc:`plan`, with the ECO, the grade, the
+  derivative and its fix), the integration notes (:doc:`integration`) and
+  the review table (:doc:`design_review`, DR-1 to DR-45).  DR-25 to DR-32
+  come from the review of the grade's budgets, DR-33 to DR-39 from that of
+  the derivative's plan, made before its first placement, and DR-40 to
+  DR-45 from that of the fix's plan.
+* The bit-accurate reference model and the self-checking testbench, twelve
+  runs in release 1.1 (eleven in 1.0) that pass in the simulator and in
+  Verilator.
+* The full RTL at FD_TAPS = 6, with constraints for the modes ``func`` and
+  ``shift``.
+* Floorplan, power grid, scan, setup repair after placement, clock trees,
+  routing, the timing ECO, the GDS and the hand-off views of release 1.0.
+* The band mute ECO on the routed 1.0 database, its views and its sign-off
+  configuration (runs r16 to r18).
+* Power and static IR drop at SS on the 1.0 and 1.1 layouts (run r21).
+* The 1.1 GHz grade: its plan and budgets, its layout from the 1.0 scripts
+  with the period and outline parameters, its sign-off configuration and
+  every own check on its layout (runs r22 to r24).
+* The compact derivative: its plan and review, the second macro arrangement
+  in the floorplan, pin, band, grid and clock-tree scripts, the spare cells
+  and their report, its sign-off configuration and every own check on its
+  layout (runs r27 to r31).  ``make final``, ``make eco-final`` and ``make
+  grade-final`` rebuilt the released DEFs with the scripts of this work and
+  gave the same md5s (1.0 c2fd968d, its database cc12e776, 1.1 313403e7,
+  grade cbb7f2d9), in run r32 and again from the clean checkout in run r33.
+* ``make signoff`` from a clean checkout for all five configurations (run
+  r39, 59 of 59 steps, 93 minutes, every final DEF with its released md5),
+  and the release runs: r15 for 1.0, r19 and ``runs/release_1.1.rst`` for
+  1.1, r26 and ``runs/release_1.2.rst`` for 1.2, r33 and
+  ``runs/release_1.3.rst`` for 1.3, and r39 and ``runs/release_1.4.rst``
+  for 1.4.
+* The trigger-mask fix of the derivative: its specification, the patched
+  RTL, model and bench (``eco/trig_mask.patch``), its plan and review
+  (DR-40 to DR-45), the functional check of the joined nets, the spare
+  connection and held-wiring route stages, its sign-off configuration with
+  the mask aim met (V4 and M5 to M7 unchanged) and every own check on its
+  layout (runs r34 to r36).
+* The project's own checks (Gray report, clock report, SLVT share, scan
+  shift simulation, four-state reset simulation, the floorplan check, the
+  placed-design gate, the views check, the spare report, the path classes
+  and the bench cases).  Each was seen to fail on its bad input (``make
+  test-checks``, and for the fix's net and layer checks ``make
+  case-trig-mask-nets case-held-layers``), and each passes on all three
+  layouts of release 1.2, on the derivative's and on the fix's.
+
+Open points and known weaknesses
+--------------------------------
+
+Design and verification
+~~~~~~~~~~~~~~~~~~~~~~~
+
+* The design is smaller than the planned 48,000 instances, because FD_TAPS
+  is already 6.  No logic was added to reach the size.
+* The rtl check proves all but 1,266 of 21,906 compare points of release
+  1.1 (1,262 of 21,894 in 1.0, 1,264 of 21,909 in the fix).  It runs those,
+  inside the multipliers, for 20,000 random cycles.
+* The macros' timing and power are estimates, and the kit has no LVS deck
+  beyond tracing metal to the cells' pins.
+* The Liberty models' clock-to-output arcs carry no derate, so the chip must
+  time the block with the block's 5% derates (``runs/views_check.rst``).
+* A second draw of mutants (``--seed 3``) left 10 survivors in logic that
+  1.0 already had.  The patched bench now catches 6 of them (28 of 30 and
+  18 of 20), and the other 4 change nothing that the specification
+  constrains at the ports (run r20).  The 1.0 bench in ``tb/`` stays as it
+  is, so it still misses them.
+* The four-state reset simulation checks the control outputs only, so it
+  does not reach ``MUTE``'s reset, which the bench's ``registers`` and
+  ``mute`` runs check.  On the fix it ends with a read of ``CTRL``, which
+  shows that ``TRIG_MASK`` is reset.
+
+The 1.1 GHz grade
+~~~~~~~~~~~~~~~~~
+
+* The grade's bench runs at 0.908 ns with lanes at 3.632 ns, not at
+  0.909 ns.  The locked bench draws its clocks on a 1 ps step, and at
+  0.909 ns it ran the core at 0.910 ns beside 3.636 ns lanes, a frequency
+  offset that the specification excludes, which failed the deskew run
+  (run r22).  The grade's timing is signed off at 0.909 ns.
+* The grade's hold margin is +5.7 ps at FF (a scan input path), against
+  +13.5 ps in 1.1, with the 10 ps hold uncertainty taken off before it.
+* The grade's static drop (2.35%) leaves 0.15% of the 2.5% to the chip's
+  grid, against 0.35% for 1.0 and 1.1.
+* The grade's review (DR-25 to DR-32) was made after its first trial layout
+  (r22), not before it.  That layout was kept, since it met every budget
+  that the review questioned.
+
+The compact derivative
+~~~~~~~~~~~~~~~~~~~~~~
+
+* The derivative's first sign-off (run r30) failed IR with a drop of 111%
+  at the delay RAMs, whose grid joined no M7 under band 2.  The
+  placed-design gate's supply check (``check_power_grid``) passed that
+  layout, so it does not see a macro grid cut off from the straps.  The
+  floorplan check traces each macro's own grid from its M4 pins up to its
+  M6 straps and fails unless every strap joins M7.  On a rebuild of that
+  floorplan it fails all four delay RAMs (delay RAM 3 had 1 of its 8 straps
+  joined).  The failing cases in CI remove vias from the good floorplan, so
+  they fail the old count too, and only the rebuilt r30 floorplan, which CI
+  cannot make, tells the two apart.  A macro grid with one strap unjoined
+  now fails the check even where the drop would pass.
+* The derivative's hold margin is +12.9 ps at FF (a scan input path), and
+  its setup margin +21.1 ps (a multiplier).  The two coefficient RAMs stand
+  2.88 um apart at the middle of the die, inside both keep-outs, with wires
+  only between them.
+* The derivative's spare share is counted two ways: 1.07% of the spare
+  report's design cells (35,855, logic, flops and buffers without tie
+  cells) and 385 of the 36,554 placed cells.
+
+The trigger-mask fix
+~~~~~~~~~~~~~~~~~~~~
+
+* The fix's mask flop is a spare ``DFFHQNx1`` on no chain, clocked by
+  ``axi_clk`` in shift too, so scan does not observe it or its four gates,
+  and the pattern generator must model it (DR-41).  The bench and a
+  register test in the test program cover it.
+* Two release runs of 1.4 came before the one that passed.  Run r37 stopped
+  on a race between the two streams of ``make signoff`` (the derivative's
+  sign-off before 1.1's DEF existed), and in r38 every step passed but the
+  target's count failed.  Both are fixed and recorded.
+* The fix's trial route (run r34) ran once before its plan was reviewed,
+  though the review should come before the first ECO run.  Its layout was
+  not used, and the review changed the mapping before the first sign-off.
+* The bench has one run for ``trigger`` and ``trig_mask`` together
+  (``+test=trigger,trig_mask``), because the sign-off command's design
+  check allows at most 12 runs and release 1.1 has 12.  Both tests run in
+  it.
+* The whole leaf net ``clknet_leaf_10_axi_clk_root_out`` was routed again
+  to add the mask flop, so its 21 flops' clock arrival moved (the
+  ``axi_clk`` mean by 0.1 ps).
+* The sign-off command's mutant draw on the fix's copy put no mutant on the
+  trigger gate and two on the ``TRIG_MASK`` write, which the ``registers``
+  and ``mute`` runs caught.  That the ``trig_mask`` test catches faults of
+  the mask rests on its two failing cases and on faults tried by hand
+  during its writing (DR-42).
+* The ``trig_mask`` test sends no trigger around an ``axi_rst_n`` (the
+  specification gives no edge there, since the register reset also stops
+  the stream) and no ``CTRL`` write during a core reset.
+* The fix's net and layer checks (``make case-trig-mask-nets
+  case-held-layers``) need the derivative's final DEF, so they run in
+  ``make signoff`` and not in CI.
