@@ -1754,6 +1754,239 @@ the changed nets.  Their wiring is then put back into the patched DEF.  The
 sign-off configuration freezes the base layers, the ports, the pins, the
 outline and every shape on V4, M5, V5, M6, V6 and M7.
 
+Low-power revision (release 1.5)
+--------------------------------
+
+The acquisition ASIC carries two copies of the block and its power budget
+now allows at most 60.0 mW for each on the sustained workload at SS, where
+release 1.1 takes 69.78 mW (run r21).  The low-power revision ``mbrc_lp``
+keeps release 1.1's function bit for bit at the ports (with ``MUTE``,
+without ``TRIG_MASK``) and is laid out anew by the 1.0 scripts in release
+1.1's slot: the same outline, ports, pin shapes and order, and M7 bands.
+Its RTL change is a patch, ``eco/low_power.patch``, that the build applies
+after ``eco/mute.patch`` to its own copy (``make lp-source``); the bench and
+the model stay release 1.1's, unchanged.
+
+Where the power goes
+~~~~~~~~~~~~~~~~~~~~
+
+Run r40 breaks release 1.1's sign-off power report down
+(``scripts/power_breakdown.py``; ``runs/power_eco1.txt``).  Of 69.78 mW,
+30.00 mW is the specification's macro power that the limits add to each
+macro (3.0, 6.0 and 1.5 mW per 128x64, 64x256 and 32x46 macro), which no
+design change moves.  The other 39.78 mW:
+
+.. list-table::
+   :header-rows: 1
+
+   * - Class
+     - mW
+     - What it is
+   * - Macros, the kit's views
+     - 31.08
+     - 29.61 internal, nearly all clock-pin energy that the views charge on
+       every clock edge (2.69 mW for each 1.0 GHz clock pin, 0.67 mW for each
+       250 MHz register-file write clock), 0.18 switching, 1.29 leakage
+   * - Flops
+     - 4.28
+     - 6,850 flops; the two pipes' 4,977 flops (2.87 mW) already run on the
+       pipe's datapath clock gate, clocked on 30% of core edges on the
+       workload
+   * - Clock tree
+     - 1.68
+     - 259 buffers and gates
+   * - Combinational
+     - 2.73
+     - 30,300 cells, 2.29 mW of them in the pipes
+   * - Cell leakage
+     - 0.27
+     - RVT 0.05, LVT 0.09, SLVT 0.13
+
+The macros' clocks run on every core edge, but the workload accesses them
+far less often.  The sign-off workload's activity (run r40, from the
+simulation of the routed netlist) gives each macro's enable high for this
+share of core cycles:
+
+.. list-table::
+   :header-rows: 1
+
+   * - Macros
+     - Enable
+     - Share of core cycles
+     - Why
+   * - Register files, read port (4)
+     - ``ren``
+     - 0.077
+     - one lane word read in four core cycles while the lanes stream, and
+       none while the registers are set up
+   * - Delay RAMs (4)
+     - ``ce``
+     - 0.226
+     - write, read A and read B in each four-cycle slot while streaming
+   * - Coefficient RAMs (2)
+     - ``ce``
+     - 0.306
+     - every cycle while streaming, and the coefficient writes
+   * - Register files, write port (4)
+     - ``wen`` on ``rx_clk``
+     - 0.996 of lane edges
+     - the lanes write every word, valid or not
+
+The workload streams for about 30% of its length; the rest is register
+set-up over AXI, with the lanes running and the core idle.
+
+Measures
+~~~~~~~~
+
+.. list-table::
+   :header-rows: 1
+
+   * - Measure
+     - Saving on the workload (estimate)
+     - On unbroken streaming
+     - Cost
+     - Taken
+   * - Gate each register file's read clock with its read enable
+     - 4 x 2.69 x (1 - 0.077) = 9.93 mW
+     - 4 x 2.69 x 0.75 = 8.07 mW
+     - four clock gates; the read enable now has a clock-gate setup check
+     - yes
+   * - Gate each delay RAM's clock with its enable
+     - 4 x 2.69 x (1 - 0.226) = 8.34 mW
+     - 4 x 2.69 x 0.25 = 2.69 mW
+     - four clock gates; the enable now has a clock-gate setup check
+     - yes
+   * - Gate each coefficient RAM's clock with its enable
+     - 2 x 2.69 x (1 - 0.306) = 3.73 mW
+     - 0
+     - one gate on the clock of the tightest paths (the accumulator to the
+       RAM address, and the RAM to the multipliers; DR-25)
+     - no: not needed for the target, and it risks the tightest class
+   * - Register clock gating of the core flops that load once a slot (the
+       delay lines' slot registers, about 600 flops, 0.58 mW)
+     - at most 0.3 mW
+     - at most 0.3 mW
+     - gates on 16 register groups, enables on the word valid
+     - no: small beside the macros
+   * - Sizing and threshold recovery after timing closure
+     - at most 0.2 mW (cell leakage is 0.27 mW, combinational power 2.73 mW)
+     - the same
+     - a repair pass that trades slack for power
+     - no: small, and it spends the hold and setup margins
+   * - Leave the write clocks ungated
+     - 0
+     - 0
+     - the lanes write every rx cycle, so a gate would save nothing
+     - (rule)
+
+Total against the target, on the sign-off workload: 69.78 - 9.93 - 8.34 =
+51.51 mW, plus the eight gates' own power (an ``ICGx1`` to ``ICGx4`` at
+1.0 GHz draws a few uW; about 0.05 mW in all) and minus the switching of the
+macro clock wires on idle cycles (0.12 mW in r40 for the ten macro clock
+buffers): about 51.5 mW against 60.0 mW.  On a workload that streams
+without a break the same gates give about 69.78 - 8.07 - 2.69 = 59.0 mW, so
+the target holds there too, by about 1 mW; a chip whose duty is known to be
+higher than the sign-off workload's should take the coefficient RAM gate or
+register clock gating as well.
+
+These savings rest on the kit's macro views, which charge the clock pin's
+energy on every edge whether or not the macro is accessed.  A memory whose
+view charges only enabled cycles already draws the accessed share; there the
+gates would save only the switching of the macro clock pins and their wires
+on idle cycles, about 0.1 mW for the eight gated clocks, and the revision
+would need other measures (the coefficient RAM gate would then save nothing
+either).  The specification's 30.0 mW of macro power is added whatever the
+clock does.
+
+The gates in the wrappers
+~~~~~~~~~~~~~~~~~~~~~~~~~
+
+Each register-file wrapper (``mbrc_rf_32x46``) gates its read clock with
+``ren`` through a ``mbrc_clock_gate`` (``u_read_gate``), and each delay-RAM
+wrapper (``mbrc_sram_128x64``) gates its clock with ``ce`` (``u_gate``).  The
+gate is the kit's integrated clock gate: a latch that is open while the
+clock is low passes ``enable | scan_en``, and the gated clock is the clock
+AND the latch.  The macro still gets ``ren`` and ``ce`` on its pins.  The
+elastic buffers and delay lines gain a ``scan_en`` input from the top's port.
+The write clocks (``rx_clk<k>`` on ``wclk``) and the coefficient RAMs are
+unchanged.
+
+*Function.*  A macro now sees a clock edge exactly in the cycles whose
+enable is high at that edge, the only edges at which 1.1's macro did
+anything.  In the macro models the read register loads only at an edge with
+its enable high and holds otherwise, and the RAM's output holds across
+writes and idle cycles, so a macro with the gated clock holds the same read
+data in every cycle as 1.1's did with the clock running: the delay line
+captures read A one cycle after it (``step_q[1]``) and read B one cycle
+after that, and the elastic buffer's data is used from the cycle after the
+read until the next read, which come only at enabled edges.  The kit's view
+has no function; its output changes only after a clock edge, as in any
+synchronous memory.  Writes to the delay RAM are enabled cycles too
+(``ce`` covers ``we``).
+
+*Shift.*  ``scan_en`` holds each gate open, so in shift every macro is
+clocked on every edge as in 1.1, and the scan chains (which hold no macro)
+are unchanged.  The gates are not scan elements.  When ``scan_en`` falls,
+each latch takes its enable in the next low phase of the clock, so the
+first capture edge is gated by the functional enable, as the capture of
+1.1's macro was decided by the same enable at its pin.
+
+*Resets.*  The enables come from reset registers (the delay line's
+``step_q`` and the word valid, the deskew unit's read), so during a core
+reset they are low and the gates shut, where 1.1's macros were clocked but
+disabled: the same contents and outputs.  A reset in mid-traffic stops the
+enables at the reset's first edge, as in 1.1.  The gate's latch has no reset;
+before the clock's first low phase its state is unknown, and so is the
+first edge of the macro clock, which changes nothing that 1.1's macro held
+at power-up (its contents and output are unknown until written and read).
+The lane resets act on the write side, whose clock is untouched.
+
+*Timing of the enables.*  In 1.1 the read enables reach the register files
+with +270 ps of setup slack and the delay-RAM enables with +350 ps or more
+at SS, against the macros' 50 ps setup (r40's layout).  The gate's latch
+closes at its own clock pin, which the flow places one cell ahead of the
+macro pin (below), so the enable now meets the gate's setup one gate delay
+earlier: about 30 ps less than at the macro, and still over +200 ps.  The
+sign-off timer checks the gate's enable as a clock gating check from the
+gate's Liberty.  Hold of the enables at FF was over +130 ps at the macros,
+and the gate's clock pin is earlier than the launching flops' by about one
+leaf buffer, which only adds to it.
+
+*Clock tree.*  The 1.0 flow takes each macro clock pin off its clock before
+the tree builder and hangs it afterwards on the register tree beside the
+nearest leaf through its own ``BUFx6f`` driven from the leaf's parent net,
+so that the macro pin arrives with the registers around it.  In the
+revision the gate takes that buffer's place: its clock pin is taken off
+before the tree builder as the macro pins are, it stands beside the macro's
+clock pin, and after the tree is built it is driven from the parent of the
+nearest leaf.  The gated macro pin then arrives one gate delay after that
+parent net, where 1.1's arrived one buffer delay after it; the gate's clock
+to output delay at SS is within about 10 ps of a ``BUFx6f``'s at this load
+(25 fF), so the macro pins stay balanced with the registers within the
+``core_clk`` skew target (80 ps at SS with derates, 45 ps planned for the
+tree).  The clock report counts each gated macro pin as a ``core_clk`` sink.
+
+*Hold into the macros.*  The macro pins' hold (50 ps, 55 ps with the
+typical-view derate) is met with delay cells at their pins, as in 1.1.  A
+gate that is a few ps slower than the buffer makes the macro clock later and
+takes those ps from the hold margin of the macro inputs at FF, which the
+repair after the clock tree restores.
+
+*What stays.*  No port, pin, band or outline changes.  The eight gates add
+about 2 um2 of cells and eight clock sinks; the revision needs no new
+timing exception.  The Gray pointers, crossings, scan chains and resets are
+release 1.1's.
+
+Layout
+~~~~~~
+
+The revision is built by the 1.0 scripts on the patched copy with the 1.0
+floorplan, pins, bands and grid (``make lp-final``), as the grade was, with
+settings whose defaults leave releases 1.0 to 1.4 as they were.  Each idea
+is judged at placement or global route, and the layouts that look closed are
+signed off by ``signoff/mbrc_lp.toml``, whose ``[frozen]`` start is release
+1.1's final DEF with the ports, pins and outline kept.
+
 Known risks
 -----------
 

@@ -79,3 +79,39 @@ signoff-run-lp: lp-synth lp-final lp-views
 lp-image: lp-final
 	QT_QPA_PLATFORM=offscreen IMAGE_DEF=$(LP_FINAL)/mbrc.def IMAGE_FILE=doc/images/layout_lp.png \
 	    openroad -no_init -exit scripts/layout_image.tcl > $(LP_DIR)/layout_image.log 2>&1
+
+# Power of a signed-off layout by unit and class, from a sign-off run's
+# power report: POWER_SIGNOFF the run's folder, POWER_DEF its layout
+SPEC_MACRO_MW := fakeram7_128x64=3.0,fakeram7_64x256=6.0,fakeregfile_32x46=1.5
+POWER_SIGNOFF ?= build/signoff/mbrc_lp
+POWER_DEF ?= $(LP_FINAL)/mbrc.def
+POWER_OUT ?= $(LP_SCRIPTS_OUT)/power_breakdown.txt
+power-breakdown:
+	@mkdir -p $(dir $(POWER_OUT))
+	@scripts/power_breakdown.py $(POWER_SIGNOFF) $(POWER_DEF) $(SPEC_MACRO_MW) $(POWER_OUT)
+
+# Release 1.1's power by unit and class: the sign-off power check on its
+# layout in a folder of its own, then the breakdown
+power-breakdown-eco1: eco-final
+	signoff run $(ECO_CONFIG) --only power --out build/signoff-eco1-power
+	@$(MAKE) --no-print-directory power-breakdown POWER_SIGNOFF=build/signoff-eco1-power \
+	    POWER_DEF=$(ECO_FINAL)/mbrc.def POWER_OUT=build/scripts/power_breakdown_eco1.txt
+
+# The breakdown as a committed record, naming its run and commit
+POWER_RUN ?=
+POWER_LAYOUT ?= the low-power revision's routed layout
+POWER_REPORT_FILE ?= runs/power_lp.txt
+power-report-file:
+	@test -n "$(POWER_RUN)" || { echo "power-report-file: name the run with POWER_RUN"; exit 1; }
+	@test -s $(POWER_OUT) || { echo "power-report-file: no $(POWER_OUT)"; exit 1; }
+	@{ echo "Power by unit and class of Mantova-BRC, written by make power-report-file (scripts/power_breakdown.py)"; \
+	    echo "on $(POWER_LAYOUT) at commit $$(git describe --always --dirty), run $(POWER_RUN)."; \
+	    echo; cat $(POWER_OUT); } > $(POWER_REPORT_FILE)
+	@echo "power-report-file: wrote $(POWER_REPORT_FILE)"
+
+# The breakdown must fail on a report line that it cannot read
+case-power-breakdown:
+	$(call expect_failure,case-power-breakdown,scripts/power_breakdown.py tests/cases/power_unparsed \
+	    tests/cases/floorplan_wires.def $(SPEC_MACRO_MW) $(SCRIPTS_OUT)/case_power_breakdown.txt,^FAIL power-breakdown: unparsed line)
+CHECK_CASES += case-power-breakdown
+.PHONY: power-breakdown power-breakdown-eco1 power-report-file case-power-breakdown

@@ -50,6 +50,7 @@ Runs
    r38_release_summary_failure
    r39_make_signoff
    release_1.4
+   r40_power_analysis
    views_check
    scheduled_skew
    rtl_freeze
