@@ -20,7 +20,14 @@ trigger-mask fix's plan (:doc:`plan`, trigger mask from spare cells), made
 against the requirements, :doc:`interface` and the plan only.  It came after
 one trial of the fix's connection and held-wiring route stages on the
 planned mapping (run r34), whose layout was not signed off, and before the
-fix's first sign-off run.
+fix's first sign-off run.  DR-46 to DR-49 come from the review of the
+low-power revision's plan (:doc:`plan`, low-power revision), made against
+the requirements, :doc:`interface` and the plan only, before the
+revision's first layout; it also ran the release 1.1 and revision wrappers
+of the delay lines and register files side by side for 20,052 cycles
+(delays 0 to 257 with changes while running, random and back-to-back slots,
+a core reset in mid-traffic, unknown start states and ``scan_en`` changing
+at random clock phases) and found every output equal in every cycle.
 
 The last column names the bench run or the check that covers each finding.
 A bench run is named by its ``+test=`` name.  The eleven bench runs, the
@@ -513,3 +520,57 @@ signoff`` from a clean checkout of release 1.4 (run r39, commit 1a2d012).
        before the fix is made.
      - ``make eco2-patch`` (net functions), ``make case-trig-mask-nets``,
        sign-off's equivalence checks on the fixed layout.
+   * - DR-46
+     - Power: the plan gave about 59.0 mW on unbroken streaming by taking the
+       savings at full streaming from the sign-off workload's 69.78 mW, which
+       streams only 30.1% of its length.  The pipes' gated flops (2.45 mW at
+       a 0.30 clock share) and combinational cells (2.29 mW) scale with the
+       streaming share too: about 80.8 mW for release 1.1 and about 70 mW
+       for the revision on unbroken streaming, 10 mW over 60.0 mW.
+     - serious
+     - The plan states that the 60.0 mW target is judged, as the
+       specification says, on the bench's sustained workload (about 51.5 mW
+       estimated), and that the estimate is about 43.5 + 26.5 d mW at a
+       streaming share d, so 60.0 mW holds up to d of about 0.62 and not on
+       unbroken streaming; a chip that streams without a break needs a
+       measure on the pipes' own power, which this revision does not take.
+       Listed as an open point.
+     - Sign-off power on the revision's layout (``signoff run
+       signoff/mbrc_lp.toml``); the streaming figure is an estimate and stays
+       open.
+   * - DR-47
+     - Timing: the plan named ``ICGx1`` to ``ICGx4`` and a gate delay within
+       10 ps of a ``BUFx6f``'s.  At SS with a 40 ps input slew and 25 fF the
+       RTL's ``ICGx1_ASAP7_75t_R`` takes 183.6 ps with a 357 ps output slew
+       (over the 320 ps limit) and ``ICGx4_ASAP7_75t_L`` 58.5 ps, against
+       44.7 ps for the ``BUFx6f``; an ``ICGx1`` would put the macro pin 100 to
+       140 ps late, past the 80 ps skew target.
+     - minor
+     - The plan names the sizes that the clock-tree completion gives each
+       macro clock gate (the kit's ``ICGx5p33DC``, ``ICGx6p67DC`` and
+       ``ICGx8DC`` LVT gates, 36 to 43 ps at this load) and the rule.
+     - ``make clock-report-lp`` (gated macro pins counted as ``core_clk``
+       sinks) and sign-off's slew and clock checks on the revision.
+   * - DR-48
+     - Power: the plan credited 0.12 mW for the idle switching of all ten
+       macro clock buffers' wires, where only eight clocks are gated and
+       these still switch on enabled cycles: about 0.08 mW.
+     - minor
+     - The plan's figure is corrected; the total is unchanged at about
+       51.5 mW.
+     - Sign-off power on the revision's layout.
+   * - DR-49
+     - Timing: the plan said the read enables come from reset registers and
+       lose about 30 ps of setup at the gate.  ``lane_read`` is combinational
+       from the write-pointer synchronizers (no reset) through the Gray
+       compare and the four-lane condition; the gate closes about one leaf
+       buffer (about 45 ps) ahead of the registers, and its setup is 57 to
+       66 ps against the macro's 50 ps, so about 55 to 60 ps are lost and
+       release 1.1's +270 ps becomes about +210 ps.  The enable is still 0
+       from the first reset edge, because ``ready`` and the search state are
+       reset registers.
+     - minor
+     - The plan's text and figures are corrected, and the gate enables'
+       slack is taken from the revision's own timing.
+     - ``make path-classes-lp`` (macro clock gate enable class) and
+       sign-off's gating slack on the revision.

@@ -1880,14 +1880,19 @@ Measures
      - (rule)
 
 Total against the target, on the sign-off workload: 69.78 - 9.93 - 8.34 =
-51.51 mW, plus the eight gates' own power (an ``ICGx1`` to ``ICGx4`` at
-1.0 GHz draws a few uW; about 0.05 mW in all) and minus the switching of the
-macro clock wires on idle cycles (0.12 mW in r40 for the ten macro clock
-buffers): about 51.5 mW against 60.0 mW.  On a workload that streams
-without a break the same gates give about 69.78 - 8.07 - 2.69 = 59.0 mW, so
-the target holds there too, by about 1 mW; a chip whose duty is known to be
-higher than the sign-off workload's should take the coefficient RAM gate or
-register clock gating as well.
+51.51 mW, plus the eight gates' own power (a few uW each at 1.0 GHz; about
+0.05 mW in all) and minus the switching of the eight gated clock wires on
+idle cycles (about 0.08 mW, from r40's 0.12 mW for the ten macro clock
+buffers, eight gated, each idle on 77% to 92% of cycles): about 51.5 mW
+against 60.0 mW.  The specification judges power on the bench's sustained
+workload, which streams for 30.1% of its length, and the target is met
+there.  It is not met on unbroken streaming (DR-46): the pipes' gated flops
+(2.45 mW at a 0.30 clock share) and combinational cells (2.29 mW) scale
+with the streaming share as well, so release 1.1 would draw about 80.8 mW
+and the revision about 70 mW.  As an estimate the revision draws about
+43.5 + 26.5 d mW at a streaming share d, and 60.0 mW holds up to d of about
+0.62.  A chip that streams without a break needs a measure on the pipes'
+own power, which this revision does not take; this stays open.
 
 These savings rest on the kit's macro views, which charge the clock pin's
 energy on every edge whether or not the macro is accessed.  A memory whose
@@ -1921,7 +1926,8 @@ captures read A one cycle after it (``step_q[1]``) and read B one cycle
 after that, and the elastic buffer's data is used from the cycle after the
 read until the next read, which come only at enabled edges.  The kit's view
 has no function; its output changes only after a clock edge, as in any
-synchronous memory.  Writes to the delay RAM are enabled cycles too
+synchronous memory, so the revision relies on the same premise as release
+1.1: a memory's output holds across cycles without an enabled edge.  Writes to the delay RAM are enabled cycles too
 (``ce`` covers ``we``).
 
 *Shift.*  ``scan_en`` holds each gate open, so in shift every macro is
@@ -1943,14 +1949,21 @@ The lane resets act on the write side, whose clock is untouched.
 
 *Timing of the enables.*  In 1.1 the read enables reach the register files
 with +270 ps of setup slack and the delay-RAM enables with +350 ps or more
-at SS, against the macros' 50 ps setup (r40's layout).  The gate's latch
-closes at its own clock pin, which the flow places one cell ahead of the
-macro pin (below), so the enable now meets the gate's setup one gate delay
-earlier: about 30 ps less than at the macro, and still over +200 ps.  The
-sign-off timer checks the gate's enable as a clock gating check from the
-gate's Liberty.  Hold of the enables at FF was over +130 ps at the macros,
-and the gate's clock pin is earlier than the launching flops' by about one
-leaf buffer, which only adds to it.
+at SS, against the macros' 50 ps setup (r40's layout).  The delay-RAM
+enable is the OR of the word valid and the slot register ``step_q``; the
+read enable ``lane_read`` is combinational from the write-pointer
+synchronizers (which have no reset) through the Gray compare and the
+four-lane condition of the deskew unit, and is held at 0 from the first
+reset edge by the reset registers ``ready`` and the search state.  The
+gate's latch closes at its own clock pin, which is driven from the parent of
+a leaf (below), about one leaf buffer (45 ps) ahead of the registers, and
+its setup at SS is 57 to 66 ps against the macro's 50 ps: the enable loses
+about 55 to 60 ps, and the read enables keep about +210 ps (DR-49).  The
+revision's own timing gives the figures.  The sign-off timer checks the
+gate's enable as a clock gating check from the gate's Liberty.  Hold of the
+enables at FF was over +130 ps at the macros, and the gate's clock pin is
+earlier than the launching flops' by about one leaf buffer, which only adds
+to it.
 
 *Clock tree.*  The 1.0 flow takes each macro clock pin off its clock before
 the tree builder and hangs it afterwards on the register tree beside the
@@ -1960,11 +1973,15 @@ revision the gate takes that buffer's place: its clock pin is taken off
 before the tree builder as the macro pins are, it stands beside the macro's
 clock pin, and after the tree is built it is driven from the parent of the
 nearest leaf.  The gated macro pin then arrives one gate delay after that
-parent net, where 1.1's arrived one buffer delay after it; the gate's clock
-to output delay at SS is within about 10 ps of a ``BUFx6f``'s at this load
-(25 fF), so the macro pins stay balanced with the registers within the
-``core_clk`` skew target (80 ps at SS with derates, 45 ps planned for the
-tree).  The clock report counts each gated macro pin as a ``core_clk`` sink.
+parent net, where 1.1's arrived one buffer delay after it.  The RTL's
+``ICGx1`` would be far too slow for a macro clock pin (183.6 ps and a 357 ps
+output slew at SS with 25 fF, DR-47), so the clock-tree completion gives
+each macro clock gate one of the kit's strong LVT gates (``ICGx5p33DC``,
+``ICGx6p67DC`` or ``ICGx8DC``, 36 to 43 ps at this load, against 44.7 ps for
+the ``BUFx6f``), and the macro pins stay balanced with the registers within
+the ``core_clk`` skew target (80 ps at SS with derates, 45 ps planned for
+the tree).  The clock report counts each gated macro pin as a ``core_clk``
+sink.
 
 *Hold into the macros.*  The macro pins' hold (50 ps, 55 ps with the
 typical-view derate) is met with delay cells at their pins, as in 1.1.  A
