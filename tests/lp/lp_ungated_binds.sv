@@ -1,0 +1,38 @@
+// Clock monitors of release 1.1
+
+// Read and write clocks of the register files, both free-running
+bind mbrc_rf_32x46 lp_clock_monitor #(.PORT("read"), .GATED(1'b0)) u_lp_read_clock (
+  .clk       (rclk),
+  .enable    (ren),
+  .scan_en   (1'b0),
+  .macro_clk (u_macro.rclk)
+);
+
+bind mbrc_rf_32x46 lp_clock_monitor #(.PORT("write"), .GATED(1'b0)) u_lp_write_clock (
+  .clk       (wclk),
+  .enable    (wen),
+  .scan_en   (1'b0),
+  .macro_clk (u_macro.wclk)
+);
+
+// Delay RAMs
+bind mbrc_sram_128x64 lp_clock_monitor #(.PORT("clk"), .GATED(1'b0)) u_lp_clock (
+  .clk       (clk),
+  .enable    (ce),
+  .scan_en   (1'b0),
+  .macro_clk (u_macro.clk)
+);
+
+// Coefficient RAMs
+bind mbrc_sram_64x256 lp_clock_monitor #(.PORT("clk"), .GATED(1'b0)) u_lp_clock (
+  .clk       (clk),
+  .enable    (enable),
+  .scan_en   (1'b0),
+  .macro_clk (u_macro.clk)
+);
+
+// Start of the stream
+bind mbrc lp_stream_flag u_lp_stream_flag (
+  .core_clk  (core_clk),
+  .out_valid (out_valid)
+);
