@@ -67,6 +67,42 @@ foreach inst [$block getInsts] {
 }
 puts "Macro clock pins taken off their clocks: [llength $::macro_clock_pins]"
 
+# Take the macro clock gates off their clocks too: gates whose gated clock
+# drives macro clock pins alone. Each one later takes the place of a macro
+# pin's buffer on the register tree, so it is no register gate below.
+set ::macro_clock_gates {}
+foreach gate [$block getInsts] {
+    if {![string match ICG* [[$gate getMaster] getName]]} continue
+    set clock_pin [$gate findITerm CLK]
+    set clock_net [$clock_pin getNet]
+    set gated_net [[$gate findITerm GCLK] getNet]
+    if {$clock_net eq "NULL" || [$clock_net getName] ni $clock_ports || $gated_net eq "NULL"} continue
+    set macro_loads 0
+    set other_loads 0
+    foreach iterm [$gated_net getITerms] {
+        if {[$iterm isOutputSignal]} continue
+        if {[[[$iterm getInst] getMaster] isBlock]} {
+            incr macro_loads
+        } else {
+            incr other_loads
+        }
+    }
+    if {$macro_loads == 0 || $other_loads > 0} continue
+    lappend ::macro_clock_gates [list [$gate getName] [$clock_net getName]]
+    $clock_pin disconnect
+}
+if {[llength $::macro_clock_gates] > 0} {
+    puts "Macro clock gates taken off their clocks: [join [lmap entry $::macro_clock_gates { lindex $entry 0 }] {, }]"
+}
+
+# Stop where the design should have a number of them and another number
+# was found, because a macro gate that is missed here would be copied into
+# every quadrant as a register gate
+if {[info exists ::env(MBRC_MACRO_GATES)] && $::env(MBRC_MACRO_GATES) ne ""
+    && [llength $::macro_clock_gates] != $::env(MBRC_MACRO_GATES)} {
+    error "[llength $::macro_clock_gates] macro clock gates found, MBRC_MACRO_GATES expects $::env(MBRC_MACRO_GATES)"
+}
+
 # Drive core_clk from the middle of the south edge to the centre of the die
 set port_net [port_net core_clk]
 set trunk_net [add_clock_buffer clock_trunk_south $port_net {*}[dict get $points trunk]]

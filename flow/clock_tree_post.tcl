@@ -43,16 +43,8 @@ foreach inst [$block getInsts] {
     dict set leaves [$net getName] [list $port $net [pin_centre $clock_pin]]
 }
 
-# Hang each macro clock pin on the register tree beside the nearest leaf of
-# its own clock. A macro clock pin loads as much as 60 flops (25 fF), so it
-# gets a buffer of its own, driven like that leaf's buffer from the level
-# above, which keeps the leaf's slew and clocks the macro with the registers
-# around it.
-set macro_buffer [[ord::get_db] findMaster BUFx6f_ASAP7_75t_L]
-foreach entry $::macro_clock_pins {
-    lassign $entry inst_name pin_name port
-    set iterm [[$block findInst $inst_name] findITerm $pin_name]
-    lassign [pin_centre $iterm] x y
+# Returns the leaf net of a clock nearest to a point, and its distance in dbu
+proc nearest_leaf {leaves port x y} {
     set best ""
     set best_distance 0
     dict for {name leaf} $leaves {
@@ -64,6 +56,20 @@ foreach entry $::macro_clock_pins {
             set best_distance $distance
         }
     }
+    return [list $best $best_distance]
+}
+
+# Hang each macro clock pin on the register tree beside the nearest leaf of
+# its own clock. A macro clock pin loads as much as 60 flops (25 fF), so it
+# gets a buffer of its own, driven like that leaf's buffer from the level
+# above, which keeps the leaf's slew and clocks the macro with the registers
+# around it.
+set macro_buffer [[ord::get_db] findMaster BUFx6f_ASAP7_75t_L]
+foreach entry $::macro_clock_pins {
+    lassign $entry inst_name pin_name port
+    set iterm [[$block findInst $inst_name] findITerm $pin_name]
+    lassign [pin_centre $iterm] x y
+    lassign [nearest_leaf $leaves $port $x $y] best best_distance
     if {$best eq ""} {
         error "no $port leaf net for $inst_name/$pin_name"
     }
@@ -81,6 +87,44 @@ foreach entry $::macro_clock_pins {
     puts [format "Macro clock pin %s/%s on %s, beside %s, %.1f um from its register" $inst_name $pin_name \
         [$parent getName] [$best getName] [ord::dbu_to_microns $best_distance]]
 }
+
+# Hang each macro clock gate on the register tree as a macro pin is, in the
+# place of its buffer, so that the gated pin arrives with the registers
+# around it and the macro's hold is as with a free-running clock. The
+# gate's clock pin then runs one cell delay ahead of the registers, which
+# its enable setup pays. The gate stands 2.5 um out from the pin edge and
+# takes the first of these sizes until the tree is timed below.
+set gate_sizes {ICGx5p33DC_ASAP7_75t_L ICGx6p67DC_ASAP7_75t_L ICGx8DC_ASAP7_75t_L}
+set gate_leaves {}
+foreach entry $::macro_clock_gates {
+    lassign $entry gate_name port
+    set gate [$block findInst $gate_name]
+    set macro_pins [lmap iterm [[[$gate findITerm GCLK] getNet] getITerms] {
+        if {[$iterm isOutputSignal]} continue
+        set iterm
+    }]
+    lassign [pin_centre [lindex $macro_pins 0]] x y
+    lassign [nearest_leaf $leaves $port $x $y] best best_distance
+    if {$best eq ""} {
+        error "no $port leaf net for the macro clock gate $gate_name"
+    }
+    set parent [[[[$best getFirstOutput] getInst] findITerm A] getNet]
+    [$gate findITerm CLK] connect $parent
+    $gate swapMaster [[ord::get_db] findMaster [lindex $gate_sizes 0]]
+    set macro_box [[[lindex $macro_pins 0] getInst] getBBox]
+    if {$x > ([$macro_box xMin] + [$macro_box xMax]) / 2} {
+        set left [expr {$x + [ord::microns_to_dbu 2.5]}]
+    } else {
+        set left [expr {$x - [ord::microns_to_dbu 2.5] - [[$gate getMaster] getWidth]}]
+    }
+    $gate setLocation $left $y
+    $gate setPlacementStatus PLACED
+    dict set gate_leaves $gate_name [list [$best getName] [lmap iterm $macro_pins {
+        format "%s/%s" [[$iterm getInst] getName] [[$iterm getMTerm] getName]
+    }]]
+    puts [format "Macro clock gate %s on %s, beside %s, %.1f um from its register" $gate_name \
+        [$parent getName] [$best getName] [ord::dbu_to_microns $best_distance]]
+}
 detailed_placement
 estimate_parasitics -placement
 
@@ -92,7 +136,8 @@ source $::env(MBRC_FLOW_SDC)
 set_propagated_clock [all_clocks]
 
 # Returns up to a number of register clock pins below a net, through the
-# buffers of the tree, as pin names
+# buffers of the tree, as pin names. Macros and the macro clock gates that
+# hang on the tree are no registers.
 proc register_pins {net limit} {
     set pins {}
     set pending [list $net]
@@ -101,7 +146,7 @@ proc register_pins {net limit} {
         foreach iterm [$current getITerms] {
             if {[$iterm isOutputSignal]} continue
             set inst [$iterm getInst]
-            if {[[$inst getMaster] isBlock]} continue
+            if {[[$inst getMaster] isBlock] || [string match ICG* [[$inst getMaster] getName]]} continue
             set output [$inst findITerm Y]
             if {$output ne "NULL" && [$output getNet] ne "NULL"} {
                 lappend pending [$output getNet]
@@ -113,15 +158,19 @@ proc register_pins {net limit} {
     return $pins
 }
 
-# Returns the mean late clock arrival at the registers below a root cell
-proc root_arrival {root} {
-    set output [expr {[$root findITerm Y] ne "NULL" ? "Y" : "GCLK"}]
-    set pins [register_pins [[$root findITerm $output] getNet] 400]
+# Returns the mean late clock arrival at a list of pins
+proc mean_arrival {pins} {
     set total 0.0
     foreach pin $pins {
         set total [expr {$total + [get_property [get_pins $pin] arrival_max_rise]}]
     }
     return [expr {$total / [llength $pins]}]
+}
+
+# Returns the mean late clock arrival at the registers below a root cell
+proc root_arrival {root} {
+    set output [expr {[$root findITerm Y] ne "NULL" ? "Y" : "GCLK"}]
+    return [mean_arrival [register_pins [[$root findITerm $output] getNet] 400]]
 }
 
 # Inserts a delay buffer ahead of a root cell's clock input
@@ -180,6 +229,34 @@ foreach inst [$block getInsts] {
     }
 }
 balance_roots core_clk $core_roots 19.0
+
+# Size each macro clock gate so that its macro pin arrives nearest to the
+# registers of the leaf beside it at the slow corner
+if {[llength $::macro_clock_gates] > 0} {
+    set offsets {}
+    foreach size $gate_sizes {
+        foreach entry $::macro_clock_gates {
+            [$block findInst [lindex $entry 0]] swapMaster [[ord::get_db] findMaster $size]
+        }
+        estimate_parasitics -placement
+        dict for {gate_name placing} $gate_leaves {
+            lassign $placing leaf macro_pins
+            set offset [expr {[mean_arrival $macro_pins] - [mean_arrival [register_pins [$block findNet $leaf] 400]]}]
+            dict set offsets $gate_name $size $offset
+        }
+    }
+    dict for {gate_name by_size} $offsets {
+        set best [lindex $gate_sizes 0]
+        dict for {size offset} $by_size {
+            if {abs($offset) < abs([dict get $by_size $best])} { set best $size }
+        }
+        [$block findInst $gate_name] swapMaster [[ord::get_db] findMaster $best]
+        puts [format "Macro clock gate %s: %s, macro pin %+.1f ps from its leaf's registers (%s)" $gate_name $best \
+            [dict get $by_size $best] [join [lmap {size offset} $by_size { format "%s %+.1f" $size $offset }] {, }]]
+    }
+    detailed_placement
+    estimate_parasitics -placement
+}
 
 # Balance the ungated axi_clk registers against its gated branch
 set axi_roots [list [$block findInst axi_clk_root]]

@@ -13,8 +13,10 @@ LP_SCRIPTS_OUT := $(LP_DIR)/scripts
 LP_SOURCES = $(ECO_SOURCES) $(LP_PATCH)
 
 # The revision's layout settings; unset, the 1.0 scripts build 1.0 to 1.4
-# as they were
-LP_SETTINGS := MBRC_MACRO_GATES=1
+# as they were. MBRC_MACRO_GATES is the number of clock gates that drive
+# macro clock pins alone (the four register files' read clocks and the four
+# delay RAMs), which the clock tree script must find.
+LP_SETTINGS := MBRC_MACRO_GATES=8
 
 .PHONY: lp-source lp-synth lp-place lp-final lp-views lp-bench lp-early lp-timing-place \
     lp-check-placed signoff-run-lp lp-image

@@ -54,7 +54,7 @@ proc clock_skew {clock check} {
 }
 
 # Returns the mean latency, midway between early and late, at the flops of a
-# clock. Macros and clock gates are no sinks of the tree and stay out.
+# clock, macros and clock gates left out
 proc mean_arrival {clock} {
     set sum 0.0
     set count 0
@@ -70,9 +70,47 @@ proc mean_arrival {clock} {
     return [expr {$sum / $count}]
 }
 
+# Returns 1 if a clock gate drives a pin, straight or through buffers and
+# inverters
+proc gated {pin} {
+    for {set depth 0} {$depth < 40} {incr depth} {
+        set driver [get_pins -quiet -of_objects [get_nets -quiet -of_objects $pin] -filter "direction == output"]
+        if {[llength $driver] != 1} {
+            return 0
+        }
+        set cell [get_cells -of_objects $driver]
+        if {[get_property $cell is_clock_gate]} {
+            return 1
+        }
+        set inputs [get_pins -quiet -of_objects $cell -filter "direction == input"]
+        if {[llength $inputs] != 1} {
+            return 0
+        }
+        set pin $inputs
+    }
+    return 0
+}
+
+# Collect the clock pins of the macros by clock, each with whether a clock
+# gate drives it. They are sinks of the trees like the flops, and those of
+# the write ports, which launch nothing, are missing from the registers.
+set macro_pins {}
+set macros [concat [get_cells -quiet -hierarchical -filter "is_macro == true" *] \
+    [get_cells -quiet -hierarchical -filter "is_memory == true" *]]
+foreach macro $macros {
+    foreach pin [get_pins -quiet -of_objects $macro -filter "direction == input"] {
+        if {![get_property $pin is_clock]} continue
+        set name [get_full_name $pin]
+        foreach clock [get_property $pin clocks] {
+            dict set macro_pins [get_name $clock] $name [gated $pin]
+        }
+    }
+}
+
 # Measure every clock of the block
 set misses {}
 set rows {}
+set macro_rows {}
 set expected {core_clk axi_clk rx_clk0 rx_clk1 rx_clk2 rx_clk3}
 foreach name $expected {
     set clock [get_clocks -quiet $name]
@@ -85,8 +123,17 @@ foreach name $expected {
     if {$unbuffered > 0} {
         lappend misses "$name: no clock tree, its port drives $unbuffered clock pins straight"
     }
-    set sinks [llength [all_registers -clock $clock -clock_pins]]
+    set sinks [lmap pin [all_registers -clock $clock -clock_pins] { get_full_name $pin }]
+    if {[dict exists $macro_pins $name]} {
+        set sinks [lsort -unique [concat $sinks [dict keys [dict get $macro_pins $name]]]]
+    }
+    set sinks [llength $sinks]
     set insertion [insertion_delay $clock]
+    if {[dict exists $macro_pins $name]} {
+        foreach pin [dict keys [dict get $macro_pins $name]] {
+            set insertion [expr {max($insertion, [get_property [get_pins $pin] arrival_max_rise])}]
+        }
+    }
     lassign [clock_skew $clock setup] setup_skew setup_source setup_target
     lassign [clock_skew $clock hold] hold_skew hold_source hold_target
     set mean [mean_arrival $clock]
@@ -101,6 +148,24 @@ foreach name $expected {
             set result fail
             lappend misses [format "%s: %s skew %.1f ps over %.0f, from %s to %s" \
                 $name $check $skew $skew_limit $source $target]
+        }
+    }
+
+    # Hold every macro clock pin, gated or not, within the skew limit of the
+    # register mean, whether or not a path joins it to a register
+    if {[dict exists $macro_pins $name]} {
+        dict for {pin is_gated} [dict get $macro_pins $name] {
+            set arrival [expr {([get_property [get_pins $pin] arrival_min_rise] \
+                + [get_property [get_pins $pin] arrival_max_rise]) / 2.0}]
+            set pin_result pass
+            if {abs($arrival - $mean) > $skew_limit} {
+                set result fail
+                set pin_result fail
+                lappend misses [format "%s: %s macro clock pin %s %.1f ps from the register mean, over %.0f" \
+                    $name [expr {$is_gated ? "gated" : "free"}] $pin [expr {$arrival - $mean}] $skew_limit]
+            }
+            lappend macro_rows [list $name $pin [expr {$is_gated ? "gated" : "free"}] $arrival \
+                [expr {$arrival - $mean}] $pin_result]
         }
     }
     dict set rows $name [list $sinks $insertion $setup_skew $hold_skew $mean $result]
@@ -121,7 +186,8 @@ set out [open $::env(REPORT_FILE) w]
 puts $out "Clock trees at the $report_corner corner ($corner_label): $report_source, $wires, clocks propagated"
 puts $out "Insertion is the latest late latency at a register or macro clock pin. Skew is taken between registers and macros"
 puts $out "joined by a path, clock gates left out, with derates and common path pessimism removal, less the clock uncertainty."
-puts $out "The mean is over the flops."
+puts $out "The mean is over the flops. Sinks count the flops and the macro clock pins, each of which must lie within the"
+puts $out "skew limit of its clock's mean, gated or free, midway between its early and late arrival."
 puts $out [format "Limits: insertion %.0f ps, skew %.0f ps, axi_clk mean within %.0f ps of core_clk's." \
     $insertion_limit $skew_limit $offset_limit]
 puts $out ""
@@ -132,6 +198,12 @@ dict for {name row} $rows {
     set shown [expr {$name eq "axi_clk" && $offset ne "" ? [format "%.1f" $offset] : "-"}]
     puts $out [format "%-7s %-9s %7d %10.1f %11.1f %10.1f %10.1f %10s  %s" $corner_label $name $sinks $insertion \
         $setup_skew $hold_skew $mean $shown $result]
+}
+puts $out ""
+puts $out [format "%-7s %-9s %-36s %6s %10s %10s  %s" corner clock "macro clock pin" kind arrival "from mean" result]
+foreach row $macro_rows {
+    lassign $row name pin kind arrival offset pin_result
+    puts $out [format "%-7s %-9s %-36s %6s %10.1f %10.1f  %s" $corner_label $name $pin $kind $arrival $offset $pin_result]
 }
 puts $out ""
 foreach miss $misses {

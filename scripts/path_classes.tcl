@@ -17,6 +17,29 @@ if {[llength $fix_cells] > 0} {
     puts "path classes: the fix's cells are [join $fix_cells {, }]"
 }
 
+# Clock gates whose gated clock drives macro clock pins alone, whose enable
+# paths form a class of their own
+set macro_gates {}
+foreach gate [get_cells -quiet -hierarchical -filter "is_clock_gate == true" *] {
+    set loads [get_pins -quiet -of_objects [get_nets -quiet -of_objects \
+        [get_pins -of_objects $gate -filter "direction == output"]] -filter "direction == input"]
+    set macro_loads 0
+    foreach load $loads {
+        set cell [get_cells -of_objects $load]
+        if {[get_property $cell is_macro] || [get_property $cell is_memory]} {
+            incr macro_loads
+        }
+    }
+    if {$macro_loads > 0 && $macro_loads == [llength $loads]} {
+        lappend macro_gates [get_full_name $gate]
+    }
+}
+if {[llength $macro_gates] > 0} {
+    set classes [linsert $classes [expr {[lsearch $classes "macro input"] + 1}] "macro clock gate enable"]
+    puts "path classes: the macro clock gates are [join $macro_gates {, }]"
+}
+set class_width [tcl::mathfunc::max 20 {*}[lmap class $classes { string length $class }]]
+
 # Returns 1 if a path starts or ends at a fix cell, or ends at a pin that a
 # fix cell drives
 proc fix_path {start_name end_name} {
@@ -61,6 +84,10 @@ proc path_class {path} {
     if {[regexp {\.(stage1_q|catch_q)} $end_name]} {
         return crossing
     }
+    if {[string match */ENA $end_name]
+        && [get_full_name [get_cells -of_objects [get_pins $end_name]]] in $::macro_gates} {
+        return "macro clock gate enable"
+    }
     set start_cell [get_property [get_cells -of_objects [get_pins $start_name]] ref_name]
     set end_cell [get_property [get_cells -of_objects [get_pins $end_name]] ref_name]
     if {[string match fake* $start_cell]} {
@@ -80,7 +107,7 @@ proc path_class {path} {
 
 # Writes the worst endpoints of one check and the worst path of each class
 proc report_check {out check} {
-    global list_length path_limit classes
+    global list_length path_limit classes class_width
     set delay [dict get {setup max hold min} $check]
     set paths [find_timing_paths -path_delay $delay -group_path_count $path_limit -endpoint_path_count 1 -sort_by_slack]
     if {[llength $paths] == 0} {
@@ -88,7 +115,7 @@ proc report_check {out check} {
     }
     puts $out ""
     puts $out "Worst $list_length $check endpoints"
-    puts $out [format "%9s  %-20s  %s" "slack ps" class "startpoint -> endpoint"]
+    puts $out [format "%9s  %-*s  %s" "slack ps" $class_width class "startpoint -> endpoint"]
     set worst [dict create]
     set count [dict create]
     set index 0
@@ -96,7 +123,7 @@ proc report_check {out check} {
         set slack [get_property $path slack]
         set class [path_class $path]
         if {$index < $list_length} {
-            puts $out [format "%9.1f  %-20s  %s -> %s" $slack $class \
+            puts $out [format "%9.1f  %-*s  %s -> %s" $slack $class_width $class \
                 [get_full_name [get_property $path startpoint]] [get_full_name [get_property $path endpoint]]]
         }
         incr index
@@ -107,13 +134,13 @@ proc report_check {out check} {
     }
     puts $out ""
     puts $out "Worst $check path of each class ($index endpoints)"
-    puts $out [format "%-20s  %9s  %9s  %s" class endpoints "slack ps" endpoint]
+    puts $out [format "%-*s  %9s  %9s  %s" $class_width class endpoints "slack ps" endpoint]
     foreach class $classes {
         if {[dict exists $worst $class]} {
             lassign [dict get $worst $class] slack endpoint
-            puts $out [format "%-20s  %9d  %9.1f  %s" $class [dict get $count $class] $slack $endpoint]
+            puts $out [format "%-*s  %9d  %9.1f  %s" $class_width $class [dict get $count $class] $slack $endpoint]
         } else {
-            puts $out [format "%-20s  %9d  %9s" $class 0 -]
+            puts $out [format "%-*s  %9d  %9s" $class_width $class 0 -]
         }
     }
 }
