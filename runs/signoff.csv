@@ -79,3 +79,19 @@ mbrc_eco1,setup_slack_ns,0.024217
 mbrc_eco1,synth_cells,31861
 mbrc_eco1,timed_endpoints,29370
 mbrc_eco1,wire_length_um,277566
+mbrc_lp,bench_latency_cycles,20
+mbrc_lp,bench_port_latency_cycles,22.88
+mbrc_lp,bench_samples_per_cycle,2
+mbrc_lp,cell_area_um2,5721.91
+mbrc_lp,core_area_um2,20031.2
+mbrc_lp,die_area_um2,20031.2
+mbrc_lp,excepted_endpoints,320
+mbrc_lp,exceptions,8
+mbrc_lp,hold_slack_ns,0.012055
+mbrc_lp,max_delays_ns,0.8
+mbrc_lp,period_ns,1
+mbrc_lp,power_mw,51.4716
+mbrc_lp,setup_slack_ns,0.030874
+mbrc_lp,synth_cells,32180
+mbrc_lp,timed_endpoints,29386
+mbrc_lp,wire_length_um,276719
