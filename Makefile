@@ -195,11 +195,12 @@ image-route: final
 .PHONY: image-route
 
 # Continuous integration: every step runs, each into its own log, and the
-# summary counts them. The sign-off runs that need only the sources go one
-# after another in the background, and the flow steps run in two streams
-# beside them, each at the flow's pinned thread count: the 1.0 flow, its
-# checks, its views and test-checks in one, the derivative's and the grade's
-# flows and the early sign-offs in the other.
+# summary counts them. The sign-off runs and simulations that need only the
+# sources go in two streams in the background, and the flow steps run in two
+# streams beside them, each at the flow's pinned thread count: the 1.0 flow,
+# its checks, its views and test-checks in one, the derivative's, the
+# grade's and the low-power revision's flows and the early sign-offs in the
+# other.
 #
 # A stamped stage must never run in two makes at once. The patched copies
 # and the grade's design description are made before the streams start, and
@@ -210,16 +211,19 @@ image-route: final
 # failed without running, because test-checks then builds it again, and the
 # early sign-off does the same when the 1.0 placement fails.
 CI_STEPS = test-checks place check-placed timing-place check-floorplan early equivalence \
-    grade-check-placed grade-early compact-check-placed compact-early
-CI_SOURCE_STEPS = signoff-ci eco-bench grade-bench eco2-bench
+    grade-check-placed grade-early compact-check-placed compact-early lp-check-placed lp-early
+CI_SOURCE_STEPS = signoff-ci eco-bench grade-bench eco2-bench lp-signoff-ci lp-ports-check lp-gating-check
+CI_SOURCE_STEPS_A = signoff-ci eco-bench grade-bench
+CI_SOURCE_STEPS_B = eco2-bench lp-signoff-ci lp-ports-check lp-gating-check
 CI_FLOW_STEPS = place check-placed timing-place check-floorplan equivalence
 CI_COMPACT_STEPS = compact-check-placed compact-early
 CI_GRADE_STEPS = grade-check-placed grade-early
+CI_LP_STEPS = lp-check-placed lp-early
 CI_LOGS := build/ci
 ci:
 	@mkdir -p $(CI_LOGS)
 	@rm -f $(CI_LOGS)/*.log $(CI_LOGS)/*.result
-	@$(MAKE) --no-print-directory eco-source grade-design eco2-source
+	@$(MAKE) --no-print-directory eco-source grade-design eco2-source lp-source
 	@run_steps() { \
 	    for step in "$$@"; do \
 	        start=$$SECONDS; \
@@ -241,7 +245,8 @@ ci:
 	    test -e $(CI_LOGS)/$$1.result; \
 	}; \
 	passed_step() { test "$$(cat $(CI_LOGS)/$$1.result 2> /dev/null)" = pass; }; \
-	run_steps $(CI_SOURCE_STEPS) & sources=$$!; \
+	run_steps $(CI_SOURCE_STEPS_A) & sources=$$!; \
+	run_steps $(CI_SOURCE_STEPS_B) & sources_b=$$!; \
 	( run_steps $(CI_FLOW_STEPS) views; \
 	  if await compact-place; then run_steps test-checks; \
 	  else skip_steps "the derivative's placement never finished" test-checks; fi ) & flow=$$!; \
@@ -251,8 +256,10 @@ ci:
 	if await place && passed_step place; then run_steps early; \
 	else skip_steps "the 1.0 placement failed" early; fi; \
 	run_steps $(CI_GRADE_STEPS); \
+	run_steps $(CI_LP_STEPS); \
 	wait $$flow || true; \
 	wait $$sources || true; \
+	wait $$sources_b || true; \
 	passed=0; failed=0; failures=""; \
 	for step in $(CI_STEPS) $(CI_SOURCE_STEPS); do \
 	    echo "=== ci step $$step"; \
@@ -451,12 +458,14 @@ case-reset-x:
 # Whole sign-off: rebuild 1.0 to GDS and the hand-off views, run the
 # sign-off command and the own scripts for what it doesn't measure, then
 # apply ECO 1 and do the same on its layout, then build the 1.1 GHz grade,
-# the compact derivative and its trigger-mask fix and do the same on each.
-# The derivative and its fix build in a second stream beside 1.0, 1.1 and
+# the compact derivative and its trigger-mask fix and the low-power revision
+# and do the same on each. The derivative, its fix and the low-power
+# revision build in a second stream beside 1.0, 1.1 and
 # the grade, each stream at the flow's pinned 8 threads, after the patched
 # copies are made once, so that no two steps write one stage. The sign-off
 # command runs for one configuration at a time, under a lock, and the
-# derivative's waits for 1.1's final DEF, which its frozen check reads. Every step
+# derivative's and the revision's wait for 1.1's final DEF, which their
+# frozen checks read. Every step
 # runs; the summary counts the steps of each configuration and the target
 # fails on any miss.
 SIGNOFF_STEPS = signoff-run check-floorplan gray-report clock-report vt-share scan-sim reset-x views-check
@@ -464,6 +473,7 @@ SIGNOFF_ECO_STEPS = eco-synth eco-final eco-views signoff-run-eco1 $(ECO_CHECKS)
 SIGNOFF_GRADE_STEPS = grade-synth grade-final grade-views signoff-run-grade $(GRADE_CHECKS)
 SIGNOFF_COMPACT_STEPS = compact-synth compact-final compact-views signoff-run-compact $(COMPACT_CHECKS)
 SIGNOFF_ECO2_STEPS = eco2-synth eco2-final eco2-views signoff-run-eco2 $(ECO2_CHECKS)
+SIGNOFF_LP_STEPS = lp-synth lp-final lp-views signoff-run-lp $(LP_CHECKS) lp-ports-check lp-gating-check
 SIGNOFF_LOGS := build/signoff-logs
 signoff-run: final views
 	signoff run $(SIGNOFF_CONFIG) --out build/signoff/mbrc | tee build/signoff-run.log
@@ -480,11 +490,12 @@ define signoff_stream
 	        1100mhz) steps="$(SIGNOFF_GRADE_STEPS)";; \
 	        compact) steps="$(SIGNOFF_COMPACT_STEPS)";; \
 	        eco2) steps="$(SIGNOFF_ECO2_STEPS)";; \
+	        lp) steps="$(SIGNOFF_LP_STEPS)";; \
 	    esac; \
 	    for step in $$steps; do \
 	        echo "=== signoff $$configuration step $$step"; \
 	        lock=""; case $$step in signoff-run*) lock="flock $(SIGNOFF_LOGS)/signoff.lock";; esac; \
-	        case $$step in signoff-run-compact) waited=0; \
+	        case $$step in signoff-run-compact|signoff-run-lp) waited=0; \
 	            while ! grep -q "^step eco1 eco-final " $(SIGNOFF_LOGS)/steps.txt 2> /dev/null && [ $$waited -lt 14400 ]; do \
 	                sleep 10; waited=$$((waited + 10)); done;; \
 	        esac; \
@@ -497,12 +508,12 @@ endef
 signoff:
 	@mkdir -p $(SIGNOFF_LOGS)
 	@rm -f $(SIGNOFF_LOGS)/*
-	@$(MAKE) --no-print-directory eco-source eco2-source grade-design
-	@( $(call signoff_stream,compact eco2,$(SIGNOFF_LOGS)/compact_steps.txt) ) > $(SIGNOFF_LOGS)/compact.log 2>&1 & \
+	@$(MAKE) --no-print-directory eco-source eco2-source grade-design lp-source
+	@( $(call signoff_stream,compact eco2 lp,$(SIGNOFF_LOGS)/compact_steps.txt) ) > $(SIGNOFF_LOGS)/compact.log 2>&1 & \
 	compact_job=$$!; \
 	$(call signoff_stream,1.0 eco1 1100mhz,$(SIGNOFF_LOGS)/steps.txt); \
 	wait $$compact_job; \
-	echo "=== signoff: the compact derivative and its fix, from $(SIGNOFF_LOGS)/compact.log"; \
+	echo "=== signoff: the compact derivative, its fix and the low-power revision, from $(SIGNOFF_LOGS)/compact.log"; \
 	cat $(SIGNOFF_LOGS)/compact.log; \
 	cat $(SIGNOFF_LOGS)/compact_steps.txt >> $(SIGNOFF_LOGS)/steps.txt 2> /dev/null || true; \
 	$(MAKE) --no-print-directory signoff-summary
@@ -512,7 +523,7 @@ signoff:
 signoff-summary:
 	@test -f $(SIGNOFF_LOGS)/steps.txt || { echo "signoff: FAIL, no $(SIGNOFF_LOGS)/steps.txt"; exit 1; }
 	@passed=0; failed=0; \
-	for configuration in 1.0 eco1 1100mhz compact eco2; do \
+	for configuration in 1.0 eco1 1100mhz compact eco2 lp; do \
 	    step_passed=$$(grep -c "^step $$configuration .* pass$$" $(SIGNOFF_LOGS)/steps.txt || true); \
 	    step_failed=$$(grep -c "^step $$configuration .* fail$$" $(SIGNOFF_LOGS)/steps.txt || true); \
 	    echo "=== signoff $$configuration: $$step_passed passed, $$step_failed failed"; \
@@ -521,7 +532,7 @@ signoff-summary:
 	failures=$$(sed -n 's/^step \S* \(\S*\) fail$$/\1/p' $(SIGNOFF_LOGS)/steps.txt | tr '\n' ' '); \
 	echo "=== signoff failures: $${failures:-none}"; \
 	echo "$$passed passed, $$failed failed"; \
-	expected=$$(echo $(SIGNOFF_STEPS) $(SIGNOFF_ECO_STEPS) $(SIGNOFF_GRADE_STEPS) $(SIGNOFF_COMPACT_STEPS) $(SIGNOFF_ECO2_STEPS) | wc -w); \
+	expected=$$(echo $(SIGNOFF_STEPS) $(SIGNOFF_ECO_STEPS) $(SIGNOFF_GRADE_STEPS) $(SIGNOFF_COMPACT_STEPS) $(SIGNOFF_ECO2_STEPS) $(SIGNOFF_LP_STEPS) | wc -w); \
 	if [ $$((passed + failed)) -ne $$expected ]; then echo "signoff: FAIL, $$((passed + failed)) of $$expected steps ran"; exit 1; fi; \
 	test $$failed -eq 0
 .PHONY: signoff signoff-run signoff-summary
@@ -559,3 +570,5 @@ include compact/compact_checks.mk
 include compact/spares.mk
 include compact/compact.mk
 include lp/lp.mk
+include lp/lp_checks.mk
+include lp/lp_tests.mk
