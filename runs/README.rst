@@ -51,6 +51,7 @@ Runs
    r39_make_signoff
    release_1.4
    r40_power_analysis
+   r41_lp_signoff
    views_check
    scheduled_skew
    rtl_freeze
@@ -63,3 +64,8 @@ agree with it within 0.1 ps.
 its own ``make gray-report-file-*`` target.  ``spares_compact.txt`` is the
 derivative's spare cell report, written by ``make
 spares-report-file-compact``.
+``gray_report_lp.txt`` is the low-power revision's (run r41), written by
+``make gray-report-file-lp``.  ``power_eco1.txt`` (run r40) and
+``power_lp.txt`` (run r41) break the sign-off power of release 1.1 and of
+the low-power revision down by class, unit, clock and macro duty, each
+written by ``make power-report-file`` (``scripts/power_breakdown.py``).
