@@ -535,9 +535,8 @@ signoff`` from a clean checkout of release 1.4 (run r39, commit 1a2d012).
        unbroken streaming; a chip that streams without a break needs a
        measure on the pipes' own power, which this revision does not take.
        Listed as an open point.
-     - Sign-off power on the revision's layout (``signoff run
-       signoff/mbrc_lp.toml``); the streaming figure is an estimate and stays
-       open.
+     - Sign-off power on the revision's layout (run r41: 51.47 mW); the
+       streaming figure is an estimate and stays open.
    * - DR-47
      - Timing: the plan named ``ICGx1`` to ``ICGx4`` and a gate delay within
        10 ps of a ``BUFx6f``'s.  At SS with a 40 ps input slew and 25 fF the
@@ -550,7 +549,8 @@ signoff`` from a clean checkout of release 1.4 (run r39, commit 1a2d012).
        macro clock gate (the kit's ``ICGx5p33DC``, ``ICGx6p67DC`` and
        ``ICGx8DC`` LVT gates, 36 to 43 ps at this load) and the rule.
      - ``make clock-report-lp`` (gated macro pins counted as ``core_clk``
-       sinks) and sign-off's slew and clock checks on the revision.
+       sinks; run r41: within 17.0 ps of the register mean) and sign-off's
+       slew and clock checks on the revision.
    * - DR-48
      - Power: the plan credited 0.12 mW for the idle switching of all ten
        macro clock buffers' wires, where only eight clocks are gated and
@@ -558,7 +558,8 @@ signoff`` from a clean checkout of release 1.4 (run r39, commit 1a2d012).
      - minor
      - The plan's figure is corrected; the total is unchanged at about
        51.5 mW.
-     - Sign-off power on the revision's layout.
+     - Sign-off power on the revision's layout (run r41: clock tree power
+       0.15 mW below 1.1's).
    * - DR-49
      - Timing: the plan said the read enables come from reset registers and
        lose about 30 ps of setup at the gate.  ``lane_read`` is combinational
@@ -572,5 +573,6 @@ signoff`` from a clean checkout of release 1.4 (run r39, commit 1a2d012).
      - minor
      - The plan's text and figures are corrected, and the gate enables'
        slack is taken from the revision's own timing.
-     - ``make path-classes-lp`` (macro clock gate enable class) and
-       sign-off's gating slack on the revision.
+     - ``make path-classes-lp`` (macro clock gate enable class; run r41:
+       +281.2 ps setup at SS, +104.9 ps hold at FF) and sign-off's gating
+       slack on the revision.

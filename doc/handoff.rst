@@ -11,6 +11,47 @@ names the commit it was built from.  The integration notes
 power and what rests on estimates, and :doc:`releases` gives what each
 release adds.
 
+Release 1.5, the low-power revision
+-----------------------------------
+
+The revision drops into release 1.1's slot; its views have 1.1's file
+names.
+
+.. list-table::
+   :header-rows: 1
+
+   * - View
+     - File
+     - Make target
+   * - GDS, DEF
+     - ``build/lp/flow/final/mbrc.gds``, ``build/lp/flow/final/mbrc.def``
+     - ``make lp-final``
+   * - LEF abstract, Liberty at SS and FF, netlist, parasitics, constraints
+       of ``func`` and ``shift``
+     - ``build/lp/views/mbrc.lef``, ``mbrc_slow.lib``, ``mbrc_fast.lib``,
+       ``mbrc.v``, ``mbrc.spef``, ``mbrc_func.sdc``, ``mbrc_shift.sdc``
+     - ``make lp-views``
+   * - Patched sources
+     - ``build/lp/src/`` (from ``eco/mute.patch`` and
+       ``eco/low_power.patch``)
+     - ``make lp-source``
+   * - Gray report
+     - ``runs/gray_report_lp.txt``
+     - ``make gray-report-file-lp GRAY_RUN=...``
+   * - Power by unit and class
+     - ``runs/power_lp.txt``
+     - ``make power-breakdown power-report-file POWER_RUN=...``
+
+Other targets: ``make lp-synth lp-place lp-timing-place lp-check-placed
+lp-early`` (synthesis, placement, placed timing, placed gate, early
+sign-off), ``make signoff-run-lp`` (the sign-off command), ``make
+lp-signoff-ci`` (lock, design, bench, coverage, mutants on the sources),
+``make check-floorplan-lp gray-report-lp clock-report-lp vt-share-lp
+scan-sim-lp reset-x-lp views-check-lp path-classes-lp`` (the own checks),
+``make lp-ports-check lp-gating-check lp-access-duty`` (ports against 1.1,
+gates against accesses, 1.1's macro duty), ``make lp-image`` (the layout
+picture).
+
 Release 1.4, the trigger-mask fix
 ---------------------------------
 

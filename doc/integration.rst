@@ -15,8 +15,9 @@ of release 1.0 (commit 174d91f).  Release 1.1 (commit 0cf4df8, run r19)
 differs from it only as `Release 1.1`_ lists, the 1.1 GHz grade of
 release 1.2 as `1.1 GHz grade (release 1.2)`_ lists, the compact
 derivative of release 1.3 as `Compact derivative (release 1.3)`_ lists,
-and its fix of release 1.4 as `Trigger mask fix of the derivative (release
-1.4)`_ lists.
+its fix of release 1.4 as `Trigger mask fix of the derivative (release
+1.4)`_ lists, and the low-power revision as `Low-power revision (release
+1.5)`_ lists.
 
 Release 1.1
 -----------
@@ -290,6 +291,49 @@ and triggers with the mask set and cleared.
 names as release 1.0's.  Its figures (runs r36 and r39) equal the derivative's
 in the table above to 0.1 ps and 0.01%, but for the ``axi_clk`` mean after
 ``core_clk`` at SS, 17.2 ps.
+
+Low-power revision (release 1.5)
+--------------------------------
+
+The low-power revision ``mbrc_lp`` has release 1.1's function, bit for bit
+at the ports, and draws 51.47 mW on the sustained workload at SS where
+release 1.1 draws 69.78 mW (run r41).  What changes for the chip:
+
+* Power.  Each register file's read clock and each delay RAM's clock run
+  only in the cycles that access the macro, through a clock gate inside the
+  memory's wrapper.  The macros' power falls from 61.08 to 42.82 mW
+  (30.00 mW of it the specification's assumed macro power), the other
+  classes stay within 0.15 mW of 1.1's, and leakage stays 1.56 mW.  The
+  static drop is 1.09% (6.9 mV at a register file) against 1.1's 2.15%.
+  The saving rests on the kit's macro views, which charge the clock pins'
+  energy on every edge; a memory whose view charges only accessed cycles
+  would save about 0.1 mW from the gates.  The figure holds for the bench's
+  sustained workload, which streams for 30% of its length; on unbroken
+  streaming the revision is estimated at about 70 mW (:doc:`plan`,
+  low-power revision; DR-46), so budget for that if your channel streams
+  without a break.
+* Nothing at the pins.  The outline, the ports, every pin shape and its
+  order, the M7 bands and the supply pins are release 1.1's (sign-off's
+  frozen check against 1.1's final DEF, and the floorplan check: the 405 pin
+  shapes are equal), so a chip floorplanned with 1.1 takes the revision in
+  its place.  The register map, reset values, latency (20 cycles),
+  throughput and port timing budgets are 1.1's.
+* Clocks.  The ten macro clock pins are balanced with the ``core_clk``
+  registers: the eight gated ones lie from 7.7 ps before to 17.0 ps after
+  the register mean at SS.  ``core_clk`` insertion is 259.1 ps and its skew
+  62.1 ps at SS; ``axi_clk``'s mean is 5.5 ps after ``core_clk``'s.  No new
+  clock, mode or timing exception.
+* Scan.  ``scan_en`` holds every gate open, so in shift the macros are
+  clocked on every edge as in 1.1.  The gates are not scan elements.  The 13
+  chains are stitched anew by location, as in release 1.0, each in one clock
+  domain: chains 0 to 7 of 762 or 763 flops, chain 8 of 567 and chains 9 to
+  12 of 23 (run r41), so take the chain lengths from the revision's own
+  views and reports.  In capture the gates follow the memories' enables, so a pattern
+  generator that models the memories must model each gate as the memory's
+  clock AND its enable.
+* Views.  ``make lp-views`` writes the views into ``build/lp/views/`` and
+  ``make lp-final`` the GDS and DEF into ``build/lp/flow/final/``, with the
+  same file names as release 1.0's.
 
 Views
 -----

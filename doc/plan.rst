@@ -1957,9 +1957,13 @@ four-lane condition of the deskew unit, and is held at 0 from the first
 reset edge by the reset registers ``ready`` and the search state.  The
 gate's latch closes at its own clock pin, which is driven from the parent of
 a leaf (below), about one leaf buffer (45 ps) ahead of the registers, and
-its setup at SS is 57 to 66 ps against the macro's 50 ps: the enable loses
-about 55 to 60 ps, and the read enables keep about +210 ps (DR-49).  The
-revision's own timing gives the figures.  The sign-off timer checks the
+its setup at SS is 57 to 66 ps against the macro's 50 ps by the kit's
+tables at a light load, so the enable loses about 55 to 60 ps and the read
+enables keep about +210 ps (DR-49).  The revision's own timing gives the
+figures: with the strong gates that the clock tree gives them the enable
+setup is 89.9 ps at SS, and the enables keep +281.2 ps of setup at SS and
++104.9 ps of hold at FF with sign-off's parasitics (run r41, ``make
+path-classes-lp``).  The sign-off timer checks the
 gate's enable as a clock gating check from the gate's Liberty.  Hold of the
 enables at FF was over +130 ps at the macros, and the gate's clock pin is
 earlier than the launching flops' by about one leaf buffer, which only adds
@@ -2002,7 +2006,16 @@ floorplan, pins, bands and grid (``make lp-final``), as the grade was, with
 settings whose defaults leave releases 1.0 to 1.4 as they were.  Each idea
 is judged at placement or global route, and the layouts that look closed are
 signed off by ``signoff/mbrc_lp.toml``, whose ``[frozen]`` start is release
-1.1's final DEF with the ports, pins and outline kept.
+1.1's final DEF with the ports, pins and outline kept.  The flow's setting
+``MBRC_MACRO_GATES`` gives the number of macro clock gates that the clock
+tree stage must find (eight); unset, as for releases 1.0 to 1.4, the stage
+runs as before and finds none.
+
+The first layout closed as built (run r41): placed ``core_clk`` setup
++32.9 ps with ideal clocks, no global-route overflow, no router violation,
+and SIGNOFF PASS with 51.47 mW on the workload, setup +30.9 ps at SS, hold
++12.1 ps at FF and 1.09% static drop.  The measured savings equal the
+estimates above (9.93 and 8.32 mW).
 
 Known risks
 -----------

@@ -49,6 +49,12 @@ the record of its release run in ``runs/``.
      - SIGNOFF PASS on all five configurations and every own check on each
        layout, run r39; the release run of the fix passed
        (``runs/release_1.4.rst``)
+   * - 1.5 (in preparation)
+     - -
+     - 1.0 to 1.4 unchanged, and the low-power revision ``mbrc_lp``: 1.1's
+       function with gated macro clocks, laid out anew in 1.1's slot
+     - SIGNOFF PASS on the revision's first layout (run r41); the release
+       run from a clean checkout is open
 
 The views of each release, and the make targets that build them, are listed
 in :doc:`handoff`.  The integration notes (:doc:`integration`) give the
@@ -216,6 +222,37 @@ known weaknesses`_).
 
    The derivative's layout with the 12 spare cells of the fix in red and
    its 27 rerouted nets in yellow
+
+Release 1.5 (in preparation)
+----------------------------
+
+The low-power revision ``mbrc_lp`` keeps release 1.1's function bit for bit
+at the ports and its slot (outline, pins and their order, M7 bands), and
+meets the acquisition ASIC's power budget of at most 60.0 mW on the
+sustained workload at SS: 51.47 mW against 1.1's 69.78 mW (run r41).  Run
+r40 found where 1.1's power goes: 61.08 mW in the macros, 30.00 mW of it
+the specification's assumed macro power and 29.61 mW the clock-pin energy
+that the kit's views charge on every edge, while the workload enables the
+register files' read ports on 7.7% of cycles and the delay RAMs on 22.6%.
+``eco/low_power.patch``, applied after ``eco/mute.patch`` to a copy in
+``build/lp/src``, gates those clocks to their access cycles in the memory
+wrappers (forced on by ``scan_en``); the bench, model and macro models stay
+1.1's.  The 1.0 scripts lay it out anew with the macro clock gates hung on
+the register tree in the place of the macro clock buffers
+(``MBRC_MACRO_GATES=8``).  The plan (:doc:`plan`, low-power revision) was
+reviewed before the first layout as DR-46 to DR-49.  Two own checks stand
+beside the bench: ``make lp-ports-check`` compares every output port of
+1.1's RTL and the revision's at both clock edges over all twelve bench
+runs, and ``make lp-gating-check`` counts each gated macro clock's edges
+against its accesses.  Its configuration is ``signoff/mbrc_lp.toml``, with
+the revision's locked limits (1.1's and the power goal) and a ``[frozen]``
+table from 1.1's final DEF keeping the ports, pins and outline.
+
+.. figure:: images/layout_lp.png
+   :alt: The low-power revision's routed layout
+
+   The low-power revision's routed layout (run r41), with release 1.1's
+   floorplan
 
 Results of releases 1.0 and 1.3
 -------------------------------
@@ -462,3 +499,37 @@ The trigger-mask fix
 * The fix's net and layer checks (``make case-trig-mask-nets
   case-held-layers``) need the derivative's final DEF, so they run in
   ``make signoff`` and not in CI.
+
+The low-power revision
+~~~~~~~~~~~~~~~~~~~~~~
+
+* 60.0 mW holds on the bench's sustained workload (51.47 mW, run r41), which
+  streams for 30% of its length.  On unbroken streaming the revision is
+  estimated at about 70 mW, because the pipes' power grows with the
+  streaming share (DR-46; about 43.5 + 26.5 d mW at a streaming share d,
+  within 60.0 mW up to d of about 0.62).  No measure on the pipes' own
+  power is taken.
+* The saving rests on the kit's macro views, which charge the clock pins'
+  energy on every edge; with a memory whose view charges only accessed
+  cycles the gates would save about 0.1 mW.
+* The gates are not scan elements, and their enables are observed in
+  capture only through the memories, which scan does not cover.
+* The locked bench does not see a one-cycle-late fall of ``out_valid`` after
+  ``ENABLE`` clears; only ``make lp-ports-check`` catches that change
+  against 1.1's RTL.  The ports check samples the ports at both
+  ``core_clk`` edges, so a change shorter than half a cycle is not seen,
+  and it compares four-state dumps of the simulator only.
+* The gating check runs on the RTL only, and names the wrappers' gate and
+  macro instances; a rename fails it loudly.
+* The sign-off mutant draw set aside 12 mutants that change only a RAM's
+  idle pins, unused reads, the order of words or scan mode, so it drew
+  none on the gates' enables; the gates' fault detection rests on the
+  gating check, its failing case and the mutants of the gates tried by
+  hand (``ce | we`` survives and is equivalent, as ``we`` is part of
+  ``ce``).
+* The clock report now counts every macro clock pin as a sink, the
+  register files' write clocks included, so its lane insertion figures for
+  releases 1.0 to 1.4 rise by up to 21 ps from those recorded at their
+  release runs (1.0's ``rx_clk0`` from 68.2 to 86.6 ps), all within target.
+* The rtl check leaves 1,266 of 21,914 compare points of the revision to
+  20,000 random cycles, inside the multipliers, as in 1.1.

@@ -21,26 +21,26 @@ coefficient RAMs at the middle. The 109 cells of its ECO are marked red.
 
 ## Targets and results
 
-| Target (specification) | Limit | 1.1, the block (`mbrc_eco1`, r19, 0cf4df8) | 1.2, 1.1 GHz grade (`mbrc_1100mhz`, r26, 6bb44cd) | 1.4, derivative with the fix (`mbrc_compact_eco2`, r39, 1a2d012) | 1.5, low-power revision (`mbrc_lp`) |
+| Target (specification) | Limit | 1.1, the block (`mbrc_eco1`, r19, 0cf4df8) | 1.2, 1.1 GHz grade (`mbrc_1100mhz`, r26, 6bb44cd) | 1.4, derivative with the fix (`mbrc_compact_eco2`, r39, 1a2d012) | 1.5, low-power revision (`mbrc_lp`, r41, e1fc745) |
 |---|---|---|---|---|---|
-| Clocks: core, axi, lanes | - | 1.0, 2.0, 4.0 ns | 0.909, 1.818, 3.636 ns | 1.0, 2.0, 4.0 ns | open |
-| Setup, func and shift, SS | met | +24.2 ps func, +354.0 ps shift | +18.3 ps func, +405.0 ps shift | +21.1 ps func, +602.0 ps shift; the fix's paths +181.9 ps | open |
-| Hold, func and shift, SS and FF | met | +13.5 ps (FF), +35.2 ps (SS) | +5.7 ps (FF), +34.1 ps (SS) | +12.9 ps (FF), +32.7 ps (SS); the fix's paths +37.3 ps (FF) | open |
-| core_clk insertion and skew, SS | <= 350 ps, <= 80 ps | 256.6 ps, 56.7 ps | 266.0 ps, 68.0 ps | 254.8 ps, 56.0 ps | open |
-| rx_clk insertion and skew, SS | <= 350 ps, <= 80 ps | 68.2 ps or less, 6.0 ps or less | 67.0 ps or less, 4.8 ps or less | 63.8 ps or less, 4.7 ps or less | open |
-| axi_clk mean against core_clk | within 25 ps | 10.5 ps (SS), 1.1 ps (FF) | 2.6 ps (SS), -2.6 ps (FF) | 17.2 ps (SS), 7.1 ps (FF), 571 sinks | open |
-| Gray buses, delay and spread, SS and FF | <= 800 ps, <= 200 ps | 408.7 ps, 114.9 ps (worst, SS) | 413.9 ps, 92.4 ps (worst, SS) | 387.1 ps, 87.3 ps (worst, SS) | open |
-| SLVT share | <= 35% of cells | 7.7% | 8.7% | 6.3% | open |
-| Static IR drop per rail, SS | <= 2.5% | 2.15% (13.5 mV, r21) | 2.35% (14.8 mV) | 1.89% (11.9 mV) | open |
-| Power on the workload, SS (leakage) | - | 69.78 mW (1.56 mW), r21 | 76.60 mW (1.62 mW) | 69.57 mW (1.54 mW) | open |
-| Power on the workload at SS, mW | at most 60.0 (low-power revision) | - | - | - | open |
-| Throughput | 2 samples per cycle | 2.000 | 2.000 | 2.000 | open |
-| Marker-word latency from the buffer read | <= 20 core cycles | 20 | 20 | 20 | open |
-| Outline | 3:2 at 50% utilization, frozen; the derivative: the slot, <= 14,329.7 um2 | 1.0's, 173.34 x 115.56 um (20,031.2 um2, r02, 2e7cbf5), 49.7% by the die-size measure | 1.1's (frozen check against 1.1) | 1.3's, 146.61 x 97.74 um (14,329.7 um2, the slot), 69.3% by the die-size measure (frozen check against 1.3) | open |
-| Size | about 48,000 instances | 37,409 placed cells | 37,843 placed cells | 36,169 placed cells of the design and 385 spare cells (36,554 in all), 12 of the spare cells in use | open |
-| Coverage | >= 90% lines and branches | 99.7% lines, 99.1% branches | 99.7% lines, 99.1% branches | 99.7% lines, 99.1% branches | open |
-| Mutants | 26 of 30, 14 of 20 control | 30 of 30, 20 of 20 | 30 of 30, 20 of 20 | 30 of 30, 20 of 20 | open |
-| Routing and DRC | clean | 0 router violations, 0 DRC violations | 0 router violations, 0 DRC violations, no overflow | 0 router violations, 0 DRC violations | open |
+| Clocks: core, axi, lanes | - | 1.0, 2.0, 4.0 ns | 0.909, 1.818, 3.636 ns | 1.0, 2.0, 4.0 ns | 1.0, 2.0, 4.0 ns |
+| Setup, func and shift, SS | met | +24.2 ps func, +354.0 ps shift | +18.3 ps func, +405.0 ps shift | +21.1 ps func, +602.0 ps shift; the fix's paths +181.9 ps | +30.9 ps func, +371 ps shift; gate enables +281.2 ps |
+| Hold, func and shift, SS and FF | met | +13.5 ps (FF), +35.2 ps (SS) | +5.7 ps (FF), +34.1 ps (SS) | +12.9 ps (FF), +32.7 ps (SS); the fix's paths +37.3 ps (FF) | +12.1 ps (FF), +34 ps (SS); gate enables +104.9 ps (FF) |
+| core_clk insertion and skew, SS | <= 350 ps, <= 80 ps | 256.6 ps, 56.7 ps | 266.0 ps, 68.0 ps | 254.8 ps, 56.0 ps | 259.1 ps, 62.1 ps, with the ten macro clock pins |
+| rx_clk insertion and skew, SS | <= 350 ps, <= 80 ps | 68.2 ps or less, 6.0 ps or less | 67.0 ps or less, 4.8 ps or less | 63.8 ps or less, 4.7 ps or less | 89.3 ps or less, 5.0 ps or less, with the write clock pins |
+| axi_clk mean against core_clk | within 25 ps | 10.5 ps (SS), 1.1 ps (FF) | 2.6 ps (SS), -2.6 ps (FF) | 17.2 ps (SS), 7.1 ps (FF), 571 sinks | 5.5 ps (SS), -0.4 ps (FF) |
+| Gray buses, delay and spread, SS and FF | <= 800 ps, <= 200 ps | 408.7 ps, 114.9 ps (worst, SS) | 413.9 ps, 92.4 ps (worst, SS) | 387.1 ps, 87.3 ps (worst, SS) | 371.4 ps, 73.6 ps (worst, SS) |
+| SLVT share | <= 35% of cells | 7.7% | 8.7% | 6.3% | 7.2% |
+| Static IR drop per rail, SS | <= 2.5% | 2.15% (13.5 mV, r21) | 2.35% (14.8 mV) | 1.89% (11.9 mV) | 1.09% (6.9 mV) |
+| Power on the workload, SS (leakage) | - | 69.78 mW (1.56 mW), r21 | 76.60 mW (1.62 mW) | 69.57 mW (1.54 mW) | 51.47 mW (1.56 mW) |
+| Power on the workload at SS, mW | at most 60.0 (low-power revision) | - | - | - | 51.47 |
+| Throughput | 2 samples per cycle | 2.000 | 2.000 | 2.000 | 2.000 |
+| Marker-word latency from the buffer read | <= 20 core cycles | 20 | 20 | 20 | 20 |
+| Outline | 3:2 at 50% utilization, frozen; the derivative: the slot, <= 14,329.7 um2 | 1.0's, 173.34 x 115.56 um (20,031.2 um2, r02, 2e7cbf5), 49.7% by the die-size measure | 1.1's (frozen check against 1.1) | 1.3's, 146.61 x 97.74 um (14,329.7 um2, the slot), 69.3% by the die-size measure (frozen check against 1.3) | 1.1's (frozen check against 1.1) |
+| Size | about 48,000 instances | 37,409 placed cells | 37,843 placed cells | 36,169 placed cells of the design and 385 spare cells (36,554 in all), 12 of the spare cells in use | 37,064 placed cells |
+| Coverage | >= 90% lines and branches | 99.7% lines, 99.1% branches | 99.7% lines, 99.1% branches | 99.7% lines, 99.1% branches | 99.7% lines, 99.1% branches |
+| Mutants | 26 of 30, 14 of 20 control | 30 of 30, 20 of 20 | 30 of 30, 20 of 20 | 30 of 30, 20 of 20 | 30 of 30, 20 of 20 |
+| Routing and DRC | clean | 0 router violations, 0 DRC violations | 0 router violations, 0 DRC violations, no overflow | 0 router violations, 0 DRC violations | 0 router violations, 0 DRC violations, no overflow |
 | ECO: cells added, removed, moved | <= 250, 0, 0 (twice the estimate) | 109, 0, 0 (none resized) | - | - | - |
 | ECO: nets rerouted | <= 460 (twice the estimate) | 271 | - | - | - |
 | Metal-only fix: cells added, removed, moved, resized | 0, 0, 0, 0 | - | - | 0, 0, 0, 0 | - |
@@ -54,7 +54,10 @@ own paths. The grade's limits are the specification's at the faster clocks,
 with the macro power for IR drop scaled by 1.1. Figures that rest on the
 macros' timing views and power are estimates, because the kit ships only
 typical views for them. The power target of 60.0 mW holds for the low-power
-revision only, and its column is filled from its release run. The columns
+revision only; its column comes from its first signed-off layout (run r41)
+until its release run. The revision's power holds on the bench's sustained
+workload, which streams for 30% of its length, and is estimated at about
+70 mW on unbroken streaming (DR-46). The columns
 of release 1.0 and of the derivative without the fix (release 1.3) are in
 [doc/releases.rst](doc/releases.rst).
 
@@ -63,7 +66,7 @@ of release 1.0 and of the derivative without the fix (release 1.3) are in
 Releases 1.0 to 1.4 are closed. In brief, these are done:
 
 - the specification, the plan, the integration notes and the review table
-  (DR-1 to DR-45)
+  (DR-1 to DR-49)
 - the reference model, the self-checking testbench and the RTL at
   FD_TAPS = 6
 - `make signoff` from a clean checkout for all five configurations (run
@@ -72,8 +75,12 @@ Releases 1.0 to 1.4 are closed. In brief, these are done:
 
 Open, and the main known weaknesses:
 
-- the low-power revision `mbrc_lp` (release 1.5), release 1.1's function
-  with gated macro clocks in release 1.1's slot
+- release 1.5: the low-power revision `mbrc_lp`, release 1.1's function
+  with gated macro clocks in release 1.1's slot, is signed off on its first
+  layout at 51.47 mW against 60.0 (run r41, commit e1fc745); its release
+  run from a clean checkout is open
+- the revision's 60.0 mW holds on the bench's workload, not on unbroken
+  streaming (about 70 mW estimated, DR-46)
 - the rtl check leaves 1,266 of 21,906 compare points of release 1.1 to
   20,000 random cycles, and the macros' timing and power are estimates
 - the grade's hold margin is +5.7 ps at FF, and its static drop of 2.35%
@@ -105,11 +112,13 @@ HOME it took 11.5 minutes, with 15 steps passed and none failed.
 | Command | What it does |
 |---|---|
 | `make ci` | the test command |
-| `make signoff` | builds all five configurations to GDS and views and signs each off with the own checks |
+| `make signoff` | builds all six configurations to GDS and views and signs each off with the own checks |
 | `make final views` | release 1.0's GDS, DEF and views |
 | `make eco-final eco-views` | release 1.1's |
 | `make grade-final grade-views` | the 1.1 GHz grade's |
 | `make eco2-final eco2-views` | the trigger-mask fix's |
+| `make lp-final lp-views` | the low-power revision's |
+| `make lp-ports-check lp-gating-check` | the revision's ports against 1.1's, and its gated macro clocks against their accesses |
 | `make test-checks` | the project's own checks on their failing cases |
 
 [doc/handoff.rst](doc/handoff.rst) gives the full list of targets. A stage
