@@ -103,11 +103,14 @@ resets, scan chains, power and what rests on estimates.
 ## Build and test
 
 The test command is `make ci`, which `.ci/run` calls. It runs the sign-off
-checks that need only the sources, the patched copies' benches, the own
-checks on their failing cases, and the flows of 1.0, the grade and the
-derivative through placement with their checks, and it ends with a count of
-passed and failed steps. On a clean clone of commit 7b7142f with an empty
-HOME it took 11.5 minutes, with 15 steps passed and none failed.
+checks that need only the sources (1.0's, the patched copies' benches and
+the low-power revision's lock, design, bench, coverage and mutants), the
+revision's ports and gating checks, the own checks on their failing cases,
+and the flows of 1.0, the grade, the derivative and the low-power revision
+through placement with their placed-design gates and early sign-offs, and
+it ends with a count of passed and failed steps. On a clean clone of commit
+d1c1633 with an empty HOME it took 16.1 minutes, with 20 steps passed and
+none failed (11.5 minutes and 15 steps at 7b7142f, before the revision).
 
 | Command | What it does |
 |---|---|
