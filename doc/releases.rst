@@ -521,6 +521,9 @@ The low-power revision
   and it compares four-state dumps of the simulator only.
 * The gating check runs on the RTL only, and names the wrappers' gate and
   macro instances; a rename fails it loudly.
+* The ports and gating checks hold each simulation to one of the machine's
+  last four CPUs by affinity, because the simulator call has no thread
+  setting; two such checks at once share those four CPUs.
 * The sign-off mutant draw set aside 12 mutants that change only a RAM's
   idle pins, unused reads, the order of words or scan mode, so it drew
   none on the gates' enables; the gates' fault detection rests on the
