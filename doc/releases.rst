@@ -5,7 +5,8 @@ Mantova-BRC is built flat as the level ``mbrc`` in ASAP7, with ten SRAM
 macros and an AXI4-Lite register port.  Release 1.0 is the block as
 specified.  Each later release keeps the earlier ones as they were and adds
 one configuration: a functional ECO, a faster grade, a compact derivative
-for a smaller slot, and a metal-only fix of that derivative.  Releases are
+for a smaller slot, a metal-only fix of that derivative, and a low-power
+revision of the block.  Releases are
 named by the commit that they were built and signed off from, and each has
 the record of its release run in ``runs/``.
 
@@ -49,12 +50,13 @@ the record of its release run in ``runs/``.
      - SIGNOFF PASS on all five configurations and every own check on each
        layout, run r39; the release run of the fix passed
        (``runs/release_1.4.rst``)
-   * - 1.5 (in preparation)
-     - -
+   * - 1.5
+     - ce4c2ee
      - 1.0 to 1.4 unchanged, and the low-power revision ``mbrc_lp``: 1.1's
        function with gated macro clocks, laid out anew in 1.1's slot
-     - SIGNOFF PASS on the revision's first layout (run r41); the release
-       run from a clean checkout is open
+     - SIGNOFF PASS on all six configurations and every own check on each
+       layout, run r42; the release run of the revision passed
+       (``runs/release_1.5.rst``)
 
 The views of each release, and the make targets that build them, are listed
 in :doc:`handoff`.  The integration notes (:doc:`integration`) give the
@@ -223,10 +225,10 @@ known weaknesses`_).
    The derivative's layout with the 12 spare cells of the fix in red and
    its 27 rerouted nets in yellow
 
-Release 1.5 (in preparation)
-----------------------------
+Release 1.5
+-----------
 
-The low-power revision ``mbrc_lp`` keeps release 1.1's function bit for bit
+Release 1.5 is commit ce4c2ee, signed off in run r42.  The low-power revision ``mbrc_lp`` keeps release 1.1's function bit for bit
 at the ports and its slot (outline, pins and their order, M7 bands), and
 meets the acquisition ASIC's power budget of at most 60.0 mW on the
 sustained workload at SS: 51.47 mW against 1.1's 69.78 mW (run r41).  Run

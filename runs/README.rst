@@ -52,6 +52,8 @@ Runs
    release_1.4
    r40_power_analysis
    r41_lp_signoff
+   r42_make_signoff
+   release_1.5
    views_check
    scheduled_skew
    rtl_freeze

@@ -11,7 +11,8 @@ AXI4-Lite register port. The chip carries two copies. A 1.1 GHz grade of
 the same function, for lanes of 275 MHz, fits the same slot, and a compact
 derivative at 1.0 GHz fits the four-channel part's smaller slot of
 146.61 x 97.74 um. Release 1.4 adds a trigger mask to the derivative as a
-metal-only fix from its spare cells.
+metal-only fix from its spare cells, and release 1.5 a low-power revision
+of the block for the acquisition ASIC's power budget, in the same slot.
 
 <img src="doc/images/eco1_layout.png" alt="Routed layout of release 1.1" width="480">
 
@@ -21,7 +22,7 @@ coefficient RAMs at the middle. The 109 cells of its ECO are marked red.
 
 ## Targets and results
 
-| Target (specification) | Limit | 1.1, the block (`mbrc_eco1`, r19, 0cf4df8) | 1.2, 1.1 GHz grade (`mbrc_1100mhz`, r26, 6bb44cd) | 1.4, derivative with the fix (`mbrc_compact_eco2`, r39, 1a2d012) | 1.5, low-power revision (`mbrc_lp`, r41, e1fc745) |
+| Target (specification) | Limit | 1.1, the block (`mbrc_eco1`, r19, 0cf4df8) | 1.2, 1.1 GHz grade (`mbrc_1100mhz`, r26, 6bb44cd) | 1.4, derivative with the fix (`mbrc_compact_eco2`, r39, 1a2d012) | 1.5, low-power revision (`mbrc_lp`, r42, ce4c2ee) |
 |---|---|---|---|---|---|
 | Clocks: core, axi, lanes | - | 1.0, 2.0, 4.0 ns | 0.909, 1.818, 3.636 ns | 1.0, 2.0, 4.0 ns | 1.0, 2.0, 4.0 ns |
 | Setup, func and shift, SS | met | +24.2 ps func, +354.0 ps shift | +18.3 ps func, +405.0 ps shift | +21.1 ps func, +602.0 ps shift; the fix's paths +181.9 ps | +30.9 ps func, +371 ps shift; gate enables +281.2 ps |
@@ -54,8 +55,8 @@ own paths. The grade's limits are the specification's at the faster clocks,
 with the macro power for IR drop scaled by 1.1. Figures that rest on the
 macros' timing views and power are estimates, because the kit ships only
 typical views for them. The power target of 60.0 mW holds for the low-power
-revision only; its column comes from its first signed-off layout (run r41)
-until its release run. The revision's power holds on the bench's sustained
+revision only; its column comes from the release run r42, whose layout and
+figures equal those of run r41. The revision's power holds on the bench's sustained
 workload, which streams for 30% of its length, and is estimated at about
 70 mW on unbroken streaming (DR-46). The columns
 of release 1.0 and of the derivative without the fix (release 1.3) are in
@@ -63,22 +64,22 @@ of release 1.0 and of the derivative without the fix (release 1.3) are in
 
 ## Status
 
-Releases 1.0 to 1.4 are closed. In brief, these are done:
+Releases 1.0 to 1.5 are closed. In brief, these are done:
 
 - the specification, the plan, the integration notes and the review table
   (DR-1 to DR-49)
 - the reference model, the self-checking testbench and the RTL at
   FD_TAPS = 6
-- `make signoff` from a clean checkout for all five configurations (run
-  r39, 59 of 59 steps), and the release runs r15, r19, r26, r33 and r39
+- `make signoff` from a clean checkout for all six configurations (run
+  r42, 73 of 73 steps, every released DEF md5 kept), and the release runs
+  r15, r19, r26, r33, r39 and r42
+- release 1.5, the low-power revision `mbrc_lp`: release 1.1's function
+  with gated macro clocks in 1.1's slot, at 51.47 mW against 60.0 on the
+  workload (1.1: 69.78 mW), signed off with `--release` (r42)
 - the project's own checks, each seen to fail on its bad input
 
 Open, and the main known weaknesses:
 
-- release 1.5: the low-power revision `mbrc_lp`, release 1.1's function
-  with gated macro clocks in release 1.1's slot, is signed off on its first
-  layout at 51.47 mW against 60.0 (run r41, commit e1fc745); its release
-  run from a clean checkout is open
 - the revision's 60.0 mW holds on the bench's workload, not on unbroken
   streaming (about 70 mW estimated, DR-46)
 - the rtl check leaves 1,266 of 21,906 compare points of release 1.1 to
