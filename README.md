@@ -97,7 +97,9 @@ full lists of what is closed and of the open points and known weaknesses.
 [doc/handoff.rst](doc/handoff.rst) lists the views, files and make targets
 of every release. For the block, `make eco-final` writes the GDS and DEF
 into `build/eco1/final/` and `make eco-views` writes the views into
-`build/eco1/views/`. The integration notes
+`build/eco1/views/`; for the low-power revision, `make lp-final` and
+`make lp-views` write them into `build/lp/flow/final/` and `build/lp/views/`.
+The integration notes
 ([doc/integration.rst](doc/integration.rst)) give the pins, bands, clocks,
 resets, scan chains, power and what rests on estimates.
 
