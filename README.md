@@ -113,7 +113,8 @@ and the flows of 1.0, the grade, the derivative and the low-power revision
 through placement with their placed-design gates and early sign-offs, and
 it ends with a count of passed and failed steps. On a clean clone of commit
 d1c1633 with an empty HOME it took 16.1 minutes, with 20 steps passed and
-none failed (11.5 minutes and 15 steps at 7b7142f, before the revision).
+none failed, and 14.0 minutes at 4307594, the release records (11.5 minutes
+and 15 steps at 7b7142f, before the revision).
 
 | Command | What it does |
 |---|---|
