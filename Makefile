@@ -572,3 +572,4 @@ include compact/compact.mk
 include lp/lp.mk
 include lp/lp_checks.mk
 include lp/lp_tests.mk
+include lp2/lp2.mk

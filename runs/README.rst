@@ -53,6 +53,7 @@ Runs
    r40_power_analysis
    r41_lp_signoff
    r42_make_signoff
+   r43_stream_power
    release_1.5
    views_check
    scheduled_skew
@@ -71,3 +72,6 @@ spares-report-file-compact``.
 ``power_lp.txt`` (run r41) break the sign-off power of release 1.1 and of
 the low-power revision down by class, unit, clock and macro duty, each
 written by ``make power-report-file`` (``scripts/power_breakdown.py``).
+``power_stream_eco1.txt`` and ``power_stream_lp.txt`` (run r43) give the
+same breakdown, with the pair pipes by function, for releases 1.1 and 1.5
+over the streaming window, written by the same target.

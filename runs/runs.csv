@@ -43,3 +43,4 @@ r39_make_signoff,1a2d012,make signoff from a clean checkout for all five configu
 r40_power_analysis,11bf808,sign-off power check on release 1.1's layout and its breakdown,,,,,,,,power 69.78 mW at SS: macros 31.08 (clock pins 29.61) + 30.00 specification; flops 4.28; clock tree 1.68; combinational 2.73; enable duty rf read 0.077 delay RAM 0.226 coefficient RAM 0.306
 r41_lp_signoff,e1fc745,low-power revision's first layout and its sign-off,30.9,0,12.1,0,0,37064,20031.2,SIGNOFF PASS with --record; power 51.47 mW at SS (1.1: 69.78); macros 42.82 mW; IR 1.09%; eight gated macro clocks within 17 ps of the core_clk register mean
 r42_make_signoff,ce4c2ee,make signoff from a clean checkout for all six configurations (release 1.5),30.9,0,12.1,0,0,37064,20031.2,SIGNOFF PASS on all six configurations; 73 of 73 steps; 106 minutes; every final DEF with its released md5 and the revision's equal to r41's
+r43_stream_power,a47edb4,sign-off power check over the streaming window (10700 to 14650 ns) on release 1.1's and release 1.5's layouts,,,,,,,,power 82.39 mW (1.1) and 71.76 mW (1.5) at SS while streaming; coefficient RAM clocks 5.38 mW; delay RAM clocks 8.12 mW in 1.5; pipe coefficient registers 1.90 mW

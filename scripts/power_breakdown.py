@@ -19,9 +19,12 @@ Liberty internal power, which the kit's views charge on every clock edge);
 flops by unit, by clock and by how often their output changes on the
 workload; clock tree cells (the tree's buffers and inverters, the macro
 clock buffers and the clock gates); the remaining cells as combinational;
-leakage in macros and in cells by threshold voltage. The report fails on
-an instance that it cannot class, on a missing input, and on totals that do
-not add up."""
+leakage in macros and in cells by threshold voltage. The pair pipes are
+also broken down by function, from their register names, with the change
+rates of their coefficient and configuration registers. The report fails on
+an instance that it cannot class, on a missing input, on totals that do not
+add up, and on pipe functions that do not add up to the pipes' rows by unit
+(a flop counted with a pipe through the nets has no function name)."""
 import collections
 import re
 import sys
@@ -121,6 +124,7 @@ def unit_of_name(name):
 # Units: named instances first, then each unnamed cell takes the unit of
 # the named cells that it feeds, nearest first, then of those that feed it
 units = {name: unit_of_name(name) for name in instances}
+sources = {name: name for name, unit in units.items() if unit}
 for direction in (drives, driven_by):
     frontier = [name for name, unit in units.items() if unit]
     while frontier:
@@ -130,6 +134,7 @@ for direction in (drives, driven_by):
             for other in neighbours:
                 if other in units and units[other] is None:
                     units[other] = units[name]
+                    sources[other] = sources[name]
                     next_frontier.append(other)
         frontier = next_frontier
 
@@ -152,6 +157,67 @@ def is_clock_cell(name, cell):
 def is_physical(cell):
     return cell.startswith(("DECAP", "FILLER", "TAPCELL"))
 
+
+def rate_class(changes):
+    if changes == 0:
+        return "a: never changes"
+    if changes < 0.01:
+        return "b: below 1 in 100 core cycles"
+    if changes < 0.1:
+        return "c: 1 in 100 to 1 in 10"
+    if changes < 0.3:
+        return "d: 1 in 10 to 3 in 10"
+    return "e: 3 in 10 or more"
+
+
+# Functions of the pair pipes, from the register names below u_pipe0 and
+# u_pipe1 (bit indices and the synthesis suffix removed); the combinational
+# cells go with the register, macro or clock gate that they were traced to
+PIPE_UNITS = ("u_pipe0", "u_pipe1")
+PIPES = tuple(unit + "." for unit in PIPE_UNITS)
+FUNCTIONS = [
+    ("filter multiplier partial products", r"u_fd\.g_tap\[\d+\]\.u_mult_[iq]\.(low|high)_q"),
+    ("filter multiplier product adders", r"u_fd\.g_tap\[\d+\]\.u_mult_[iq]\.product_q"),
+    ("image multiplier partial products", r"u_image\.g_tap\[\d+\]\.u_mult_(re|im)_[iq]\.(low|high)_q"),
+    ("image multiplier product adders", r"u_image\.g_tap\[\d+\]\.u_mult_(re|im)_[iq]\.product_q"),
+    ("filter tap lines", r"u_fd\.tap_q"),
+    ("filter operand muxes and window select", r"u_fd\.(sample_i_q|sample_q_q|window_q|band_q)"),
+    ("coefficient capture at the RAM", r"(filter|image)_coefficient_q"),
+    ("filter coefficient registers", r"u_fd\.coefficient_q"),
+    ("image coefficient delay", r"u_image\.coefficient_q"),
+    ("filter sum, round and saturate", r"u_fd\.(y_i_q|y_q_q|saturated_q|negate_q|mirror_q)"),
+    ("image sum, round and saturate", r"u_image\.(out_i_q|out_q_q|out_saturated_q)"),
+    ("own sample delay", r"u_image\.own_(i|q|saturated)_q"),
+    ("last and older samples", r"u_image\.(last_[ab]_i_q|last_[ab]_q_q|last_[ab]_saturated_q|older_a_[iq]_q)"),
+    ("phase accumulators", r"(acc_[ab]|step_[ab]|wrap_[ab]|trigger_sum_b)_q"),
+    ("sample control and markers", r"(valid|band|trigger|shown|marker|slot|count|word_first|taken|trigger_b|shown_b"
+     r"|range_error|command|command_write|command_addr)_q|u_fd\.(tap_marker_q|marker_q|marker_out_q)|u_image\.band_q"),
+    ("configuration registers", r"(mirror|offset_[ab]|increment_[ab])_q"),
+    ("RAM address and enable", r"u_ram\.u_macro"),
+    ("datapath clock gate enable", r"u_gate\.u_cell\w*"),
+]
+WATCHED = ("coefficient capture at the RAM", "filter coefficient registers", "image coefficient delay",
+           "configuration registers")
+
+
+def register_of(name):
+    base = re.sub(r"\$.*", "", name.split(".", 1)[1])
+    return re.sub(r"\[\d+\]$", "", base)
+
+
+def function_of(name):
+    if not name.startswith(PIPES):
+        return "other"
+    base = re.sub(r"(\[\d+\])+$", "", re.sub(r"\$.*", "", name.split(".", 1)[1]))
+    for function, pattern in FUNCTIONS:
+        if re.fullmatch(pattern, base):
+            return function
+    return "other"
+
+
+pipe_flops = collections.defaultdict(lambda: [0.0, 0])
+pipe_comb = collections.defaultdict(lambda: [0.0, 0])
+register_rates = collections.defaultdict(list)
 
 macro_rows = []
 classes = collections.defaultdict(lambda: [0.0, 0.0, 0.0, 0])
@@ -200,23 +266,24 @@ for name, (cell, internal, switching, leakage, power) in instances.items():
         if output is None:
             fail(f"flop {name} has no output activity")
         changes = output[0] / core_rate
-        if changes == 0:
-            rate = "a: never changes"
-        elif changes < 0.01:
-            rate = "b: below 1 in 100 core cycles"
-        elif changes < 0.1:
-            rate = "c: 1 in 100 to 1 in 10"
-        elif changes < 0.3:
-            rate = "d: 1 in 10 to 3 in 10"
-        else:
-            rate = "e: 3 in 10 or more"
+        rate = rate_class(changes)
         flops_by_rate[rate][0] += internal + switching
         flops_by_rate[rate][1] += 1
+        if name.startswith(PIPES):
+            function = function_of(name)
+            pipe_flops[function][0] += internal + switching
+            pipe_flops[function][1] += 1
+            if function in WATCHED:
+                register_rates[register_of(name)].append((clock_rate / 2 / core_rate, changes, rate))
     else:
         kind = "combinational"
         unit = units.get(name) or "(none)"
         comb_by_unit[unit][0] += internal + switching
         comb_by_unit[unit][1] += 1
+        if unit in PIPE_UNITS:
+            function = function_of(sources[name])
+            pipe_comb[function][0] += internal + switching
+            pipe_comb[function][1] += 1
     classes[kind][0] += internal
     classes[kind][1] += switching
     classes[kind][2] += leakage
@@ -273,7 +340,50 @@ lines.append("")
 lines.append("Leakage by threshold voltage")
 for vt in ("macro", "RVT", "LVT", "SLVT"):
     lines.append(f"  {vt:<8}{leakage_by_vt[vt] * 1e3:>8.3f} mW")
+
+# Pair pipes by function, checked against the pipes' rows above
+lines.append("")
+lines.append("Pair pipes by function (u_pipe0 and u_pipe1 together, internal and switching; a combinational cell is "
+             "counted with the register that it feeds)")
+lines.append(f"  {'function':<40}{'flops':>7}{'mW':>9}{'cells':>8}{'mW':>9}{'total mW':>10}")
+for function in [function for function, _ in FUNCTIONS] + ["other"]:
+    flop_mw, flop_count = pipe_flops[function]
+    comb_mw, comb_count = pipe_comb[function]
+    lines.append(f"  {function:<40}{flop_count:>7}{flop_mw * 1e3:>9.3f}{comb_count:>8}{comb_mw * 1e3:>9.3f}"
+                 f"{(flop_mw + comb_mw) * 1e3:>10.3f}")
+group_flops = [sum(values[0] for values in pipe_flops.values()) * 1e3, sum(values[1] for values in pipe_flops.values())]
+group_comb = [sum(values[0] for values in pipe_comb.values()) * 1e3, sum(values[1] for values in pipe_comb.values())]
+lines.append(f"  {'sum':<40}{group_flops[1]:>7}{group_flops[0]:>9.3f}{group_comb[1]:>8}{group_comb[0]:>9.3f}"
+             f"{group_flops[0] + group_comb[0]:>10.3f}")
+unit_flops = [sum(flops_by_unit[unit][0] for unit in PIPE_UNITS) * 1e3, sum(flops_by_unit[unit][1] for unit in PIPE_UNITS)]
+unit_comb = [sum(comb_by_unit[unit][0] for unit in PIPE_UNITS) * 1e3, sum(comb_by_unit[unit][1] for unit in PIPE_UNITS)]
+mismatches = []
+for kind, group, unit in (("flops", group_flops, unit_flops), ("cells", group_comb, unit_comb)):
+    if abs(group[0] - unit[0]) > 0.001 or group[1] != unit[1]:
+        mismatches.append(f"{kind} {group[1]} at {group[0]:.3f} mW, not the {unit[1]} at {unit[0]:.3f} mW by unit")
+lines.append(f"  check: the functions add to {group_flops[1]} flops {group_flops[0]:.3f} mW and {group_comb[1]} cells "
+             f"{group_comb[0]:.3f} mW, the pipes' rows by unit to {unit_flops[1]} flops {unit_flops[0]:.3f} mW and "
+             f"{unit_comb[1]} cells {unit_comb[0]:.3f} mW ({'differ' if mismatches else 'pass'})")
+
+# Change rates of the coefficient and configuration registers
+lines.append("")
+lines.append("Pair pipe coefficient and configuration registers: clock edges and output changes per core cycle "
+             "on the workload")
+lines.append(f"  {'register':<26}{'flops':>7}{'edges':>8}{'changes':>9}{'max':>7}  flops by change rate class above")
+lines.append(f"  {'':<57}" + "".join(f"{letter:>5}" for letter in "abcde"))
+for function in WATCHED:
+    for register in sorted(register for register in register_rates if function_of("u_pipe0." + register) == function):
+        rates = register_rates[register]
+        edges = sum(rate[0] for rate in rates) / len(rates)
+        changes = sum(rate[1] for rate in rates) / len(rates)
+        spread = collections.Counter(rate[2][0] for rate in rates)
+        lines.append(f"  {register:<26}{len(rates):>7}{edges:>8.3f}{changes:>9.3f}{max(rate[1] for rate in rates):>7.3f}"
+                     + "".join(f"{spread[letter]:>5}" for letter in "abcde"))
+
 report = "\n".join(lines) + "\n"
+if mismatches:
+    print(report, end="")
+    fail("pair pipe functions add to " + " and ".join(mismatches))
 open(out_file, "w").write(report)
 print(report, end="")
 print(f"power-breakdown: wrote {out_file}")

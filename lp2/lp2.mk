@@ -1,0 +1,94 @@
+# Second low-power revision: release 1.1's function with held coefficient
+# words and reused delay-RAM words, laid out anew in 1.1's slot
+
+LP2_DIR := build/lp2
+LP2_SRC := $(LP2_DIR)/src
+LP2_PATCH := eco/low_power_2.patch
+LP2_CONFIG := signoff/mbrc_lp2.toml
+LP2_FLOW = $(LP2_DIR)/flow
+LP2_FINAL = $(LP2_FLOW)/final
+LP2_VIEWS := $(LP2_DIR)/views
+LP2_SCRIPTS_OUT := $(LP2_DIR)/scripts
+LP2_SOURCES = $(LP_SOURCES) $(LP2_PATCH)
+
+# The revision's layout settings; unset, the 1.0 scripts build 1.0 to 1.5
+# as they were
+LP2_SETTINGS ?= MBRC_MACRO_GATES=10
+
+.PHONY: lp2-source lp2-synth lp2-place lp2-final lp2-views lp2-bench lp2-signoff-ci lp2-early \
+    lp2-timing-place lp2-check-placed signoff-run-lp2
+
+# Patched copy of the 1.0 sources: ECO 1's patch, the first revision's, then this one's
+lp2-source:
+	@$(STAMPED) $(LP2_DIR)/stamps/source 'rm -rf $(LP2_SRC) && mkdir -p $(LP2_SRC) \
+	    && cp -r rtl tb model design.json $(LP2_SRC)/ \
+	    && patch -d $(LP2_SRC) -p1 --no-backup-if-mismatch --forward < $(ECO_PATCH) \
+	    && patch -d $(LP2_SRC) -p1 --no-backup-if-mismatch --forward < $(LP_PATCH) \
+	    && patch -d $(LP2_SRC) -p1 --no-backup-if-mismatch --forward < $(LP2_PATCH) \
+	    && eco/design_copy.py $(LP2_SRC) $(LP2_DIR)/design.json' $(LP2_SOURCES)
+
+LP2_RTL_FILES = $(shell python3 -c 'import json; print(" ".join(json.load(open("$(LP2_DIR)/design.json"))["files"]))')
+
+# Runs the 1.0 target $(1) with the settings $(2) on the revision
+lp2_make = $(MAKE) --no-print-directory $(1) FLOW_DIR=$(LP2_FLOW) SYNTH_DIR=$(LP2_DIR)/synth \
+    STAMPS=$(LP2_DIR)/stamps VIEWS_DIR=$(LP2_VIEWS) SCRIPTS_OUT=$(LP2_SCRIPTS_OUT) \
+    EQ_DIR=$(EQ_DIR)_lp2 SIGNOFF_CONFIG=$(LP2_CONFIG) RTL_FILES="$(LP2_RTL_FILES)" $(LP2_SETTINGS) $(2)
+
+lp2-synth: lp2-source
+	@$(call lp2_make,synth)
+
+lp2-place: lp2-synth
+	@$(call lp2_make,place)
+
+lp2-final: lp2-synth
+	@$(call lp2_make,final)
+
+lp2-views: lp2-synth
+	@$(call lp2_make,views,VIEW_TARGET=lp2-views)
+
+lp2-timing-place: lp2-synth
+	@$(call lp2_make,timing-place)
+
+lp2-check-placed: lp2-synth
+	@$(call lp2_make,check-placed)
+
+lp2-early: lp2-synth
+	@$(call lp2_make,place)
+	signoff run $(LP2_CONFIG) --early $(LP2_FLOW)/mbrc_placed.def --out build/signoff-early-lp2
+
+# Sign-off checks of the patched copy that need only the sources
+lp2-bench: lp2-source
+	signoff run $(LP2_CONFIG) --only lock,design,bench --out build/signoff-lp2-bench
+
+lp2-signoff-ci: lp2-source
+	signoff run $(LP2_CONFIG) --only lock,design,bench,coverage,mutants --out build/signoff-lp2-ci
+
+# The sign-off command on the revision
+signoff-run-lp2: lp2-synth lp2-final lp2-views
+	signoff run $(LP2_CONFIG) --out build/signoff/mbrc_lp2 | tee build/signoff-run-lp2.log
+	@tail -n 1 build/signoff-run-lp2.log | grep -q '^SIGNOFF PASS' \
+	    || { echo "signoff-run-lp2: not signed off"; exit 1; }
+
+# Power over the locked streaming window on release 1.1's and release 1.5's
+# layouts: the sign-off power check with the build named by the
+# configuration's variables, then the breakdown by class, unit and function
+power-stream-eco1: eco-source eco-final
+	signoff run $(LP2_CONFIG) --only power -D source=$(ECO_DIR) -D layout=$(ECO_FINAL) \
+	    --out build/signoff-stream-eco1
+	@$(MAKE) --no-print-directory power-breakdown POWER_SIGNOFF=build/signoff-stream-eco1 \
+	    POWER_DEF=$(ECO_FINAL)/mbrc.def POWER_OUT=$(LP2_SCRIPTS_OUT)/power_stream_eco1.txt
+
+power-stream-lp: lp-source lp-final
+	signoff run $(LP2_CONFIG) --only power -D source=$(LP_DIR) -D layout=$(LP_FINAL) \
+	    --out build/signoff-stream-lp
+	@$(MAKE) --no-print-directory power-breakdown POWER_SIGNOFF=build/signoff-stream-lp \
+	    POWER_DEF=$(LP_FINAL)/mbrc.def POWER_OUT=$(LP2_SCRIPTS_OUT)/power_stream_lp.txt
+
+.PHONY: power-stream-eco1 power-stream-lp
+
+# The breakdown must fail when a pipe flop has no function of its own
+case-power-pipe-functions:
+	$(call expect_failure,case-power-pipe-functions,scripts/power_breakdown.py tests/cases/power_pipe_unnamed \
+	    tests/cases/power_pipe_unnamed.def $(SPEC_MACRO_MW) $(SCRIPTS_OUT)/case_power_pipe_functions.txt,^FAIL power-breakdown: pair pipe functions add to)
+CHECK_CASES += case-power-pipe-functions
+.PHONY: case-power-pipe-functions
