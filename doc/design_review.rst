@@ -28,6 +28,9 @@ of the delay lines and register files side by side for 20,052 cycles
 (delays 0 to 257 with changes while running, random and back-to-back slots,
 a core reset in mid-traffic, unknown start states and ``scan_en`` changing
 at random clock phases) and found every output equal in every cycle.
+DR-50 to DR-54 come from the review of the second low-power revision's plan
+(:doc:`plan`, second low-power revision), made against the requirements,
+:doc:`interface` and the plan only, before the revision's first layout.
 
 The last column names the bench run or the check that covers each finding.
 A bench run is named by its ``+test=`` name.  The eleven bench runs, the
@@ -576,3 +579,73 @@ signoff`` from a clean checkout of release 1.4 (run r39, commit 1a2d012).
      - ``make path-classes-lp`` (macro clock gate enable class; run r41:
        +281.2 ps setup at SS, +104.9 ps hold at FF) and sign-off's gating
        slack on the revision.
+   * - DR-50
+     - Power: the plan's total, 71.76 - 5.64 - 2.69 - 0.7 - 0.6 = 62.1 mW,
+       misses 60.0 mW by 2.1 mW with no measure named for the rest.  With
+       the pipe registers kept where timing needs them (DR-52) the two
+       register measures save about 0.43 mW each; recovery at 5% of the
+       cells' 21.2 mW is 1.06 mW, not 0.5; and after the reuse measure the
+       delay-0 read skip is worth 0.67 mW, not 1.35.
+     - major
+     - The plan gives about 61.5 mW with recovery as the estimate, and
+       lists the remaining gap as open until the first layout measures it.
+     - Sign-off power over the window on the revision's layout.
+   * - DR-51
+     - Timing: the phase-index compare on ``phase_next`` in the entry cycle
+       feeds the coefficient RAM's clock-gate enable.  The gate's clock pin
+       is about one gate delay ahead of the macro pin and its setup is
+       89.9 ps against the pin's 55 ps, so the enable is due about 75 ps
+       before the address, which had +50.3 ps (run r12).  With about 40 ps
+       for the compare (estimate) the path misses by about 65 ps at SS.
+     - major
+     - The compare moves out of the entry cycle: in the cycle after a band
+       enters, the index of its next accumulator value (``acc + INC``) is
+       compared with the held index and registered as a skip flag, which
+       alone drives the gate enable beside the command.  A read is forced,
+       from registered terms, for the first sample after a release, a
+       pending trigger and a recent ``INC_k`` write.  An extra read is
+       always exact, because the RAM changes only while stopped.
+     - Sign-off setup at SS on the revision (clock-gate enable class of
+       ``make path-classes-lp2``); ``make lp2-ports-check`` for exactness.
+   * - DR-52
+     - Timing: dropping the coefficient registers at the multiplier groups
+       puts the coefficient fan-out over half the pipe, the band select and
+       the multiplier's first stage in one cycle (about -0.9 ns), where
+       release 1.1 gives the fan-out (+33.1 ps) and the multiplier
+       (+23.9 ps) a cycle each.  The ring's 6:1 select would land in the
+       image multipliers' cycle in the same way.
+     - major
+     - The registers at the multiplier groups stay, fed through a 2:1
+       select at the held words; only the capture register at the RAM pins
+       is replaced by the held words.  The ring, if taken, registers its
+       selected word one cycle before the image multipliers.
+     - Sign-off setup at SS on the revision; ``make path-classes-lp2``.
+   * - DR-53
+     - Function: the held words' valid bits on the held words' own gated
+       clocks can never clear, because those gates open only on a load.
+       With ``INC_0`` = ``OFFSET_0`` = 0, a held word valid at index 0, a
+       stop, a ``COEF_CMD`` write to word 0 and a restart, every band-0
+       entry matches the held index and the stream keeps the old taps where
+       release 1.1 uses the new word.  A core reset fails the same way.
+     - major
+     - The valid bits (and the skip flags) are on the ungated clock with
+       the core reset; only the word and index bits are on the held words'
+       gates.
+     - ``make lp2-ports-check`` scenario runs (coefficient write while
+       stopped and restart; core reset in mid-stream); the case with the
+       command invalidation removed must fail.
+   * - DR-54
+     - Function: at odd delays the reused word of read A lies across the
+       slot's write, so the reuse relies on the macro output holding across
+       an enabled write edge.  The project's macro model holds it, but the
+       kit's view states no function, and a memory that shows the addressed
+       word on a write would send the written word in every slot at every
+       odd delay.  Release 1.5 relied only on the output holding across
+       cycles without an enabled edge.
+     - major
+     - The delay line keeps its own copy of the half of read B's word that
+       the next slot's read A needs (20 sample bits and the marker), so no
+       reuse crosses a write; even delays reuse read A for read B, with no
+       write between them.
+     - ``make lp2-ports-check`` (odd and even delays, delay changes while
+       running) and ``make lp2-gating-check`` (reads skipped).

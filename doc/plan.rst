@@ -2017,6 +2017,254 @@ and SIGNOFF PASS with 51.47 mW on the workload, setup +30.9 ps at SS, hold
 +12.1 ps at FF and 1.09% static drop.  The measured savings equal the
 estimates above (9.93 and 8.32 mW).
 
+Second low-power revision (release 1.6)
+---------------------------------------
+
+Release 1.5 meets 60.0 mW on the whole workload run, but that run streams
+for only about 30% of its length.  The acquisition ASIC streams without a
+break while it acquires, so the budget must hold there too.  The second
+low-power revision ``mbrc_lp2`` keeps release 1.1's function bit for bit at
+the ports (with ``MUTE``, without ``TRIG_MASK``), is laid out anew by the
+1.0 scripts in release 1.1's slot, and must draw at most 60.0 mW at SS over
+the workload's unbroken stream: the activity from 10,700 to 14,650 ns of the
+workload run, inside the bench's 4,000-cycle throughput measurement and with
+its three triggers.  Its RTL change is ``eco/low_power_2.patch``, which the
+build applies after ``eco/mute.patch`` and ``eco/low_power.patch`` to its
+own copy (``make lp2-source``).  The bench and the model stay release
+1.1's.
+
+Power while streaming
+~~~~~~~~~~~~~~~~~~~~~
+
+Run r43 measured sign-off's power check over the window on the routed
+layouts of releases 1.1 and 1.5 (``signoff/mbrc_lp2.toml`` with the build
+named by its ``source`` and ``layout`` variables).  Release 1.5 draws
+71.76 mW there and release 1.1 82.39 mW, so 11.8 mW must go from 1.5.
+
+.. list-table::
+   :header-rows: 1
+
+   * - Class (release 1.5, window)
+     - mW
+     - Where
+   * - Specification's macro power
+     - 30.00
+     - fixed
+   * - Macros, the kit's views
+     - 20.77
+     - coefficient RAMs 2.69 internal each, clocked and enabled on every
+       cycle, plus 0.21 and 0.32 switching; delay RAMs 2.03 each, clocked
+       on three cycles in four (write, read A, read B); register files 1.35
+       each (read and write clocks on one cycle in four); leakage 1.29
+   * - Flops
+     - 9.61
+     - the pipes' 4,977 flops take 8.12 mW, of which the multipliers'
+       4.22, the coefficient registers 1.52 (every bit clocked on every
+       cycle and changing on about half, as the bands alternate), the tap
+       lines 0.69; 3,878 flops change on 3 cycles in 10 or more (6.90 mW),
+       1,140 never change (0.67 mW)
+   * - Clock tree
+     - 2.71
+     -
+   * - Combinational
+     - 8.67
+     - 8.01 mW in the pipes: multiplier partial products 4.70 and
+       product adders 0.64, the sums 0.97, operand muxes 0.54, tap lines
+       0.33, coefficient registers and their selects 0.37
+   * - Cell leakage
+     - 0.21
+     - RVT 0.05, LVT 0.06, SLVT 0.10
+
+The clock pins of a macro cost 2.69 mW per pin at 1.0 GHz in the kit's
+views.  In the window each pipe enters one sample per cycle, alternating
+band A and band B, and reads a coefficient word for each.  The phase index
+``acc[15:10]`` of a band moves only when the accumulator crosses a multiple
+of 1,024: with the workload's increments (0x41, -0x23, 0x37, -0x19) once in
+15.8, 29.3, 18.6 and 41.0 samples of the band, plus once at each trigger.
+So a pipe needs a new word on 4.9% (pipe 0) and 3.9% (pipe 1) of its
+entries.  The delay line reads A and B in each four-cycle slot.  For an even
+delay the two addresses are equal, and for an odd delay read B of one slot
+is read A of the next, so one read per slot carries all the data.
+
+Held coefficient words
+~~~~~~~~~~~~~~~~~~~~~~
+
+Each pipe holds, for each band, the band's 120-bit half of the last
+coefficient word read for it, its phase index and a valid bit.  A band
+enters only on every second cycle, so the decision is made a cycle ahead:
+in the cycle after a band enters, the index of its next accumulator value
+is compared with the held index, and a registered skip flag records that
+the next entry needs no read (DR-51).  The RAM is enabled at an entry unless
+the skip flag is set, and its clock is gated to the enabled cycles as the
+delay RAMs' are.  A read is forced, from registered terms, for the first
+sample after a release, a pending trigger and a recent ``INC_k`` write; an
+extra read is always exact, because the RAM changes only while stopped.
+The held word and its index load from the RAM output at the next edge,
+where release 1.1 loads its capture registers, through a clock gate of
+their own.  The valid bits and skip flags stay on the ungated clock with
+the core reset, so that an invalidation never waits for a load (DR-53).
+The held word then stands in for the capture register, and the filter's
+coefficient registers at the multiplier groups load from it through a
+band select, as they loaded from the capture register (DR-52).  The next
+entry of the same band comes two cycles later at the earliest, so the held
+word is stable for as long as those registers need it.
+
+A coefficient command keeps the RAM port as in release 1.1 and is always
+carried out.  The table gives each event that could leave a held word
+stale, what the revision does and the outcome at the ports.
+
+.. list-table::
+   :header-rows: 1
+
+   * - Event
+     - Held words
+     - Outcome at the ports
+   * - Coefficient command over AXI while streaming
+     - The command is refused (``SLVERR``, ``COEF_ERR``) and never reaches
+       the pipe, so the RAM and the held words are unchanged.
+     - Release 1.1's: the stream goes on with the same coefficients.
+   * - Coefficient command while stopped (write or read)
+     - Both bands' held words become invalid at the command's RAM cycle.
+       A sample that enters in that cycle takes the RAM output, as in
+       release 1.1.
+     - Release 1.1's.  The next stream starts with a release, which
+       invalidates the words again.
+   * - Release (first word after alignment)
+     - Both bands' held words become invalid at the band-A entry of the
+       first word.
+     - Release 1.1's.
+   * - Trigger
+     - The accumulator jumps to the trigger phase; the index comparison
+       reads a new word when the index differs.
+     - Release 1.1's.
+   * - ``INC_k``, ``OFFSET_k``, ``DELAY_k`` or ``MIRROR`` write while
+       running
+     - No coefficient word changes; a new phase index is caught by the
+       comparison.
+     - Release 1.1's (the interface allows a change within two words; the
+       revision changes in the same cycle as release 1.1).
+   * - Core reset in mid-stream
+     - The valid bits clear in reset.
+     - Release 1.1's: the stream stops and restarts with a release.
+   * - AXI reset in mid-stream
+     - Nothing in the core changes until ``ENABLE`` falls.
+     - Release 1.1's.
+   * - Scan shift and back to functional mode
+     - The held words and valid bits take scanned values.
+     - Not defined by the interface until the next release, as in release
+       1.1, whose capture registers also hold scanned values; the release
+       invalidates the words.
+   * - Unknown start state
+     - The valid bits clear at the core reset that must follow power-up.
+     - Release 1.1's after the reset.
+
+The delay RAM reads once per slot.  At an even delay read A and read B
+have the same address and no write lies between them, so read B is skipped
+and the macro output, which holds across idle cycles, serves both.  At an
+odd delay read A of a slot is read B of the slot before, across the slot's
+write; the delay line keeps its own copy of the half of read B's word that
+read A needs (20 sample bits and the marker), so no reuse relies on the
+macro output across a write (DR-54).  The copy and its valid bit clear on a
+write to its address, on a core reset and at a release.  The reuse is
+decided by the address, not by the delay's parity, so every delay and a
+delay change while running read what release 1.1 reads.
+
+Throughput stays at one sample per pipe per cycle and the marker word's
+latency stays at release 1.1's 20 cycles, since no stage is added.  The
+accumulator still addresses the RAM in the entry cycle; the index
+comparison is a 6-bit compare beside the address path and feeds only the
+RAM's clock-gate enable.
+
+Measures
+~~~~~~~~
+
+Savings are estimated on release 1.5's window power (71.76 mW, run r43).
+
+.. list-table::
+   :header-rows: 1
+
+   * - Measure
+     - Saving (estimate)
+     - Cost
+     - Taken
+   * - Read a coefficient word only when a band's phase index changes,
+       with both bands' words held in each pipe, and gate the coefficient
+       RAM clock
+     - 2.69 x (0.951 + 0.961) = 5.14 mW of clock pins, and about 0.50 mW
+       of RAM output switching
+     - 2 x 254 held flops on gated clocks (loaded on under 5% of cycles),
+       three clock gates per pipe, a 6-bit compare on the gate enable
+     - yes
+   * - Reuse the delay RAM's last word (one read per slot)
+     - 4 x 2.69 x 0.25 = 2.69 mW
+     - about 30 flops and a 7-bit compare per delay line
+     - yes
+   * - Coefficient capture and filter coefficient registers taken from
+       the held words (release 1.1's capture registers and the filter's
+       coefficient registers alternate between the bands every cycle)
+     - the capture registers' 0.60 mW in run r43, about 0.43 mW less the
+       band select that moves to the held words' outputs; the registers at
+       the multiplier groups stay (DR-52)
+     - a 2:1 select at the held words
+     - yes
+   * - Image coefficient delay registers (DR-3) carrying an index: a ring
+       of three words per band, written only on a read, and a two-bit slot
+       carried with each sample
+     - 0.92 mW in run r43 (480 flops that change on half the cycles),
+       about 0.43 mW after the ring select and a register for its output
+     - 2 x 288 ring flops on gated clocks, a 6:1 select and 48 flops
+       ahead of the image multipliers (DR-52)
+     - second step, if exact
+   * - Register clock gating of the filter tap lines per band
+     - the tap lines' 560 flops take 0.69 mW (run r43), and a gate per
+       band saves about their clock pins on half the cycles, 0.15 mW
+     - two gates per pipe
+     - no: small
+   * - Operand isolation
+     - none while streaming: every multiplier has a new operand on every
+       cycle
+     - 
+     - no
+   * - Sizing and threshold recovery after timing closure
+     - about 1.06 mW (5% of the cells' 21.2 mW), leakage is only 0.21 mW
+     - a repair pass that spends setup margin
+     - after the first layout, if needed
+   * - Skip delay-RAM reads while a lane's delay is 0 or 1
+     - 0.67 mW on the workload after the reuse (one lane at delay 0)
+     - the outputs in the slot after a delay change from 0 or 1 would
+       differ from release 1.1's, which reads stale RAM words there
+     - no: not release 1.1's outcome cycle by cycle
+
+Total: 71.76 - 5.64 - 2.69 - 0.43 - 0.43 = about 62.6 mW, and about
+61.5 mW with recovery, against 60.0 mW (DR-50).  The estimates for the pipe
+registers are the weakest (flop power from r43's averages), and the clock
+tree loses about 600 sinks that run on every cycle, which is not counted.
+The first layout decides; the gap of about 1.5 mW stays open until then,
+and a measure on the pipes' 8.0 mW of combinational power would be the
+next step.  Release 1.1's 82.39 mW
+falls to about the same figure, since release 1.5's measures stay.
+
+These savings rest on the kit's macro views, which charge the clock pins on
+every edge.  With a memory that charges only accessed cycles, releases 1.5
+and 1.1 would already draw the accessed share, and the coefficient and
+delay-RAM measures would save their skipped accesses alone: about 2 x 2.69
+x 0.95 and 4 x 2.69 x 0.25 mW as access energy, if an access costs what a
+clock edge costs in the views, and nothing of the idle clocks.
+
+Layout
+~~~~~~
+
+The revision is built by the 1.0 scripts on the patched copy (``make
+lp2-final``) in release 1.1's outline, pin shapes, pin order and M7 bands.
+``MBRC_MACRO_GATES`` is ten for the revision (the eight of release 1.5 and
+the two coefficient RAM gates); unset, releases 1.0 to 1.5 build as they
+were.  The held words' gates drive registers and are balanced with the
+register tree.  New paths at 1.0 GHz: the registered skip flag into the
+coefficient RAM's clock-gate enable, whose compare has a cycle of its own
+(DR-51), and the held word through the band select into the registers at
+the multiplier groups, in the coefficient fan-out class (DR-52).  Hold at FF
+on the held words is from register to register on one clock.
+
 Known risks
 -----------
 
