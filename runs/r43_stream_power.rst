@@ -71,6 +71,6 @@ DR-46's estimate of about 70 mW was 1.8 mW low.  The coefficient RAMs'
 clocks (5.38 mW) and the delay RAMs' second reads (2.69 mW) are the largest
 items that a design change can move; the coefficient registers (1.90 mW)
 come next.  The plan's second low-power revision section takes these
-measures and estimates about 61.9 mW.  The power breakdown's new pipe
+measures and estimates about 61.5 mW with sizing recovery.  The power breakdown's new pipe
 function check fails on a flop without a function
 (``case-power-pipe-functions``).

@@ -67,7 +67,7 @@ of release 1.0 and of the derivative without the fix (release 1.3) are in
 Releases 1.0 to 1.5 are closed. In brief, these are done:
 
 - the specification, the plan, the integration notes and the review table
-  (DR-1 to DR-49)
+  (DR-1 to DR-54)
 - the reference model, the self-checking testbench and the RTL at
   FD_TAPS = 6
 - `make signoff` from a clean checkout for all six configurations (run
@@ -81,7 +81,13 @@ Releases 1.0 to 1.5 are closed. In brief, these are done:
 Open, and the main known weaknesses:
 
 - the revision's 60.0 mW holds on the bench's workload, not on unbroken
-  streaming (about 70 mW estimated, DR-46)
+  streaming: sign-off power over the workload's stream (10,700 to
+  14,650 ns) gives 71.76 mW for release 1.5 and 82.39 mW for release 1.1
+  (run r43, commit a47edb4)
+- the second low-power revision `mbrc_lp2` (release 1.6) for 60.0 mW on
+  the stream: its limits are locked, its configuration, power analysis
+  (r43), plan and review (DR-50 to DR-54, about 61.5 mW estimated) have
+  landed; its RTL patch, checks, layout, sign-off and release are open
 - the rtl check leaves 1,266 of 21,906 compare points of release 1.1 to
   20,000 random cycles, and the macros' timing and power are estimates
 - the grade's hold margin is +5.7 ps at FF, and its static drop of 2.35%
