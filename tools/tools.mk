@@ -47,3 +47,6 @@ spares_report = env FLOW_HOME=$(FLOW_HOME) $(1) $(PNR) -exit -no_splash scripts/
 # bench's top, $(3) plusargs. Netlists run with the cells' timing left out.
 SIMULATE = poppy sim -f $(1) --top $(2) $(3)
 SIMULATE_NETLIST = poppy sim -f $(1) --top $(2) -nospecify $(3)
+
+# The simulator's options for a random start state of module $(2), drawn with seed $(1)
+SIMULATE_RANDOM_START = --two-state=random:$(1) --two-state-module $(2)
