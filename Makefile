@@ -212,9 +212,9 @@ image-route: final
 # early sign-off does the same when the 1.0 placement fails.
 CI_STEPS = test-checks place check-placed timing-place check-floorplan early equivalence \
     grade-check-placed grade-early compact-check-placed compact-early lp-check-placed lp-early
-CI_SOURCE_STEPS = signoff-ci eco-bench grade-bench eco2-bench lp-signoff-ci lp-ports-check lp-gating-check
+CI_SOURCE_STEPS = signoff-ci eco-bench grade-bench eco2-bench lp-signoff-ci lp-ports-check lp-gating-check lp2-signoff-ci lp2-ports-check lp2-gating-check
 CI_SOURCE_STEPS_A = signoff-ci eco-bench grade-bench
-CI_SOURCE_STEPS_B = eco2-bench lp-signoff-ci lp-ports-check lp-gating-check
+CI_SOURCE_STEPS_B = eco2-bench lp-signoff-ci lp-ports-check lp-gating-check lp2-signoff-ci lp2-ports-check lp2-gating-check
 CI_FLOW_STEPS = place check-placed timing-place check-floorplan equivalence
 CI_COMPACT_STEPS = compact-check-placed compact-early
 CI_GRADE_STEPS = grade-check-placed grade-early
@@ -223,7 +223,7 @@ CI_LOGS := build/ci
 ci:
 	@mkdir -p $(CI_LOGS)
 	@rm -f $(CI_LOGS)/*.log $(CI_LOGS)/*.result
-	@$(MAKE) --no-print-directory eco-source grade-design eco2-source lp-source
+	@$(MAKE) --no-print-directory eco-source grade-design eco2-source lp-source lp2-source
 	@run_steps() { \
 	    for step in "$$@"; do \
 	        start=$$SECONDS; \
@@ -573,3 +573,4 @@ include lp/lp.mk
 include lp/lp_checks.mk
 include lp/lp_tests.mk
 include lp2/lp2.mk
+include lp2/lp2_tests.mk
