@@ -211,14 +211,15 @@ image-route: final
 # failed without running, because test-checks then builds it again, and the
 # early sign-off does the same when the 1.0 placement fails.
 CI_STEPS = test-checks place check-placed timing-place check-floorplan early equivalence \
-    grade-check-placed grade-early compact-check-placed compact-early lp-check-placed lp-early
+    grade-check-placed grade-early compact-check-placed compact-early lp-check-placed lp-early \
+    lp2-check-placed lp2-early
 CI_SOURCE_STEPS = signoff-ci eco-bench grade-bench eco2-bench lp-signoff-ci lp-ports-check lp-gating-check lp2-signoff-ci lp2-ports-check lp2-gating-check
 CI_SOURCE_STEPS_A = signoff-ci eco-bench grade-bench
 CI_SOURCE_STEPS_B = eco2-bench lp-signoff-ci lp-ports-check lp-gating-check lp2-signoff-ci lp2-ports-check lp2-gating-check
 CI_FLOW_STEPS = place check-placed timing-place check-floorplan equivalence
 CI_COMPACT_STEPS = compact-check-placed compact-early
 CI_GRADE_STEPS = grade-check-placed grade-early
-CI_LP_STEPS = lp-check-placed lp-early
+CI_LP_STEPS = lp-check-placed lp-early lp2-check-placed lp2-early
 CI_LOGS := build/ci
 ci:
 	@mkdir -p $(CI_LOGS)

@@ -54,6 +54,7 @@ Runs
    r41_lp_signoff
    r42_make_signoff
    r43_stream_power
+   r44_lp2_placement
    release_1.5
    views_check
    scheduled_skew
