@@ -220,6 +220,23 @@ foreach iterm [$axi_net getITerms] {
 [$axi_root findITerm Y] connect $axi_root_net
 place_centred $axi_root $axi_x $axi_y
 lappend tree_nets $axi_root_net
+# Build below clock gates that sit behind another gate (the revision's held
+# coefficient words), or the gate would drive its registers alone
+if {[info exists ::env(MBRC_NESTED_GATES)] && $::env(MBRC_NESTED_GATES) ne ""} {
+    set nested 0
+    foreach inst [$block getInsts] {
+        if {![string match ICG* [[$inst getMaster] getName]]} continue
+        set clock_net [[$inst findITerm CLK] getNet]
+        set gated_net [[$inst findITerm GCLK] getNet]
+        if {$clock_net eq "NULL" || $gated_net eq "NULL"} continue
+        if {[lsearch -exact $tree_nets $clock_net] < 0 || [lsearch -exact $tree_nets $gated_net] >= 0} continue
+        lappend tree_nets $gated_net
+        incr nested
+    }
+    if {$nested != $::env(MBRC_NESTED_GATES)} {
+        error "$nested nested clock gates found, MBRC_NESTED_GATES expects $::env(MBRC_NESTED_GATES)"
+    }
+}
 puts "Tree nets: [lmap net $tree_nets { $net getName }]"
 
 # Build below those nets with LVT buffers. The skew bound keeps the builder

@@ -12,8 +12,11 @@ LP2_SCRIPTS_OUT := $(LP2_DIR)/scripts
 LP2_SOURCES = $(LP_SOURCES) $(LP2_PATCH)
 
 # The revision's layout settings; unset, the 1.0 scripts build 1.0 to 1.5
-# as they were
-LP2_SETTINGS ?= MBRC_MACRO_GATES=10
+# as they were. CORE_ROWS keeps release 1.0's outline, which the larger
+# netlist would otherwise grow, and MBRC_NESTED_GATES is the number of held
+# words' clock gates behind the pipes' datapath gates, below which the
+# clock tree stage must build.
+LP2_SETTINGS ?= MBRC_MACRO_GATES=10 MBRC_NESTED_GATES=4 CORE_ROWS=428
 
 .PHONY: lp2-source lp2-synth lp2-place lp2-final lp2-views lp2-bench lp2-signoff-ci lp2-early \
     lp2-timing-place lp2-check-placed signoff-run-lp2

@@ -55,6 +55,7 @@ Runs
    r42_make_signoff
    r43_stream_power
    r44_lp2_placement
+   r45_lp2_first_signoff
    release_1.5
    views_check
    scheduled_skew

@@ -45,3 +45,4 @@ r41_lp_signoff,e1fc745,low-power revision's first layout and its sign-off,30.9,0
 r42_make_signoff,ce4c2ee,make signoff from a clean checkout for all six configurations (release 1.5),30.9,0,12.1,0,0,37064,20031.2,SIGNOFF PASS on all six configurations; 73 of 73 steps; 106 minutes; every final DEF with its released md5 and the revision's equal to r41's
 r43_stream_power,a47edb4,sign-off power check over the streaming window (10700 to 14650 ns) on release 1.1's and release 1.5's layouts,,,,,,,,power 82.39 mW (1.1) and 71.76 mW (1.5) at SS while streaming; coefficient RAM clocks 5.38 mW; delay RAM clocks 8.12 mW in 1.5; pipe coefficient registers 1.90 mW
 r44_lp2_placement,1a61a89,second low-power revision's synthesis and placement with the placed-design gate and early sign-off,25.6,0,-1.8,,,39254,,placed with ideal clocks; 33224 cells and 7404 registers at synthesis; placed gate and early sign-off pass
+r45_lp2_first_signoff,1a61a89,second low-power revision's first layout and whole sign-off,20.4,0,11.5,0,0,,20597,SIGNOFF FAIL: outline grown (CORE_ROWS now set); related_clocks misplaced in the configuration; no clock tree below the held words' nested gates; power 63.21 mW over the window (1.5: 71.76) against 60.0

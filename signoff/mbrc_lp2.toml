@@ -4,6 +4,9 @@
 include = "signoff/mbrc_lp2.limits.toml"
 design = "$source/design.json"
 
+# axi_clk is core_clk divided by two with its edges aligned, timed together
+related_clocks = [["axi_clk", "core_clk"]]
+
 # The build judged: the revision's by default; the streaming power analysis
 # also reads release 1.1's and release 1.5's layouts through these
 # (-D source=build/eco1 -D layout=build/eco1/final, or
@@ -11,9 +14,6 @@ design = "$source/design.json"
 [vars]
 source = "build/lp2"
 layout = "build/lp2/flow/final"
-
-# axi_clk is core_clk divided by two with its edges aligned, timed together
-related_clocks = [["axi_clk", "core_clk"]]
 
 [files]
 synth = "$source/synth/mbrc.v"
