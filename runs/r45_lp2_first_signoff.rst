@@ -3,7 +3,7 @@ Run r45: the second low-power revision's first layout and its sign-off
 
 The first ``eco/low_power_2.patch`` (commit 1a61a89) was laid out by the
 1.0 scripts (``make lp2-final``, ``make lp2-views``) and signed off whole
-with ``signoff run signoff/mbrc_lp2.toml`` at commit a53e754
+with ``signoff run signoff/mbrc_lp2.toml`` at commit a53e754.
 The router left no violation.
 
 .. code-block:: text

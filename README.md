@@ -86,8 +86,15 @@ Open, and the main known weaknesses:
   (run r43, commit a47edb4)
 - the second low-power revision `mbrc_lp2` (release 1.6) for 60.0 mW on
   the stream: its limits are locked, its configuration, power analysis
-  (r43), plan and review (DR-50 to DR-54, about 61.5 mW estimated) have
-  landed; its RTL patch, checks, layout, sign-off and release are open
+  (r43), plan and review (DR-50 to DR-54, about 61.5 mW estimated), first
+  RTL patch, ports, scenario and gating checks (in CI with the flow through
+  placement) have landed. Its first layout (run r45, commit a53e754) draws
+  63.21 mW over the stream and is not signed off: power misses 60.0 mW,
+  and its outline, configuration and clock-tree faults are fixed for the
+  next layout. Open: the RTL fixes of DR-51 and DR-54 (the patch still
+  decides a coefficient read in the entry cycle and reuses the delay RAM's
+  output across a write), a further power measure, sign-off, `make
+  signoff` for seven configurations and release 1.6
 - the rtl check leaves 1,266 of 21,906 compare points of release 1.1 to
   20,000 random cycles, and the macros' timing and power are estimates
 - the grade's hold margin is +5.7 ps at FF, and its static drop of 2.35%
