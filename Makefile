@@ -19,14 +19,17 @@ SIGNOFF_CONFIG := signoff/mbrc.toml
 
 include tools/tools.mk
 
-FLOORPLAN_INPUTS = $(NETLIST) $(SDC_FILES) flow/config.mk flow/plan.tcl flow/die_size.tcl \
+# A configuration's layout settings, as a file whose content the stages
+# digest; empty for release 1.0
+STAGE_SETTINGS ?=
+FLOORPLAN_INPUTS = $(STAGE_SETTINGS) $(NETLIST) $(SDC_FILES) flow/config.mk flow/plan.tcl flow/die_size.tcl \
     flow/pins.tcl flow/scan_swap.tcl flow/macro_place.tcl flow/pdn.tcl flow/pdn_post.tcl flow/m7_bands.tcl \
     flow/routing_layers.tcl flow/write_stage_def.tcl
 PLACE_INPUTS = $(FLOORPLAN_INPUTS) flow/global_place_post.tcl flow/scan_stitch.tcl flow/spares.tcl flow/place_repair.tcl $(RESULTS)/2_floorplan.odb
 CTS_INPUTS = $(PLACE_INPUTS) constraints/mbrc_flow.sdc flow/clock_tree.tcl flow/clock_tree_post.tcl \
     flow/timing_summary.tcl $(RESULTS)/3_place.odb
 ROUTE_INPUTS = $(CTS_INPUTS) flow/global_route_pre.tcl flow/global_route_post.tcl flow/route_extract.tcl $(RESULTS)/4_cts.odb
-ECO_INPUTS = $(ROUTE_INPUTS) flow/eco.tcl $(RESULTS)/5_3_fillcell.odb $(RESULTS)/5_route.spef
+ECO_INPUTS = $(ROUTE_INPUTS) flow/eco.tcl flow/vt_recovery.tcl $(RESULTS)/5_3_fillcell.odb $(RESULTS)/5_route.spef
 FINAL_INPUTS = $(ECO_INPUTS) $(RESULTS)/5_4_eco.odb
 VIEWS_INPUTS = $(FINAL_INPUTS) flow/views.tcl constraints/mbrc_common.sdc $(RESULTS)/6_final.odb
 FINAL_DIR := $(FLOW_DIR)/final

@@ -102,5 +102,12 @@ orfs_write_sdc $::env(RESULTS_DIR)/5_4_eco.sdc
 extract_parasitics -ext_model_file $::env(RCX_RULES)
 write_spef $::env(RESULTS_DIR)/5_4_eco.spef
 read_spef $::env(RESULTS_DIR)/5_4_eco.spef
+
+# Threshold recovery, for the second low-power revision only; the swaps keep
+# the routing and the parasitics, so the design is written again as it is
+if {[info exists ::env(MBRC_VT_RECOVERY)] && $::env(MBRC_VT_RECOVERY) ne ""} {
+    source [file join [file dirname [info script]] vt_recovery.tcl]
+    orfs_write_db $::env(RESULTS_DIR)/5_4_eco.odb
+}
 write_timing_summary $::env(REPORTS_DIR)/5_4_eco_timing.txt \
     "Timing after the ECO, flow constraints, wires extracted"

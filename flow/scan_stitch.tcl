@@ -98,13 +98,59 @@ proc stitch_chain {chain flops} {
     puts "Scan chain $chain: [llength $flops] flops"
 }
 
-# Stitch the core chains, cut into eight balanced pieces
+# Returns the number of clock gates between a clock pin and its port
+proc clock_gate_depth {iterm} {
+    set gates 0
+    set net [$iterm getNet]
+    for {set depth 0} {$depth < 32} {incr depth} {
+        if {$net eq "NULL" || [llength [$net getBTerms]] > 0} { return $gates }
+        set driver ""
+        foreach candidate [$net getITerms] {
+            if {[$candidate isOutputSignal]} { set driver $candidate }
+        }
+        if {$driver eq ""} { return $gates }
+        set source [$driver getInst]
+        if {[string match ICG* [[$source getMaster] getName]]} { incr gates }
+        set input [$source findITerm CLK]
+        if {$input eq "NULL"} { set input [$source findITerm A] }
+        if {$input eq "NULL"} { return $gates }
+        set net [$input getNet]
+    }
+    return $gates
+}
+
+# Moves the chain's ends off flops behind nested clock gates, whose clock
+# arrives behind the other port registers', by swapping each such end with
+# the nearest flop of the chain behind one gate at most
+proc ends_off_nested {flops} {
+    set count [llength $flops]
+    foreach end [list 0 [expr {$count - 1}]] {
+        if {[clock_gate_depth [[lindex $flops $end] findITerm CLK]] < 2} continue
+        set step [expr {$end == 0 ? 1 : -1}]
+        for {set index [expr {$end + $step}]} {$index >= 0 && $index < $count} {incr index $step} {
+            if {[clock_gate_depth [[lindex $flops $index] findITerm CLK]] < 2} {
+                set flop [lindex $flops $end]
+                lset flops $end [lindex $flops $index]
+                lset flops $index $flop
+                break
+            }
+        }
+    }
+    return $flops
+}
+
+# Stitch the core chains, cut into eight balanced pieces. With nested clock
+# gates (MBRC_NESTED_GATES, set for the second low-power revision only), no
+# chain starts or ends on a flop behind them.
 set core_flops [snake_order [dict get $domains core_clk]]
 set count [llength $core_flops]
+set nested_gates [expr {[info exists ::env(MBRC_NESTED_GATES)] && $::env(MBRC_NESTED_GATES) ne ""}]
 for {set chain 0} {$chain < 8} {incr chain} {
     set first [expr {$chain * $count / 8}]
     set last [expr {($chain + 1) * $count / 8 - 1}]
-    stitch_chain $chain [lrange $core_flops $first $last]
+    set flops [lrange $core_flops $first $last]
+    if {$nested_gates} { set flops [ends_off_nested $flops] }
+    stitch_chain $chain $flops
 }
 
 # Stitch the AXI and lane chains

@@ -12,11 +12,15 @@ LP2_SCRIPTS_OUT := $(LP2_DIR)/scripts
 LP2_SOURCES = $(LP_SOURCES) $(LP2_PATCH)
 
 # The revision's layout settings; unset, the 1.0 scripts build 1.0 to 1.5
-# as they were. CORE_ROWS keeps release 1.0's outline, which the larger
-# netlist would otherwise grow, and MBRC_NESTED_GATES is the number of held
-# words' clock gates behind the pipes' datapath gates, below which the
-# clock tree stage must build.
-LP2_SETTINGS ?= MBRC_MACRO_GATES=10 MBRC_NESTED_GATES=4 CORE_ROWS=428
+# as they were. MBRC_MACRO_GATES is the number of gated macro clocks,
+# CORE_ROWS keeps release 1.0's outline, which the larger netlist would
+# otherwise grow, and MBRC_VT_RECOVERY (ps of setup slack kept) turns on
+# the threshold recovery at the end of the ECO stage. The held words' clock
+# gates sit beside the datapath gates on the core clock, so no gate is
+# nested and MBRC_NESTED_GATES stays unset. The settings are written to a
+# file that the stages digest, so that a change of settings redoes them.
+LP2_SETTINGS ?= MBRC_MACRO_GATES=10 CORE_ROWS=428 MBRC_VT_RECOVERY=15
+LP2_SETTINGS_FILE = $(LP2_DIR)/settings.txt
 
 .PHONY: lp2-source lp2-synth lp2-place lp2-final lp2-views lp2-bench lp2-signoff-ci lp2-early \
     lp2-timing-place lp2-check-placed signoff-run-lp2
@@ -33,7 +37,9 @@ lp2-source:
 LP2_RTL_FILES = $(shell python3 -c 'import json; print(" ".join(json.load(open("$(LP2_DIR)/design.json"))["files"]))')
 
 # Runs the 1.0 target $(1) with the settings $(2) on the revision
-lp2_make = $(MAKE) --no-print-directory $(1) FLOW_DIR=$(LP2_FLOW) SYNTH_DIR=$(LP2_DIR)/synth \
+lp2_make = mkdir -p $(LP2_DIR) && { echo '$(LP2_SETTINGS)' | cmp -s - $(LP2_SETTINGS_FILE) \
+    || echo '$(LP2_SETTINGS)' > $(LP2_SETTINGS_FILE); } \
+    && $(MAKE) --no-print-directory $(1) STAGE_SETTINGS=$(LP2_SETTINGS_FILE) FLOW_DIR=$(LP2_FLOW) SYNTH_DIR=$(LP2_DIR)/synth \
     STAMPS=$(LP2_DIR)/stamps VIEWS_DIR=$(LP2_VIEWS) SCRIPTS_OUT=$(LP2_SCRIPTS_OUT) \
     EQ_DIR=$(EQ_DIR)_lp2 SIGNOFF_CONFIG=$(LP2_CONFIG) RTL_FILES="$(LP2_RTL_FILES)" $(LP2_SETTINGS) $(2)
 
