@@ -2091,14 +2091,32 @@ Held coefficient words
 
 Each pipe holds, for each band, the band's 120-bit half of the last
 coefficient word read for it, its phase index and a valid bit.  A band
-enters only on every second cycle, so the decision is made a cycle ahead:
-in the cycle after a band enters, the index of its next accumulator value
-is compared with the held index, and a registered skip flag records that
-the next entry needs no read (DR-51).  The RAM is enabled at an entry unless
-the skip flag is set, and its clock is gated to the enabled cycles as the
-delay RAMs' are.  A read is forced, from registered terms, for the first
-sample after a release, a pending trigger and a recent ``INC_k`` write; an
-extra read is always exact, because the RAM changes only while stopped.
+enters only on every second cycle, so the read decision is made a cycle
+ahead (DR-51).  In every cycle between two entries of a band, the held
+index is compared with the two values that the band's accumulator can load
+at its next entry: the step (``acc + INC``) and the trigger's phase plus
+the band's offset.  Each result is registered as a skip flag.  At the entry
+the flag is picked by the same select as the accumulator's value (a pending
+trigger at the band-A sample that shows it, or the trigger taken for band
+B), and the RAM is enabled for a command or for an entry without the picked
+flag.  The RAM's clock is gated to the enabled cycles as the delay RAMs'
+are, and its gate enable sees registered terms only.
+
+Band A's trigger flag needs the trigger's phase one cycle before the pipe
+takes it.  The trigger unit therefore has an output of its next phase
+(``phase_next``: the armed phase when a trigger is armed, else the held
+phase), which the top level wires to both pipes beside the phase itself.
+The flags clear at their band's entry, where the held word can change, at a
+coefficient command and in reset.  Band B's flags also clear at the first
+band-A entry after a release.  The first band-A entry after a release
+always reads, and so does an entry in reset, whose word may never reach a
+held word.  No other read is forced.  A changed ``INC_k`` or ``OFFSET_k``
+is in the next compare, because the flags are recomputed in every cycle
+from the registers that the accumulator loads from.  An extra read would be
+exact, since the RAM changes only while stopped, but it would cost power,
+and the monitor of reads that bring nothing new in ``make
+lp2-gating-check`` allows none.
+
 The held word and its index load from the RAM output at the next edge,
 where release 1.1 loads its capture registers, through a clock gate of
 their own.  The valid bits and skip flags stay on the ungated clock with
@@ -2124,14 +2142,16 @@ stale, what the revision does and the outcome at the ports.
        the pipe, so the RAM and the held words are unchanged.
      - Release 1.1's: the stream goes on with the same coefficients.
    * - Coefficient command while stopped (write or read)
-     - Both bands' held words become invalid at the command's RAM cycle.
+     - Both bands' held words become invalid and the skip flags clear at
+       the command's RAM cycle.
        A sample that enters in that cycle takes the RAM output, as in
        release 1.1.
      - Release 1.1's.  The next stream starts with a release, which
        invalidates the words again.
    * - Release (first word after alignment)
-     - Both bands' held words become invalid at the band-A entry of the
-       first word.
+     - Band A reads at the first word's band-A entry whatever its flags
+       hold.  Band B's held word becomes invalid and its flags clear there,
+       so band B reads at its next entry.
      - Release 1.1's.
    * - Trigger
      - The accumulator jumps to the trigger phase; the index comparison
@@ -2144,36 +2164,50 @@ stale, what the revision does and the outcome at the ports.
      - Release 1.1's (the interface allows a change within two words; the
        revision changes in the same cycle as release 1.1).
    * - Core reset in mid-stream
-     - The valid bits clear in reset.
+     - The valid bits and skip flags clear in reset.
      - Release 1.1's: the stream stops and restarts with a release.
    * - AXI reset in mid-stream
      - Nothing in the core changes until ``ENABLE`` falls.
      - Release 1.1's.
    * - Scan shift and back to functional mode
-     - The held words and valid bits take scanned values.
+     - The held words, valid bits and skip flags take scanned values.
      - Not defined by the interface until the next release, as in release
-       1.1, whose capture registers also hold scanned values; the release
-       invalidates the words.
+       1.1, whose capture registers also hold scanned values.  The release
+       reads both bands' words again.
    * - Unknown start state
-     - The valid bits clear at the core reset that must follow power-up.
+     - The valid bits and skip flags clear at the core reset that must
+       follow power-up.
      - Release 1.1's after the reset.
 
 The delay RAM reads once per slot.  At an even delay read A and read B
-have the same address and no write lies between them, so read B is skipped
-and the macro output, which holds across idle cycles, serves both.  At an
-odd delay read A of a slot is read B of the slot before, across the slot's
-write; the delay line keeps its own copy of the half of read B's word that
-read A needs (20 sample bits and the marker), so no reuse relies on the
-macro output across a write (DR-54).  The copy and its valid bit clear on a
-write to its address, on a core reset and at a release.  The reuse is
-decided by the address, not by the delay's parity, so every delay and a
-delay change while running read what release 1.1 reads.
+have the same address and no write lies between them.  The delay line
+records the address of the word at the RAM output with a valid bit, which
+every write clears, and skips read B when its address matches, so the macro
+output serves both reads only across idle cycles.  At an odd delay read A
+of a slot has the address of read B of the slot before, across the slot's
+write.  The delay line keeps its own copy of the half of read B's word that
+read A takes at an odd delay (bits 39 to 20, the word's sample 1), with its
+address and a valid bit, taken when read B is captured.  Read A is skipped
+when the copy is valid, its address matches and the delay is odd, and the
+capture then takes the copy, so no reuse relies on the macro output across
+a write (DR-54).  The copy needs no marker bit, because the marker belongs
+to sample 0 of its word and read A at an odd delay gives no marker.  The
+copy's valid bit clears on a write to its address, on a core reset and at a
+release.
+
+Every delay and a delay change while running read what release 1.1 reads.
+After a change from an odd delay to the next even one, or from an even
+delay to the one two above, read A repeats the address of the last read B
+and reads the RAM once, because it needs sample 0 and the marker, which the
+copy does not hold.  The read monitor counts that read as bringing nothing
+new, so the scenario runs make no such change except from delays 0 and 1,
+whose read B address is written in the next slot.
 
 Throughput stays at one sample per pipe per cycle and the marker word's
 latency stays at release 1.1's 20 cycles, since no stage is added.  The
-accumulator still addresses the RAM in the entry cycle; the index
-comparison is a 6-bit compare beside the address path and feeds only the
-RAM's clock-gate enable.
+accumulator still addresses the RAM in the entry cycle.  The index
+compares have a cycle of their own and end at the skip flags, so the RAM's
+clock-gate enable adds only the flag select to the entry logic.
 
 Measures
 ~~~~~~~~
@@ -2193,11 +2227,13 @@ Savings are estimated on release 1.5's window power (71.76 mW, run r43).
      - 2.69 x (0.951 + 0.961) = 5.14 mW of clock pins, and about 0.50 mW
        of RAM output switching
      - 2 x 254 held flops on gated clocks (loaded on under 5% of cycles),
-       three clock gates per pipe, a 6-bit compare on the gate enable
+       three clock gates per pipe, four 6-bit compares into four skip
+       flags and a 17-bit add per pipe
      - yes
    * - Reuse the delay RAM's last word (one read per slot)
      - 4 x 2.69 x 0.25 = 2.69 mW
-     - about 30 flops and a 7-bit compare per delay line
+     - 37 flops (the 20-bit copy, two addresses, two valid bits and the
+       copy select) and two 7-bit compares per delay line
      - yes
    * - Coefficient capture and filter coefficient registers taken from
        the held words (release 1.1's capture registers and the filter's
@@ -2258,12 +2294,18 @@ The revision is built by the 1.0 scripts on the patched copy (``make
 lp2-final``) in release 1.1's outline, pin shapes, pin order and M7 bands.
 ``MBRC_MACRO_GATES`` is ten for the revision (the eight of release 1.5 and
 the two coefficient RAM gates); unset, releases 1.0 to 1.5 build as they
-were.  The held words' gates drive registers and are balanced with the
-register tree.  New paths at 1.0 GHz: the registered skip flag into the
-coefficient RAM's clock-gate enable, whose compare has a cycle of its own
-(DR-51), and the held word through the band select into the registers at
-the multiplier groups, in the coefficient fan-out class (DR-52).  Hold at FF
-on the held words is from register to register on one clock.
+were.  The held words' gates sit on the core clock beside the pipes'
+datapath gates, with the datapath gate's enable in their own, so that no
+gate is nested: behind the datapath gates (run r45) their trees arrived
+about 100 ps after the rest of ``core_clk`` at SS.  ``CORE_ROWS`` keeps
+release 1.0's 428 rows, and ``MBRC_VT_RECOVERY`` moves cells with setup
+slack to spare to a higher threshold voltage at the end of the ECO stage.  New paths at 1.0 GHz: the compares into the skip flags,
+among them the trigger unit's next phase through band A's trigger sum in
+each pipe, the skip flags into the coefficient RAM's clock-gate enable
+(DR-51), the delay line's copy into its capture register, and the held
+word through the band select into the registers at the multiplier groups,
+in the coefficient fan-out class (DR-52).  Hold at FF on the held words is
+from register to register on one clock.
 
 Known risks
 -----------

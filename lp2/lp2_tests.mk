@@ -1,8 +1,8 @@
 # Second low-power revision checks
 
 LP2_REF_DESIGN ?= build/eco1/design.json
-LP2_NEW_DESIGN ?= build/lp2/design.json
-LP2_TESTS_DIR := build/lp2_tests
+LP2_NEW_DESIGN ?= $(LP2_DIR)/design.json
+LP2_TESTS_DIR := $(LP2_DIR)/tests
 LP2_PORTS_OUT ?= $(LP2_TESTS_DIR)/ports
 LP2_GATING_OUT ?= $(LP2_TESTS_DIR)/gating
 LP2_CASES_DIR := $(LP2_TESTS_DIR)/cases
@@ -17,7 +17,7 @@ LP2_RANDOM_START = $(call SIMULATE_RANDOM_START,@SEED@,mbrc)
 
 # Targets that write the default designs; a design given by hand is taken as it is
 lp2_design_sources = $(if $(filter build/eco1/design.json,$(1)),eco-source) \
-    $(if $(filter build/lp2/design.json,$(1)),lp2-source)
+    $(if $(filter $(LP2_DIR)/design.json,$(1)),lp2-source)
 
 .PHONY: lp2-ports-check lp2-gating-check case-lp2-coef-gate-open case-lp2-coef-reread \
     case-lp2-held-stale case-lp2-delay-stale

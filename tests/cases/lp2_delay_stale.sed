@@ -1,2 +1,2 @@
-# Keep the delay RAM's last read word in use across a write to its address
-s/[[:space:]]*\|\|[[:space:]]*last_addr_q == wr_addr_q//
+# Keep the delay line's copy of a RAM word in use across a write to its address
+s/[[:space:]]*\|\|[[:space:]]*copy_addr_q == wr_addr_q//
