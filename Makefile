@@ -462,22 +462,22 @@ case-reset-x:
 # Whole sign-off: rebuild 1.0 to GDS and the hand-off views, run the
 # sign-off command and the own scripts for what it doesn't measure, then
 # apply ECO 1 and do the same on its layout, then build the 1.1 GHz grade,
-# the compact derivative and its trigger-mask fix and the low-power revision
-# and do the same on each. The derivative, its fix and the low-power
-# revision build in a second stream beside 1.0, 1.1 and
-# the grade, each stream at the flow's pinned 8 threads, after the patched
+# the compact derivative and its trigger-mask fix and the two low-power
+# revisions and do the same on each. The derivative, its fix and the
+# low-power revisions build in a second stream beside 1.0, 1.1 and the
+# grade, each stream at the flow's pinned 8 threads, after the patched
 # copies are made once, so that no two steps write one stage. The sign-off
 # command runs for one configuration at a time, under a lock, and the
-# derivative's and the revision's wait for 1.1's final DEF, which their
-# frozen checks read. Every step
-# runs; the summary counts the steps of each configuration and the target
-# fails on any miss.
+# derivative's and the revisions' wait for 1.1's final DEF, which their
+# frozen checks read. Every step runs; the summary counts the steps of each
+# configuration and the target fails on any miss.
 SIGNOFF_STEPS = signoff-run check-floorplan gray-report clock-report vt-share scan-sim reset-x views-check
 SIGNOFF_ECO_STEPS = eco-synth eco-final eco-views signoff-run-eco1 $(ECO_CHECKS)
 SIGNOFF_GRADE_STEPS = grade-synth grade-final grade-views signoff-run-grade $(GRADE_CHECKS)
 SIGNOFF_COMPACT_STEPS = compact-synth compact-final compact-views signoff-run-compact $(COMPACT_CHECKS)
 SIGNOFF_ECO2_STEPS = eco2-synth eco2-final eco2-views signoff-run-eco2 $(ECO2_CHECKS)
 SIGNOFF_LP_STEPS = lp-synth lp-final lp-views signoff-run-lp $(LP_CHECKS) lp-ports-check lp-gating-check
+SIGNOFF_LP2_STEPS = lp2-synth lp2-final lp2-views signoff-run-lp2 $(LP2_CHECKS) lp2-ports-check lp2-gating-check
 SIGNOFF_LOGS := build/signoff-logs
 signoff-run: final views
 	signoff run $(SIGNOFF_CONFIG) --out build/signoff/mbrc | tee build/signoff-run.log
@@ -495,11 +495,12 @@ define signoff_stream
 	        compact) steps="$(SIGNOFF_COMPACT_STEPS)";; \
 	        eco2) steps="$(SIGNOFF_ECO2_STEPS)";; \
 	        lp) steps="$(SIGNOFF_LP_STEPS)";; \
+	        lp2) steps="$(SIGNOFF_LP2_STEPS)";; \
 	    esac; \
 	    for step in $$steps; do \
 	        echo "=== signoff $$configuration step $$step"; \
 	        lock=""; case $$step in signoff-run*) lock="flock $(SIGNOFF_LOGS)/signoff.lock";; esac; \
-	        case $$step in signoff-run-compact|signoff-run-lp) waited=0; \
+	        case $$step in signoff-run-compact|signoff-run-lp|signoff-run-lp2) waited=0; \
 	            while ! grep -q "^step eco1 eco-final " $(SIGNOFF_LOGS)/steps.txt 2> /dev/null && [ $$waited -lt 14400 ]; do \
 	                sleep 10; waited=$$((waited + 10)); done;; \
 	        esac; \
@@ -512,12 +513,12 @@ endef
 signoff:
 	@mkdir -p $(SIGNOFF_LOGS)
 	@rm -f $(SIGNOFF_LOGS)/*
-	@$(MAKE) --no-print-directory eco-source eco2-source grade-design lp-source
-	@( $(call signoff_stream,compact eco2 lp,$(SIGNOFF_LOGS)/compact_steps.txt) ) > $(SIGNOFF_LOGS)/compact.log 2>&1 & \
+	@$(MAKE) --no-print-directory eco-source eco2-source grade-design lp-source lp2-source
+	@( $(call signoff_stream,compact eco2 lp lp2,$(SIGNOFF_LOGS)/compact_steps.txt) ) > $(SIGNOFF_LOGS)/compact.log 2>&1 & \
 	compact_job=$$!; \
 	$(call signoff_stream,1.0 eco1 1100mhz,$(SIGNOFF_LOGS)/steps.txt); \
 	wait $$compact_job; \
-	echo "=== signoff: the compact derivative, its fix and the low-power revision, from $(SIGNOFF_LOGS)/compact.log"; \
+	echo "=== signoff: the compact derivative, its fix and the low-power revisions, from $(SIGNOFF_LOGS)/compact.log"; \
 	cat $(SIGNOFF_LOGS)/compact.log; \
 	cat $(SIGNOFF_LOGS)/compact_steps.txt >> $(SIGNOFF_LOGS)/steps.txt 2> /dev/null || true; \
 	$(MAKE) --no-print-directory signoff-summary
@@ -527,7 +528,7 @@ signoff:
 signoff-summary:
 	@test -f $(SIGNOFF_LOGS)/steps.txt || { echo "signoff: FAIL, no $(SIGNOFF_LOGS)/steps.txt"; exit 1; }
 	@passed=0; failed=0; \
-	for configuration in 1.0 eco1 1100mhz compact eco2 lp; do \
+	for configuration in 1.0 eco1 1100mhz compact eco2 lp lp2; do \
 	    step_passed=$$(grep -c "^step $$configuration .* pass$$" $(SIGNOFF_LOGS)/steps.txt || true); \
 	    step_failed=$$(grep -c "^step $$configuration .* fail$$" $(SIGNOFF_LOGS)/steps.txt || true); \
 	    echo "=== signoff $$configuration: $$step_passed passed, $$step_failed failed"; \
@@ -536,7 +537,8 @@ signoff-summary:
 	failures=$$(sed -n 's/^step \S* \(\S*\) fail$$/\1/p' $(SIGNOFF_LOGS)/steps.txt | tr '\n' ' '); \
 	echo "=== signoff failures: $${failures:-none}"; \
 	echo "$$passed passed, $$failed failed"; \
-	expected=$$(echo $(SIGNOFF_STEPS) $(SIGNOFF_ECO_STEPS) $(SIGNOFF_GRADE_STEPS) $(SIGNOFF_COMPACT_STEPS) $(SIGNOFF_ECO2_STEPS) $(SIGNOFF_LP_STEPS) | wc -w); \
+	expected=$$(echo $(SIGNOFF_STEPS) $(SIGNOFF_ECO_STEPS) $(SIGNOFF_GRADE_STEPS) $(SIGNOFF_COMPACT_STEPS) $(SIGNOFF_ECO2_STEPS) $(SIGNOFF_LP_STEPS) \
+	    $(SIGNOFF_LP2_STEPS) | wc -w); \
 	if [ $$((passed + failed)) -ne $$expected ]; then echo "signoff: FAIL, $$((passed + failed)) of $$expected steps ran"; exit 1; fi; \
 	test $$failed -eq 0
 .PHONY: signoff signoff-run signoff-summary
@@ -577,4 +579,5 @@ include lp/lp.mk
 include lp/lp_checks.mk
 include lp/lp_tests.mk
 include lp2/lp2.mk
+include lp2/lp2_checks.mk
 include lp2/lp2_tests.mk

@@ -70,39 +70,44 @@ proc mean_arrival {clock} {
     return [expr {$sum / $count}]
 }
 
-# Returns 1 if a clock gate drives a pin, straight or through buffers and
-# inverters
-proc gated {pin} {
+# Returns the clock gate that drives a pin, straight or through buffers and
+# inverters, or nothing
+proc gate_above {pin} {
     for {set depth 0} {$depth < 40} {incr depth} {
         set driver [get_pins -quiet -of_objects [get_nets -quiet -of_objects $pin] -filter "direction == output"]
         if {[llength $driver] != 1} {
-            return 0
+            return ""
         }
         set cell [get_cells -of_objects $driver]
         if {[get_property $cell is_clock_gate]} {
-            return 1
+            return [get_full_name $cell]
         }
         set inputs [get_pins -quiet -of_objects $cell -filter "direction == input"]
         if {[llength $inputs] != 1} {
-            return 0
+            return ""
         }
         set pin $inputs
     }
-    return 0
+    return ""
 }
 
 # Collect the clock pins of the macros by clock, each with whether a clock
 # gate drives it. They are sinks of the trees like the flops, and those of
 # the write ports, which launch nothing, are missing from the registers.
 set macro_pins {}
+set macro_gates {}
 set macros [concat [get_cells -quiet -hierarchical -filter "is_macro == true" *] \
     [get_cells -quiet -hierarchical -filter "is_memory == true" *]]
 foreach macro $macros {
     foreach pin [get_pins -quiet -of_objects $macro -filter "direction == input"] {
         if {![get_property $pin is_clock]} continue
         set name [get_full_name $pin]
+        set gate [gate_above $pin]
+        if {$gate ne ""} {
+            dict set macro_gates $gate 1
+        }
         foreach clock [get_property $pin clocks] {
-            dict set macro_pins [get_name $clock] $name [gated $pin]
+            dict set macro_pins [get_name $clock] $name [expr {$gate ne ""}]
         }
     }
 }
@@ -181,6 +186,103 @@ if {[dict exists $rows axi_clk] && [dict exists $rows core_clk]} {
     }
 }
 
+# Count the macro clock gates where the design gives their number
+if {[info exists ::env(MBRC_MACRO_GATES)] && $::env(MBRC_MACRO_GATES) ne ""
+    && [dict size $macro_gates] != $::env(MBRC_MACRO_GATES)} {
+    lappend misses "[dict size $macro_gates] macro clock gates drive macro clock pins, MBRC_MACRO_GATES expects $::env(MBRC_MACRO_GATES)"
+}
+
+# Returns the flop clock pins below a clock gate, through buffers and
+# inverters, with the number of those cells and of the flop clock pins on
+# the gate's own output
+proc tree_below {gate} {
+    set flops {}
+    set cells 0
+    set straight 0
+    set outputs [get_pins -of_objects $gate -filter "direction == output"]
+    for {set level 0} {[llength $outputs] > 0 && $level < 40} {incr level} {
+        set next {}
+        foreach output $outputs {
+            foreach load [get_pins -quiet -of_objects [get_nets -quiet -of_objects $output] -filter "direction == input"] {
+                set cell [get_cells -of_objects $load]
+                if {[get_property $load is_register_clock]} {
+                    if {![get_property $cell is_macro] && ![get_property $cell is_memory]} {
+                        lappend flops $load
+                        if {$level == 0} {
+                            incr straight
+                        }
+                    }
+                    continue
+                }
+                set cell_outputs [get_pins -quiet -of_objects $cell -filter "direction == output"]
+                if {[llength $cell_outputs] == 1
+                    && [llength [get_pins -quiet -of_objects $cell -filter "direction == input"]] == 1} {
+                    incr cells
+                    lappend next $cell_outputs
+                }
+            }
+        }
+        set outputs $next
+    }
+    return [list $flops $cells $straight]
+}
+
+# Nested clock gates: gates behind another gate that clock flops, such as
+# the held words' gates behind the pipes' datapath gates. Each must drive a
+# tree of its own, and its flops must lie within the skew limit of their
+# clock's mean like the macro clock pins.
+set nested_rows {}
+foreach gate [get_cells -quiet -hierarchical -filter "is_clock_gate == true" *] {
+    set clock_pin {}
+    foreach pin [get_pins -quiet -of_objects $gate -filter "direction == input"] {
+        if {[get_property $pin is_clock]} {
+            lappend clock_pin $pin
+        }
+    }
+    if {[llength $clock_pin] != 1 || [gate_above $clock_pin] eq ""} continue
+    lassign [tree_below $gate] flops cells straight
+    if {[llength $flops] == 0} continue
+    set gate_name [get_full_name $gate]
+    set clock_names [lsort -unique [lmap clock [get_property $clock_pin clocks] { get_name $clock }]]
+    if {[llength $clock_names] != 1 || ![dict exists $rows [lindex $clock_names 0]]} {
+        lappend misses "nested clock gate $gate_name: clocked by '$clock_names', not one measured clock"
+        continue
+    }
+    set name [lindex $clock_names 0]
+    set mean [lindex [dict get $rows $name] 4]
+    set earliest ""
+    set latest ""
+    foreach pin $flops {
+        set arrival [expr {([get_property $pin arrival_min_rise] + [get_property $pin arrival_max_rise]) / 2.0}]
+        if {$earliest eq "" || $arrival < $earliest} {
+            set earliest $arrival
+        }
+        if {$latest eq "" || $arrival > $latest} {
+            set latest $arrival
+        }
+    }
+    set gate_result pass
+    if {$straight > 0} {
+        set gate_result fail
+        lappend misses "$name: nested clock gate $gate_name drives $straight of its [llength $flops] flop clock pins straight, with no tree"
+    }
+    set farthest [expr {abs($earliest - $mean) > abs($latest - $mean) ? $earliest : $latest}]
+    if {abs($farthest - $mean) > $skew_limit} {
+        set gate_result fail
+        lappend misses [format "%s: nested clock gate %s has a flop %.1f ps from the register mean, over %.0f" \
+            $name $gate_name [expr {$farthest - $mean}] $skew_limit]
+    }
+    if {$gate_result eq "fail"} {
+        dict set rows $name [lreplace [dict get $rows $name] 5 5 fail]
+    }
+    lappend nested_rows [list $name $gate_name [llength $flops] $cells $straight \
+        [expr {$earliest - $mean}] [expr {$latest - $mean}] $gate_result]
+}
+set nested_expected [expr {[info exists ::env(MBRC_NESTED_GATES)] ? $::env(MBRC_NESTED_GATES) : ""}]
+if {$nested_expected ne "" && [llength $nested_rows] != $nested_expected} {
+    lappend misses "[llength $nested_rows] nested clock gates clock flops, MBRC_NESTED_GATES expects $nested_expected"
+}
+
 # Write the table and the verdict
 set out [open $::env(REPORT_FILE) w]
 puts $out "Clock trees at the $report_corner corner ($corner_label): $report_source, $wires, clocks propagated"
@@ -204,6 +306,18 @@ puts $out [format "%-7s %-9s %-36s %6s %10s %10s  %s" corner clock "macro clock 
 foreach row $macro_rows {
     lassign $row name pin kind arrival offset pin_result
     puts $out [format "%-7s %-9s %-36s %6s %10.1f %10.1f  %s" $corner_label $name $pin $kind $arrival $offset $pin_result]
+}
+if {$nested_expected ne "" || [llength $nested_rows] > 0} {
+    puts $out ""
+    puts $out "Nested clock gates: the flops below each, the buffers and inverters between, the flops on the gate's"
+    puts $out "own output, and the earliest and latest flop from the clock's mean."
+    puts $out [format "%-7s %-9s %-36s %6s %6s %8s %9s %9s  %s" corner clock "nested clock gate" flops cells straight \
+        earliest latest result]
+    foreach row $nested_rows {
+        lassign $row name gate_name flops cells straight earliest latest gate_result
+        puts $out [format "%-7s %-9s %-36s %6d %6d %8d %9.1f %9.1f  %s" $corner_label $name $gate_name $flops $cells \
+            $straight $earliest $latest $gate_result]
+    }
 }
 puts $out ""
 foreach miss $misses {
