@@ -101,3 +101,14 @@ case-power-pipe-functions:
 	    tests/cases/power_pipe_unnamed.def $(SPEC_MACRO_MW) $(SCRIPTS_OUT)/case_power_pipe_functions.txt,^FAIL power-breakdown: pair pipe functions add to)
 CHECK_CASES += case-power-pipe-functions
 .PHONY: case-power-pipe-functions
+
+# Power of the revision over the whole workload run, as release 1.5 was
+# measured: the revision's configuration with release 1.5's limits, whose
+# power figure takes the activity of the whole run
+LP2_WHOLE_CONFIG = $(LP2_DIR)/whole_run.toml
+power-whole-lp2: lp2-final
+	sed 's#^include = "signoff/mbrc_lp2.limits.toml"#include = "signoff/mbrc_lp.limits.toml"#' $(LP2_CONFIG) > $(LP2_WHOLE_CONFIG)
+	@grep -q '^include = "signoff/mbrc_lp.limits.toml"' $(LP2_WHOLE_CONFIG) \
+	    || { echo "power-whole-lp2: FAIL, $(LP2_CONFIG) names no limits to replace"; exit 1; }
+	signoff run $(LP2_WHOLE_CONFIG) --only power -D source=$(LP2_DIR) -D layout=$(LP2_FINAL) --out build/signoff-whole-lp2
+.PHONY: power-whole-lp2
