@@ -56,6 +56,7 @@ Runs
    r43_stream_power
    r44_lp2_placement
    r45_lp2_first_signoff
+   r46_lp2_second_layouts
    release_1.5
    views_check
    scheduled_skew
