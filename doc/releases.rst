@@ -256,12 +256,12 @@ table from 1.1's final DEF keeping the ports, pins and outline.
    The low-power revision's routed layout (run r41), with release 1.1's
    floorplan
 
-Results of releases 1.0 and 1.3
--------------------------------
+Results of releases 1.0, 1.3 and 1.5
+------------------------------------
 
 The README gives the targets against the results of the current
-configurations.  The figures of release 1.0 and of the compact derivative
-without its fix are these.
+configurations.  The figures of release 1.0, of the compact derivative
+without its fix and of the first low-power revision are these.
 
 .. list-table::
    :header-rows: 1
@@ -270,52 +270,65 @@ without its fix are these.
      - Limit
      - 1.0 (r15, 174d91f)
      - Compact derivative (r33, e1ef2fb)
+     - 1.5, low-power revision (r42, ce4c2ee)
    * - Clocks: core, axi, lanes
      - \-
+     - 1.0, 2.0, 4.0 ns
      - 1.0, 2.0, 4.0 ns
      - 1.0, 2.0, 4.0 ns
    * - Setup, func and shift, SS
      - met
      - +24.2 ps func, +354.1 ps shift
      - +21.1 ps func, +602.0 ps shift
+     - +30.9 ps func, +371 ps shift; gate enables +281.2 ps
    * - Hold, func and shift, SS and FF
      - met
      - +13.5 ps (FF), +35.2 ps (SS)
      - +12.9 ps (FF), +32.7 ps (SS)
+     - +12.1 ps (FF), +34 ps (SS); gate enables +104.9 ps (FF)
    * - ``core_clk`` insertion and skew, SS
      - <= 350 ps, <= 80 ps
      - 256.6 ps, 56.6 ps
      - 254.8 ps, 56.0 ps
+     - 259.1 ps, 62.1 ps, with the ten macro clock pins
    * - ``rx_clk`` insertion and skew, SS
      - <= 350 ps, <= 80 ps
      - 68.2 ps or less, 6.0 ps or less
      - 63.8 ps or less, 4.7 ps or less
+     - 89.3 ps or less, 5.0 ps or less, with the write clock pins
    * - ``axi_clk`` mean against ``core_clk``
      - within 25 ps
      - 10.4 ps (SS), 1.0 ps (FF)
      - 17.1 ps (SS), 7.1 ps (FF)
+     - 5.5 ps (SS), -0.4 ps (FF)
    * - Gray buses, delay and spread, SS and FF
      - <= 800 ps, <= 200 ps
      - 408.7 ps, 114.9 ps (worst, SS)
      - 387.1 ps, 87.3 ps (worst, SS)
+     - 371.4 ps, 73.6 ps (worst, SS)
    * - SLVT share
      - <= 35% of cells
      - 7.7%
      - 6.3%
+     - 7.2%
    * - Static IR drop per rail, SS
      - <= 2.5%
      - 2.15% (13.5 mV, r21)
      - 1.89% (11.9 mV)
+     - 1.09% (6.9 mV)
    * - Power on the workload, SS (leakage)
      - \-
      - 69.76 mW (1.56 mW), r21
      - 69.57 mW (1.54 mW)
+     - 51.47 mW (1.56 mW); the revision's limit is at most 60.0 mW
    * - Throughput
      - 2 samples per cycle
      - 2.000
      - 2.000
+     - 2.000
    * - Marker-word latency from the buffer read
      - <= 20 core cycles
+     - 20
      - 20
      - 20
    * - Outline
@@ -325,22 +338,27 @@ without its fix are these.
        die-size measure
      - 146.61 x 97.74 um (14,329.7 um2, the slot), 69.3% by the die-size
        measure
+     - 1.1's (frozen check against 1.1)
    * - Size
      - about 48,000 instances
      - 37,300 placed cells (FD_TAPS 6, the largest accepted)
      - 36,169 placed cells of the design and 385 spare cells (36,554 in
        all)
+     - 37,064 placed cells
    * - Coverage
      - >= 90% lines and branches
      - 99.7% lines, 99.0% branches
+     - 99.7% lines, 99.1% branches
      - 99.7% lines, 99.1% branches
    * - Mutants
      - 26 of 30, 14 of 20 control
      - 30 of 30, 20 of 20
      - 30 of 30, 20 of 20
+     - 30 of 30, 20 of 20
    * - Routing and DRC
      - clean
      - 0 router violations, 0 DRC violations
+     - 0 router violations, 0 DRC violations, no overflow
      - 0 router violations, 0 DRC violations, no overflow
 
 Each figure comes from the record of its run in ``runs/``.  The
