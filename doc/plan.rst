@@ -2287,52 +2287,6 @@ delay-RAM measures would save their skipped accesses alone: about 2 x 2.69
 x 0.95 and 4 x 2.69 x 0.25 mW as access energy, if an access costs what a
 clock edge costs in the views, and nothing of the idle clocks.
 
-Configuration registers
-~~~~~~~~~~~~~~~~~~~~~~~
-
-On the revision's layout, 1,163 flops keep their value over the streaming
-window and still take 0.68 mW, because they are clocked on every cycle.
-Most of them are the core clock's registers of the configuration, which
-change only after a register write.  The revision puts these registers on
-clock gates of their own on ``core_clk``, beside the other gates, and
-``scan_en`` opens every gate for shift.
-
-.. list-table::
-   :header-rows: 1
-
-   * - Gate
-     - Registers
-     - Flops
-     - Enable
-   * - ``u_pipeN.u_config_gate``, one per pipe
-     - ``mirror_q``, ``offset_a_q``, ``offset_b_q``, ``increment_a_q``,
-       ``increment_b_q``, ``command_write_q``, ``command_addr_q``
-     - 75
-     - core reset, or an input that differs from its register
-   * - ``u_delayN.u_delay_gate``, one per lane
-     - ``delay_q``, ``half_up_q``
-     - 17
-     - core reset, or a next value that differs from the register
-   * - ``u_trigger.u_armed_gate``
-     - ``armed_phase_q``
-     - 16
-     - ``port_valid_q``, its load condition
-   * - ``u_trigger.u_phase_gate``
-     - ``phase``
-     - 16
-     - ``armed_q``, its load condition
-
-Release 1.1 loads the pipes' and delay lines' registers on every edge, so
-their enable compares the next value with the register.  A gated register
-then changes at exactly the edges where release 1.1's register changes,
-from any state, scanned or random ones included.  The core reset in the
-enable gives the delay registers their reset value.  At the window's
-average of 0.58 uW per flop, the 250 gated flops save about 0.15 mW, less
-the clock pins of the eight gates.  The cost is eight clock gates and the
-compares of 218 bits: synthesis gives 594 more cells (276 of them XOR and
-XNOR) and 70 um\ :sup:`2` more cell area (9,879 against 9,809 um\ :sup:`2`).
-After placement, the new enables have at least 211 ps of setup slack at SS.
-
 Layout
 ~~~~~~
 

@@ -1,38 +1,6 @@
 --- a/rtl/mbrc_delay_line.sv
 +++ b/rtl/mbrc_delay_line.sv
-@@ -51,21 +51,48 @@
-   logic [63:0] ram_rdata;
-   /* verilator lint_on UNUSEDSIGNAL */
- 
--  // Register the delay with its rounded-up half
--  always_ff @(posedge clk) begin
--    if (!rst_n) begin
--      delay_q <= 9'd0;
--      half_up_q <= 8'd0;
--    end else begin
--      delay_q <= delay;
--      half_up_q <= delay[8:1] + {7'd0, delay[0]};
--    end
-+  // Register the delay with its rounded-up half. The clock runs in reset and
-+  // where the next value differs, which covers every edge where release
-+  // 1.1's registers change.
-+  logic [8:0] delay_next;
-+  logic [7:0] half_up_next;
-+  logic       delay_clk;
-+
-+  assign delay_next = rst_n ? delay : 9'd0;
-+  assign half_up_next = rst_n ? delay[8:1] + {7'd0, delay[0]} : 8'd0;
-+
-+  mbrc_clock_gate u_delay_gate (
-+    .clk       (clk),
-+    .enable    (~rst_n | ({delay_next, half_up_next} != {delay_q, half_up_q})),
-+    .scan_en   (scan_en),
-+    .gated_clk (delay_clk)
-+  );
-+
-+  always_ff @(posedge delay_clk) begin
-+    delay_q <= delay_next;
-+    half_up_q <= half_up_next;
+@@ -63,9 +63,25 @@
    end
  
    // Write each word, then read the two words the next output needs:
@@ -60,7 +28,7 @@
  
    always_comb begin
      if (word_valid) begin
-@@ -89,6 +116,49 @@
+@@ -89,6 +105,49 @@
  
    assign ram_word = ram_rdata[40:0];
  
@@ -110,7 +78,7 @@
    // Sequence the slot: write, read A, read B and capture A, capture B
    always_ff @(posedge clk) begin
      if (!rst_n) begin
-@@ -121,7 +191,13 @@
+@@ -121,7 +180,13 @@
  
    always_ff @(posedge clk) begin
      if (step_q[1]) begin
@@ -135,7 +103,7 @@
    logic [1:0]         trig_taken;
    logic [255:0]       coef_staging;
    logic [1:0]         coef_valid;
-@@ -424,77 +425,80 @@
+@@ -424,71 +425,73 @@
    logic [1:0][31:0]   pipe_word;
  
    mbrc_pipe u_pipe0 (
@@ -271,14 +239,7 @@
    );
  
    // Trigger capture, pipe 0 reports the take for both
-   mbrc_trigger u_trigger (
-     .clk        (core_clk),
-     .rst_n      (core_reset_n),
-+    .scan_en    (scan_en),
-     .enable     (enable),
-     .aligned    (status_aligned),
-     .kill       (kill),
-@@ -502,7 +506,8 @@
+@@ -502,7 +505,8 @@
      .trig_phase (trig_phase),
      .taken      (trig_taken[0]),
      .pending    (trig_pending),
@@ -298,70 +259,7 @@
    output logic         trig_taken,
  
    input  logic         coef_valid,
-@@ -48,25 +49,45 @@
-   // Stage numbers count edges from the entry edge of a sample (stage 0)
-   localparam int LAST = 9;
- 
--  // Register the configuration where it arrives
-+  // Register the configuration and the command's address where they arrive
-   logic [1:0]  mirror_q;
-   logic [15:0] offset_a_q;
-   logic [15:0] offset_b_q;
-   logic [16:0] increment_a_q;
-   logic [16:0] increment_b_q;
-+  logic        command_write_q;
-+  logic [5:0]  command_addr_q;
- 
--  always_ff @(posedge clk) begin
-+  // Clock these registers only in reset and where an input differs from its
-+  // register. Release 1.1 loads them on every edge, so both change at the
-+  // same edges from any state, scanned or random ones included.
-+  logic [74:0] config_next;
-+  logic [74:0] config_held;
-+  logic        config_clk;
-+
-+  assign config_next = {mirror, offset_a, offset_b, increment_a, increment_b, coef_write, coef_addr};
-+  assign config_held = {mirror_q, offset_a_q, offset_b_q, increment_a_q, increment_b_q, command_write_q,
-+                        command_addr_q};
-+
-+  mbrc_clock_gate u_config_gate (
-+    .clk       (clk),
-+    .enable    (~rst_n | (config_next != config_held)),
-+    .scan_en   (scan_en),
-+    .gated_clk (config_clk)
-+  );
-+
-+  always_ff @(posedge config_clk) begin
-     mirror_q <= mirror;
-     offset_a_q <= offset_a;
-     offset_b_q <= offset_b;
-     increment_a_q <= increment_a;
-     increment_b_q <= increment_b;
-+    command_write_q <= coef_write;
-+    command_addr_q <= coef_addr;
-   end
- 
-   // Register the coefficient command where it arrives
--  logic       command_q;
--  logic       command_write_q;
--  logic [5:0] command_addr_q;
-+  logic command_q;
- 
-   always_ff @(posedge clk) begin
-     if (!rst_n) begin
-@@ -76,11 +97,6 @@
-     end
-   end
- 
--  always_ff @(posedge clk) begin
--    command_write_q <= coef_write;
--    command_addr_q <= coef_addr;
--  end
--
-   // Entry slots of a word: A0 at the edge after in_valid, then B0, A1, B1
-   logic [2:0] slot_q;
-   logic       entry_a0;
-@@ -242,13 +258,79 @@
+@@ -242,13 +243,79 @@
  
    assign range_error = range_error_q;
  
@@ -442,7 +340,7 @@
    assign ram_write = command_q & command_write_q;
    assign ram_address = command_q ? command_addr_q : phase_next;
  
-@@ -258,11 +340,39 @@
+@@ -258,11 +325,39 @@
      .write      (ram_write),
      .address    (ram_address),
      .write_data (coef_staging),
@@ -483,7 +381,7 @@
    // Sample control through the stages
    logic [LAST:0] valid_q;
    logic [LAST:0] band_q;
-@@ -317,17 +427,82 @@
+@@ -317,17 +412,82 @@
      end
    end
  
@@ -574,7 +472,7 @@
      end
    end
  
-@@ -352,7 +527,7 @@
+@@ -352,7 +512,7 @@
      .band         (band_q[0]),
      .window       (window),
      .mirror       (mirror_q[band_q[0]]),
@@ -583,7 +481,7 @@
      .y_i          (filter_i),
      .y_q          (filter_q),
      .saturated    (filter_saturated),
-@@ -366,7 +541,7 @@
+@@ -366,7 +526,7 @@
  
    mbrc_image_cancel u_image (
      .clk           (datapath_clk),
@@ -631,15 +529,7 @@
  
 --- a/rtl/mbrc_trigger.sv
 +++ b/rtl/mbrc_trigger.sv
-@@ -2,6 +2,7 @@
- module mbrc_trigger (
-   input  logic        clk,
-   input  logic        rst_n,
-+  input  logic        scan_en,
-   input  logic        enable,
-   input  logic        aligned,
-   input  logic        kill,
-@@ -9,7 +10,8 @@
+@@ -9,7 +9,8 @@
    input  logic [15:0] trig_phase,
    input  logic        taken,
    output logic        pending,
@@ -649,47 +539,8 @@
  );
  
    logic        port_valid_q;
-@@ -46,10 +48,19 @@
+@@ -74,4 +75,7 @@
      end
-   end
- 
--  always_ff @(posedge clk) begin
--    if (port_valid_q) begin
--      armed_phase_q <= port_phase_q;
--    end
-+  // Clock the phase registers only at their loads
-+  logic armed_clk;
-+  logic phase_clk;
-+
-+  mbrc_clock_gate u_armed_gate (
-+    .clk       (clk),
-+    .enable    (port_valid_q),
-+    .scan_en   (scan_en),
-+    .gated_clk (armed_clk)
-+  );
-+
-+  always_ff @(posedge armed_clk) begin
-+    armed_phase_q <= port_phase_q;
-   end
- 
-   // A take reported by pipe 0 refers to the pending value before the last
-@@ -68,10 +79,18 @@
-   end
- 
-   // Replace the phase with the newest trigger
--  always_ff @(posedge clk) begin
--    if (armed_q) begin
--      phase <= armed_phase_q;
--    end
-+  mbrc_clock_gate u_phase_gate (
-+    .clk       (clk),
-+    .enable    (armed_q),
-+    .scan_en   (scan_en),
-+    .gated_clk (phase_clk)
-+  );
-+
-+  always_ff @(posedge phase_clk) begin
-+    phase <= armed_phase_q;
    end
  
 +  // Next phase, for the pipes' skip flags
