@@ -57,6 +57,8 @@ Runs
    r44_lp2_placement
    r45_lp2_first_signoff
    r46_lp2_second_layouts
+   r47_lp2_config_gates
+   r48_lp2_record
    release_1.5
    views_check
    scheduled_skew

@@ -47,3 +47,5 @@ r43_stream_power,a47edb4,sign-off power check over the streaming window (10700 t
 r44_lp2_placement,1a61a89,second low-power revision's synthesis and placement with the placed-design gate and early sign-off,25.6,0,-1.8,,,39254,,placed with ideal clocks; 33224 cells and 7404 registers at synthesis; placed gate and early sign-off pass
 r45_lp2_first_signoff,1a61a89,second low-power revision's first layout and whole sign-off,20.4,0,11.5,0,0,,20597,SIGNOFF FAIL: outline grown (CORE_ROWS now set); related_clocks misplaced in the configuration; no clock tree below the held words' nested gates; power 63.21 mW over the window (1.5: 71.76) against 60.0
 r46_lp2_second_layouts,8f3070d..b153374,second low-power revision's layouts a1 rp vt b c and whole sign-off of each,17.3,0,12.0,0,0,,20031,power over the window 64.36 (a1) 63.10 (scan ends) 62.81 (threshold recovery) 63.27 (DR-51 and DR-54) 62.64 mW (no nested gate); all checks but power and record pass on c; the flow's power recovery changed no cell
+r47_lp2_config_gates,95494b1,second low-power revision with clock gates on 250 configuration flops; layout and whole sign-off,22.3,0,13.4,0,0,,20031,power 63.20 mW over the window against 62.64 without the gates (r46); measure taken back
+r48_lp2_record,c389a92,second low-power revision's layout (layout c's RTL with the threshold recovery of aa2bb8d) and whole sign-off with --record,17.3,0,12.0,0,0,,20031,power 62.67 mW over the window; SIGNOFF FAIL on the power goal alone; figures recorded in runs/signoff.csv; the miss is listed in signoff/pending

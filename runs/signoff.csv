@@ -95,3 +95,19 @@ mbrc_lp,setup_slack_ns,0.030874
 mbrc_lp,synth_cells,32180
 mbrc_lp,timed_endpoints,29386
 mbrc_lp,wire_length_um,276719
+mbrc_lp2,bench_latency_cycles,20
+mbrc_lp2,bench_port_latency_cycles,22.88
+mbrc_lp2,bench_samples_per_cycle,2
+mbrc_lp2,cell_area_um2,6020.49
+mbrc_lp2,core_area_um2,20031.2
+mbrc_lp2,die_area_um2,20031.2
+mbrc_lp2,excepted_endpoints,320
+mbrc_lp2,exceptions,8
+mbrc_lp2,hold_slack_ns,0.012012
+mbrc_lp2,max_delays_ns,0.8
+mbrc_lp2,period_ns,1
+mbrc_lp2,power_mw,62.6659
+mbrc_lp2,setup_slack_ns,0.01727
+mbrc_lp2,synth_cells,33433
+mbrc_lp2,timed_endpoints,32116
+mbrc_lp2,wire_length_um,281820
