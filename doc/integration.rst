@@ -16,8 +16,9 @@ differs from it only as `Release 1.1`_ lists, the 1.1 GHz grade of
 release 1.2 as `1.1 GHz grade (release 1.2)`_ lists, the compact
 derivative of release 1.3 as `Compact derivative (release 1.3)`_ lists,
 its fix of release 1.4 as `Trigger mask fix of the derivative (release
-1.4)`_ lists, and the low-power revision as `Low-power revision (release
-1.5)`_ lists.
+1.4)`_ lists, the low-power revision as `Low-power revision (release
+1.5)`_ lists, and the second low-power revision as `Second low-power
+revision (release 1.6)`_ lists.
 
 Release 1.1
 -----------
@@ -334,6 +335,49 @@ release 1.1 draws 69.78 mW (run r41).  What changes for the chip:
 * Views.  ``make lp-views`` writes the views into ``build/lp/views/`` and
   ``make lp-final`` the GDS and DEF into ``build/lp/flow/final/``, with the
   same file names as release 1.0's.
+
+Second low-power revision (release 1.6)
+---------------------------------------
+
+The second low-power revision ``mbrc_lp2`` has release 1.1's function, bit
+for bit at the ports, for a channel that streams without a break.  Run r48
+(commit c389a92) gives its figures; what changes for the chip:
+
+* Power.  At SS over the workload run's unbroken stream (10,700 to
+  14,650 ns), the revision draws 62.67 mW, where release 1.1 draws
+  82.39 mW and release 1.5 71.76 mW (run r43); over the whole workload run
+  it draws 45.13 mW (1.1: 69.78 mW, 1.5: 51.47 mW).  The acquisition
+  ASIC's budget of 60.0 mW per copy is therefore not met while streaming:
+  budget 62.7 mW per copy for a channel that streams without a break.  The
+  macros draw 42.46 mW of it (30.00 mW the specification's assumed macro
+  power), flops 9.32 mW, combinational cells 8.15 mW, the clock tree
+  2.74 mW and leakage 1.46 mW.  Each pipe reads a coefficient word only
+  when a band's phase index changes (about 5% of cycles on the workload)
+  and each delay line reads its RAM once per slot.  These savings
+  (8.3 mW against release 1.5, runs r43 and r45) rest on the kit's macro
+  views, which charge the clock pins' energy on every edge; they come from
+  reads that are no longer made, so a memory whose view charges only
+  accessed cycles would show them too, in the measure of its read energy.
+  The static drop is 1.33% (8.3 mV) while streaming.
+* Nothing at the pins.  The outline, the ports, every pin shape and its
+  order, the M7 bands and the supply pins are release 1.1's (sign-off's
+  frozen check against 1.1's final DEF, and the floorplan check), so a chip
+  floorplanned with 1.1 takes the revision in its place.  The register
+  map, reset values, latency (20 cycles), throughput and port timing
+  budgets are 1.1's.  A coefficient write over AXI is seen by the stream
+  exactly as in release 1.1.
+* Clocks.  ``core_clk`` insertion is 263.8 ps and its skew 52.7 ps at SS,
+  with the ten gated macro clock pins from 3.5 to 20.3 ps after the
+  register mean; ``axi_clk``'s mean is 7.3 ps before ``core_clk``'s.  The
+  four held-word clock gates sit on the core clock beside the pipes'
+  datapath gates.  No new clock, mode or timing exception.
+* Scan.  ``scan_en`` holds every gate open.  The 13 chains are stitched
+  anew by location: chains 0 to 7 of 847 or 848 flops, chain 8 of 567 and
+  chains 9 to 12 of 23; take the lengths from the revision's own views and
+  reports.
+* Views.  ``make lp2-views`` writes the views into ``build/lp2/views/``
+  and ``make lp2-final`` the GDS and DEF into ``build/lp2/flow/final/``,
+  with the same file names as release 1.0's.
 
 Views
 -----
