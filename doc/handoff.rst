@@ -11,6 +11,43 @@ names the commit it was built from.  The integration notes
 power and what rests on estimates, and :doc:`releases` gives what each
 release adds.
 
+Release 1.6, the second low-power revision
+------------------------------------------
+
+The second revision drops into release 1.1's slot; its views have 1.1's
+file names.
+
+.. list-table::
+   :header-rows: 1
+
+   * - View
+     - File
+     - Make target
+   * - GDS, DEF
+     - ``build/lp2/flow/final/mbrc.gds``, ``build/lp2/flow/final/mbrc.def``
+     - ``make lp2-final``
+   * - LEF abstract, Liberty at SS and FF, netlist, parasitics, constraints
+       of ``func`` and ``shift``
+     - ``build/lp2/views/mbrc.lef``, ``mbrc_slow.lib``, ``mbrc_fast.lib``,
+       ``mbrc.v``, ``mbrc.spef``, ``mbrc_func.sdc``, ``mbrc_shift.sdc``
+     - ``make lp2-views``
+   * - Patched sources
+     - ``build/lp2/src/`` (from ``eco/mute.patch``, ``eco/low_power.patch``
+       and ``eco/low_power_2.patch``)
+     - ``make lp2-source``
+
+Other targets: ``make lp2-synth lp2-place lp2-timing-place lp2-check-placed
+lp2-early`` (synthesis, placement, placed timing, placed gate, early
+sign-off), ``make signoff-run-lp2`` (the sign-off command), ``make
+lp2-signoff-ci`` (lock, design, bench, coverage, mutants on the sources),
+``make check-floorplan-lp2 gray-report-lp2 clock-report-lp2 vt-share-lp2
+scan-sim-lp2 reset-x-lp2 views-check-lp2 path-classes-lp2`` (the own
+checks), ``make lp2-ports-check lp2-gating-check`` (ports against 1.1 on the
+bench and scenario runs, macro clocks and reads against what they bring),
+``make power-stream-eco1 power-stream-lp power-whole-lp2`` (power over the
+streaming window on 1.1's and 1.5's layouts, and the revision's over the
+whole run), ``make lp2-image`` (the layout picture).
+
 Release 1.5, the low-power revision
 -----------------------------------
 

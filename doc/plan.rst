@@ -2307,6 +2307,23 @@ word through the band select into the registers at the multiplier groups,
 in the coefficient fan-out class (DR-52).  Hold at FF on the held words is
 from register to register on one clock.
 
+Outcome
+~~~~~~~
+
+Measured over the window at SS: the first layout drew 63.21 mW (run r45);
+threshold recovery, DR-51's and DR-54's fixes and the un-nested held-word
+gates brought the revision to 62.67 mW (runs r46 and r48), and clock gates
+on the configuration registers cost 0.55 mW and were taken back (run r47).
+The target of 60.0 mW is missed by 2.67 mW and stays open in
+``signoff/pending``.  The remaining 20.2 mW of the cells are mostly the
+pipes' multipliers (9.1 mW), which one sample per pipe per cycle keeps
+busy, and the 41.4 mW of the specification's macro power and of the
+register-file and delay-RAM accesses that every sample needs; measures not
+yet tried are a coefficient delay that carries a held-word index instead
+of the words (about 1.0 mW at most, from the image coefficient delay's
+0.95 mW and the filter coefficient registers' 0.64 mW, with DR-52's timing
+cost) and operand isolation in the multipliers.
+
 Known risks
 -----------
 
