@@ -5,8 +5,8 @@ Mantova-BRC is built flat as the level ``mbrc`` in ASAP7, with ten SRAM
 macros and an AXI4-Lite register port.  Release 1.0 is the block as
 specified.  Each later release keeps the earlier ones as they were and adds
 one configuration: a functional ECO, a faster grade, a compact derivative
-for a smaller slot, a metal-only fix of that derivative, and a low-power
-revision of the block.  Releases are
+for a smaller slot, a metal-only fix of that derivative, and two
+low-power revisions of the block.  Releases are
 named by the commit that they were built and signed off from, and each has
 the record of its release run in ``runs/``.
 
@@ -57,6 +57,15 @@ the record of its release run in ``runs/``.
      - SIGNOFF PASS on all six configurations and every own check on each
        layout, run r42; the release run of the revision passed
        (``runs/release_1.5.rst``)
+   * - 1.6
+     - f123f2b
+     - 1.0 to 1.5 unchanged, and the second low-power revision
+       ``mbrc_lp2``: 1.1's function with held coefficient words and one
+       delay-RAM read per slot, laid out anew in 1.1's slot
+     - SIGNOFF PASS on the six earlier configurations and SIGNOFF OPEN on
+       the revision (its power goal, in ``signoff/pending``), every own
+       check on each layout, run r49; the release run of the revision
+       failed on that goal alone (``runs/release_1.6.rst``)
 
 The views of each release, and the make targets that build them, are listed
 in :doc:`handoff`.  The integration notes (:doc:`integration`) give the
@@ -224,6 +233,38 @@ known weaknesses`_).
 
    The derivative's layout with the 12 spare cells of the fix in red and
    its 27 rerouted nets in yellow
+
+Release 1.6
+-----------
+
+Release 1.6 is commit f123f2b, built and signed off from a clean clone in
+run r49, with one target open.  The second low-power revision ``mbrc_lp2``
+keeps release 1.1's function bit for bit at the ports and its slot, for a
+channel that streams without a break; its power target is at most 60.0 mW
+at SS over the workload run's stream, 10,700 to 14,650 ns.  Run r43
+measured release 1.1 at 82.39 mW and release 1.5 at 71.76 mW there.
+``eco/low_power_2.patch``, applied after ``eco/mute.patch`` and
+``eco/low_power.patch`` to a copy in ``build/lp2/src``, holds each band's
+coefficient word in each pipe and reads the coefficient RAM, behind its
+own clock gate, only when a band's phase index changes (registered skip
+flags, DR-51), and reads each delay RAM once per slot, reusing read A for
+read B at even delays and keeping its own copy of read B's half at odd
+delays (DR-54).  The flow adds threshold recovery at the end of the ECO
+stage.  The plan (:doc:`plan`, second low-power revision) was reviewed
+before the first layout as DR-50 to DR-54.  ``make lp2-ports-check``
+compares the ports with 1.1's on the twelve bench runs and on eight
+scenario runs that hit every invalidating event while streaming, and
+``make lp2-gating-check`` fails when a macro is clocked or read with
+nothing new to read.  The revision draws 62.67 mW over the stream and
+45.13 mW over the whole run (runs r48, r49); the target is missed by
+2.67 mW after three measures beyond the first layout (runs r46, r47) and is
+listed in ``signoff/pending``, and every other check passes.
+
+.. figure:: images/layout_lp2.png
+   :alt: The second low-power revision's routed layout
+
+   The second low-power revision's routed layout (run r48), with release
+   1.1's floorplan
 
 Release 1.5
 -----------
@@ -429,6 +470,21 @@ Open points and known weaknesses
 
 Design and verification
 ~~~~~~~~~~~~~~~~~~~~~~~
+
+* The second low-power revision misses its power target: 62.67 mW at SS
+  over the stream against at most 60.0 mW (``signoff/pending``; runs r45
+  to r49).  Measures not yet tried: a coefficient delay that carries a
+  held-word index (at most about 1.0 mW) and operand isolation in the
+  multipliers.
+* The second revision's mutants reach 27 of 30 and 16 of 20; five of its
+  survivors are exact at the ports and caught only by ``make
+  lp2-gating-check`` outside the locked bench, and one, band B's held-word
+  valid bit stuck at 1, is caught by no check.  Its scenario run
+  ``scan_shift`` counts 111 errors in the scenario bench's model monitor
+  where release 1.1 counts none, while the ports match cycle by cycle; the
+  cause is not yet found.
+* The threshold recovery may leave a path up to 2 ps below its 15 ps
+  margin through no swapped cell (run r47).
 
 * The design is smaller than the planned 48,000 instances, because FD_TAPS
   is already 6.  No logic was added to reach the size.

@@ -59,6 +59,8 @@ Runs
    r46_lp2_second_layouts
    r47_lp2_config_gates
    r48_lp2_record
+   r49_make_signoff
+   release_1.6
    release_1.5
    views_check
    scheduled_skew

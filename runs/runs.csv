@@ -49,3 +49,4 @@ r45_lp2_first_signoff,1a61a89,second low-power revision's first layout and whole
 r46_lp2_second_layouts,8f3070d..b153374,second low-power revision's layouts a1 rp vt b c and whole sign-off of each,17.3,0,12.0,0,0,,20031,power over the window 64.36 (a1) 63.10 (scan ends) 62.81 (threshold recovery) 63.27 (DR-51 and DR-54) 62.64 mW (no nested gate); all checks but power and record pass on c; the flow's power recovery changed no cell
 r47_lp2_config_gates,95494b1,second low-power revision with clock gates on 250 configuration flops; layout and whole sign-off,22.3,0,13.4,0,0,,20031,power 63.20 mW over the window against 62.64 without the gates (r46); measure taken back
 r48_lp2_record,c389a92,second low-power revision's layout (layout c's RTL with the threshold recovery of aa2bb8d) and whole sign-off with --record,17.3,0,12.0,0,0,,20031,power 62.67 mW over the window; SIGNOFF FAIL on the power goal alone; figures recorded in runs/signoff.csv; the miss is listed in signoff/pending
+r49_make_signoff,f123f2b,make signoff on a clean clone: seven configurations with every own check,17.3,0,12.0,0,0,,20031,87 of 87 steps in 4173 s; SIGNOFF PASS on six configurations and OPEN on mbrc_lp2 (power 62.67 mW against 60.0); every final DEF md5 as released or recorded

@@ -69,8 +69,9 @@ first low-power revision (release 1.5) are in
 
 ## Status
 
-Releases 1.0 to 1.5 are closed; release 1.6 is in its release run (see
-below). In brief, these are done:
+Releases 1.0 to 1.5 are closed. Release 1.6 (commit f123f2b) is
+recorded with its power target open (`runs/release_1.6.rst`). In brief,
+these are done:
 
 - the specification, the plan, the integration notes and the review table
   (DR-1 to DR-54)
@@ -90,7 +91,10 @@ below). In brief, these are done:
   all its own checks pass (eight layout checks of `lp2/lp2_checks.mk`,
   ports on 12 bench runs and 8 scenario runs, gating on 21 runs). Power at
   SS over the stream is 62.67 mW (1.1: 82.39, 1.5: 71.76), over the whole
-  workload run 45.13 mW. `make signoff` now covers seven configurations.
+  workload run 45.13 mW. `make signoff` on a clean clone of f123f2b passed
+  87 of 87 steps for seven configurations (run r49, SIGNOFF PASS on six,
+  OPEN on the revision), and its `--release` run failed on the power goal
+  alone
 - the project's own checks, each seen to fail on its bad input
 
 Open, and the main known weaknesses:
@@ -99,10 +103,8 @@ Open, and the main known weaknesses:
   three measures beyond its first layout (runs r45 to r48; `signoff/pending`).
   Of its 62.67 mW, 41.4 mW are the specification's macro power and the
   kit's views of the register-file and delay-RAM accesses that every sample
-  needs; the cells draw about 20.2 mW. Release 1.6's run of `make signoff`
-  and `--release` on a clean checkout was started at commit f123f2b and its
-  record (`runs/release_1.6.rst`) is not yet written unless listed in
-  [doc/releases.rst](doc/releases.rst)
+  needs; the cells draw about 20.2 mW. Release 1.6 is therefore released
+  with this target open
 - the second revision's mutants: 27 of 30 and 16 of 20 caught (the bars are
   26 and 14); of the survivors in its new logic, five are exact at the
   ports and caught only by `make lp2-gating-check` outside the locked
