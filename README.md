@@ -149,10 +149,13 @@ the low-power revision's lock, design, bench, coverage and mutants), the
 revision's ports and gating checks, the own checks on their failing cases,
 and the flows of 1.0, the grade, the derivative and the low-power revision
 through placement with their placed-design gates and early sign-offs, and
-it ends with a count of passed and failed steps. On a clean clone of commit
-d1c1633 with an empty HOME it took 16.1 minutes, with 20 steps passed and
-none failed, and 14.0 minutes at 4307594, the release records (11.5 minutes
-and 15 steps at 7b7142f, before the revision).
+it ends with a count of passed and failed steps. The second low-power
+revision adds its lock, design, bench, coverage and mutants, its ports,
+gating and scenario checks with their failing cases, and its flow through
+placement with the placed-design gate and early sign-off. On a clean clone
+of commit a9ec4aa with an empty HOME it took 10.1 minutes, with 25 steps
+passed and none failed (23.2 minutes at 874bb98 while `make signoff` ran
+beside it).
 
 | Command | What it does |
 |---|---|
