@@ -1,0 +1,100 @@
+# Mantova-BRC repair of configuration mbrc_1100mhz (data-corruption faults): its limits and goals, unchanged
+kind = "block"
+kit = "asap7"
+
+# Planned size about 48,000 placed instances; the ceiling is twice that
+cells = 96000
+
+[limits]
+ir_drop_pct = 2.5
+
+# Signals on M1 to M7
+[routing]
+top_layer = "M7"
+
+# Power and static IR drop at the slow corner, with the specification's macro
+# power scaled to the faster clock
+[power]
+corner = "SS"
+macro_mw = { fakeram7_128x64 = 3.3, fakeram7_64x256 = 6.6, fakeregfile_32x46 = 1.65 }
+
+# Gray pointers: 800 ps from launch to the first synchronizer flop
+[timing]
+max_delay_ns = 0.8
+
+# Functional mode: core_clk 1.1 GHz, axi_clk 550 MHz, rx_clk0-3 275 MHz
+[[timing.clock]]
+name = "core_clk"
+modes = ["func"]
+period_ns = 0.909
+uncertainty_ns = [0.010, 0.030]
+
+[[timing.clock]]
+name = "axi_clk"
+modes = ["func"]
+period_ns = 1.818
+uncertainty_ns = [0.010, 0.060]
+
+[[timing.clock]]
+name = "rx_clk*"
+modes = ["func"]
+period_ns = 3.636
+uncertainty_ns = [0.010, 0.120]
+
+# Scan shift at 100 MHz on every clock port
+[[timing.clock]]
+name = "core_clk"
+modes = ["shift"]
+period_ns = 10.0
+uncertainty_ns = [0.010, 0.030]
+
+[[timing.clock]]
+name = "axi_clk"
+modes = ["shift"]
+period_ns = 10.0
+uncertainty_ns = [0.010, 0.060]
+
+[[timing.clock]]
+name = "rx_clk*"
+modes = ["shift"]
+period_ns = 10.0
+uncertainty_ns = [0.010, 0.120]
+
+# Port budgets as in the specification, unchanged in nanoseconds
+[[timing.port]]
+name = "lane*"
+modes = ["func"]
+input_ns = [0.4, 1.6]
+against = "pin"
+
+[[timing.port]]
+name = "trig_*"
+modes = ["func"]
+input_ns = [0.0, 0.5]
+
+[[timing.port]]
+name = "s_axi_*"
+modes = ["func"]
+input_ns = [0.0, 1.0]
+output_ns = [0.0, 1.0]
+
+[[timing.port]]
+name = "out_*"
+modes = ["func"]
+output_ns = [0.0, 0.45]
+
+# Throughput: one sample per pipe per core cycle, two in all
+[[goal]]
+figure = "bench_samples_per_cycle"
+min = 1.99
+
+# Latency: the same 20 core cycles from the elastic-buffer read of the marker
+# word (FIGURE latency_cycles, counted from that read)
+[[goal]]
+figure = "bench_latency_cycles"
+max = 20.0
+
+# The outline of the 1.0 GHz layout: 173.34 x 115.56 um
+[[goal]]
+figure = "die_area_um2"
+max = 20031.2
