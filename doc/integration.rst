@@ -539,6 +539,11 @@ The lane clocks must keep the average word rate of each lane at a quarter of
 stops the stream and shows in the status.  A lane clock may stop, and its lane
 then stays not ready.
 
+The offset between the lanes must stay at most *P* - 14 lane cycles, where
+*P* is the marker interval in words (18 lane cycles at the least interval of
+32).  A larger offset can align the lanes on different markers with no
+event (see :doc:`interface`).
+
 Insertion delay
 ~~~~~~~~~~~~~~~
 

@@ -158,7 +158,9 @@ A lane word is taken at a rising edge of ``rx_clk<k>`` when
 source sends the marker in the same word of all four lanes, at intervals of at
 least 32 words.  The lane clocks are frequency-locked to the core clock's
 reference, so a lane delivers one word for every four core cycles on average.
-A lane may skip words (``valid`` low); the stream then pauses.
+A lane may skip words (``valid`` low), and the stream then pauses.  A skip
+of one or two words is always a pause.  A skip that leaves more than 16 core
+cycles without a common read is a ``STALL`` event.
 
 Output words
 ------------
@@ -196,7 +198,13 @@ Operation
 Software writes the configuration and the coefficient memories while the
 block is stopped (``CTRL.ENABLE`` = 0), then sets ``ENABLE``.  The block then
 flushes the four elastic buffers, searches for the marker on every lane,
-aligns the lanes, and streams.
+aligns the lanes, and streams.  A ``CTRL`` write with ``ENABLE`` 1 while
+``ENABLE`` is 1 does not restart the stream.
+
+A ``CTRL`` write that clears ``ENABLE`` stops the stream at a fixed edge.
+Take the ``axi_clk`` rising edge at which ``s_axi_bvalid`` rises for the
+write as ``core_clk`` edge 0.  Samples loaded into the output register at
+edge 0 or earlier are sent, and ``out_valid`` is 0 from edge 1 on.
 
 Elastic buffers and alignment
 ~~~~~~~~~~~~~~~~~~~~~~~~~~~~~
@@ -220,16 +228,20 @@ every lane holds its marker word and at least one word after it, the block
 releases: the four marker words are read in one common read, and the stream
 starts with them.  ``STATUS.ALIGNED`` is then 1.
 
-Offsets of up to 10 lane cycles between the lanes are always absorbed, which
-covers the 8 that the block must absorb.  A lane that holds its marker word
-and has 13 or more words buffered while another lane is still searching shows
-an offset.  The first time this happens in a search, the holding lanes drop
-their marker words and every lane searches on for the next marker, because
-lanes that leave a flush a word apart can catch different markers.  The
-second time, the search ends with an offset error (an event, below).  An
+The offset between the lanes must stay at most *P* - 14 lane cycles, where
+*P* is the marker interval in words (18 lane cycles at the least interval of
+32).  Offsets of up to 10 lane cycles are always absorbed, which covers the 8
+that the block must absorb.  A lane that holds its marker word and has 13 or
+more words buffered while another lane is still searching shows an offset.
+The first time this happens in a search, the holding lanes drop their marker
+words and every lane searches on for the next marker, because lanes that
+leave a flush a word apart can catch different markers.  The second time,
+the search ends with an offset error (an event, below).  Within the limit, an
 offset of 14 lane cycles or more therefore always gives an offset error, one
 marker interval later, and offsets of 11 to 13 give one or not depending on
-the clock phases.  In no case is a misaligned sample sent as valid.
+the clock phases.  An offset within 10 lane cycles of a nonzero multiple of
+*P* can align the lanes on different markers with no event, and the bands
+then stream out of step.
 
 After the release every common read compares the four marker bits.  These
 conditions are events:
@@ -250,10 +262,16 @@ conditions are events:
    * - 16 core cycles passed after the release without a common read
      - ``STALL``
 
-An event drops ``out_valid`` from the next cycle on (samples already in the
-pipes are discarded), sets its sticky status bit, increments ``EVENTS``,
-flushes all four buffers and starts a new search.  Several events in one
-cycle count once.
+An event sets its sticky status bit, increments ``EVENTS``, flushes all four
+buffers and starts a new search.  Several events in one cycle count once.
+While ``ENABLE`` is 0 no condition is an event, so none of these status bits
+is set and ``EVENTS`` does not count.
+
+An event drops ``out_valid`` from the 4th ``core_clk`` edge after it.
+Samples loaded into the output register before that edge are sent, and
+those behind them are discarded.  A marker mismatch is the event of the edge
+after the common read of the mismatching word (the deskew register in the
+latency table of :doc:`plan`).
 
 A flush empties a buffer from both sides.  A lane comes out of a flush only
 after its write side has been seen to restart from an empty buffer, so a lane
@@ -365,7 +383,9 @@ The first pair that a trigger can mark is the alignment pair, so a trigger
 that would fall on one of the two samples before it (which are not output)
 is held to the alignment pair.  A trigger is discarded if the block is not
 streaming (not aligned, stopped or in reset) when it is sampled, and a pending
-trigger is discarded by an event, a stop or a core reset.
+trigger is discarded by an event, a stop or a core reset.  The block streams
+from the edge after the release's common read (edge 0 in `Latency`_), so a
+trigger sampled at that read's edge is discarded.
 
 Band mute
 ~~~~~~~~~
@@ -455,7 +475,8 @@ address and data in either order and answers with ``BRESP``; a read answers
 with ``RRESP`` and ``RDATA``.  Responses are ``OKAY`` (00), ``SLVERR`` (10)
 for a coefficient command while running, and ``DECERR`` (11) for an address
 with no register, whose reads return 0.  ``WSTRB`` selects the bytes written.
-Registers are at word addresses; address bits ``[1:0]`` are ignored.
+Registers are at word addresses, and address bits ``[1:0]`` are ignored.
+Bits outside the fields read as 0 and ignore writes.
 
 .. list-table::
    :header-rows: 1
@@ -481,12 +502,15 @@ Registers are at word addresses; address bits ``[1:0]`` are ignored.
      - 0
      - ``[3:0]`` LANE_READY (RO), ``[4]`` ALIGNED (RO), ``[5]`` MISMATCH,
        ``[6]`` OVERFLOW, ``[7]`` LANE_FLUSH, ``[8]`` OFFSET_ERR, ``[9]`` STALL,
-       ``[13:10]`` RANGE_ERR per band, ``[14]`` COEF_ERR
+       ``[13:10]`` RANGE_ERR per band, ``[14]`` COEF_ERR.  While ENABLE is
+       0, ALIGNED is 0 and LANE_READY[k] shows whether lane *k* has come out
+       of its last flush
    * - 0x0C
      - ``EVENTS``
      - RO, write clears
      - 0
-     - ``[15:0]`` event count, saturating at 65535
+     - ``[15:0]`` event count, saturating at 65535.  Any write clears it,
+       whatever its data and ``WSTRB``
    * - 0x10
      - ``MIRROR``
      - RW
@@ -501,7 +525,8 @@ Registers are at word addresses; address bits ``[1:0]`` are ignored.
      - ``DELAY_k``
      - RW
      - 0
-     - ``[8:0]`` coarse delay in samples; writes above 256 store 256
+     - ``[8:0]`` coarse delay in samples.  A write whose value (all 32 bits,
+       after ``WSTRB``) is above 256 stores 256
    * - 0x30 + 4k
      - ``OFFSET_k``
      - RW
@@ -511,7 +536,8 @@ Registers are at word addresses; address bits ``[1:0]`` are ignored.
      - ``INC_k``
      - RW
      - 0
-     - ``[16:0]`` signed phase increment per sample, units of 2^-16
+     - ``[16:0]`` signed phase increment per sample, units of 2^-16, read
+       back without sign extension
    * - 0x50
      - ``COEF_CMD``
      - RW
@@ -523,7 +549,9 @@ Registers are at word addresses; address bits ``[1:0]`` are ignored.
      - 0
      - staging bits ``[32i+31:32i]`` of a coefficient word, i = 0 to 7
 
-A write to ``COEF_CMD`` with WRITE set copies the staging registers into word
+A ``COEF_CMD`` write stores ADDR and PIPE under ``WSTRB``, even when it is
+refused.  It is a command only if it sets WRITE or READ with ``WSTRB[2]``
+set.  A command with WRITE set copies the staging registers into word
 ADDR of pipe PIPE; with READ set it copies that word into the staging
 registers, readable from the next access on.  With both set, the write is
 done first.  The write response of a command comes at most 5 ``axi_clk``
@@ -542,6 +570,12 @@ Where requests meet
 * A status condition and a W1C write of its bit in the same cycle: the bit
   stays set.
 * An event and a write to ``EVENTS`` in the same cycle: the count becomes 1.
+  Such a write, and a W1C write of ``MISMATCH`` to ``STALL``, acts at the
+  3rd core_clk edge after ``s_axi_bvalid`` rises for it, and a W1C write of
+  ``RANGE_ERR`` at the 2nd.  A condition or an event at that edge wins.
+* A read accepted after the B handshake of a ``STATUS`` W1C or an ``EVENTS``
+  write sees its effect.  A read accepted at or before that edge may return
+  either value.
 * A coefficient command while running: see above.  A ``CTRL`` write that
   sets ``ENABLE`` is the only way to start (``TRIG_MASK`` may change in the
   same write), and commands are carried out in the order written.

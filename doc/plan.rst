@@ -847,11 +847,11 @@ only after the synchronized write pointer shows them.
 
 Each Gray bus must arrive within 800 ps of its launch at the first
 synchronizer flop, with a spread of at most 200 ps between its bits.
-Consecutive changes of a pointer are at least 4 ns apart (one ``rx_clk``
-period, or four core cycles between reads), so a 200 ps spread keeps every
-sampled value within one step of the pointer with a wide margin.  The 800 ps
-bound keeps a new write pointer's arrival inside one core period, so the first
-synchronizer flop takes it by the second ``core_clk`` edge after its launch,
+A write pointer changes at most once per ``rx_clk`` period (4 ns) and a read
+pointer at most once per core cycle (1 ns), so a 200 ps spread keeps every
+sampled value within one step of the pointer.  The 800 ps bound keeps a new
+write pointer's arrival inside one core period, so the first synchronizer
+flop takes it by the second ``core_clk`` edge after its launch,
 the second flop at the third and the release logic at the fourth (derivation).
 That gives the four core cycles of the latency rule.  The constraints bound
 every crossing and reset input with a maximum delay of 800 ps that ignores
@@ -1069,9 +1069,8 @@ margin kept.
 The Gray buses keep their 800 ps and 200 ps bounds.  800 ps is still less
 than one ``core_clk`` period of 909 ps, so a new write pointer reaches the
 first synchronizer flop within one core cycle and the four-cycle derivation
-of the latency rule holds.  Even a pointer that changed at every edge of
-its clock (0.909 ns apart for a read pointer) would leave a 200 ps spread
-within one step.
+of the latency rule holds.  A read pointer that changes at every core edge
+(0.909 ns apart) still leaves a 200 ps spread within one step.
 
 IR drop scales with the current.  On the 1.0 layout at SS the drop was
 13.5 mV (2.15%) at 69.8 mW (run r21).  Of that, 61.1 mW are the macros':
