@@ -75,7 +75,12 @@ four core cycles, and passes each word with its valid, first-word and kill
 strobes to that band's delay line.  A delay line hands two samples a word to
 its pipe, and the pipe interleaves its two bands so that band A and band B
 take alternate cycles (A0, B0, A1, B1).  One sample a pipe a cycle is
-therefore the full rate.
+therefore the full rate.  A delay line reads the RAM for the next word one
+and two cycles after each write, and it registers the delay that those reads
+used with them.  The output register takes a word's samples from the bypass
+(delays 0 and 1) or from the prefetched samples by that registered delay, so
+a delay written between the reads and the word cannot send words that were
+never fetched.
 
 The fractional-delay filter has ``FD_TAPS`` real 12-bit taps on I and on Q,
 so it takes 2 x ``FD_TAPS`` multipliers.  The block is built with six taps.
@@ -209,6 +214,15 @@ ready, and the status shows it.
 ``ENABLE`` falls with it, and the stream stops before any cleared setting can
 be used.  The coefficient RAMs and the core status keep their contents, and
 the stream stays stopped until software sets ``ENABLE`` again.
+
+A coefficient command reaches a pipe as a one-cycle strobe in the core
+domain.  The strobe and the pipe's command register have no reset, so a
+command runs to its end through a core reset, as the sequencer's fixed-count
+answer assumes.  The command's data, address and direction are taken into
+core-domain registers on the edge that makes the strobe, and the RAM writes
+from those.  A register reset that clears the staging registers after that
+edge therefore cannot change what the RAM writes, and one that comes before
+it clears the request too, so the command is lost whole.
 
 Latency
 -------
