@@ -565,6 +565,7 @@ CHECK_CASES += case-placed-unmatched case-placed-unclocked
 .PHONY: case-placed-unmatched case-placed-unclocked
 
 include tests/bench_cases.mk
+include tests/repair/repair_cases.mk
 include scripts/views_check.mk
 include eco/eco_checks.mk
 include eco/eco.mk
