@@ -218,11 +218,12 @@ the stream stays stopped until software sets ``ENABLE`` again.
 A coefficient command reaches a pipe as a one-cycle strobe in the core
 domain.  The strobe and the pipe's command register have no reset, so a
 command runs to its end through a core reset, as the sequencer's fixed-count
-answer assumes.  The command's data, address and direction are taken into
-core-domain registers on the edge that makes the strobe, and the RAM writes
-from those.  A register reset that clears the staging registers after that
-edge therefore cannot change what the RAM writes, and one that comes before
-it clears the request too, so the command is lost whole.
+answer assumes.  The RAM takes the command's data from the staging registers
+and its address and direction from the command fields, three core_clk edges
+after the request rises.  A register reset clears those registers one
+axi_clk cycle after the rest of the register domain, so it never changes
+what a started command writes.  A reset that comes before the request clears
+the request too, and the command is lost whole.
 
 Latency
 -------

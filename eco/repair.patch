@@ -1,35 +1,102 @@
 --- a/rtl/mbrc_axi_regs.sv
 +++ b/rtl/mbrc_axi_regs.sv
-@@ -316,8 +316,6 @@
+@@ -253,6 +253,4 @@
+       offset_q <= '0;
+       increment_q <= '0;
+-      cmd_addr_q <= '0;
+-      cmd_pipe_q <= 1'b0;
+     end else if (execute) begin
+       case (write_kind)
+@@ -262,8 +260,4 @@
+         REG_OFFSET:    offset_q[write_band] <= write_value[15:0];
+         REG_INCREMENT: increment_q[write_band] <= write_value[16:0];
+-        REG_COEF_CMD: begin
+-          cmd_addr_q <= write_value[5:0];
+-          cmd_pipe_q <= write_value[8];
+-        end
+         default: ;
+       endcase
+@@ -271,4 +265,27 @@
+   end
+ 
++  // Clear the fields that a command takes into the core one axi_clk cycle
++  // after the rest of the register reset. A command whose request rose
++  // before the reset writes the RAM three core_clk edges after the request,
++  // from these fields, so a reset never changes what it writes.
++  logic axi_reset_q;
++  logic command_reset;
++
++  always_ff @(posedge axi_clk) begin
++    axi_reset_q <= ~axi_rst_n;
++  end
++
++  assign command_reset = ~axi_rst_n & axi_reset_q;
++
++  always_ff @(posedge axi_clk) begin
++    if (command_reset) begin
++      cmd_addr_q <= '0;
++      cmd_pipe_q <= 1'b0;
++    end else if (execute && write_kind == REG_COEF_CMD) begin
++      cmd_addr_q <= write_value[5:0];
++      cmd_pipe_q <= write_value[8];
++    end
++  end
++
+   // Run a command only while stopped, write first, then read
+   always_ff @(posedge axi_clk) begin
+@@ -308,15 +325,17 @@
+     if (!axi_rst_n) begin
+       coef_request_q <= '0;
+-      coef_write_q <= 1'b0;
+     end else begin
+       coef_request_q <= {2{cmd_issue}} & {cmd_pipe_q, ~cmd_pipe_q};
+-      if (cmd_issue) begin
+-        coef_write_q <= cmd_write_q;
+-      end
      end
    end
  
 -  assign coef_write = coef_write_q;
 -  assign coef_addr = cmd_addr_q;
++  always_ff @(posedge axi_clk) begin
++    if (command_reset) begin
++      coef_write_q <= 1'b0;
++    end else if (cmd_issue) begin
++      coef_write_q <= cmd_write_q;
++    end
++  end
++
  
    // Clock the staging registers only on writes, read-backs and reset
-   logic staging_write;
-@@ -344,7 +342,6 @@
-     end
+@@ -326,5 +345,5 @@
+ 
+   assign staging_write = execute & (write_kind == REG_COEF_DATA);
+-  assign staging_enable = ~axi_rst_n | capture | staging_write;
++  assign staging_enable = command_reset | capture | staging_write;
+ 
+   mbrc_clock_gate u_staging_gate (
+@@ -336,5 +355,5 @@
+ 
+   always_ff @(posedge staging_clk) begin
+-    if (!axi_rst_n) begin
++    if (command_reset) begin
+       staging_q <= '0;
+     end else if (capture) begin
+@@ -345,5 +364,4 @@
    end
  
 -  assign coef_staging = staging_q;
  
    // Status clears and the command error
-   always_ff @(posedge axi_clk) begin
-@@ -377,7 +374,9 @@
-   // second half of the axi_clk cycle is not lost to the clear
+@@ -378,5 +396,6 @@
    logic [11:0] request;
    logic [11:0] request_seen_q;
 -  logic [11:0] pulse_q;
 +  logic [9:0]  pulse_q;
 +  logic [1:0]  coef_pulse_q;
-+  logic        command_start;
  
    assign request = {coef_request_q, events_request_q, range_request_q, sticky_request_q};
- 
-@@ -389,14 +388,47 @@
-     if (!core_rst_n) begin
+@@ -390,12 +409,22 @@
        pulse_q <= '0;
      end else begin
 -      pulse_q <= request & ~request_seen_q;
@@ -39,8 +106,6 @@
  
 +  // Pass coefficient commands on through a core reset, because the RAMs
 +  // keep their contents and the sequencer answers each command regardless
-+  assign command_start = |(request[11:10] & ~request_seen_q[11:10]);
-+
 +  always_ff @(posedge core_clk) begin
 +    coef_pulse_q <= request[11:10] & ~request_seen_q[11:10];
 +  end
@@ -51,37 +116,14 @@
 -  assign coef_valid = pulse_q[11:10];
 +  assign coef_valid = coef_pulse_q;
 +
-+  // Take each command's data, address and direction into the core domain
-+  // with its strobe. The staging registers and the command fields are
-+  // cleared by the register reset, which may come before the RAM writes.
-+  logic         command_clk;
-+  logic [255:0] command_data_q;
-+  logic         command_write_q;
-+  logic [5:0]   command_addr_q;
-+
-+  mbrc_clock_gate u_command_gate (
-+    .clk       (core_clk),
-+    .enable    (command_start),
-+    .scan_en   (scan_en),
-+    .gated_clk (command_clk)
-+  );
-+
-+  always_ff @(posedge command_clk) begin
-+    command_data_q <= staging_q;
-+    command_write_q <= coef_write_q;
-+    command_addr_q <= cmd_addr_q;
-+  end
-+
-+  assign coef_staging = command_data_q;
-+  assign coef_write = command_write_q;
-+  assign coef_addr = command_addr_q;
++  assign coef_staging = staging_q;
++  assign coef_write = coef_write_q;
++  assign coef_addr = cmd_addr_q;
  
    // Register the status where it arrives
-   always_ff @(posedge core_clk) begin
 --- a/rtl/mbrc_delay_line.sv
 +++ b/rtl/mbrc_delay_line.sv
-@@ -28,6 +28,10 @@
-   logic        odd_q;
+@@ -29,4 +29,8 @@
    logic        valid_a_q;
    logic        valid_b_q;
 +  logic        zero_delay_q;
@@ -90,9 +132,7 @@
 +  logic        unit_delay;
    logic [19:0] pre_s0_q;
    logic [19:0] pre_s1_q;
-   logic        pre_m0_q;
-@@ -106,14 +110,16 @@
-     end
+@@ -107,6 +111,6 @@
    end
  
 -  // Fix the parity and the words' presence when read A starts, so that
@@ -101,17 +141,14 @@
 +  // starts, so that samples from before the release never leave as data
    always_ff @(posedge clk) begin
      if (step_q[0]) begin
-       addr_b_q <= wr_addr_q - delay_q[7:1];
-       odd_q <= delay_q[0];
+@@ -115,4 +119,6 @@
        valid_a_q <= half_up_q <= count_q;
        valid_b_q <= delay_q[8:1] <= count_q;
 +      zero_delay_q <= delay_q == 9'd0;
 +      unit_delay_q <= delay_q == 9'd1;
      end
    end
- 
-@@ -128,17 +134,24 @@
-     end
+@@ -129,4 +135,11 @@
    end
  
 +  // Pick the output by the delay that its reads were made with, since a
@@ -123,7 +160,7 @@
 +
    // Pick the output: delays 0 and 1 from the word and the bypass, longer
    // delays from the prefetched samples
-   always_ff @(posedge clk) begin
+@@ -134,10 +147,10 @@
      if (word_valid) begin
        prev_s1_q <= word_data[39:20];
 -      if (delay_q == 9'd0) begin
@@ -136,11 +173,9 @@
 +      end else if (unit_delay) begin
          s0_q <= word_first ? 20'd0 : prev_s1_q;
          s1_q <= word_data[19:0];
-         marker0_q <= 1'b0;
 --- a/rtl/mbrc_pipe.sv
 +++ b/rtl/mbrc_pipe.sv
-@@ -63,20 +63,14 @@
-     increment_b_q <= increment_b;
+@@ -64,5 +64,6 @@
    end
  
 -  // Register the coefficient command where it arrives
@@ -148,7 +183,7 @@
 +  // through a core reset, because the RAM and its contents are not reset.
    logic       command_q;
    logic       command_write_q;
-   logic [5:0] command_addr_q;
+@@ -70,12 +71,5 @@
  
    always_ff @(posedge clk) begin
 -    if (!rst_n) begin
@@ -162,4 +197,3 @@
 +    command_q <= coef_valid;
      command_write_q <= coef_write;
      command_addr_q <= coef_addr;
-   end
