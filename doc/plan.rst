@@ -2209,7 +2209,16 @@ to sample 0 of its word and read A at an odd delay gives no marker.  The
 copy's valid bit clears on a write to its address, on a core reset and at a
 release.
 
-Every delay and a delay change while running read what release 1.1 reads.
+A slot whose read A is made at delay 0 or 1 reads the RAM not at all,
+because the output register then takes the word from the bypass by the
+delay registered with that read (the repair of a delay change while
+streaming).  Such a slot leaves the copy's valid bit clear, so that a later
+odd delay takes read A from the RAM.  The workload streams band 1 at delay
+0, and its delay RAM then runs one access a slot instead of two (0.67 mW
+less at SS over the window).
+
+Every delay of 2 or more and a delay change while running read what
+release 1.1 reads.
 After a change from an odd delay to the next even one, or from an even
 delay to the one two above, read A repeats the address of the last read B
 and reads the RAM once, because it needs sample 0 and the marker, which the
