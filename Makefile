@@ -3,7 +3,12 @@
 SHELL := bash
 .SHELLFLAGS := -eo pipefail -c
 
-RTL_FILES ?= $(shell python3 -c 'import json; print(" ".join(json.load(open("design.json"))["files"]))')
+# The 1.0 configuration builds from a copy of the sources with the repair
+# patches applied, whose design description lists the copied files
+BASE_DIR := build/base
+BASE_SRC := $(BASE_DIR)/src
+REPAIR_PATCH := eco/repair.patch
+RTL_FILES ?= $(shell python3 -c 'import json; print(" ".join(json.load(open("$(BASE_DIR)/design.json"))["files"]))' 2> /dev/null)
 SDC_FUNC := constraints/mbrc_func.sdc
 SDC_FILES := constraints/mbrc_common.sdc constraints/mbrc_func.sdc constraints/mbrc_shift.sdc
 SYNTH_DIR := build/synth
@@ -15,7 +20,7 @@ STAMPS := build/stamps
 STAMPED := scripts/run_if_changed.sh
 FLOORPLAN_DEF = $(FLOW_DIR)/mbrc_floorplan.def
 PLACED_DEF = $(FLOW_DIR)/mbrc_placed.def
-SIGNOFF_CONFIG := signoff/mbrc.toml
+SIGNOFF_CONFIG := signoff/mbrc_fix.toml
 
 include tools/tools.mk
 
@@ -37,8 +42,22 @@ VIEWS_DIR := build/views
 
 .PHONY: synth floorplan place early check-floorplan test-checks case-floorplan timing-place clean-flow signoff-ci image-place ci equivalence
 
-# Synthesis
-synth:
+# Repaired copy of the 1.0 sources: the RTL repair, then its bench tests.
+# No patch may apply with fuzz.
+apply_patch = patch -d $(1) -p1 --no-backup-if-mismatch --forward --fuzz=0 < $(2)
+BASE_SOURCES = $(shell python3 -c 'import json; print(" ".join(json.load(open("design.json"))["files"]))') \
+    $(shell python3 -c 'import json; print(" ".join(json.load(open("design.json"))["bench"]["files"]))') \
+    $(wildcard tb/*.svh) model/mbrc_model.sv design.json $(BASE_REPAIR_PATCHES) eco/design_copy.py
+BASE_REPAIR_PATCHES ?= $(REPAIR_PATCH) eco/repair_bench_base.patch
+base-source:
+	@$(STAMPED) $(BASE_DIR)/stamps/source 'rm -rf $(BASE_SRC) && mkdir -p $(BASE_SRC) \
+	    && cp -r rtl tb model design.json $(BASE_SRC)/ \
+	    $(foreach patch,$(BASE_REPAIR_PATCHES),&& $(call apply_patch,$(BASE_SRC),$(patch))) \
+	    && eco/design_copy.py $(BASE_SRC) $(BASE_DIR)/design.json' $(BASE_SOURCES)
+.PHONY: base-source
+
+# Synthesis; a configuration that names its own RTL files has made them
+synth: $(if $(filter command line,$(origin RTL_FILES)),,base-source)
 	@mkdir -p $(SYNTH_DIR)
 	@$(STAMPED) $(STAMPS)/synth '$(SYNTHESIZE)' $(RTL_FILES) $(SDC_FILES) tools/synth.tcl
 	@grep -h "FLOW-040" $(SYNTH_DIR)/synth.log
@@ -164,7 +183,7 @@ clean-flow:
 # Sign-off groups that need only the sources: lock, design.json, the bench
 # with its coverage and mutants
 SIGNOFF_CI_CHECKS ?= lock,design,bench,coverage,mutants
-signoff-ci:
+signoff-ci: base-source
 	signoff run $(SIGNOFF_CONFIG) --only $(SIGNOFF_CI_CHECKS) --out build/signoff-ci
 
 # Floorplan and scan check on the placed DEF with chain 3's scan input cut
@@ -201,9 +220,8 @@ image-route: final
 # summary counts them. The sign-off runs and simulations that need only the
 # sources go in two streams in the background, and the flow steps run in two
 # streams beside them, each at the flow's pinned thread count: the 1.0 flow,
-# its checks, its views and test-checks in one, the derivative's, the
-# grade's and the low-power revision's flows and the early sign-offs in the
-# other.
+# its checks, its views and test-checks in one, the placements and early
+# sign-offs of the other six configurations in the other.
 #
 # A stamped stage must never run in two makes at once. The patched copies
 # and the grade's design description are made before the streams start, and
@@ -215,7 +233,7 @@ image-route: final
 # early sign-off does the same when the 1.0 placement fails.
 CI_STEPS = test-checks place check-placed timing-place check-floorplan early equivalence \
     grade-check-placed grade-early compact-check-placed compact-early lp-check-placed lp-early \
-    lp2-check-placed lp2-early
+    lp2-check-placed lp2-early eco-check-placed eco-early eco2-check-placed eco2-early
 CI_SOURCE_STEPS = signoff-ci eco-bench grade-bench eco2-bench lp-signoff-ci lp-ports-check lp-gating-check lp2-signoff-ci lp2-ports-check lp2-gating-check
 CI_SOURCE_STEPS_A = signoff-ci eco-bench grade-bench
 CI_SOURCE_STEPS_B = eco2-bench lp-signoff-ci lp-ports-check lp-gating-check lp2-signoff-ci lp2-ports-check lp2-gating-check
@@ -223,11 +241,12 @@ CI_FLOW_STEPS = place check-placed timing-place check-floorplan equivalence
 CI_COMPACT_STEPS = compact-check-placed compact-early
 CI_GRADE_STEPS = grade-check-placed grade-early
 CI_LP_STEPS = lp-check-placed lp-early lp2-check-placed lp2-early
+CI_ECO_STEPS = eco-check-placed eco-early eco2-check-placed eco2-early
 CI_LOGS := build/ci
 ci:
 	@mkdir -p $(CI_LOGS)
 	@rm -f $(CI_LOGS)/*.log $(CI_LOGS)/*.result
-	@$(MAKE) --no-print-directory eco-source grade-design eco2-source lp-source lp2-source
+	@$(MAKE) --no-print-directory base-source eco-source grade-design eco2-source lp-source lp2-source
 	@run_steps() { \
 	    for step in "$$@"; do \
 	        start=$$SECONDS; \
@@ -261,6 +280,7 @@ ci:
 	else skip_steps "the 1.0 placement failed" early; fi; \
 	run_steps $(CI_GRADE_STEPS); \
 	run_steps $(CI_LP_STEPS); \
+	run_steps $(CI_ECO_STEPS); \
 	wait $$flow || true; \
 	wait $$sources || true; \
 	wait $$sources_b || true; \
@@ -321,7 +341,7 @@ gray-report-file: gray-report
 
 # Worst setup and hold paths by class, in each mode at both corners, with
 # the sign-off run's parasitics where one has run on this layout
-PATH_SPEF_DIR ?= $(wildcard build/signoff/mbrc/parasitics)
+PATH_SPEF_DIR ?= $(wildcard build/signoff/mbrc_fix/parasitics)
 PATH_DESIGN = REPORT_STAGE=$(GRAY_STAGE) $(if $(PATH_SPEF_DIR),REPORT_SPEF_DIR=$(CURDIR)/$(PATH_SPEF_DIR))
 path-classes:
 	$(call corner_reports,path_classes_func,scripts/path_classes.tcl,$(PATH_DESIGN) REPORT_SDC=$(CURDIR)/$(SDC_FUNC))
@@ -427,7 +447,7 @@ scan-bench:
 	if [ $$status -ne 0 ] || ! grep -q "^scan: PASS" $(SCAN_OUT)/scan.log; then echo "scan-sim: FAIL"; exit 1; fi
 
 # Four-state reset runs on the RTL and on the synthesized netlist
-reset-x:
+reset-x: $(if $(filter command line,$(origin RTL_FILES)),,base-source)
 	@$(MAKE) --no-print-directory reset-bench RESET_RUN=rtl RESET_SIMULATE=SIMULATE \
 	    RESET_FILES="$(RTL_FILES) $(shell cat sim/files.f)"
 	@test -f $(NETLIST) || { echo "reset-x: FAIL, no synthesized netlist $(NETLIST)"; exit 1; }
@@ -459,18 +479,18 @@ case-reset-x:
 	$(call expect_failure,case-reset-x,$(MAKE) --no-print-directory reset-bench RESET_OUT=$(SCRIPTS_OUT)/case-reset-x \
 	    RESET_RUN=rtl RESET_SIMULATE=SIMULATE RESET_FILES=tests/cases/reset_x_unreset_bvalid.sv,reset_x: s_axi_bvalid is x)
 
-# Whole sign-off: rebuild 1.0 to GDS and the hand-off views, run the
-# sign-off command and the own scripts for what it doesn't measure, then
-# apply ECO 1 and do the same on its layout, then build the 1.1 GHz grade,
-# the compact derivative and its trigger-mask fix and the two low-power
-# revisions and do the same on each. The derivative, its fix and the
-# low-power revisions build in a second stream beside 1.0, 1.1 and the
-# grade, each stream at the flow's pinned 8 threads, after the patched
-# copies are made once, so that no two steps write one stage. The sign-off
-# command runs for one configuration at a time, under a lock, and the
-# derivative's and the revisions' wait for 1.1's final DEF, which their
-# frozen checks read. Every step runs; the summary counts the steps of each
-# configuration and the target fails on any miss.
+# Whole sign-off of the seven repaired configurations: build 1.0's function
+# to GDS and the hand-off views, run the sign-off command and the own scripts
+# for what it doesn't measure, then do the same for 1.1's function, the
+# 1.1 GHz grade, the compact derivative, the derivative with the trigger
+# mask and the two low-power revisions, each laid out anew. The derivatives
+# and the revisions build in a second stream beside 1.0, 1.1 and the grade,
+# each stream at the flow's pinned 8 threads, after the patched copies are
+# made once, so that no two steps write one stage. The sign-off command runs
+# for one configuration at a time, under a lock, and the derivative's and
+# the revisions' wait for 1.1's final DEF, which their frozen checks read.
+# Every step runs; the summary counts the steps of each configuration and
+# the target fails on any miss.
 SIGNOFF_STEPS = signoff-run check-floorplan gray-report clock-report vt-share scan-sim reset-x views-check
 SIGNOFF_ECO_STEPS = eco-synth eco-final eco-views signoff-run-eco1 $(ECO_CHECKS)
 SIGNOFF_GRADE_STEPS = grade-synth grade-final grade-views signoff-run-grade $(GRADE_CHECKS)
@@ -480,7 +500,7 @@ SIGNOFF_LP_STEPS = lp-synth lp-final lp-views signoff-run-lp $(LP_CHECKS) lp-por
 SIGNOFF_LP2_STEPS = lp2-synth lp2-final lp2-views signoff-run-lp2 $(LP2_CHECKS) lp2-ports-check lp2-gating-check
 SIGNOFF_LOGS := build/signoff-logs
 signoff-run: final views
-	signoff run $(SIGNOFF_CONFIG) --out build/signoff/mbrc | tee build/signoff-run.log
+	signoff run $(SIGNOFF_CONFIG) --out build/signoff/mbrc_fix | tee build/signoff-run.log
 	@tail -n 1 build/signoff-run.log | grep -q '^SIGNOFF PASS' \
 	    || { echo "signoff-run: not signed off"; exit 1; }
 
@@ -513,7 +533,7 @@ endef
 signoff:
 	@mkdir -p $(SIGNOFF_LOGS)
 	@rm -f $(SIGNOFF_LOGS)/*
-	@$(MAKE) --no-print-directory eco-source eco2-source grade-design lp-source lp2-source
+	@$(MAKE) --no-print-directory base-source eco-source eco2-source grade-design lp-source lp2-source
 	@( $(call signoff_stream,compact eco2 lp lp2,$(SIGNOFF_LOGS)/compact_steps.txt) ) > $(SIGNOFF_LOGS)/compact.log 2>&1 & \
 	compact_job=$$!; \
 	$(call signoff_stream,1.0 eco1 1100mhz,$(SIGNOFF_LOGS)/steps.txt); \

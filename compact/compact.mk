@@ -1,7 +1,7 @@
-# Compact derivative: release 1.1's RTL laid out anew in the four-channel part's slot
+# Compact derivative: release 1.1's RTL with the repair, laid out anew in the four-channel part's slot
 
 COMPACT_DIR := build/compact
-COMPACT_CONFIG := signoff/mbrc_compact.toml
+COMPACT_CONFIG := signoff/mbrc_compact_fix.toml
 COMPACT_FLOW = $(COMPACT_DIR)/flow
 COMPACT_RESULTS = $(COMPACT_FLOW)/results/asap7/mbrc/base
 COMPACT_FINAL = $(COMPACT_FLOW)/final
@@ -62,7 +62,7 @@ compact-early: compact-synth
 
 # The sign-off command on the derivative
 signoff-run-compact: compact-synth compact-final compact-views
-	signoff run $(COMPACT_CONFIG) --out build/signoff/mbrc_compact | tee build/signoff-run-compact.log
+	signoff run $(COMPACT_CONFIG) --out build/signoff/mbrc_compact_fix | tee build/signoff-run-compact.log
 	@tail -n 1 build/signoff-run-compact.log | grep -q '^SIGNOFF PASS' \
 	    || { echo "signoff-run-compact: not signed off"; exit 1; }
 

@@ -61,7 +61,7 @@ views-check-compact:
 path-classes-compact:
 	$(call compact_input,$(COMPACT_RESULTS)/6_final.odb,path-classes-compact,compact-final)
 	@$(call compact_make,path-classes,GRAY_STAGE=6_final \
-	    PATH_SPEF_DIR=$(wildcard build/signoff/mbrc_compact/parasitics))
+	    PATH_SPEF_DIR=$(wildcard build/signoff/mbrc_compact_fix/parasitics))
 
 # Spare cells of the derivative's final DEF
 spares-report-compact:

@@ -1,7 +1,7 @@
-# 1.1 GHz grade: release 1.1's RTL laid out anew at 0.909 ns
+# 1.1 GHz grade: release 1.1's RTL with the repair, laid out anew at 0.909 ns
 
 GRADE_DIR := build/g1100
-GRADE_CONFIG := signoff/mbrc_1100mhz.toml
+GRADE_CONFIG := signoff/mbrc_1100mhz_fix.toml
 GRADE_FLOW = $(GRADE_DIR)/flow
 GRADE_RESULTS = $(GRADE_FLOW)/results/asap7/mbrc/base
 GRADE_FINAL = $(GRADE_FLOW)/final
@@ -64,7 +64,7 @@ grade-bench: grade-design
 
 # The sign-off command on the grade
 signoff-run-grade: grade-synth grade-final grade-views
-	signoff run $(GRADE_CONFIG) --out build/signoff/mbrc_1100mhz | tee build/signoff-run-g1100.log
+	signoff run $(GRADE_CONFIG) --out build/signoff/mbrc_1100mhz_fix | tee build/signoff-run-g1100.log
 	@tail -n 1 build/signoff-run-g1100.log | grep -q '^SIGNOFF PASS' \
 	    || { echo "signoff-run-grade: not signed off"; exit 1; }
 

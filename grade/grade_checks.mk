@@ -52,7 +52,7 @@ views-check-grade:
 path-classes-grade:
 	$(call grade_input,$(GRADE_RESULTS)/6_final.odb,path-classes-grade,grade-final)
 	@$(call grade_make,path-classes,GRAY_STAGE=6_final \
-	    PATH_SPEF_DIR=$(wildcard build/signoff/mbrc_1100mhz/parasitics))
+	    PATH_SPEF_DIR=$(wildcard build/signoff/mbrc_1100mhz_fix/parasitics))
 
 # The grade's Gray report as a committed deliverable
 gray-report-file-grade:

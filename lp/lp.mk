@@ -1,10 +1,10 @@
-# Low-power revision: release 1.1's function with gated macro clocks, laid
-# out anew in 1.1's outline, pins, pin order and M7 bands
+# Low-power revision: release 1.1's function with gated macro clocks and the
+# repair, laid out anew in 1.1's outline, pins, pin order and M7 bands
 
 LP_DIR := build/lp
 LP_SRC := $(LP_DIR)/src
 LP_PATCH := eco/low_power.patch
-LP_CONFIG := signoff/mbrc_lp.toml
+LP_CONFIG := signoff/mbrc_lp_fix.toml
 LP_FLOW = $(LP_DIR)/flow
 LP_RESULTS = $(LP_FLOW)/results/asap7/mbrc/base
 LP_FINAL = $(LP_FLOW)/final
@@ -21,12 +21,14 @@ LP_SETTINGS := MBRC_MACRO_GATES=8
 .PHONY: lp-source lp-synth lp-place lp-final lp-views lp-bench lp-early lp-timing-place \
     lp-check-placed signoff-run-lp lp-image
 
-# Patched copy of the 1.0 sources: ECO 1's patch, then the revision's
+# Patched copy of the 1.0 sources: the mute patch, the revision's, then the
+# repair and its bench tests
 lp-source:
 	@$(STAMPED) $(LP_DIR)/stamps/source 'rm -rf $(LP_SRC) && mkdir -p $(LP_SRC) \
 	    && cp -r rtl tb model design.json $(LP_SRC)/ \
 	    && patch -d $(LP_SRC) -p1 --no-backup-if-mismatch --forward < $(ECO_PATCH) \
 	    && patch -d $(LP_SRC) -p1 --no-backup-if-mismatch --forward < $(LP_PATCH) \
+	    $(foreach patch,$(ECO_REPAIR_PATCHES),&& $(call apply_patch,$(LP_SRC),$(patch))) \
 	    && eco/design_copy.py $(LP_SRC) $(LP_DIR)/design.json' $(LP_SOURCES)
 
 LP_RTL_FILES = $(shell python3 -c 'import json; print(" ".join(json.load(open("$(LP_DIR)/design.json"))["files"]))')
@@ -73,7 +75,7 @@ lp-signoff-ci: lp-source
 
 # The sign-off command on the revision
 signoff-run-lp: lp-synth lp-final lp-views
-	signoff run $(LP_CONFIG) --out build/signoff/mbrc_lp | tee build/signoff-run-lp.log
+	signoff run $(LP_CONFIG) --out build/signoff/mbrc_lp_fix | tee build/signoff-run-lp.log
 	@tail -n 1 build/signoff-run-lp.log | grep -q '^SIGNOFF PASS' \
 	    || { echo "signoff-run-lp: not signed off"; exit 1; }
 
@@ -85,7 +87,7 @@ lp-image: lp-final
 # Power of a signed-off layout by unit and class, from a sign-off run's
 # power report: POWER_SIGNOFF the run's folder, POWER_DEF its layout
 SPEC_MACRO_MW := fakeram7_128x64=3.0,fakeram7_64x256=6.0,fakeregfile_32x46=1.5
-POWER_SIGNOFF ?= build/signoff/mbrc_lp
+POWER_SIGNOFF ?= build/signoff/mbrc_lp_fix
 POWER_DEF ?= $(LP_FINAL)/mbrc.def
 POWER_OUT ?= $(LP_SCRIPTS_OUT)/power_breakdown.txt
 power-breakdown:

@@ -54,7 +54,7 @@ views-check-lp:
 path-classes-lp:
 	$(call lp_input,$(LP_RESULTS)/6_final.odb,path-classes-lp,lp-final)
 	@$(call lp_make,path-classes,GRAY_STAGE=6_final \
-	    PATH_SPEF_DIR=$(wildcard build/signoff/mbrc_lp/parasitics))
+	    PATH_SPEF_DIR=$(wildcard build/signoff/mbrc_lp_fix/parasitics))
 
 # The revision's Gray report as a committed deliverable
 gray-report-file-lp:

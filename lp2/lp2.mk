@@ -1,15 +1,16 @@
 # Second low-power revision: release 1.1's function with held coefficient
-# words and reused delay-RAM words, laid out anew in 1.1's slot
+# words, reused delay-RAM words and the repair, laid out anew in 1.1's slot
 
 LP2_DIR := build/lp2
 LP2_SRC := $(LP2_DIR)/src
 LP2_PATCH := eco/low_power_2.patch
-LP2_CONFIG := signoff/mbrc_lp2.toml
+LP2_CONFIG := signoff/mbrc_lp2_fix.toml
 LP2_FLOW = $(LP2_DIR)/flow
 LP2_FINAL = $(LP2_FLOW)/final
 LP2_VIEWS := $(LP2_DIR)/views
 LP2_SCRIPTS_OUT := $(LP2_DIR)/scripts
-LP2_SOURCES = $(LP_SOURCES) $(LP2_PATCH)
+LP2_REPAIR_PATCH := eco/repair_lp2.patch
+LP2_SOURCES = $(LP_SOURCES) $(LP2_PATCH) $(LP2_REPAIR_PATCH)
 
 # The revision's layout settings; unset, the 1.0 scripts build 1.0 to 1.5
 # as they were. MBRC_MACRO_GATES is the number of gated macro clocks,
@@ -25,13 +26,16 @@ LP2_SETTINGS_FILE = $(LP2_DIR)/settings.txt
 .PHONY: lp2-source lp2-synth lp2-place lp2-final lp2-views lp2-bench lp2-signoff-ci lp2-early \
     lp2-timing-place lp2-check-placed signoff-run-lp2
 
-# Patched copy of the 1.0 sources: ECO 1's patch, the first revision's, then this one's
+# Patched copy of the 1.0 sources: the mute patch, the first revision's, this
+# one's, then the repair, its bench tests and the repair's read skip in this
+# revision's delay line
 lp2-source:
 	@$(STAMPED) $(LP2_DIR)/stamps/source 'rm -rf $(LP2_SRC) && mkdir -p $(LP2_SRC) \
 	    && cp -r rtl tb model design.json $(LP2_SRC)/ \
 	    && patch -d $(LP2_SRC) -p1 --no-backup-if-mismatch --forward < $(ECO_PATCH) \
 	    && patch -d $(LP2_SRC) -p1 --no-backup-if-mismatch --forward < $(LP_PATCH) \
 	    && patch -d $(LP2_SRC) -p1 --no-backup-if-mismatch --forward < $(LP2_PATCH) \
+	    $(foreach patch,$(ECO_REPAIR_PATCHES) $(LP2_REPAIR_PATCH),&& $(call apply_patch,$(LP2_SRC),$(patch))) \
 	    && eco/design_copy.py $(LP2_SRC) $(LP2_DIR)/design.json' $(LP2_SOURCES)
 
 LP2_RTL_FILES = $(shell python3 -c 'import json; print(" ".join(json.load(open("$(LP2_DIR)/design.json"))["files"]))')
@@ -74,7 +78,7 @@ lp2-signoff-ci: lp2-source
 
 # The sign-off command on the revision
 signoff-run-lp2: lp2-synth lp2-final lp2-views
-	signoff run $(LP2_CONFIG) --out build/signoff/mbrc_lp2 | tee build/signoff-run-lp2.log
+	signoff run $(LP2_CONFIG) --out build/signoff/mbrc_lp2_fix | tee build/signoff-run-lp2.log
 	@if tail -n 1 build/signoff-run-lp2.log | grep -q '^SIGNOFF PASS'; then exit 0; fi; \
 	if tail -n 1 build/signoff-run-lp2.log | grep -q '^SIGNOFF OPEN'; then \
 	    echo "signoff-run-lp2: OPEN, not signed off: every failure is on signoff/pending, which lists"; \
@@ -116,8 +120,8 @@ CHECK_CASES += case-power-pipe-functions
 # power figure takes the activity of the whole run
 LP2_WHOLE_CONFIG = $(LP2_DIR)/whole_run.toml
 power-whole-lp2: lp2-final
-	sed 's#^include = "signoff/mbrc_lp2.limits.toml"#include = "signoff/mbrc_lp.limits.toml"#' $(LP2_CONFIG) > $(LP2_WHOLE_CONFIG)
-	@grep -q '^include = "signoff/mbrc_lp.limits.toml"' $(LP2_WHOLE_CONFIG) \
+	sed 's#^include = "signoff/mbrc_lp2_fix.limits.toml"#include = "signoff/mbrc_lp_fix.limits.toml"#' $(LP2_CONFIG) > $(LP2_WHOLE_CONFIG)
+	@grep -q '^include = "signoff/mbrc_lp_fix.limits.toml"' $(LP2_WHOLE_CONFIG) \
 	    || { echo "power-whole-lp2: FAIL, $(LP2_CONFIG) names no limits to replace"; exit 1; }
 	signoff run $(LP2_WHOLE_CONFIG) --only power -D source=$(LP2_DIR) -D layout=$(LP2_FINAL) --out build/signoff-whole-lp2
 .PHONY: power-whole-lp2

@@ -74,10 +74,10 @@ views-check-lp2:
 
 # Worst paths by class at 1.0 ns, with the parasitics of the revision's
 # sign-off run where it has run, else with wires extracted from the routing
-LP2_PATH_SPEF_DIR = $(wildcard build/signoff/mbrc_lp2/parasitics)
+LP2_PATH_SPEF_DIR = $(wildcard build/signoff/mbrc_lp2_fix/parasitics)
 path-classes-lp2:
 	$(call lp2_input,$(LP2_RESULTS)/6_final.odb,path-classes-lp2,lp2-final)
-	@echo "path-classes-lp2: $(if $(LP2_PATH_SPEF_DIR),parasitics of $(LP2_PATH_SPEF_DIR),no sign-off run's parasitics in build/signoff/mbrc_lp2$(comma) wires extracted from the routing)"
+	@echo "path-classes-lp2: $(if $(LP2_PATH_SPEF_DIR),parasitics of $(LP2_PATH_SPEF_DIR),no sign-off run's parasitics in build/signoff/mbrc_lp2_fix$(comma) wires extracted from the routing)"
 	@$(call lp2_make,path-classes,GRAY_STAGE=6_final PATH_SPEF_DIR=$(LP2_PATH_SPEF_DIR) \
 	    PATH_REQUIRED_CLASSES="$(LP2_PATH_CLASSES)")
 

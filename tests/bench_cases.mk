@@ -4,6 +4,9 @@ BENCH_WORK := build/bench-work
 BENCH_FILES := $(shell python3 -c 'import json; print(" ".join(json.load(open("design.json"))["bench"]["files"]))')
 BENCH_PLUSARGS ?= $(shell python3 -c 'import json; print(" ".join(json.load(open("design.json"))["bench"]["plusargs"]))')
 BENCH_DESIGN ?= $(RTL_FILES)
+
+# The cases change one file of the frozen RTL, which the frozen bench runs
+FROZEN_RTL_FILES := $(shell python3 -c 'import json; print(" ".join(json.load(open("design.json"))["files"]))')
 BENCH_CASE ?= rtl
 BENCH_INCLUDE ?= -Itb -Imodel
 BENCH_OUT = $(BENCH_WORK)/$(BENCH_CASE)
@@ -40,10 +43,10 @@ bench-case:
 case-latency-late: SCRIPTS_OUT := $(BENCH_WORK)
 case-latency-late:
 	$(call expect_failure,case-latency-late,$(MAKE) --no-print-directory bench-case BENCH_CASE=latency_late BENCH_PLUSARGS=+test=latency \
-	    BENCH_DESIGN="$(patsubst rtl/mbrc_output.sv,tests/cases/latency_late/mbrc_output.sv,$(RTL_FILES))",^ERROR: .*latency 21 > 20 core cycles from the release read)
+	    BENCH_DESIGN="$(patsubst rtl/mbrc_output.sv,tests/cases/latency_late/mbrc_output.sv,$(FROZEN_RTL_FILES))",^ERROR: .*latency 21 > 20 core cycles from the release read)
 
 # A run on a deskew that holds the marker search on while streaming
 case-buffer-reads: SCRIPTS_OUT := $(BENCH_WORK)
 case-buffer-reads:
 	$(call expect_failure,case-buffer-reads,$(MAKE) --no-print-directory bench-case BENCH_CASE=buffer_reads BENCH_PLUSARGS=+test=workload \
-	    BENCH_DESIGN="$(patsubst rtl/mbrc_deskew.sv,tests/cases/buffer_reads/mbrc_deskew.sv,$(RTL_FILES))",^ERROR: .*buffer entry [0-9]+ read a third time)
+	    BENCH_DESIGN="$(patsubst rtl/mbrc_deskew.sv,tests/cases/buffer_reads/mbrc_deskew.sv,$(FROZEN_RTL_FILES))",^ERROR: .*buffer entry [0-9]+ read a third time)

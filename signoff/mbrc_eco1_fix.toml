@@ -1,15 +1,13 @@
-# Mantova-BRC low-power revision: release 1.1's function with gated macro
-# clocks, laid out anew in release 1.1's slot
-include = "signoff/mbrc_lp.limits.toml"
-design = "build/lp/design.json"
+include = "signoff/mbrc_eco1_fix.limits.toml"
+design = "build/eco1/design.json"
 
 # axi_clk is core_clk divided by two with its edges aligned, timed together
 related_clocks = [["axi_clk", "core_clk"]]
 
 [files]
-synth = "build/lp/synth/mbrc.v"
-def = "build/lp/flow/final/mbrc.def"
-gds = "build/lp/flow/final/mbrc.gds"
+synth = "build/eco1/synth/mbrc.v"
+def = "build/eco1/flow/final/mbrc.def"
+gds = "build/eco1/flow/final/mbrc.gds"
 
 [[macro]]
 name = "fakeregfile_32x46"
@@ -88,9 +86,7 @@ from = ["axi_rst_n"]
 to = ["u_axi_reset.catch_q"]
 reason = "the register reset is caught asynchronously in the register domain"
 
-# The revision drops into release 1.1's slot: the same outline, ports and
-# pin shapes; cells, macros, clock trees and wires are placed anew
 [frozen]
-start = "build/eco1/final/mbrc.def"
-keep = ["ports", "pins", "outline"]
-reason = "the low-power revision is a drop-in for release 1.1's abstract; cells, macros, clock trees and wires are placed anew"
+start = "build/flow/final/mbrc.def"
+keep = ["ports", "pins", "pin_order", "outline"]
+reason = "release 1.1's function is laid out anew as a drop-in for the 1.0 configuration's abstract; cells, macros, clock trees and wires are placed anew"

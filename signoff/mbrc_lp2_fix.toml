@@ -1,7 +1,7 @@
 # Mantova-BRC second low-power revision: release 1.1's function with gated
 # macro clocks, held coefficient words and reused delay-RAM words, laid out
 # anew in release 1.1's slot
-include = "signoff/mbrc_lp2.limits.toml"
+include = "signoff/mbrc_lp2_fix.limits.toml"
 design = "$source/design.json"
 
 # axi_clk is core_clk divided by two with its edges aligned, timed together
@@ -100,6 +100,6 @@ reason = "the register reset is caught asynchronously in the register domain"
 # The revision drops into release 1.1's slot: the same outline, ports and
 # pin shapes; cells, macros, clock trees and wires are placed anew
 [frozen]
-start = "build/eco1/final/mbrc.def"
+start = "build/eco1/flow/final/mbrc.def"
 keep = ["ports", "pins", "outline"]
-reason = "the second low-power revision is a drop-in for release 1.1's abstract; cells, macros, clock trees and wires are placed anew"
+reason = "the second low-power revision is a drop-in for the 1.1 configuration's abstract; cells, macros, clock trees and wires are placed anew"

@@ -1,13 +1,13 @@
-include = "signoff/mbrc_eco1.limits.toml"
+include = "signoff/mbrc_compact_fix.limits.toml"
 design = "build/eco1/design.json"
 
 # axi_clk is core_clk divided by two with its edges aligned, timed together
 related_clocks = [["axi_clk", "core_clk"]]
 
 [files]
-synth = "build/eco1/synth/mbrc.v"
-def = "build/eco1/final/mbrc.def"
-gds = "build/eco1/final/mbrc.gds"
+synth = "build/compact/synth/mbrc.v"
+def = "build/compact/flow/final/mbrc.def"
+gds = "build/compact/flow/final/mbrc.gds"
 
 [[macro]]
 name = "fakeregfile_32x46"
@@ -86,30 +86,9 @@ from = ["axi_rst_n"]
 to = ["u_axi_reset.catch_q"]
 reason = "the register reset is caught asynchronously in the register domain"
 
-# The ECO starts from the routed 1.0 layout and may only add cells in free
-# sites and route the nets that it touches
+# The derivative is a new layout of release 1.1's RTL in the four-channel
+# part's slot; the chip's buses keep their order on every edge
 [frozen]
-start = "build/flow/final/mbrc.def"
-keep = ["ports", "pins", "pin_order", "outline", "placement", "clock_tree"]
-except = ["u_regs.mute_q*"]
-reason = "the four MUTE register flops are new sinks of the axi_clk tree, on the leaf of their scan chain neighbour"
-
-# The ECO's own targets, at twice the estimate made before its first run:
-# 125 cells (the netlist edit's 4 flops, 37 register slave gates and 66
-# output gates and buffers, and up to 18 buffers for hold or slew) and 230
-# nets (the new cells' nets and about 115 1.0 nets that gain or lose a pin)
-[[goal]]
-figure = "cells_added"
-max = 250
-
-[[goal]]
-figure = "cells_removed"
-max = 0
-
-[[goal]]
-figure = "cells_moved"
-max = 0
-
-[[goal]]
-figure = "nets_rerouted"
-max = 460
+start = "build/eco1/flow/final/mbrc.def"
+keep = ["ports", "pin_order"]
+reason = "the outline, pin places, macros, cells, clock trees and wires are new; the ports and their order along each edge are the 1.1 configuration's"

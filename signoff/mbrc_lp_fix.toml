@@ -1,13 +1,15 @@
-include = "signoff/mbrc.limits.toml"
-design = "design.json"
+# Mantova-BRC low-power revision: release 1.1's function with gated macro
+# clocks, laid out anew in release 1.1's slot
+include = "signoff/mbrc_lp_fix.limits.toml"
+design = "build/lp/design.json"
 
 # axi_clk is core_clk divided by two with its edges aligned, timed together
 related_clocks = [["axi_clk", "core_clk"]]
 
 [files]
-synth = "build/synth/mbrc.v"
-def = "build/flow/final/mbrc.def"
-gds = "build/flow/final/mbrc.gds"
+synth = "build/lp/synth/mbrc.v"
+def = "build/lp/flow/final/mbrc.def"
+gds = "build/lp/flow/final/mbrc.gds"
 
 [[macro]]
 name = "fakeregfile_32x46"
@@ -85,3 +87,10 @@ scheme = "reset"
 from = ["axi_rst_n"]
 to = ["u_axi_reset.catch_q"]
 reason = "the register reset is caught asynchronously in the register domain"
+
+# The revision drops into release 1.1's slot: the same outline, ports and
+# pin shapes; cells, macros, clock trees and wires are placed anew
+[frozen]
+start = "build/eco1/flow/final/mbrc.def"
+keep = ["ports", "pins", "outline"]
+reason = "the low-power revision is a drop-in for the 1.1 configuration's abstract; cells, macros, clock trees and wires are placed anew"

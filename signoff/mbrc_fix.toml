@@ -1,13 +1,13 @@
-include = "signoff/mbrc_compact.limits.toml"
-design = "build/eco1/design.json"
+include = "signoff/mbrc_fix.limits.toml"
+design = "build/base/design.json"
 
 # axi_clk is core_clk divided by two with its edges aligned, timed together
 related_clocks = [["axi_clk", "core_clk"]]
 
 [files]
-synth = "build/compact/synth/mbrc.v"
-def = "build/compact/flow/final/mbrc.def"
-gds = "build/compact/flow/final/mbrc.gds"
+synth = "build/synth/mbrc.v"
+def = "build/flow/final/mbrc.def"
+gds = "build/flow/final/mbrc.gds"
 
 [[macro]]
 name = "fakeregfile_32x46"
@@ -85,10 +85,3 @@ scheme = "reset"
 from = ["axi_rst_n"]
 to = ["u_axi_reset.catch_q"]
 reason = "the register reset is caught asynchronously in the register domain"
-
-# The derivative is a new layout of release 1.1's RTL in the four-channel
-# part's slot; the chip's buses keep their order on every edge
-[frozen]
-start = "build/eco1/final/mbrc.def"
-keep = ["ports", "pin_order"]
-reason = "the outline, pin places, macros, cells, clock trees and wires are new; the ports and their order along each edge are release 1.1's"

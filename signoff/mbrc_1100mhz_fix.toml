@@ -1,4 +1,4 @@
-include = "signoff/mbrc_1100mhz.limits.toml"
+include = "signoff/mbrc_1100mhz_fix.limits.toml"
 design = "build/g1100/design.json"
 
 # axi_clk is core_clk divided by two with its edges aligned, timed together
@@ -92,6 +92,6 @@ reason = "the register reset is caught asynchronously in the register domain"
 # The grade is a new layout of release 1.1's RTL that must fit the same slot,
 # so its abstract keeps 1.1's outline, pin shapes and places and pin order
 [frozen]
-start = "build/eco1/final/mbrc.def"
+start = "build/eco1/flow/final/mbrc.def"
 keep = ["ports", "pins", "pin_order", "outline"]
-reason = "the grade is a drop-in for release 1.1's abstract; cells, macros, clock trees and wires are placed anew"
+reason = "the grade is a drop-in for the 1.1 configuration's abstract; cells, macros, clock trees and wires are placed anew"
