@@ -491,6 +491,9 @@ case-reset-x:
 # the revisions' wait for 1.1's final DEF, which their frozen checks read.
 # Every step runs; the summary counts the steps of each configuration and
 # the target fails on any miss.
+# SIGNOFF_FLAGS are added to each configuration's sign-off run, such as
+# --record, which writes the figures of a first run into runs/signoff.csv.
+SIGNOFF_FLAGS ?=
 SIGNOFF_STEPS = signoff-run check-floorplan gray-report clock-report vt-share scan-sim reset-x views-check
 SIGNOFF_ECO_STEPS = eco-synth eco-final eco-views signoff-run-eco1 $(ECO_CHECKS)
 SIGNOFF_GRADE_STEPS = grade-synth grade-final grade-views signoff-run-grade $(GRADE_CHECKS)
@@ -500,7 +503,7 @@ SIGNOFF_LP_STEPS = lp-synth lp-final lp-views signoff-run-lp $(LP_CHECKS) lp-por
 SIGNOFF_LP2_STEPS = lp2-synth lp2-final lp2-views signoff-run-lp2 $(LP2_CHECKS) lp2-ports-check lp2-gating-check
 SIGNOFF_LOGS := build/signoff-logs
 signoff-run: final views
-	signoff run $(SIGNOFF_CONFIG) --out build/signoff/mbrc_fix | tee build/signoff-run.log
+	signoff run $(SIGNOFF_CONFIG) $(SIGNOFF_FLAGS) --out build/signoff/mbrc_fix | tee build/signoff-run.log
 	@tail -n 1 build/signoff-run.log | grep -q '^SIGNOFF PASS' \
 	    || { echo "signoff-run: not signed off"; exit 1; }
 

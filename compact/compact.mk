@@ -62,7 +62,7 @@ compact-early: compact-synth
 
 # The sign-off command on the derivative
 signoff-run-compact: compact-synth compact-final compact-views
-	signoff run $(COMPACT_CONFIG) --out build/signoff/mbrc_compact_fix | tee build/signoff-run-compact.log
+	signoff run $(COMPACT_CONFIG) $(SIGNOFF_FLAGS) --out build/signoff/mbrc_compact_fix | tee build/signoff-run-compact.log
 	@tail -n 1 build/signoff-run-compact.log | grep -q '^SIGNOFF PASS' \
 	    || { echo "signoff-run-compact: not signed off"; exit 1; }
 

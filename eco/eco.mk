@@ -63,7 +63,7 @@ eco-early: eco-source
 
 # The sign-off command on the 1.1 configuration
 signoff-run-eco1: eco-synth eco-final eco-views
-	signoff run $(ECO_CONFIG) --out build/signoff/mbrc_eco1_fix | tee build/signoff-run-eco1.log
+	signoff run $(ECO_CONFIG) $(SIGNOFF_FLAGS) --out build/signoff/mbrc_eco1_fix | tee build/signoff-run-eco1.log
 	@tail -n 1 build/signoff-run-eco1.log | grep -q '^SIGNOFF PASS' \
 	    || { echo "signoff-run-eco1: not signed off"; exit 1; }
 

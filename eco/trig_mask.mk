@@ -65,7 +65,7 @@ eco2-early: eco2-source
 
 # The sign-off command on the derivative with the mask
 signoff-run-eco2: eco2-synth eco2-final eco2-views
-	signoff run $(ECO2_CONFIG) --out build/signoff/mbrc_compact_eco2_fix | tee build/signoff-run-eco2.log
+	signoff run $(ECO2_CONFIG) $(SIGNOFF_FLAGS) --out build/signoff/mbrc_compact_eco2_fix | tee build/signoff-run-eco2.log
 	@tail -n 1 build/signoff-run-eco2.log | grep -q '^SIGNOFF PASS' \
 	    || { echo "signoff-run-eco2: not signed off"; exit 1; }
 

@@ -64,7 +64,7 @@ grade-bench: grade-design
 
 # The sign-off command on the grade
 signoff-run-grade: grade-synth grade-final grade-views
-	signoff run $(GRADE_CONFIG) --out build/signoff/mbrc_1100mhz_fix | tee build/signoff-run-g1100.log
+	signoff run $(GRADE_CONFIG) $(SIGNOFF_FLAGS) --out build/signoff/mbrc_1100mhz_fix | tee build/signoff-run-g1100.log
 	@tail -n 1 build/signoff-run-g1100.log | grep -q '^SIGNOFF PASS' \
 	    || { echo "signoff-run-grade: not signed off"; exit 1; }
 

@@ -75,7 +75,7 @@ lp-signoff-ci: lp-source
 
 # The sign-off command on the revision
 signoff-run-lp: lp-synth lp-final lp-views
-	signoff run $(LP_CONFIG) --out build/signoff/mbrc_lp_fix | tee build/signoff-run-lp.log
+	signoff run $(LP_CONFIG) $(SIGNOFF_FLAGS) --out build/signoff/mbrc_lp_fix | tee build/signoff-run-lp.log
 	@tail -n 1 build/signoff-run-lp.log | grep -q '^SIGNOFF PASS' \
 	    || { echo "signoff-run-lp: not signed off"; exit 1; }
 

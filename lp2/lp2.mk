@@ -78,7 +78,7 @@ lp2-signoff-ci: lp2-source
 
 # The sign-off command on the revision
 signoff-run-lp2: lp2-synth lp2-final lp2-views
-	signoff run $(LP2_CONFIG) --out build/signoff/mbrc_lp2_fix | tee build/signoff-run-lp2.log
+	signoff run $(LP2_CONFIG) $(SIGNOFF_FLAGS) --out build/signoff/mbrc_lp2_fix | tee build/signoff-run-lp2.log
 	@if tail -n 1 build/signoff-run-lp2.log | grep -q '^SIGNOFF PASS'; then exit 0; fi; \
 	if tail -n 1 build/signoff-run-lp2.log | grep -q '^SIGNOFF OPEN'; then \
 	    echo "signoff-run-lp2: OPEN, not signed off: every failure is on signoff/pending, which lists"; \
