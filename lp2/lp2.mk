@@ -82,7 +82,7 @@ signoff-run-lp2: lp2-synth lp2-final lp2-views
 	@if tail -n 1 build/signoff-run-lp2.log | grep -q '^SIGNOFF PASS'; then exit 0; fi; \
 	if tail -n 1 build/signoff-run-lp2.log | grep -q '^SIGNOFF OPEN'; then \
 	    echo "signoff-run-lp2: OPEN, not signed off: every failure is on signoff/pending, which lists"; \
-	    grep '^mbrc_lp2:' signoff/pending; exit 0; fi; \
+	    grep '^mbrc_lp2_fix:' signoff/pending; exit 0; fi; \
 	echo "signoff-run-lp2: not signed off"; exit 1
 
 # Layout picture of the revision
