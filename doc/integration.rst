@@ -5,151 +5,192 @@ Mantova-BRC (``mbrc``) is the band recombiner of the acquisition ASIC.  It
 takes four lanes of two complex 10-bit samples each from one input channel's
 digitizers, and gives a 64-bit stream of corrected bands at 1.0 GHz to the
 synthesis filter.  The chip carries two copies, one per input channel.  Each
-copy is a hard macro of 173.34 x 115.56 um (run r02, derived in
-:doc:`plan`), built flat with ten SRAM macros inside, on one supply.
+copy is a hard macro of 173.34 x 115.56 um (derived in :doc:`plan`), built
+flat with ten SRAM macros inside, on one supply.
 
 These notes tell you what you get with the block and what your chip must
-provide.  The behaviour at the ports is specified in :doc:`interface`.  The
-clock, power, IR, scan and Gray figures come from run r15, the release run
-of release 1.0 (commit 174d91f).  Release 1.1 (commit 0cf4df8, run r19)
-differs from it only as `Release 1.1`_ lists, the 1.1 GHz grade of
-release 1.2 as `1.1 GHz grade (release 1.2)`_ lists, the compact
-derivative of release 1.3 as `Compact derivative (release 1.3)`_ lists,
-its fix of release 1.4 as `Trigger mask fix of the derivative (release
-1.4)`_ lists, the low-power revision as `Low-power revision (release
-1.5)`_ lists, and the second low-power revision as `Second low-power
-revision (release 1.6)`_ lists.
-
-Release 1.1
------------
-
-Release 1.1 adds the ``MUTE`` register at offset 0x14, which zeroes the
-samples of any set of bands at the output while their tags, order and
-``out_valid`` run on (:doc:`interface`, band mute).  It was made as a
-functional ECO on the routed database of release 1.0: 109 cells were added
-in free sites, no 1.0 cell was moved, removed or resized, and 271 nets were
-routed again.  The pins, their order and the outline are those of 1.0
-(sign-off's frozen check), the M7 bands stay open (the floorplan check),
-and the ECO script leaves the supply wires alone, so a chip floorplanned
-with 1.0 takes 1.1 in its place.
-
-``make eco-final`` writes the GDS and DEF of release 1.1 into
-``build/eco1/final/``, and ``make eco-views`` writes its views into
-``build/eco1/views/``, with the same file names as those of release 1.0
-below.  Their first line names the commit and the make target that built them.
-
-The figures of release 1.1 (run r19) equal those of this document but for
-the following.
+provide.  The behaviour at the ports is specified in :doc:`interface`.  They
+describe the seven repaired configurations listed below (release 1.7 once
+its release run has passed).  The figures of this document come from run
+r50, their sign-off at commit 3de61b9, and are those of ``mbrc_fix`` unless a section names another
+configuration.  Releases 1.0 to 1.6 differ from the specification in the
+three cases that :doc:`handoff` lists.
 
 .. list-table::
    :header-rows: 1
 
-   * - Figure
-     - Release 1.0 (r15)
-     - Release 1.1 (r19)
+   * - Configuration
+     - Function
+     - Abstract that it keeps (sign-off's frozen check)
+   * - ``mbrc_fix``
+     - release 1.0's
+     - its own, the one these notes describe
+   * - ``mbrc_eco1_fix``
+     - release 1.1's, with ``MUTE``
+     - ``mbrc_fix``'s ports, pins, pin order and outline
+   * - ``mbrc_1100mhz_fix``
+     - release 1.1's at 1.1 GHz
+     - ``mbrc_eco1_fix``'s ports, pins, pin order and outline
+   * - ``mbrc_compact_fix``
+     - release 1.1's in the four-channel part's slot
+     - ``mbrc_eco1_fix``'s ports and pin order
+   * - ``mbrc_compact_eco2_fix``
+     - the compact derivative's with ``CTRL.TRIG_MASK``
+     - ``mbrc_compact_fix``'s ports, pins, pin order and outline
+   * - ``mbrc_lp_fix``
+     - release 1.1's, low-power revision
+     - ``mbrc_eco1_fix``'s ports, pins and outline
+   * - ``mbrc_lp2_fix``
+     - release 1.1's, second low-power revision
+     - ``mbrc_eco1_fix``'s ports, pins and outline
+
+Every configuration is laid out anew from its own sources, so each has its
+own timing views, parasitics, netlist and chain lengths.  Time your chip
+with the views of the configuration that you place.
+
+Band mute (mbrc_eco1_fix)
+-------------------------
+
+``mbrc_eco1_fix`` adds the ``MUTE`` register at offset 0x14, which zeroes
+the samples of any set of bands at the output while their tags, order and
+``out_valid`` run on (:doc:`interface`, band mute).  It is laid out with
+the settings of ``mbrc_fix`` and keeps its abstract.  The pins, their
+shapes, places and order, and the outline are those of ``mbrc_fix``
+(sign-off's frozen check against its final DEF), the M7 bands stay open
+(the floorplan check) and the supply straps stand where they stand in
+``mbrc_fix``.  A chip floorplanned with ``mbrc_fix`` therefore takes
+``mbrc_eco1_fix`` in its place.
+
+``make eco-final`` writes its GDS and DEF into ``build/eco1/flow/final/``,
+and ``make eco-views`` writes its views into ``build/eco1/views/``, with the
+file names of `Views`_.
+
+.. list-table::
+   :header-rows: 1
+
+   * - Figure (run r50)
+     - ``mbrc_fix``
+     - ``mbrc_eco1_fix``
    * - Placed cells
-     - 37,300
-     - 37,409
-   * - Scan chain 8 (``axi_clk``)
-     - 563 flops
-     - 567 flops
+     - 37,215
+     - 37,520
+   * - SLVT share
+     - 8.3%
+     - 7.1%
+   * - Scan chains 0 to 7, 8, 9 to 12
+     - 763 or 764, 564, 23
+     - 763 or 764, 568, 23
+   * - ``core_clk`` insertion and setup skew at SS
+     - 261.2 ps, 51.6 ps
+     - 270.4 ps, 66.9 ps
+   * - ``core_clk`` insertion at FF
+     - 157.0 ps
+     - 163.3 ps
    * - ``axi_clk`` sinks, insertion at FF
-     - 566, 140.7 ps
-     - 570, 141.7 ps
-   * - ``axi_clk`` mean after ``core_clk``, SS and FF
-     - 10.4 ps, 1.0 ps
-     - 10.5 ps, 1.1 ps
-   * - ``core_clk`` setup skew at SS
-     - 56.6 ps
-     - 56.7 ps
-   * - Power on the sustained workload, SS (run r21)
-     - 69.76 mW
-     - 69.78 mW
+     - 567, 143.0 ps
+     - 571, 138.9 ps
+   * - ``axi_clk`` mean against ``core_clk``'s, SS and FF
+     - 0.6 ps after, 2.5 ps before
+     - 4.1 ps before, 6.1 ps before
+   * - Lane clocks' insertion at SS, at most
+     - 85.0 ps
+     - 99.9 ps
+   * - Gray buses, worst delay and spread at SS
+     - 397.2 ps, 95.9 ps
+     - 393.3 ps, 85.0 ps
+   * - Worst setup slack at SS, worst hold slack at FF (``func``)
+     - +24.7 ps, +12.4 ps
+     - +31.0 ps, +13.2 ps
+   * - Power on the sustained workload at SS, of which leakage
+     - 69.83 mW, 1.57 mW
+     - 69.90 mW, 1.58 mW
+   * - Worst static drop at SS
+     - 13.5 mV (2.15%), VDD at lane 1's register file
+     - 13.5 mV (2.15%), VDD at lane 1's register file
 
-Setup and hold slack in both modes, the ``core_clk`` and lane clock
-insertion delays, the Gray pointer figures, the SLVT share and the static
-drop are the same to 0.1 ps and 0.01%.
+A full scan load takes 7.64 us at 100 MHz.
 
-1.1 GHz grade (release 1.2)
----------------------------
+1.1 GHz grade (mbrc_1100mhz_fix)
+--------------------------------
 
-The 1.1 GHz grade is release 1.1's function laid out anew for lanes of
+The 1.1 GHz grade is release 1.1's function laid out for lanes of
 2.2 GS/s: ``core_clk`` at 0.909 ns, ``axi_clk`` at 1.818 ns (still
 ``core_clk`` divided by two with aligned rising edges) and ``rx_clk0`` to
 ``rx_clk3`` at 3.636 ns.  Its ports, registers, latency in cycles and
-behaviour are those of release 1.1.  Its pin shapes and places, pin order
-and outline equal release 1.1's (sign-off's frozen check against 1.1's
-final DEF), and the M7 bands stay open (the floorplan check), so your chip
-can place either grade in the same slot.  Its cells, macros, clock trees
-and supply wires were placed anew, so its timing views, parasitics and
-netlist differ from 1.1's, and a chip that changes grades must time the
-block with the grade's views.  The port budgets in nanoseconds and the
-port environment are those of this document.
+behaviour are those of ``mbrc_eco1_fix``.  Its pin shapes and places, pin
+order and outline equal those of ``mbrc_eco1_fix`` (sign-off's frozen check
+against its final DEF), and the M7 bands stay open (the floorplan check),
+so your chip can place either grade in the same slot.  A chip that changes
+grades must time the block with the grade's views.  The port budgets in
+nanoseconds and the port environment are those of this document.
 
 ``make grade-final`` writes the grade's GDS and DEF into
 ``build/g1100/flow/final/``, and ``make grade-views`` writes its views into
-``build/g1100/views/``, with the same file names as those of release 1.0
-below.  Its constraints are the same files read with ``MBRC_CORE_PERIOD``
-set to 909, and its constraint views carry the grade's periods.
+``build/g1100/views/``, with the file names of `Views`_.  Its constraints
+are the same files read with ``MBRC_CORE_PERIOD`` set to 909, and its
+constraint views carry the grade's periods.
 
 .. list-table::
    :header-rows: 1
 
-   * - Figure
-     - Release 1.1 (r19, r21)
-     - 1.1 GHz grade (r24)
+   * - Figure (run r50)
+     - ``mbrc_eco1_fix``
+     - ``mbrc_1100mhz_fix``
    * - Placed cells
-     - 37,409
-     - 37,843
+     - 37,520
+     - 37,795
    * - SLVT share
-     - 7.7%
-     - 8.7%
+     - 7.1%
+     - 9.5%
    * - Scan chains 0 to 7, 8, 9 to 12
-     - 762 or 763, 567, 23
-     - 762 or 763, 567, 23
-   * - ``core_clk`` insertion and skew at SS
-     - 256.6 ps, 56.7 ps
-     - 266.0 ps, 68.0 ps
+     - 763 or 764, 568, 23
+     - 763 or 764, 568, 23
+   * - ``core_clk`` insertion and setup skew at SS
+     - 270.4 ps, 66.9 ps
+     - 251.6 ps, 49.1 ps
    * - ``core_clk`` insertion at FF
-     - -
-     - 158.6 ps
-   * - ``axi_clk`` mean after ``core_clk``, SS and FF
-     - 10.5 ps, 1.1 ps
-     - 2.6 ps, -2.6 ps
+     - 163.3 ps
+     - 152.4 ps
+   * - ``axi_clk`` mean against ``core_clk``'s, SS and FF
+     - 4.1 ps before, 6.1 ps before
+     - 7.8 ps after, 0.6 ps after
    * - Lane clocks' insertion at SS, at most
-     - 68.2 ps
-     - 67.0 ps
+     - 99.9 ps
+     - 88.7 ps
    * - Gray buses, worst delay and spread at SS
-     - 408.7 ps, 114.9 ps
-     - 413.9 ps, 92.4 ps
+     - 393.3 ps, 85.0 ps
+     - 406.4 ps, 86.1 ps
+   * - Worst setup slack at SS, worst hold slack at FF (``func``)
+     - +31.0 ps, +13.2 ps
+     - +16.2 ps, +12.7 ps
    * - Power on the sustained workload at SS, of which leakage
-     - 69.78 mW, 1.56 mW
-     - 76.60 mW, 1.62 mW
-   * - Worst static drop at SS, VDD
-     - 13.5 mV (2.15%)
-     - 14.8 mV (2.35%), at lane 1's register file
+     - 69.90 mW, 1.58 mW
+     - 76.69 mW, 1.64 mW
+   * - Worst static drop at SS
+     - 13.5 mV (2.15%), VDD at lane 1's register file
+     - 14.9 mV (2.36%), VDD at lane 3's register file
 
 The macro power assumed for the grade's IR drop is the specification's
-scaled by 1.1 (3.3 mW per 128x64, 6.6 mW per 64x256 and 1.65 mW per
-32x46).  The block takes 2.35% of the 2.5% that the specification allows,
-which leaves 0.15% (0.9 mV at 0.63 V) for your grid from the supply to the
-straps.  A full scan load takes 7.63 us at 100 MHz, as in release 1.1.
+scaled by 1.1 (3.3 mW per 128x64, 6.6 mW per 64x256 and 1.65 mW per 32x46).
+The block takes 2.36% of the 2.5% that the specification allows, which
+leaves 0.14% (0.9 mV at 0.63 V) for your grid from the supply to the straps.
+A full scan load takes 7.64 us at 100 MHz.
 
-Compact derivative (release 1.3)
---------------------------------
+Compact derivative (mbrc_compact_fix)
+-------------------------------------
 
 The compact derivative is release 1.1's function at the 1.0 GHz clocks in
 the four-channel part's slot of 146.61 x 97.74 um (2,715 sites by 362 rows,
 14,329.7 um\ :sup:`2`).  Its ports, registers, latency in cycles,
-behaviour and port budgets are those of release 1.1, and the order of the
-pins along each edge is 1.1's (sign-off's frozen check against 1.1's final
-DEF), so your buses keep their order.  The outline, the pin places, the
-bands and the supply straps are new, and your floorplan must take them from
-the derivative's LEF, not from 1.1's.
+behaviour and port budgets are those of ``mbrc_eco1_fix``, and the order of
+the pins along each edge is that of ``mbrc_eco1_fix`` (sign-off's frozen
+check against its final DEF), so your buses keep their order.  The outline,
+the pin places, the bands and the supply straps are new, and your floorplan
+must take them from the derivative's LEF.
 
 ``make compact-final`` writes the GDS and DEF into
 ``build/compact/flow/final/``, and ``make compact-views`` writes the views
-into ``build/compact/views/``, with the same file names as release 1.0's.
+into ``build/compact/views/``, with the file names of `Views`_.
 
 .. list-table::
    :header-rows: 1
@@ -164,7 +205,7 @@ into ``build/compact/views/``, with the same file names as release 1.0's.
    * - North
      - 133 pins on M5, 0.288 um apart, from 45.08 to 83.10 um
    * - East
-     - as release 1.1, each half of ``out_data`` over 80% of its half
+     - as in ``mbrc_fix``, each half of ``out_data`` over 80% of its half
    * - South
      - 29 pins on M5, 0.864 um apart, ``core_clk`` at 73.31 um
 
@@ -190,194 +231,223 @@ pairs between and beside the bands, and sign-off fed the grid at them.
 .. list-table::
    :header-rows: 1
 
-   * - Figure
-     - Release 1.1 (r19, r21)
-     - Compact derivative (r31)
+   * - Figure (run r50)
+     - ``mbrc_eco1_fix``
+     - ``mbrc_compact_fix``
    * - Outline
      - 173.34 x 115.56 um, 20,031.2 um\ :sup:`2`
      - 146.61 x 97.74 um, 14,329.7 um\ :sup:`2`
-   * - Utilization by the die-size measure
-     - 49.7%
-     - 69.3% (run r27)
+   * - Utilization (sign-off's measure)
+     - 54.0%
+     - 75.0%
    * - Placed cells, without fill, decap and tap cells
-     - 37,409
-     - 36,554, of which 385 are spare cells
+     - 37,520
+     - 36,985, of which 385 are spare cells
    * - SLVT share
-     - 7.7%
-     - 6.3%
-   * - ``core_clk`` insertion and skew at SS
-     - 256.6 ps, 56.7 ps
-     - 254.8 ps, 56.0 ps
+     - 7.1%
+     - 7.3%
+   * - Scan chains 0 to 7, 8, 9 to 12
+     - 763 or 764, 568, 23
+     - 763 or 764, 568, 23
+   * - ``core_clk`` insertion and setup skew at SS
+     - 270.4 ps, 66.9 ps
+     - 256.2 ps, 52.3 ps
    * - ``core_clk`` insertion at FF
-     - -
-     - 151.9 ps
-   * - ``axi_clk`` mean after ``core_clk``, SS and FF
-     - 10.5 ps, 1.1 ps
-     - 17.1 ps, 7.1 ps
+     - 163.3 ps
+     - 153.5 ps
+   * - ``axi_clk`` mean against ``core_clk``'s, SS and FF
+     - 4.1 ps before, 6.1 ps before
+     - 14.1 ps after, 5.9 ps after
    * - Lane clocks' insertion at SS, at most
-     - 68.2 ps
-     - 63.8 ps
+     - 99.9 ps
+     - 61.4 ps
    * - Gray buses, worst delay and spread at SS
-     - 408.7 ps, 114.9 ps
-     - 387.1 ps, 87.3 ps
+     - 393.3 ps, 85.0 ps
+     - 392.9 ps, 88.4 ps
+   * - Worst setup slack at SS, worst hold slack at FF (``func``)
+     - +31.0 ps, +13.2 ps
+     - +26.7 ps, +13.6 ps
    * - Power on the sustained workload at SS, of which leakage
-     - 69.78 mW, 1.56 mW
-     - 69.57 mW, 1.54 mW
+     - 69.90 mW, 1.58 mW
+     - 69.76 mW, 1.58 mW
    * - Worst static drop at SS
-     - 13.5 mV (2.15%), VDD
+     - 13.5 mV (2.15%), VDD at lane 1's register file
      - 11.9 mV (1.89%), VSS at lane 1's register file
 
 The block takes 1.89% of the 2.5% that the specification allows, which
-leaves 0.61% (3.8 mV at 0.63 V) for your grid from the supply to the
-straps.  Scan is as in release 1.1 (13 chains, a full load in 7.63 us at
-100 MHz).
+leaves 0.61% (3.8 mV at 0.63 V) for your grid from the supply to the straps.
+Scan has 13 chains, and a full load takes 7.64 us at 100 MHz.
 
-The derivative carries 35 groups of spare cells for metal-only fixes, each
-with a low and a high tie cell, two inverters, a NAND2, a NOR2, an AOI21,
-an OAI21, a buffer and two ``DFFHQNx1`` flops, inputs tied and outputs
-open, the flops off the chains and the clock trees.  No point of the rows
-is farther than 13.3 um from a group.  ``runs/spares_compact.txt`` gives
-each group's place and cells (``spare_<group>_<kind>``).  A fix that uses
-one connects its inputs in place of the tie nets and routes the changed
-nets on metal only.
+The derivative carries 35 groups of spare cells for later fixes, each with
+a low and a high tie cell, two inverters, a NAND2, a NOR2, an AOI21, an
+OAI21, a buffer and two ``DFFHQNx1`` flops, inputs tied and outputs open,
+the flops off the chains and the clock trees.  No point of the rows is
+farther than 13.1 um from a group (run r50).  ``make spares-report-compact``
+lists each group's place and cells (``spare_<group>_<kind>``).
 
-Trigger mask fix of the derivative (release 1.4)
-------------------------------------------------
+Trigger mask (mbrc_compact_eco2_fix)
+------------------------------------
 
-Release 1.4 is the compact derivative with ``CTRL.TRIG_MASK`` (bit 1 of
-offset 0x04), which keeps one copy of the block from taking triggers from
-the shared trigger bus while its stream goes on (:doc:`interface`, trigger
-mask).  Software that writes 0 to that bit runs on every release, since
-releases 1.0 to 1.3 read it as 0 and ignore writes to it.
+``mbrc_compact_eco2_fix`` is the compact derivative with ``CTRL.TRIG_MASK``
+(bit 1 of offset 0x04), which keeps one copy of the block from taking
+triggers from the shared trigger bus while its stream goes on
+(:doc:`interface`, trigger mask).  Software that writes 0 to that bit runs
+on every configuration, since the others read it as 0 and ignore writes to
+it.
 
-The fix was made after hand-off, on metal only.  Every cell, its place and
-orientation, the fill, the pins and the outline are release 1.3's, and so
-are every shape on V4, M5, V5, M6, V6 and M7 (sign-off's frozen check
-against 1.3's final DEF).  Only M1 to M4 and V1 to V3 change, so the base
-masks and the upper metal masks of release 1.3 stay in use.  A chip
-floorplanned with 1.3 takes 1.4 in its place: the LEF has 1.3's pins,
-shapes and obstructions, with the supply pins' entries first (run r38).
+The mask is part of the synthesized logic, and the configuration is laid
+out with the derivative's settings.  It keeps the derivative's abstract:
+the ports, pin shapes and places, pin order and outline are those of
+``mbrc_compact_fix`` (sign-off's frozen check against its final DEF), and
+the M7 bands and supply straps are the derivative's (the floorplan check).
+A chip floorplanned with ``mbrc_compact_fix`` therefore takes it in its
+place.  Its cells, clock trees and wires are placed anew, so its masks are
+not those of ``mbrc_compact_fix`` and your chip must time it with its own
+views.  It carries the derivative's spare cell groups, and all 385 of its
+spare cells are tied (``make spares-report-eco2``, run r50).
 
-The fix uses 12 spare cells in three groups and routes 27 nets again:
+The mask register is a scan flop of the ``axi_clk`` domain on chain 8, which
+holds 569 flops where the derivative's holds 568 (run r50), so take the
+chain lengths from this configuration's own netlist view.  Cover the mask in
+your test program with a register test (write and read back ``CTRL`` with
+``WSTRB[0]`` set and cleared, pulse ``axi_rst_n`` with the mask set, read
+other registers with the mask set) and triggers with the mask set and
+cleared.
+
+``make eco2-final`` writes the GDS and DEF into ``build/eco2/flow/final/``
+and ``make eco2-views`` the views into ``build/eco2/views/``, with the file
+names of `Views`_.
 
 .. list-table::
    :header-rows: 1
 
-   * - Group
-     - Cells in use
-     - Cells left
-   * - 17 (64.9, 48.9 um)
-     - INV, NOR2, AOI21, OAI21, ``DFFHQNx1`` (the mask register)
-     - tie cells, INV, NAND2, buffer, ``DFFHQNx1``
-   * - 24 (64.0, 68.4 um)
-     - NAND2, NOR2, AOI21, INV (the read-back)
-     - tie cells, INV, OAI21, buffer, two ``DFFHQNx1``
-   * - 30 (45.8, 88.1 um)
-     - INV, NOR2, buffer (the trigger gate)
-     - tie cells, INV, NAND2, AOI21, OAI21, two ``DFFHQNx1``
+   * - Figure (run r50)
+     - ``mbrc_compact_fix``
+     - ``mbrc_compact_eco2_fix``
+   * - Placed cells, without fill, decap and tap cells
+     - 36,985
+     - 37,496
+   * - SLVT share
+     - 7.3%
+     - 5.8%
+   * - Scan chains 0 to 7, 8, 9 to 12
+     - 763 or 764, 568, 23
+     - 763 or 764, 569, 23
+   * - ``core_clk`` insertion and setup skew at SS
+     - 256.2 ps, 52.3 ps
+     - 252.8 ps, 56.1 ps
+   * - ``core_clk`` insertion at FF
+     - 153.5 ps
+     - 150.7 ps
+   * - ``axi_clk`` sinks, insertion at FF
+     - 571, 154.3 ps
+     - 572, 142.0 ps
+   * - ``axi_clk`` mean against ``core_clk``'s, SS and FF
+     - 14.1 ps after, 5.9 ps after
+     - 1.8 ps before, 4.0 ps before
+   * - Lane clocks' insertion at SS, at most
+     - 61.4 ps
+     - 79.5 ps
+   * - Gray buses, worst delay and spread at SS
+     - 392.9 ps, 88.4 ps
+     - 388.0 ps, 98.0 ps
+   * - Worst setup slack at SS, worst hold slack at FF (``func``)
+     - +26.7 ps, +13.6 ps
+     - +25.8 ps, +11.6 ps
+   * - Power on the sustained workload at SS, of which leakage
+     - 69.76 mW, 1.58 mW
+     - 69.60 mW, 1.54 mW
+   * - Worst static drop at SS
+     - 11.9 mV (1.89%), VSS at lane 1's register file
+     - 11.9 mV (1.89%), VSS at lane 1's register file
 
-The other 32 groups are untouched, so 373 spare cells are left for a later
-fix (``make spares-report-eco2`` lists them).  The mask register is a
-non-scan flop on the ``axi_clk`` leaf ``clknet_leaf_10_axi_clk_root_out``,
-which gives the ``axi_clk`` tree 571 sinks instead of 570.  It loads in
-shift mode too, from the values that the chains hold, so your pattern
-generator must model it as a non-scan flop clocked in shift, or take it as
-unknown.  Cover the mask in your test program with a register test (write
-and read back ``CTRL`` with ``WSTRB[0]`` set and cleared, pulse
-``axi_rst_n`` with the mask set, read other registers with the mask set)
-and triggers with the mask set and cleared.
-
-``make eco2-final`` writes the GDS and DEF into ``build/eco2/final/`` and
-``make eco2-views`` the views into ``build/eco2/views/``, with the same file
-names as release 1.0's.  Its figures (runs r36 and r39) equal the derivative's
-in the table above to 0.1 ps and 0.01%, but for the ``axi_clk`` mean after
-``core_clk`` at SS, 17.2 ps.
-
-Low-power revision (release 1.5)
+Low-power revision (mbrc_lp_fix)
 --------------------------------
 
-The low-power revision ``mbrc_lp`` has release 1.1's function, bit for bit
-at the ports, and draws 51.47 mW on the sustained workload at SS where
-release 1.1 draws 69.78 mW (run r41).  What changes for the chip:
+The low-power revision ``mbrc_lp_fix`` has release 1.1's function, bit for
+bit at the ports, and draws 51.38 mW on the sustained workload at SS
+where ``mbrc_eco1_fix`` draws 69.90 mW (run r50).  What changes for
+the chip:
 
 * Power.  Each register file's read clock and each delay RAM's clock run
   only in the cycles that access the macro, through a clock gate inside the
-  memory's wrapper.  The macros' power falls from 61.08 to 42.82 mW
-  (30.00 mW of it the specification's assumed macro power), the other
-  classes stay within 0.15 mW of 1.1's, and leakage stays 1.56 mW.  The
-  static drop is 1.09% (6.9 mV at a register file) against 1.1's 2.15%.
-  The saving rests on the kit's macro views, which charge the clock pins'
-  energy on every edge; a memory whose view charges only accessed cycles
-  would save about 0.1 mW from the gates.  The figure holds for the bench's
-  sustained workload, which streams for 30% of its length; on unbroken
-  streaming the revision is estimated at about 70 mW (:doc:`plan`,
-  low-power revision; DR-46), so budget for that if your channel streams
-  without a break.
-* Nothing at the pins.  The outline, the ports, every pin shape and its
-  order, the M7 bands and the supply pins are release 1.1's (sign-off's
-  frozen check against 1.1's final DEF, and the floorplan check: the 405 pin
-  shapes are equal), so a chip floorplanned with 1.1 takes the revision in
-  its place.  The register map, reset values, latency (20 cycles),
-  throughput and port timing budgets are 1.1's.
+  memory's wrapper.  The macros draw 42.82 mW against 61.08 mW (30.00 mW of
+  it the specification's assumed macro power), the clock tree 1.61 mW, flops
+  4.30 mW, combinational cells 2.65 mW and leakage 1.56 mW.  The static drop
+  is 6.9 mV (1.09%), VDD at lane 3's register file.  The saving rests on the
+  kit's macro views, which charge the clock pins' energy on every edge.  A
+  memory whose view charges only accessed cycles would save about 0.1 mW
+  from the gates (:doc:`plan`, low-power revision).  The figure holds for
+  the bench's sustained workload, which streams for 30% of its length.
+  ``mbrc_lp_fix`` has not been measured over the unbroken stream of the
+  workload run (10,700 to 14,650 ns).  Release 1.5 drew 71.76 mW there
+  (run r43), so budget for about that if your channel streams without a
+  break.
+* Nothing at the pins.  The outline, the ports, every pin shape and place,
+  the M7 bands and the supply pins are those of ``mbrc_eco1_fix``
+  (sign-off's frozen check against its final DEF, and the floorplan check),
+  so a chip floorplanned with ``mbrc_eco1_fix`` takes the revision in its
+  place.  The register map, reset values, latency (20 cycles), throughput
+  and port timing budgets are those of ``mbrc_eco1_fix``.
 * Clocks.  The ten macro clock pins are balanced with the ``core_clk``
-  registers: the eight gated ones lie from 7.7 ps before to 17.0 ps after
-  the register mean at SS.  ``core_clk`` insertion is 259.1 ps and its skew
-  62.1 ps at SS; ``axi_clk``'s mean is 5.5 ps after ``core_clk``'s.  No new
-  clock, mode or timing exception.
+  registers.  The eight gated ones lie from 1.9 ps before to 30.4 ps after
+  the register mean at SS.  ``core_clk`` insertion is 260.7 ps and its setup
+  skew 57.5 ps at SS, and ``axi_clk``'s mean lies 5.0 ps after
+  ``core_clk``'s.  No new clock, mode or timing exception.
 * Scan.  ``scan_en`` holds every gate open, so in shift the macros are
-  clocked on every edge as in 1.1.  The gates are not scan elements.  The 13
-  chains are stitched anew by location, as in release 1.0, each in one clock
-  domain: chains 0 to 7 of 762 or 763 flops, chain 8 of 567 and chains 9 to
-  12 of 23 (run r41), so take the chain lengths from the revision's own
-  views and reports.  In capture the gates follow the memories' enables, so a pattern
-  generator that models the memories must model each gate as the memory's
-  clock AND its enable.
+  clocked on every edge.  The gates are not scan elements.  The 13 chains
+  are stitched by location, each in one clock domain: chains 0 to 7 of 763
+  or 764 flops, chain 8 of 568 and chains 9 to 12 of 23.  A full load takes
+  7.64 us at 100 MHz.  In capture the gates follow the memories' enables, so
+  a pattern generator that models the memories must model each gate as the
+  memory's clock AND its enable.
 * Views.  ``make lp-views`` writes the views into ``build/lp/views/`` and
   ``make lp-final`` the GDS and DEF into ``build/lp/flow/final/``, with the
-  same file names as release 1.0's.
+  file names of `Views`_.
 
-Second low-power revision (release 1.6)
----------------------------------------
+Second low-power revision (mbrc_lp2_fix)
+----------------------------------------
 
-The second low-power revision ``mbrc_lp2`` has release 1.1's function, bit
-for bit at the ports, for a channel that streams without a break.  Run r48
-(commit c389a92) gives its figures; what changes for the chip:
+The second low-power revision ``mbrc_lp2_fix`` has release 1.1's function,
+bit for bit at the ports, for a channel that streams without a break.
+What changes for the chip:
 
 * Power.  At SS over the workload run's unbroken stream (10,700 to
-  14,650 ns), the revision draws 62.67 mW, where release 1.1 draws
-  82.39 mW and release 1.5 71.76 mW (run r43); over the whole workload run
-  it draws 45.13 mW (1.1: 69.78 mW, 1.5: 51.47 mW).  The acquisition
-  ASIC's budget of 60.0 mW per copy is therefore not met while streaming:
-  budget 62.7 mW per copy for a channel that streams without a break.  The
-  macros draw 42.46 mW of it (30.00 mW the specification's assumed macro
-  power), flops 9.32 mW, combinational cells 8.15 mW, the clock tree
-  2.74 mW and leakage 1.46 mW.  Each pipe reads a coefficient word only
-  when a band's phase index changes (about 5% of cycles on the workload)
-  and each delay line reads its RAM once per slot.  These savings
-  (8.3 mW against release 1.5, runs r43 and r45) rest on the kit's macro
-  views, which charge the clock pins' energy on every edge; they come from
-  reads that are no longer made, so a memory whose view charges only
-  accessed cycles would show them too, in the measure of its read energy.
-  The static drop is 1.33% (8.3 mV) while streaming.
-* Nothing at the pins.  The outline, the ports, every pin shape and its
-  order, the M7 bands and the supply pins are release 1.1's (sign-off's
-  frozen check against 1.1's final DEF, and the floorplan check), so a chip
-  floorplanned with 1.1 takes the revision in its place.  The register
-  map, reset values, latency (20 cycles), throughput and port timing
-  budgets are 1.1's.  A coefficient write over AXI is seen by the stream
-  exactly as in release 1.1.
-* Clocks.  ``core_clk`` insertion is 263.8 ps and its skew 52.7 ps at SS,
-  with the ten gated macro clock pins from 3.5 to 20.3 ps after the
-  register mean; ``axi_clk``'s mean is 7.3 ps before ``core_clk``'s.  The
-  four held-word clock gates sit on the core clock beside the pipes'
+  14,650 ns) the revision draws 62.18 mW (run r50).  The acquisition ASIC's
+  budget of 60.0 mW per copy is therefore not met while streaming, and sign-off
+  lists the miss as open (``signoff/pending``).  Budget 62.2 mW per copy for
+  a channel that streams without a break.  The macros draw 41.78 mW of it
+  (30.00 mW the specification's assumed macro power), flops 9.35 mW,
+  combinational cells 8.24 mW, the clock tree 2.81 mW and leakage 1.47 mW.
+  Each pipe reads a coefficient word only when a band's phase index changes,
+  each delay line reads its RAM once per slot, and a slot at delay 0 or 1
+  reads it not at all.  These savings rest on the kit's macro views, which
+  charge the clock pins' energy on every edge.  They come from reads that
+  are no longer made, so a memory whose view charges only accessed cycles
+  would show them too, in the measure of its read energy.  The static drop
+  while streaming is 8.3 mV (1.32%), VDD at lane 0's register file.
+  ``mbrc_eco1_fix`` and ``mbrc_lp_fix`` have not been measured over the
+  same window (releases 1.1 and 1.5 drew 82.39 and 71.76 mW, run r43), nor
+  has the revision over the whole workload run (release 1.6 drew 45.13 mW,
+  run r48).
+* Nothing at the pins.  The outline, the ports, every pin shape and place,
+  the M7 bands and the supply pins are those of ``mbrc_eco1_fix``
+  (sign-off's frozen check against its final DEF, and the floorplan check),
+  so a chip floorplanned with ``mbrc_eco1_fix`` takes the revision in its
+  place.  The register map, reset values, latency (20 cycles), throughput
+  and port timing budgets are those of ``mbrc_eco1_fix``.  A coefficient
+  write over AXI is seen by the stream exactly as in ``mbrc_eco1_fix``.
+* Clocks.  ``core_clk`` insertion is 276.9 ps and its setup skew 62.2 ps
+  at SS, with the ten gated macro clock pins from 4.1 to 32.4 ps after the
+  register mean, and ``axi_clk``'s mean lies 3.5 ps before ``core_clk``'s.
+  The four held-word clock gates sit on the core clock beside the pipes'
   datapath gates.  No new clock, mode or timing exception.
-* Scan.  ``scan_en`` holds every gate open.  The 13 chains are stitched
-  anew by location: chains 0 to 7 of 847 or 848 flops, chain 8 of 567 and
-  chains 9 to 12 of 23; take the lengths from the revision's own views and
-  reports.
+* Scan.  ``scan_en`` holds every gate open.  The 13 chains are stitched by
+  location: chains 0 to 7 of 848 or 849 flops, chain 8 of 568 and chains 9
+  to 12 of 23.  A full load takes 8.49 us at 100 MHz.
 * Views.  ``make lp2-views`` writes the views into ``build/lp2/views/``
   and ``make lp2-final`` the GDS and DEF into ``build/lp2/flow/final/``,
-  with the same file names as release 1.0's.
+  with the file names of `Views`_.
 
 Views
 -----
@@ -425,29 +495,28 @@ abstract, timing, constraint, netlist and parasitic views into
      - parasitics extracted from the routed block
 
 Every text view (LEF, Liberty, SDC, netlist and SPEF) begins with a comment
-line that names the commit it was built from, such as ``# built from commit
-92230eb by make views``.  A commit that ends in ``-dirty`` means that the
-checkout held uncommitted changes, and such a view cannot be traced to a
-commit.
+line that names the commit and the make target it was built from, such as
+``# built from commit 92230eb by make views``.  A commit that ends in
+``-dirty`` means that the checkout held uncommitted changes, and such a
+view cannot be traced to a commit.
 
 The Liberty models are written without the port driving cells, because a
 driver would be counted into every arc and your own drivers take its place.
 Their setup and hold arcs already hold the block's 5% derates, but their
 clock-to-output arcs do not, so time the block at the top with the same 5%
-late and early derates on cells and nets that the block uses.  Without
-them ``out_valid`` leaves 419 ps after ``core_clk`` at SS in the model,
-against 440 ps in the flat block (``runs/views_check.rst``).  The reset
-inputs appear in the models as setup and hold arcs against their clocks;
-the 800 ps bound from each reset pin to its catch flops is in the block's
-SDC only.
+late and early derates on cells and nets that the block uses.  Without them
+the model gives ``out_valid``'s latest output at SS as 468.3 ps after
+``core_clk``, against 491.8 ps in the flat block (run r50, ``make
+views-check``).  The reset inputs appear in the models as setup and hold
+arcs against their clocks.  The 800 ps bound from each reset pin to its
+catch flops is in the block's SDC only.
 
 ``make views-check`` tests the views against the block they describe.  It
 places the LEF and each Liberty model in a small test top, times it at its
 corner and compares the result with the flat routed block, read from the
 netlist and the SPEF.  It also checks that the LEF leaves the three M7 bands
 open and puts every pin on its planned edge and layer.  The check fails if
-any part fails or cannot run.  Its result is recorded in
-``runs/views_check.rst``.
+any part fails or cannot run.
 
 Pins and environment
 --------------------
@@ -548,7 +617,7 @@ Insertion delay
 ~~~~~~~~~~~~~~~
 
 The table gives each clock's delay from its pin, from the project's clock
-report (``make clock-report``) on the routed layout of run r15.  The
+report (``make clock-report``) on the routed layout of run r50.  The
 insertion delay is the latest late arrival at a register or macro clock pin,
 and the mean is the mean arrival over the flops.
 
@@ -561,41 +630,41 @@ and the mean is the mean arrival over the flops.
      - Insertion, FF (ps)
      - Mean, FF (ps)
    * - ``core_clk``
-     - 256.6
-     - 209.9
-     - 154.1
-     - 128.7
+     - 261.2
+     - 220.6
+     - 157.0
+     - 133.5
    * - ``axi_clk``
-     - 241.6
-     - 220.3
-     - 140.7
-     - 129.7
+     - 239.8
+     - 221.2
+     - 143.0
+     - 131.0
    * - ``rx_clk0``
-     - 68.2
-     - 62.1
-     - 39.3
-     - 35.8
+     - 85.0
+     - 57.2
+     - 47.9
+     - 33.8
    * - ``rx_clk1``
-     - 67.1
-     - 61.2
-     - 38.5
-     - 35.2
+     - 68.4
+     - 52.1
+     - 34.5
+     - 28.1
    * - ``rx_clk2``
-     - 52.5
-     - 47.7
-     - 29.1
-     - 26.6
+     - 66.9
+     - 51.9
+     - 34.1
+     - 29.2
    * - ``rx_clk3``
-     - 59.6
-     - 54.4
-     - 32.6
-     - 29.7
+     - 66.6
+     - 49.7
+     - 34.3
+     - 27.8
 
 Every tree must stay within 350 ps of insertion delay and 80 ps of skew at
 SS.  The setup skew of ``core_clk``, with derates and common-path credit, is
-56.6 ps at SS and 30.6 ps at FF.  Sign-off measures the mean ``core_clk`` arrival as
-210.3 ps at SS and 129.3 ps at FF (run r15), within 0.6 ps of the clock
-report.
+51.6 ps at SS and 30.3 ps at FF.  Sign-off measures the mean ``core_clk``
+arrival as 221.1 ps at SS and 134.2 ps at FF (run r50), within 0.7 ps of the
+clock report.
 
 The Liberty views carry these latencies in their arcs, and your timing sees
 them without further settings.  To balance your tree, treat the block's
@@ -610,14 +679,14 @@ Aligning axi_clk with core_clk
 Inside the block ``axi_clk`` and ``core_clk`` are timed together, without
 synchronizers.  The block's timing therefore takes their rising edges as
 aligned at the pins.  The rising edges of ``axi_clk`` at its pin must be
-aligned with those of ``core_clk`` at the ``core_clk`` pin.  Deliver ``axi_clk`` from the generator's
-divider on a clock net of its own.
+aligned with those of ``core_clk`` at the ``core_clk`` pin.  Deliver
+``axi_clk`` from the generator's divider on a clock net of its own.
 
 The clock tree delays ``axi_clk`` at its root until its mean arrival at SS
 lies less than 12.5 ps before that of ``core_clk``, and the clock report
-holds the two means within 25 ps of each other.  In run r15 the mean of
-``axi_clk`` lies 10.4 ps after that of ``core_clk`` at SS and 1.0 ps after it
-at FF.
+holds the two means within 25 ps of each other.  In run r50 the mean of
+``axi_clk`` lies 0.6 ps after that of ``core_clk`` at SS and
+2.5 ps before it at FF.
 
 If your clock network leaves an offset between the two at the pins, the block
 must be timed again with that offset, because the Liberty views do not show
@@ -706,31 +775,30 @@ powers that the specification assumes for them, which are 30 mW in all.
    :header-rows: 1
 
    * - Rail
-     - Worst static drop at SS (run r21)
+     - Worst static drop at SS (run r50)
      - Share of 0.63 V
      - Worst point
    * - ``VDD``
      - 13.5 mV
      - 2.15%
-     - lane 3's register file, near the south-west corner
+     - lane 1's register file, at (20.1, 73.3) um
    * - ``VSS``
      - 12.3 mV
-     - 1.96%
-     - lane 3's register file, near the south-west corner
+     - 1.95%
+     - lane 0's register file, at (20.1, 100.7) um
 
 The specification allows a static drop of 2.5% per rail at SS (15.75 mV at
 0.63 V).  The drop of your grid up to the block's M7 pins adds to the
 block's own, so the two levels share that limit.  The block takes 2.15% of
-it, which leaves 0.35% (2.2 mV) for your grid from the supply to the straps.
-Because the figures rest on the assumed macro powers, they are estimates.
-Release 1.1 has the same figures (run r21).  Runs r15 and r19 had taken the
-drop at the typical corner (1.74% of 0.7 V).
+it, which leaves 0.35% (2.2 mV at 0.63 V) for your grid from the supply to
+the straps.  Because the figures rest on the assumed macro
+powers, they are estimates.
 
 Power on the sustained workload
 ~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~
 
 The sign-off's power check ran on the final netlist with the activity of the
-sustained workload, in the functional mode at SS (run r21).
+sustained workload, in the functional mode at SS (run r50).
 
 .. list-table::
    :header-rows: 1
@@ -745,21 +813,20 @@ sustained workload, in the functional mode at SS (run r21).
      - 1.68
      - workload activity
    * - Registers
-     - 4.28
+     - 4.30
      - workload activity
    * - Logic
-     - 2.72
+     - 2.77
      - workload activity
    * - Total
-     - 69.76
+     - 69.83
      - estimate, because it includes the macros
 
-The four parts add up to the total.  Leakage is 1.56 mW and is contained in
-them.  Release 1.1 draws 69.78 mW.  At the typical corner (run r15) the
-total was 71.6 mW with 1.3 mW of leakage.  The macro figure is what the macros' typical-only Liberty views and
-the assumed macro powers give, which makes it an estimate.  Glitch power is
-not included, because the activity comes from a simulation without cell
-delays.
+The four parts add up to the total.  Leakage is 1.57 mW and is contained
+in them.  The macro figure is what the macros' typical-only Liberty views
+and the assumed macro powers give, which makes it an estimate.  Glitch
+power is not included, because the activity comes from a simulation without
+cell delays.
 
 Resets
 ------
@@ -803,7 +870,8 @@ Scan
 
 The block has 13 scan chains, each within one clock domain.  Chain *i*
 shifts in on ``scan_in[i]`` and out on ``scan_out[i]``.  The lengths are
-those of the chains stitched in the layout of run r15.
+those of the chains stitched in the layout of run r50.  Each configuration
+has its own lengths, which its section gives.
 
 .. list-table::
    :header-rows: 1
@@ -815,11 +883,11 @@ those of the chains stitched in the layout of run r15.
    * - 0 to 7
      - ``core_clk``
      - ``scan_in[7:0]``, ``scan_out[7:0]``
-     - 762, 763, 762, 763, 763, 762, 763, 763
+     - 763, 764, 763, 764, 764, 763, 764, 764
    * - 8
      - ``axi_clk``
      - ``scan_in[8]``, ``scan_out[8]``
-     - 563 (567 in release 1.1)
+     - 564
    * - 9 to 12
      - ``rx_clk0`` to ``rx_clk3``
      - ``scan_in[12:9]``, ``scan_out[12:9]``
@@ -827,10 +895,10 @@ those of the chains stitched in the layout of run r15.
 
 In shift mode ``scan_en`` is 1 and every clock port carries the 100 MHz
 scan clock, so your test logic must switch all six clock ports to it.  The
-longest chain holds 763 flops, and a full load takes 763 shift cycles, or
-7.63 us.  In functional operation ``scan_en`` must be 0.  ``scan_en`` is
-static in each mode and is not timed as a signal.  The block is timed in the
-functional mode and in shift, and in no other test mode.
+longest chain holds 764 flops, and a full load takes 764 shift cycles, or
+7.64 us.  In functional operation ``scan_en`` must be 0.  ``scan_en`` is
+static in each mode and is not timed as a signal.  The block is timed in
+the functional mode and in shift, and in no other test mode.
 
 The chains are inserted in the layout, and in the RTL ``scan_out`` is tied
 low.  Simulate scan with the netlist view.  The asynchronously cleared
@@ -845,7 +913,7 @@ buses of 6 bits.  The write pointer goes from ``rx_clk<k>`` to ``core_clk``
 and the read pointer back.  Every bus must reach its first synchronizer flop
 within 800 ps of its launch, with a spread of at most 200 ps between its
 earliest and latest bit.  The project's Gray report (``make gray-report``) on
-the routed layout of run r15 gives the following worst delay and spread of
+the routed layout of run r50 gives the following worst delay and spread of
 each bus, in picoseconds.
 
 .. list-table::
@@ -857,57 +925,57 @@ each bus, in picoseconds.
      - Delay, FF
      - Spread, FF
      - Result
-   * - Lane 0 write
-     - 228.0
-     - 59.9
-     - 112.4
-     - 24.3
-     - PASS
    * - Lane 0 read
-     - 373.1
-     - 68.9
-     - 208.3
-     - 34.5
+     - 369.8
+     - 95.9
+     - 205.8
+     - 44.7
      - PASS
-   * - Lane 1 write
-     - 227.0
-     - 57.5
-     - 111.4
-     - 24.2
+   * - Lane 0 write
+     - 194.6
+     - 43.5
+     - 98.3
+     - 19.0
      - PASS
    * - Lane 1 read
-     - 375.4
-     - 103.0
-     - 208.8
-     - 48.3
+     - 385.5
+     - 92.9
+     - 210.9
+     - 41.4
      - PASS
-   * - Lane 2 write
-     - 211.9
-     - 52.1
-     - 102.6
-     - 21.5
+   * - Lane 1 write
+     - 187.9
+     - 39.8
+     - 91.4
+     - 17.2
      - PASS
    * - Lane 2 read
-     - 403.7
-     - 86.2
-     - 222.4
-     - 39.7
+     - 397.2
+     - 92.5
+     - 216.1
+     - 42.5
      - PASS
-   * - Lane 3 write
-     - 224.1
-     - 60.9
-     - 107.9
-     - 25.2
+   * - Lane 2 write
+     - 189.4
+     - 43.6
+     - 93.2
+     - 18.2
      - PASS
    * - Lane 3 read
-     - 408.7
-     - 114.9
-     - 225.4
-     - 50.5
+     - 381.1
+     - 72.6
+     - 209.8
+     - 35.5
+     - PASS
+   * - Lane 3 write
+     - 185.4
+     - 40.4
+     - 91.0
+     - 17.0
      - PASS
 
-The per-bit report, with the launching register and the synchronizer of
-each bus, is committed as ``runs/gray_report.txt``.
+``make gray-report`` writes the per-bit report, with the launching register
+and the synchronizer of each bus, into ``build/scripts/gray_report.txt``.
 
 Estimates from the macro views
 ------------------------------
@@ -929,8 +997,8 @@ estimates.
      - the 50 ps hold of the typical view, 55 ps with the derate, which delay
        cells at the data pins meet
    * - Macro power
-     - the 61.1 mW of the workload's power and the macro currents behind the
-       IR drop
+     - the 61.08 mW of the workload's power (run r50) and the macro
+       currents behind the IR drop
 
 Two copies
 ----------

@@ -3,10 +3,12 @@ Mantova-BRC releases
 
 Mantova-BRC is built flat as the level ``mbrc`` in ASAP7, with ten SRAM
 macros and an AXI4-Lite register port.  Release 1.0 is the block as
-specified.  Each later release keeps the earlier ones as they were and adds
-one configuration: a functional ECO, a faster grade, a compact derivative
-for a smaller slot, a metal-only fix of that derivative, and two
-low-power revisions of the block.  Releases are
+specified.  Releases 1.1 to 1.6 each keep the earlier ones as they were
+and add one configuration: a functional ECO, a faster grade, a compact
+derivative for a smaller slot, a metal-only fix of that derivative, and two
+low-power revisions of the block.  The tree now repairs three RTL faults
+in all seven configurations and lays each of them out anew (run r50),
+which becomes release 1.7 after its release run.  Releases are
 named by the commit that they were built and signed off from, and each has
 the record of its release run in ``runs/``.
 
@@ -234,6 +236,75 @@ known weaknesses`_).
    The derivative's layout with the 12 spare cells of the fix in red and
    its 27 rerouted nets in yellow
 
+Faults of releases 1.0 to 1.6
+-----------------------------
+
+Every configuration of releases 1.0 to 1.6 carries three faults in the
+RTL that they share.  The second low-power revision of release 1.6 carries
+the first in its changed delay line too.
+
+.. list-table::
+   :header-rows: 1
+
+   * - Fault
+     - What you see
+     - Releases
+   * - A ``DELAY_k`` write from 0 or 1 to 2 or more while streaming
+     - The band sends one lane word of stale delay-RAM data (two samples
+       after a change from 0, one after a change from 1), which is no input
+       sample and may carry the marker bit.
+     - 1.0 to 1.6, every configuration
+   * - A coefficient command while the core domain is in reset
+     - The command is answered ``OKAY`` and not carried out; a READ fills
+       the staging registers with the word that the RAM last put out.
+     - 1.0 to 1.6, every configuration
+   * - ``axi_rst_n`` falling within about one ``axi_clk`` cycle after a
+       coefficient WRITE is accepted
+     - The word is written with zeros.
+     - 1.0 to 1.6, every configuration
+
+A chip that uses an earlier release keeps the fault away by writing
+``DELAY_k`` only while ``ENABLE`` is 0 or between values of 2 and more,
+by issuing no coefficient command while ``core_rst_n`` is low, and by
+asserting ``axi_rst_n`` only when no coefficient command is under way.
+
+The repaired configurations
+---------------------------
+
+The tree builds the seven configurations with the repair, each signed off
+in run r50 (commit 3de61b9); they become release 1.7 once a release run
+from a clean clone has passed.  ``eco/repair.patch`` repairs the three
+faults and applies after each configuration's own patches with no fuzz.
+The delay line registers, with the slot's read A, whether that slot's delay
+is 0 or 1, and its output register picks the bypass or the prefetched
+samples by that flag, so a delay written between the reads and the word
+sends only samples at the old or the new delay.  The coefficient command's
+strobe in the core domain and the pipe's command register have no core
+reset, so a command runs to its end through a core reset, as its answer
+says.  The staging registers, the command address, the pipe select and the
+write bit take the register reset one ``axi_clk`` cycle after the rest of
+the register domain: a command whose request rose before the reset writes
+its own data three ``core_clk`` edges after the request, and one that had
+not yet raised it is lost whole.  ``eco/repair_bench.patch`` (with
+``eco/repair_bench_base.patch`` for 1.0's function and
+``eco/repair_bench_mask.patch`` for the derivative with the trigger mask)
+adds three tests to the bench in runs that it already has, so no
+configuration goes above twelve runs.  Each fails on the unrepaired RTL of
+every tree and passes on the repaired one.
+
+Every configuration is laid out anew with the settings of the release
+that added it.  1.1's function and the derivative with the trigger mask
+were an ECO and a metal-only fix before; their scripts stay in ``eco/``
+and run at release 1.6 (commit f123f2b).  Each is frozen against the
+abstract that it replaces: 1.1's function against 1.0's (ports, pins, pin
+order and outline), the derivative with the mask against the derivative's,
+and the grade and both revisions against 1.1's function.  The trigger
+mask's flop is now a scan flop on chain 8, and every spare cell is tied.
+The second low-power revision also reads no delay RAM in a slot at delay
+0 or 1 (``eco/repair_lp2.patch``), which the repair's registered flag makes
+safe; with it the revision draws 62.18 mW over the stream against release
+1.6's 62.67 mW, and its power goal stays open in ``signoff/pending``.
+
 Release 1.6
 -----------
 
@@ -296,6 +367,263 @@ table from 1.1's final DEF keeping the ports, pins and outline.
 
    The low-power revision's routed layout (run r41), with release 1.1's
    floorplan
+
+Results of the other repaired configurations
+--------------------------------------------
+
+The README gives the targets against the results of four of the repaired
+configurations.  Those of the other three, from run r50 (commit 3de61b9),
+are these.
+
+.. list-table::
+   :header-rows: 1
+
+   * - Target (specification)
+     - Limit
+     - 1.0's function (``mbrc_fix``)
+     - Compact derivative (``mbrc_compact_fix``)
+     - Low-power revision (``mbrc_lp_fix``)
+   * - Clocks: core, axi, lanes
+     - \-
+     - 1.0, 2.0, 4.0 ns
+     - 1.0, 2.0, 4.0 ns
+     - 1.0, 2.0, 4.0 ns
+   * - Setup, func and shift, SS
+     - met
+     - +24.7 ps func, +382.4 ps shift
+     - +26.7 ps func, +333.6 ps shift
+     - +31.3 ps func, +310.7 ps shift
+   * - Hold, func and shift, SS and FF
+     - met
+     - +12.4 ps (FF), +35.2 ps (SS)
+     - +13.6 ps (FF), +31.7 ps (SS)
+     - +12.8 ps (FF), +32.8 ps (SS)
+   * - ``core_clk`` insertion and skew, SS
+     - <= 350 ps, <= 80 ps
+     - 261.2 ps, 51.6 ps
+     - 256.2 ps, 52.3 ps
+     - 260.7 ps, 57.5 ps, with the eight gated macro clock pins
+   * - ``rx_clk`` insertion and skew, SS
+     - <= 350 ps, <= 80 ps
+     - 85.0 ps or less, 6.4 ps or less
+     - 61.4 ps or less, 1.7 ps or less
+     - 72.6 ps or less, 1.8 ps or less
+   * - ``axi_clk`` mean against ``core_clk``
+     - within 25 ps
+     - 0.6 ps (SS), -2.5 ps (FF)
+     - 14.1 ps (SS), 5.9 ps (FF)
+     - 5.0 ps (SS), -2.1 ps (FF)
+   * - Gray buses, delay and spread, SS and FF
+     - <= 800 ps, <= 200 ps
+     - 397.2 ps, 95.9 ps (worst, SS)
+     - 392.9 ps, 88.4 ps (worst, SS)
+     - 394.6 ps, 84.8 ps (worst, SS)
+   * - SLVT share
+     - <= 35% of cells
+     - 8.3%
+     - 7.3%
+     - 6.8%
+   * - Static IR drop per rail, SS
+     - <= 2.5%
+     - 2.15% (13.5 mV)
+     - 1.89% (11.9 mV)
+     - 1.09% (6.9 mV)
+   * - Power on the workload, SS (leakage)
+     - at most 60.0 mW for the low-power revision
+     - 69.83 mW (1.57 mW)
+     - 69.76 mW (1.58 mW)
+     - 51.38 mW (1.56 mW)
+   * - Throughput
+     - 2 samples per cycle
+     - 2.000
+     - 2.000
+     - 2.000
+   * - Marker-word latency from the buffer read
+     - <= 20 core cycles
+     - 20
+     - 20
+     - 20
+   * - Outline
+     - 3:2 at 50% utilization, frozen; the derivative: the slot,
+       <= 14,329.7 um2
+     - 173.34 x 115.56 um (20,031.2 um2), 53.7% utilization after layout
+     - 146.61 x 97.74 um (14,329.7 um2), frozen against ``mbrc_eco1_fix``'s
+       ports and pin order
+     - 1.1's (frozen check against ``mbrc_eco1_fix``)
+   * - Size
+     - about 48,000 instances
+     - 37,215 placed cells
+     - 36,985 placed cells, 385 of them spare cells
+     - 38,027 placed cells
+   * - Coverage
+     - >= 90% lines and branches
+     - 99.7% lines, 99.0% branches
+     - 99.7% lines, 99.1% branches
+     - 99.7% lines, 99.1% branches
+   * - Mutants
+     - 26 of 30, 14 of 20 control
+     - 30 of 30, 19 of 20
+     - 30 of 30, 19 of 20
+     - 30 of 30, 19 of 20
+   * - Routing and DRC
+     - clean
+     - 0 router violations, 0 DRC violations
+     - 0 router violations, 0 DRC violations
+     - 0 router violations, 0 DRC violations
+
+Results of releases 1.1, 1.2, 1.4 and 1.6
+------------------------------------------
+
+The figures of the configurations that releases 1.1, 1.2, 1.4 and 1.6
+added, each from the run that its column names, are these.
+
+.. list-table::
+   :header-rows: 1
+
+   * - Target (specification)
+     - Limit
+     - 1.1, the block (``mbrc_eco1``, r19, 0cf4df8)
+     - 1.2, 1.1 GHz grade (``mbrc_1100mhz``, r26, 6bb44cd)
+     - 1.4, derivative with the fix (``mbrc_compact_eco2``, r39, 1a2d012)
+     - 1.6, second low-power revision (``mbrc_lp2``, r48, c389a92)
+   * - Clocks: core, axi, lanes
+     - \-
+     - 1.0, 2.0, 4.0 ns
+     - 0.909, 1.818, 3.636 ns
+     - 1.0, 2.0, 4.0 ns
+     - 1.0, 2.0, 4.0 ns
+   * - Setup, func and shift, SS
+     - met
+     - +24.2 ps func, +354.0 ps shift
+     - +18.3 ps func, +405.0 ps shift
+     - +21.1 ps func, +602.0 ps shift; the fix's paths +181.9 ps
+     - +17.3 ps func, +586.9 ps shift; new paths +41.1 ps (skip flags) or more
+   * - Hold, func and shift, SS and FF
+     - met
+     - +13.5 ps (FF), +35.2 ps (SS)
+     - +5.7 ps (FF), +34.1 ps (SS)
+     - +12.9 ps (FF), +32.7 ps (SS); the fix's paths +37.3 ps (FF)
+     - +12.0 ps (FF), +36.3 ps (SS); new paths +34.3 ps (FF) or more
+   * - core_clk insertion and skew, SS
+     - <= 350 ps, <= 80 ps
+     - 256.6 ps, 56.7 ps
+     - 266.0 ps, 68.0 ps
+     - 254.8 ps, 56.0 ps
+     - 263.8 ps, 52.7 ps, with the ten macro clock pins
+   * - rx_clk insertion and skew, SS
+     - <= 350 ps, <= 80 ps
+     - 68.2 ps or less, 6.0 ps or less
+     - 67.0 ps or less, 4.8 ps or less
+     - 63.8 ps or less, 4.7 ps or less
+     - 75.6 ps or less, 1.6 ps or less
+   * - axi_clk mean against core_clk
+     - within 25 ps
+     - 10.5 ps (SS), 1.1 ps (FF)
+     - 2.6 ps (SS), -2.6 ps (FF)
+     - 17.2 ps (SS), 7.1 ps (FF), 571 sinks
+     - -7.3 ps (SS), -7.9 ps (FF)
+   * - Gray buses, delay and spread, SS and FF
+     - <= 800 ps, <= 200 ps
+     - 408.7 ps, 114.9 ps (worst, SS)
+     - 413.9 ps, 92.4 ps (worst, SS)
+     - 387.1 ps, 87.3 ps (worst, SS)
+     - 417.3 ps, 92.3 ps (worst, SS)
+   * - SLVT share
+     - <= 35% of cells
+     - 7.7%
+     - 8.7%
+     - 6.3%
+     - 4.1%
+   * - Static IR drop per rail, SS
+     - <= 2.5%
+     - 2.15% (13.5 mV, r21)
+     - 2.35% (14.8 mV)
+     - 1.89% (11.9 mV)
+     - 1.33% (8.3 mV) while streaming
+   * - Power on the workload, SS (leakage)
+     - \-
+     - 69.78 mW (1.56 mW), r21
+     - 76.60 mW (1.62 mW)
+     - 69.57 mW (1.54 mW)
+     - 45.13 mW (1.50 mW)
+   * - Power at SS while streaming (10,700 to 14,650 ns of the workload run), mW
+     - at most 60.0 (second low-power revision)
+     - 82.39 (r43)
+     - \-
+     - \-
+     - 62.67, open (``signoff/pending``)
+   * - Throughput
+     - 2 samples per cycle
+     - 2.000
+     - 2.000
+     - 2.000
+     - 2.000
+   * - Marker-word latency from the buffer read
+     - <= 20 core cycles
+     - 20
+     - 20
+     - 20
+     - 20
+   * - Outline
+     - 3:2 at 50% utilization, frozen; the derivative: the slot, <= 14,329.7 um2
+     - 1.0's, 173.34 x 115.56 um (20,031.2 um2, r02, 2e7cbf5), 49.7% by the die-size measure
+     - 1.1's (frozen check against 1.1)
+     - 1.3's, 146.61 x 97.74 um (14,329.7 um2, the slot), 69.3% by the die-size measure (frozen check against 1.3)
+     - 1.1's (frozen check against 1.1)
+   * - Size
+     - about 48,000 instances
+     - 37,409 placed cells
+     - 37,843 placed cells
+     - 36,169 placed cells of the design and 385 spare cells (36,554 in all), 12 of the spare cells in use
+     - 39,343 placed cells
+   * - Coverage
+     - >= 90% lines and branches
+     - 99.7% lines, 99.1% branches
+     - 99.7% lines, 99.1% branches
+     - 99.7% lines, 99.1% branches
+     - 99.5% lines, 98.9% branches
+   * - Mutants
+     - 26 of 30, 14 of 20 control
+     - 30 of 30, 20 of 20
+     - 30 of 30, 20 of 20
+     - 30 of 30, 20 of 20
+     - 27 of 30, 16 of 20
+   * - Routing and DRC
+     - clean
+     - 0 router violations, 0 DRC violations
+     - 0 router violations, 0 DRC violations, no overflow
+     - 0 router violations, 0 DRC violations
+     - 0 router violations, 0 DRC violations
+   * - ECO: cells added, removed, moved
+     - <= 250, 0, 0 (twice the estimate)
+     - 109, 0, 0 (none resized)
+     - \-
+     - \-
+     - \-
+   * - ECO: nets rerouted
+     - <= 460 (twice the estimate)
+     - 271
+     - \-
+     - \-
+     - \-
+   * - Metal-only fix: cells added, removed, moved, resized
+     - 0, 0, 0, 0
+     - \-
+     - \-
+     - 0, 0, 0, 0
+     - \-
+   * - Metal-only fix: nets rerouted
+     - <= 54 (twice the estimate of 27)
+     - \-
+     - \-
+     - 27
+     - \-
+   * - Metal-only fix: masks changed
+     - none above M4 (V4, M5 to M7 unchanged)
+     - \-
+     - \-
+     - M1 to M4 and V1 to V3 only
+     - \-
 
 Results of releases 1.0, 1.3 and 1.5
 ------------------------------------
@@ -418,6 +746,13 @@ the grade ``runs/gray_report_1100mhz.txt``, that of the derivative
 Closed
 ------
 
+* The repair of the three faults of releases 1.0 to 1.6
+  (``eco/repair.patch``), its bench tests with their failing cases on the
+  unrepaired RTL (``make case-repair-delay case-repair-core-reset
+  case-repair-axi-reset``), the seven repaired configurations laid out anew
+  and signed off with every own check (run r50), and the second revision's
+  read skip at delays 0 and 1, which keeps its listed power miss from
+  growing (62.18 mW against 62.67 mW).
 * The specification (:doc:`interface`, with ``MUTE``, ``TRIG_MASK`` and
   both grades), the plan (:doc:`plan`, with the ECO, the grade, the
   derivative and its fix), the integration notes (:doc:`integration`) and
@@ -467,6 +802,35 @@ Closed
 
 Open points and known weaknesses
 --------------------------------
+
+The points under the headings after the first were found on releases 1.0
+to 1.6 and hold for the repaired configurations too, except those of the
+trigger-mask fix that concern its spare cells, its mask flop off the scan
+chains and its rerouted nets: the repaired derivative lays the mask out in
+logic, on chain 8.
+
+The repaired configurations
+~~~~~~~~~~~~~~~~~~~~~~~~~~~
+
+* The second low-power revision misses its power target by 2.18 mW
+  (62.18 mW at SS over the stream, ``signoff/pending``).  Its layout moved
+  the figure by up to 0.6 mW from one netlist to the next: five layouts of
+  the repair's forms drew 62.18 to 63.02 mW (``runs/r50_repaired_signoff.rst``),
+  so the figure holds for this netlist only.
+* One control mutant survives in every configuration: bit 0 of the read
+  pointer's core-reset value in an elastic buffer.  Every core reset is
+  followed by the flush handshake, which sets the pointer to 0 before the
+  lane is ready, so no port shows it.  This rests on reading the RTL, not
+  on a proof.  The second revision's draw leaves 3 of 30 and 3 of 20
+  (27 and 17 caught).
+* The repair's late clear of the command fields rests on the RAM writing
+  three ``core_clk`` edges after the request rises, less than the one
+  ``axi_clk`` cycle by which the clear follows the register reset; a
+  deeper command pipeline would need a longer delay.
+* The repair's tests leave out a ``DELAY_k`` write landing exactly at the
+  release, changes between other delays, WRITE-and-READ commands under a
+  core reset, reset pulses shorter than a cycle, and a register reset on
+  the accepting edge itself.  The core reset is swept in 1 ns steps only.
 
 Design and verification
 ~~~~~~~~~~~~~~~~~~~~~~~

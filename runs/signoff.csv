@@ -31,6 +31,22 @@ mbrc_1100mhz,setup_slack_ns,0.018345
 mbrc_1100mhz,synth_cells,32365
 mbrc_1100mhz,timed_endpoints,29372
 mbrc_1100mhz,wire_length_um,258857
+mbrc_1100mhz_fix,bench_latency_cycles,20
+mbrc_1100mhz_fix,bench_port_latency_cycles,22.93
+mbrc_1100mhz_fix,bench_samples_per_cycle,2
+mbrc_1100mhz_fix,cell_area_um2,5692.43
+mbrc_1100mhz_fix,core_area_um2,20031.2
+mbrc_1100mhz_fix,die_area_um2,20031.2
+mbrc_1100mhz_fix,excepted_endpoints,320
+mbrc_1100mhz_fix,exceptions,8
+mbrc_1100mhz_fix,hold_slack_ns,0.012702
+mbrc_1100mhz_fix,max_delays_ns,0.8
+mbrc_1100mhz_fix,period_ns,0.909
+mbrc_1100mhz_fix,power_mw,76.6907
+mbrc_1100mhz_fix,setup_slack_ns,0.016213
+mbrc_1100mhz_fix,synth_cells,32415
+mbrc_1100mhz_fix,timed_endpoints,29406
+mbrc_1100mhz_fix,wire_length_um,264687
 mbrc_compact,bench_latency_cycles,20
 mbrc_compact,bench_port_latency_cycles,22.88
 mbrc_compact,bench_samples_per_cycle,2
@@ -63,6 +79,38 @@ mbrc_compact_eco2,setup_slack_ns,0.021095
 mbrc_compact_eco2,synth_cells,32025
 mbrc_compact_eco2,timed_endpoints,29372
 mbrc_compact_eco2,wire_length_um,222441
+mbrc_compact_eco2_fix,bench_latency_cycles,20
+mbrc_compact_eco2_fix,bench_port_latency_cycles,22.88
+mbrc_compact_eco2_fix,bench_samples_per_cycle,2
+mbrc_compact_eco2_fix,cell_area_um2,5768.55
+mbrc_compact_eco2_fix,core_area_um2,14329.7
+mbrc_compact_eco2_fix,die_area_um2,14329.7
+mbrc_compact_eco2_fix,excepted_endpoints,320
+mbrc_compact_eco2_fix,exceptions,8
+mbrc_compact_eco2_fix,hold_slack_ns,0.011577
+mbrc_compact_eco2_fix,max_delays_ns,0.8
+mbrc_compact_eco2_fix,period_ns,1
+mbrc_compact_eco2_fix,power_mw,69.6009
+mbrc_compact_eco2_fix,setup_slack_ns,0.025813
+mbrc_compact_eco2_fix,synth_cells,32388
+mbrc_compact_eco2_fix,timed_endpoints,29412
+mbrc_compact_eco2_fix,wire_length_um,220206
+mbrc_compact_fix,bench_latency_cycles,20
+mbrc_compact_fix,bench_port_latency_cycles,22.88
+mbrc_compact_fix,bench_samples_per_cycle,2
+mbrc_compact_fix,cell_area_um2,5719.95
+mbrc_compact_fix,core_area_um2,14329.7
+mbrc_compact_fix,die_area_um2,14329.7
+mbrc_compact_fix,excepted_endpoints,320
+mbrc_compact_fix,exceptions,8
+mbrc_compact_fix,hold_slack_ns,0.013639
+mbrc_compact_fix,max_delays_ns,0.8
+mbrc_compact_fix,period_ns,1
+mbrc_compact_fix,power_mw,69.7627
+mbrc_compact_fix,setup_slack_ns,0.026704
+mbrc_compact_fix,synth_cells,32025
+mbrc_compact_fix,timed_endpoints,29406
+mbrc_compact_fix,wire_length_um,223057
 mbrc_eco1,bench_latency_cycles,20
 mbrc_eco1,bench_port_latency_cycles,22.88
 mbrc_eco1,bench_samples_per_cycle,2
@@ -79,6 +127,38 @@ mbrc_eco1,setup_slack_ns,0.024217
 mbrc_eco1,synth_cells,31861
 mbrc_eco1,timed_endpoints,29370
 mbrc_eco1,wire_length_um,277566
+mbrc_eco1_fix,bench_latency_cycles,20
+mbrc_eco1_fix,bench_port_latency_cycles,22.88
+mbrc_eco1_fix,bench_samples_per_cycle,2
+mbrc_eco1_fix,cell_area_um2,5751.14
+mbrc_eco1_fix,core_area_um2,20031.2
+mbrc_eco1_fix,die_area_um2,20031.2
+mbrc_eco1_fix,excepted_endpoints,320
+mbrc_eco1_fix,exceptions,8
+mbrc_eco1_fix,hold_slack_ns,0.013187
+mbrc_eco1_fix,max_delays_ns,0.8
+mbrc_eco1_fix,period_ns,1
+mbrc_eco1_fix,power_mw,69.9041
+mbrc_eco1_fix,setup_slack_ns,0.030981
+mbrc_eco1_fix,synth_cells,32025
+mbrc_eco1_fix,timed_endpoints,29408
+mbrc_eco1_fix,wire_length_um,269927
+mbrc_fix,bench_latency_cycles,20
+mbrc_fix,bench_port_latency_cycles,22.88
+mbrc_fix,bench_samples_per_cycle,2
+mbrc_fix,cell_area_um2,5679.06
+mbrc_fix,core_area_um2,20031.2
+mbrc_fix,die_area_um2,20031.2
+mbrc_fix,excepted_endpoints,320
+mbrc_fix,exceptions,8
+mbrc_fix,hold_slack_ns,0.012442
+mbrc_fix,max_delays_ns,0.8
+mbrc_fix,period_ns,1
+mbrc_fix,power_mw,69.8309
+mbrc_fix,setup_slack_ns,0.024698
+mbrc_fix,synth_cells,32189
+mbrc_fix,timed_endpoints,29392
+mbrc_fix,wire_length_um,263415
 mbrc_lp,bench_latency_cycles,20
 mbrc_lp,bench_port_latency_cycles,22.88
 mbrc_lp,bench_samples_per_cycle,2
@@ -111,3 +191,35 @@ mbrc_lp2,setup_slack_ns,0.01727
 mbrc_lp2,synth_cells,33433
 mbrc_lp2,timed_endpoints,32116
 mbrc_lp2,wire_length_um,281820
+mbrc_lp2_fix,bench_latency_cycles,20
+mbrc_lp2_fix,bench_port_latency_cycles,22.88
+mbrc_lp2_fix,bench_samples_per_cycle,2
+mbrc_lp2_fix,cell_area_um2,6093.67
+mbrc_lp2_fix,core_area_um2,20031.2
+mbrc_lp2_fix,die_area_um2,20031.2
+mbrc_lp2_fix,excepted_endpoints,320
+mbrc_lp2_fix,exceptions,8
+mbrc_lp2_fix,hold_slack_ns,0.012668
+mbrc_lp2_fix,max_delays_ns,0.8
+mbrc_lp2_fix,period_ns,1
+mbrc_lp2_fix,power_mw,62.1828
+mbrc_lp2_fix,setup_slack_ns,0.022898
+mbrc_lp2_fix,synth_cells,33501
+mbrc_lp2_fix,timed_endpoints,32156
+mbrc_lp2_fix,wire_length_um,284801
+mbrc_lp_fix,bench_latency_cycles,20
+mbrc_lp_fix,bench_port_latency_cycles,22.88
+mbrc_lp_fix,bench_samples_per_cycle,2
+mbrc_lp_fix,cell_area_um2,5691.01
+mbrc_lp_fix,core_area_um2,20031.2
+mbrc_lp_fix,die_area_um2,20031.2
+mbrc_lp_fix,excepted_endpoints,320
+mbrc_lp_fix,exceptions,8
+mbrc_lp_fix,hold_slack_ns,0.01284
+mbrc_lp_fix,max_delays_ns,0.8
+mbrc_lp_fix,period_ns,1
+mbrc_lp_fix,power_mw,51.3837
+mbrc_lp_fix,setup_slack_ns,0.031338
+mbrc_lp_fix,synth_cells,32370
+mbrc_lp_fix,timed_endpoints,29422
+mbrc_lp_fix,wire_length_um,266344
