@@ -817,12 +817,13 @@ The repaired configurations
   the figure by up to 0.6 mW from one netlist to the next: five layouts of
   the repair's forms drew 62.18 to 63.02 mW (``runs/r50_repaired_signoff.rst``),
   so the figure holds for this netlist only.
-* One control mutant survives in every configuration: bit 0 of the read
-  pointer's core-reset value in an elastic buffer.  Every core reset is
+* One control mutant survives in each configuration but the second
+  revision: bit 0 of the read pointer's core-reset value in an elastic
+  buffer.  Every core reset is
   followed by the flush handshake, which sets the pointer to 0 before the
   lane is ready, so no port shows it.  This rests on reading the RTL, not
   on a proof.  The second revision's draw leaves 3 of 30 and 3 of 20
-  (27 and 17 caught).
+  (27 and 17 caught), all in its held-word logic, as in release 1.6.
 * The repair's late clear of the command fields rests on the RAM writing
   three ``core_clk`` edges after the request rises, less than the one
   ``axi_clk`` cycle by which the clear follows the register reset; a

@@ -122,9 +122,11 @@ draws 45.07 mW (``make power-whole-lp2`` on the r50 layout; release 1.6:
 What failed or went unchecked
 -----------------------------
 
-* One control mutant survives in every configuration (108, or 109 on the
-  derivative with the mask): bit 0 of the read pointer's core-reset value
-  in ``u_elastic2``.  The flush handshake after every core reset sets the
+* One control mutant survives in each configuration but the second
+  revision (108, or 109 on the derivative with the mask): bit 0 of the read
+  pointer's core-reset value in ``u_elastic2``.  The second revision's draw
+  leaves six survivors (3, 17, 18, 90, 102, 107), all in its held-word
+  valid and skip logic, as release 1.6's did.  The flush handshake after every core reset sets the
   pointer to 0 before the lane is ready, so no port shows it; this was
   found by reading the RTL and is not proved.
 * The second revision's scenario run ``scan_shift`` still counts errors in

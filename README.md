@@ -111,13 +111,16 @@ Open, and the main known weaknesses:
   one netlist to the next (62.18 to 63.02 mW over five layouts of the
   repair, `runs/r50_repaired_signoff.rst`), so its figure holds for this
   netlist only
-- one control mutant survives in every configuration: bit 0 of the read
-  pointer's core-reset value in an elastic buffer. Every core reset is
+- one control mutant survives in each configuration but the second
+  revision: bit 0 of the read pointer's core-reset value in an elastic
+  buffer. Every core reset is
   followed by the flush handshake, which sets the pointer to 0 before the
   lane is ready, so no port shows it; this rests on reading the RTL, not
   on a proof
 - the second revision's mutants: 27 of 30 and 17 of 20 caught (the bars are
-  26 and 14); its scenario run `scan_shift` counts errors in the scenario
+  26 and 14), all six survivors in its held-word logic as in release 1.6
+  (band B's held-word valid bit stuck at 1 among them, which no check
+  catches); its scenario run `scan_shift` counts errors in the scenario
   bench's model monitor where 1.1's function counts none, while the ports
   match cycle by cycle; the cause is not yet found
 - the repair's tests leave out a DELAY write landing exactly at the
