@@ -824,6 +824,12 @@ The repaired configurations
   lane is ready, so no port shows it.  This rests on reading the RTL, not
   on a proof.  The second revision's draw leaves 3 of 30 and 3 of 20
   (27 and 17 caught), all in its held-word logic, as in release 1.6.
+* In the second revision the copy of read B's word can no longer reach
+  the output once its word has been written again, since that needs a
+  delay of 1, whose words come from the bypass.  The copy's clear on a
+  write to its address is kept, but no test can fail it now, so the
+  failing case of ``make lp2-ports-check`` on the delay line takes the
+  copy for a read A of another address instead.
 * The repair's late clear of the command fields rests on the RAM writing
   three ``core_clk`` edges after the request rises, less than the one
   ``axi_clk`` cycle by which the clear follows the register reset; a

@@ -73,10 +73,10 @@ case-lp2-held-stale: $(call lp2_design_sources,$(LP2_REF_DESIGN) $(LP2_NEW_DESIG
 	    LP2_NEW_DESIGN=$(LP2_CASES_DIR)/held_stale/design.json LP2_PORTS_OUT=$(LP2_CASES_DIR)/held_stale/out \
 	    LP2_BENCH_RUNS=workload LP2_SCENARIO_RUNS=coef_command,^FAIL coef_command: out_data differs first at [0-9.]+ ns)
 
-# A revision that reuses a delay-RAM word across a write to its address
+# A revision that reuses its copy of a delay-RAM word for another address
 case-lp2-delay-stale: $(call lp2_design_sources,$(LP2_REF_DESIGN) $(LP2_NEW_DESIGN))
 	@$(call lp_case_copy,$(LP2_CASES_DIR)/delay_stale,sed -E -i -f $(CURDIR)/tests/cases/lp2_delay_stale.sed \
 	    rtl/mbrc_delay_line.sv,mbrc_delay_line.sv)
 	$(call expect_failure,case-lp2-delay-stale,$(MAKE) --no-print-directory lp2-ports-check \
 	    LP2_NEW_DESIGN=$(LP2_CASES_DIR)/delay_stale/design.json LP2_PORTS_OUT=$(LP2_CASES_DIR)/delay_stale/out \
-	    LP2_BENCH_RUNS=delay LP2_SCENARIO_RUNS=delay_changes,^FAIL (delay|delay_changes): out_data differs first at [0-9.]+ ns)
+	    LP2_BENCH_RUNS=delay+delay_change LP2_SCENARIO_RUNS=delay_changes,^FAIL (delay\+delay_change|delay_changes): out_data differs first at [0-9.]+ ns)

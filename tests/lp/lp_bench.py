@@ -33,13 +33,15 @@ def load_design(path):
 
 
 def bench_runs(design):
-    """Each +test= plusarg is one run; the others go with every run."""
+    """Each +test= plusarg is one run; the others go with every run. A run
+    of several tests is named by them joined with '+', since run lists on
+    the command line are separated by commas."""
     plusargs = design["bench"].get("plusargs", [])
     tests = [arg for arg in plusargs if arg.startswith("+test=")]
     shared = [arg for arg in plusargs if not arg.startswith("+test=")]
     if not tests:
         raise CheckError("the design description lists no +test= run")
-    return [(arg[len("+test="):], [arg] + shared) for arg in tests]
+    return [(arg[len("+test="):].replace(",", "+"), [arg] + shared) for arg in tests]
 
 
 def write_file_list(path, rtl_design, bench_design, extra):
