@@ -211,6 +211,9 @@ when the 1.0 placement fails.
    * - 7b7142f
      - 11.5 minutes
      - 15 passed, none failed
+   * - 79aed17
+     - 13.0 minutes
+     - 29 passed, none failed
 
 A stage is redone only when the content of its inputs changes.  Make
 ``build/`` a link to a folder under ``/var/cache`` to keep results outside

@@ -72,8 +72,11 @@ Releases 1.0 to 1.6 are closed, and each still carries the three RTL
 faults that this tree repairs. The seven repaired configurations are built
 and signed off in run r50 (commit 3de61b9): SIGNOFF PASS on six of them and
 SIGNOFF OPEN on `mbrc_lp2_fix`, whose power goal alone is open and listed in
-`signoff/pending`; every own check passes on every layout. They become
-release 1.7 once a release run from a clean clone has passed. In brief,
+`signoff/pending`; every own check passes on every layout. The commits
+since then change no layout: the second revision's sign-off step, one
+failing case of its ports check and the names of its multi-test bench
+runs. The seven become release 1.7 once a release run from a clean clone
+(`make signoff`) has passed; that run has not been made yet. In brief,
 these are done:
 
 - the specification, the plan, the integration notes and the review table
@@ -113,8 +116,7 @@ Open, and the main known weaknesses:
   netlist only
 - one control mutant survives in each configuration but the second
   revision: bit 0 of the read pointer's core-reset value in an elastic
-  buffer. Every core reset is
-  followed by the flush handshake, which sets the pointer to 0 before the
+  buffer. Every core reset is followed by the flush handshake, which sets the pointer to 0 before the
   lane is ready, so no port shows it; this rests on reading the RTL, not
   on a proof
 - the second revision's mutants: 27 of 30 and 17 of 20 caught (the bars are
@@ -157,8 +159,10 @@ mutants), the revisions' ports, gating and scenario checks, the own checks
 on their failing cases (the repair's three cases among them), and the
 flows of all seven configurations through placement with their
 placed-design gates and early sign-offs, and it ends with a count of
-passed and failed steps.
-`doc/handoff.rst` gives its time on clean clones of earlier commits.
+passed and failed steps. On a clean clone of commit 79aed17 with an empty
+HOME it took 13.0 minutes, with 29 steps passed and none failed (on
+91d838e, 28 passed and test-checks failed on the lp2 delay-line case,
+which 79aed17 mends).
 
 | Command | What it does |
 |---|---|
