@@ -834,7 +834,8 @@ Resets
 Each clock domain has its own active-low reset (``core_rst_n``,
 ``axi_rst_n``, ``rx_rst_n0`` to ``rx_rst_n3``).  A reset input is caught
 asynchronously, so a pulse of any width counts, even one shorter than a cycle
-of the domain's clock.  The catch then passes through two flops of the
+of the domain's clock.  Hold ``axi_rst_n`` low until the 4th rising edge of
+``axi_clk`` after it falls (interface, Resets).  The catch then passes through two flops of the
 domain's clock before any logic uses it.  The logic therefore acts on a reset
 no later than the 4th rising edge of the domain's clock after the input falls,
 and leaves it on the 4th or 5th edge after the input rises.  That clock must

@@ -570,9 +570,9 @@ Where requests meet
 * A status condition and a W1C write of its bit in the same cycle: the bit
   stays set.
 * An event and a write to ``EVENTS`` in the same cycle: the count becomes 1.
-  Such a write, and a W1C write of ``MISMATCH`` to ``STALL``, acts at the
-  3rd core_clk edge after ``s_axi_bvalid`` rises for it, and a W1C write of
-  ``RANGE_ERR`` at the 2nd.  A condition or an event at that edge wins.
+  Such a write, and a W1C write of ``MISMATCH`` to ``STALL`` or of
+  ``RANGE_ERR``, acts at the 2nd core_clk edge after ``s_axi_bvalid`` rises
+  for it.  A condition or an event at that edge wins.
 * A read accepted after the B handshake of a ``STATUS`` W1C or an ``EVENTS``
   write sees its effect.  A read accepted at or before that edge may return
   either value.
@@ -631,7 +631,11 @@ input falls, while the reset lasts and after it.
 
 An AXI request presented in the first cycle after ``axi_rst_n`` rises waits
 for the ready outputs, which rise within 6 ``axi_clk`` cycles, and then
-completes normally.  A lane reset or a core reset that lasts less than one
+completes normally, if ``axi_rst_n`` was held low until the 4th rising edge
+of ``axi_clk`` after it fell.  After a shorter pulse the register domain is
+still reset, but a request presented in the cycles after the pulse may be
+accepted and dropped with no response, and the response of a request that
+the pulse cut may still show.  A lane reset or a core reset that lasts less than one
 cycle of the clock of the domain that catches it is still caught.  A trigger in the first cycles after ``core_rst_n`` rises
 is discarded, because the block is not yet streaming.
 
