@@ -11,12 +11,12 @@ notes (:doc:`integration`) give the pins, bands, clocks, resets, scan
 chains, power and what rests on estimates, and :doc:`releases` gives what
 each release adds.
 
-The repaired configurations
----------------------------
+Release 1.7
+-----------
 
-The tree hands off seven configurations, signed off in run r50 (commit
-3de61b9), which become release 1.7 once a release run from a clean clone
-has passed.  Each is laid out anew from its patched copy of the sources
+Release 1.7 (commit 4d76ac7) hands off seven configurations, signed off in
+run r50 (commit 3de61b9) and rebuilt to the same final DEFs from a clean
+clone of the release commit in run r51.  Each is laid out anew from its patched copy of the sources
 and signed off with its own sign-off file in ``signoff/``.  Every one of them behaves at
 its ports as :doc:`interface` specifies, including a ``DELAY_k`` change
 while streaming, a coefficient command during a core reset and a register

@@ -10,10 +10,10 @@ flat with ten SRAM macros inside, on one supply.
 
 These notes tell you what you get with the block and what your chip must
 provide.  The behaviour at the ports is specified in :doc:`interface`.  They
-describe the seven repaired configurations listed below (release 1.7 once
-its release run has passed).  The figures of this document come from run
-r50, their sign-off at commit 3de61b9, and are those of ``mbrc_fix`` unless a section names another
-configuration.  Releases 1.0 to 1.6 differ from the specification in the
+describe the seven configurations of release 1.7 listed below.  The
+figures of this document come from run r50, their sign-off at commit
+3de61b9, whose final DEFs the release run (run r51) rebuilt unchanged, and
+are those of ``mbrc_fix`` unless a section names another configuration.  Releases 1.0 to 1.6 differ from the specification in the
 three cases that :doc:`handoff` lists.
 
 .. list-table::

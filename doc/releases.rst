@@ -6,9 +6,8 @@ macros and an AXI4-Lite register port.  Release 1.0 is the block as
 specified.  Releases 1.1 to 1.6 each keep the earlier ones as they were
 and add one configuration: a functional ECO, a faster grade, a compact
 derivative for a smaller slot, a metal-only fix of that derivative, and two
-low-power revisions of the block.  The tree now repairs three RTL faults
-in all seven configurations and lays each of them out anew (run r50),
-which becomes release 1.7 after its release run.  Releases are
+low-power revisions of the block.  Release 1.7 repairs three RTL faults
+in all seven configurations and lays each of them out anew.  Releases are
 named by the commit that they were built and signed off from, and each has
 the record of its release run in ``runs/``.
 
@@ -68,6 +67,15 @@ the record of its release run in ``runs/``.
        the revision (its power goal, in ``signoff/pending``), every own
        check on each layout, run r49; the release run of the revision
        failed on that goal alone (``runs/release_1.6.rst``)
+   * - 1.7
+     - 4d76ac7
+     - the seven configurations of 1.0 to 1.6 with the repair of three RTL
+       faults, each laid out anew (``mbrc_fix`` to ``mbrc_lp2_fix``)
+     - SIGNOFF PASS on six configurations and SIGNOFF OPEN on
+       ``mbrc_lp2_fix`` (its power goal, in ``signoff/pending``), every own
+       check on each layout, run r51; the release runs of the six passed
+       and that of the second revision failed on that goal alone
+       (``runs/release_1.7.rst``)
 
 The views of each release, and the make targets that build them, are listed
 in :doc:`handoff`.  The integration notes (:doc:`integration`) give the
@@ -268,12 +276,13 @@ A chip that uses an earlier release keeps the fault away by writing
 by issuing no coefficient command while ``core_rst_n`` is low, and by
 asserting ``axi_rst_n`` only when no coefficient command is under way.
 
-The repaired configurations
----------------------------
+Release 1.7
+-----------
 
-The tree builds the seven configurations with the repair, each signed off
-in run r50 (commit 3de61b9); they become release 1.7 once a release run
-from a clean clone has passed.  ``eco/repair.patch`` repairs the three
+Release 1.7 (commit 4d76ac7) holds the seven configurations with the
+repair.  They were laid out anew and signed off in run r50 (commit
+3de61b9), and the release run (run r51) rebuilt the same final DEFs from a
+clean clone of the release commit.  ``eco/repair.patch`` repairs the three
 faults and applies after each configuration's own patches with no fuzz.
 The delay line registers, with the slot's read A, whether that slot's delay
 is 0 or 1, and its output register picks the bypass or the prefetched
@@ -368,11 +377,11 @@ table from 1.1's final DEF keeping the ports, pins and outline.
    The low-power revision's routed layout (run r41), with release 1.1's
    floorplan
 
-Results of the other repaired configurations
---------------------------------------------
+Results of the other configurations of release 1.7
+--------------------------------------------------
 
-The README gives the targets against the results of four of the repaired
-configurations.  Those of the other three, from run r50 (commit 3de61b9),
+The README gives the targets against the results of four of the
+configurations of release 1.7.  Those of the other three, from run r50 (commit 3de61b9),
 are these.
 
 .. list-table::
@@ -750,7 +759,8 @@ Closed
   (``eco/repair.patch``), its bench tests with their failing cases on the
   unrepaired RTL (``make case-repair-delay case-repair-core-reset
   case-repair-axi-reset``), the seven repaired configurations laid out anew
-  and signed off with every own check (run r50), and the second revision's
+  and signed off with every own check (run r50) and released as 1.7 from a
+  clean clone (run r51, ``runs/release_1.7.rst``), and the second revision's
   read skip at delays 0 and 1, which keeps its listed power miss from
   growing (62.18 mW against 62.67 mW).
 * The specification (:doc:`interface`, with ``MUTE``, ``TRIG_MASK`` and
@@ -804,13 +814,13 @@ Open points and known weaknesses
 --------------------------------
 
 The points under the headings after the first were found on releases 1.0
-to 1.6 and hold for the repaired configurations too, except those of the
+to 1.6 and hold for release 1.7 too, except those of the
 trigger-mask fix that concern its spare cells, its mask flop off the scan
 chains and its rerouted nets: the repaired derivative lays the mask out in
 logic, on chain 8.
 
-The repaired configurations
-~~~~~~~~~~~~~~~~~~~~~~~~~~~
+Release 1.7
+~~~~~~~~~~~
 
 * The second low-power revision misses its power target by 2.18 mW
   (62.18 mW at SS over the stream, ``signoff/pending``).  Its layout moved

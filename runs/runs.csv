@@ -50,4 +50,5 @@ r46_lp2_second_layouts,8f3070d..b153374,second low-power revision's layouts a1 r
 r47_lp2_config_gates,95494b1,second low-power revision with clock gates on 250 configuration flops; layout and whole sign-off,22.3,0,13.4,0,0,,20031,power 63.20 mW over the window against 62.64 without the gates (r46); measure taken back
 r48_lp2_record,c389a92,second low-power revision's layout (layout c's RTL with the threshold recovery of aa2bb8d) and whole sign-off with --record,17.3,0,12.0,0,0,,20031,power 62.67 mW over the window; SIGNOFF FAIL on the power goal alone; figures recorded in runs/signoff.csv; the miss is listed in signoff/pending
 r49_make_signoff,f123f2b,make signoff on a clean clone: seven configurations with every own check,17.3,0,12.0,0,0,,20031,87 of 87 steps in 4173 s; SIGNOFF PASS on six configurations and OPEN on mbrc_lp2 (power 62.67 mW against 60.0); every final DEF md5 as released or recorded
-r50_repaired_signoff,3de61b9,the seven repaired configurations laid out anew; make signoff SIGNOFF_FLAGS=--record with every own check,22.9,0,11.6,0,0,,20031,84 of 85 steps in 4257 s (signoff-run-lp2 failed on a stale pending-row name after an OPEN verdict; fixed in 6c30ad9 and passed on the same layout); SIGNOFF PASS on six and OPEN on mbrc_lp2_fix (power 62.18 mW against 60.0; 1.6 listed 62.67); worst setup and hold over the seven
+r50_repaired_signoff,3de61b9,the seven repaired configurations laid out anew; make signoff SIGNOFF_FLAGS=--record with every own check,22.9,0,11.6,0,0,,20031,84 of 85 steps in 4257 s (signoff-run-lp2 failed on a stale pending-row name after an OPEN verdict; fixed in 6c30ad9 and passed on the same layout); SIGNOFF PASS on six and OPEN on mbrc_lp2_fix (power 62.18 mW against 60.0; 1.6 listed 62.67); setup is the worst of the six at 1.0 GHz (the grade at 1.1 GHz: 16.2 ps) and hold the worst of the seven
+r51_make_signoff,4d76ac7,release 1.7: make signoff on a clean clone: the seven repaired configurations with every own check,22.9,0,11.6,0,0,,20031,85 of 85 steps in 5354 s; SIGNOFF PASS on six and OPEN on mbrc_lp2_fix (power 62.18 mW against 60.0); every final DEF md5 as in r50; setup is the worst of the six at 1.0 GHz (the grade at 1.1 GHz: 16.2 ps) and hold the worst of the seven

@@ -52,7 +52,8 @@ middle.
 | Routing and DRC | clean | 0 router violations, 0 DRC violations | 0 router violations, 0 DRC violations | 0 router violations, 0 DRC violations | 0 router violations, 0 DRC violations |
 
 Every figure comes from run r50 (`make signoff SIGNOFF_FLAGS=--record` at
-commit 3de61b9, `runs/r50_repaired_signoff.rst`): the sign-off command's
+commit 3de61b9, `runs/r50_repaired_signoff.rst`), whose final DEFs the
+release run of 1.7 (run r51) rebuilt unchanged: the sign-off command's
 report of each configuration and the own checks on its layout. The two
 power figures that name a target come from that target's power check on
 the r50 layouts. The grade's
@@ -68,16 +69,16 @@ columns, and those of releases 1.0 to 1.6, are in
 
 ## Status
 
-Releases 1.0 to 1.6 are closed, and each still carries the three RTL
-faults that this tree repairs. The seven repaired configurations are built
-and signed off in run r50 (commit 3de61b9): SIGNOFF PASS on six of them and
-SIGNOFF OPEN on `mbrc_lp2_fix`, whose power goal alone is open and listed in
-`signoff/pending`; every own check passes on every layout. The commits
-since then change no layout: the second revision's sign-off step, one
-failing case of its ports check and the names of its multi-test bench
-runs. The seven become release 1.7 once a release run from a clean clone
-(`make signoff`) has passed; that run has not been made yet. In brief,
-these are done:
+Release 1.7 (commit 4d76ac7) is closed: the seven repaired configurations.
+Its release run (`runs/release_1.7.rst`) was `make signoff` on a clean
+clone of 4d76ac7 (run r51, 85 of 85 steps in 89 minutes), which rebuilt
+every final DEF of run r50 unchanged and gave SIGNOFF PASS on six
+configurations and SIGNOFF OPEN on `mbrc_lp2_fix`, whose power goal alone
+is open and listed in `signoff/pending`. Every own check passes on every
+layout. The release bars (`signoff run --release`) passed on the six and
+failed on that goal alone on the second revision, which is therefore not
+signed off. Releases 1.0 to 1.6 are closed too, and each still carries the
+three RTL faults that 1.7 repairs. In brief, these are done:
 
 - the specification, the plan, the integration notes and the review table
   (DR-1 to DR-54)
@@ -141,7 +142,7 @@ full lists of what is closed and of the open points and known weaknesses.
 ## Hand-off
 
 [doc/handoff.rst](doc/handoff.rst) lists the views, files and make targets
-of each configuration, and the commits of releases 1.0 to 1.6, each of
+of each configuration, and the commits of releases 1.0 to 1.7, each of
 which builds its own configurations with the targets of its commit. For
 1.1's function, `make eco-final` writes the GDS and DEF into
 `build/eco1/flow/final/` and `make eco-views` writes the views into
