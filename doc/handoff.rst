@@ -214,6 +214,9 @@ when the 1.0 placement fails.
    * - 79aed17
      - 13.0 minutes
      - 29 passed, none failed
+   * - 1a2cce1
+     - 16.2 minutes
+     - 29 passed, none failed
 
 A stage is redone only when the content of its inputs changes.  Make
 ``build/`` a link to a folder under ``/var/cache`` to keep results outside

@@ -160,10 +160,8 @@ mutants), the revisions' ports, gating and scenario checks, the own checks
 on their failing cases (the repair's three cases among them), and the
 flows of all seven configurations through placement with their
 placed-design gates and early sign-offs, and it ends with a count of
-passed and failed steps. On a clean clone of commit 79aed17 with an empty
-HOME it took 13.0 minutes, with 29 steps passed and none failed (on
-91d838e, 28 passed and test-checks failed on the lp2 delay-line case,
-which 79aed17 mends).
+passed and failed steps. On a clean clone of commit 1a2cce1 with an empty
+HOME it took 16.2 minutes, with 29 steps passed and none failed.
 
 | Command | What it does |
 |---|---|
